@@ -1,0 +1,348 @@
+Dabke-VCM specification
+=======================
+
+Dabke-VCM is the USLP virtual-channel multiplexer and transfer-frame generator of the payload data-handling SoC. It takes space packets from four sources, buffers them by virtual channel (VC), and sends fixed 1,024-byte USLP transfer frames to the optical terminal at one 64-bit word per core cycle. The block is closed flat as one level, ``dabke_vcm``, on IHP SG13G2 at 118.75 MHz, with ten SRAM macros. The kit update that follows the frozen database is taken by ECO.
+
+This document is the specification. Ports and registers, with the outcome of every collision, are in the interface specification (``doc/interface.rst``, "Dabke-VCM interface"). Words are 64 bits, and byte 0 of a word is bits [63:56].
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (func)
+     - Source
+     - Logic
+   * - ``clk_core``
+     - 8.421 ns
+     - optical terminal
+     - scheduler, segmenter, header, FECF, output, retransmit, register bank, read side of the VC buffers
+   * - ``clk_ingress``
+     - 10.0 ns
+     - packet router
+     - four ingress units, write side of the VC buffers and end FIFOs
+   * - ``clk_reg``
+     - 40.0 ns
+     - payload controller
+     - register-port interface
+
+The three clocks are mutually asynchronous. No clock is divided or generated inside the block. In ``shift`` every clock runs at 40 ns with ``scan_en`` and ``test_mode`` at 1; in ``func`` both are 0.
+
+Each domain has an active-low reset, asserted asynchronously and released through a two-flop reset synchronizer (``vcm_reset_sync``) in its own domain. ``test_mode`` bypasses the synchronizers so that scan controls the resets directly.
+
+A reset of one domain reaches another domain only through a synchronizer. Its effect there is a synchronous clear or mask, never an asynchronous one.
+
+.. list-table:: Effect of each reset applied alone
+   :header-rows: 1
+
+   * - Reset
+     - Own domain
+     - Other domains
+     - Minimum length
+   * - ``rst_core_n``
+     - Scheduler, frame controller, segmenter, header, FECF, retransmit state and store contents, register bank (back to reset values), read side of every VC buffer. A frame on ``tx_data`` stops at once and ``tx_valid`` falls.
+     - Every VC buffer is emptied through the flush handshake. The ingress units drop their packing state. A source that was inside a packet has the rest of that packet discarded, up to and including its end-of-packet beat. ``src*_ready`` stays low until both sides agree again.
+     - 8 cycles of ``clk_ingress`` (80 ns)
+   * - ``rst_ingress_n``
+     - Ingress units, including their packet-position flag, and the write side of every VC buffer and end FIFO.
+     - The core masks every VC's readiness within three core cycles. A frame already latched from a VC completes from the data in the macros. After it ends, that VC's read side is cleared. The router must restart each source at a packet's first beat.
+     - 8 cycles of ``clk_ingress`` (80 ns)
+   * - ``rst_reg_n``
+     - Register-port interface. The request to the core falls. The address, write-enable and data holding registers have no reset.
+     - None. An access in flight completes once with its true word, or not at all. After the reset no new request is raised until the synchronized acknowledge reads 0.
+     - 4 cycles of ``clk_reg`` (160 ns)
+
+The minimum lengths cover the two-stage reset synchronizer of the slowest clock that each reset must clear, the two-stage reset-state synchronizer in the other domain, and one cycle of margin. A shorter pulse is outside the specification: its effect may be partial.
+
+Ports
+-----
+
+The port list, budgets and protocols are in the interface specification. In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Clock
+     - Budget
+   * - ingress, sources 0 to 3 (``srcK_*``)
+     - north
+     - ``clk_ingress``
+     - 4.0 ns in and out
+   * - frame output (``tx_*``)
+     - south
+     - ``clk_core``
+     - 3.4 ns in and out
+   * - CLCW (``clcw_*``)
+     - east
+     - ``clk_core``
+     - 4.6 ns in
+   * - register port (``reg_*``)
+     - west
+     - ``clk_reg``
+     - 16 ns in and out
+   * - clocks, resets, scan (``clk_*``, ``rst_*_n``, ``scan_*``, ``test_mode``)
+     - west
+     - none
+     - 16 ns in ``shift``
+
+Source k feeds VC k. VC 0 (mass-memory playback) is sequence-controlled. VCs 1 to 3 are expedited.
+
+Frame format
+------------
+
+Every frame is 1,024 bytes, sent as 128 words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Word
+     - Content
+   * - 0-6
+     - 0
+     - USLP primary header, VC frame count length 1
+   * - 7
+     - 0
+     - VC frame count (N(S) for VC 0)
+   * - 8-10
+     - 1
+     - transfer frame data field (TFDF) header
+   * - 11-1017
+     - 1-127
+     - data zone, 1,007 bytes (5 in word 1, 8 in words 2 to 126, 2 in word 127)
+   * - 1018-1021
+     - 127
+     - operational control field (OCF)
+   * - 1022-1023
+     - 127
+     - frame error control field (FECF)
+
+Primary header fields, most significant bit first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Value
+   * - transfer frame version number
+     - 4
+     - 1100 (USLP)
+   * - spacecraft ID
+     - 16
+     - ``SCID`` register
+   * - source or destination flag
+     - 1
+     - 0
+   * - VCID
+     - 6
+     - the VC (0 to 3), or 63 for an idle frame
+   * - MAP ID
+     - 4
+     - 0
+   * - end of frame primary header flag
+     - 1
+     - 0
+   * - frame length
+     - 16
+     - 1023
+   * - bypass/sequence control flag
+     - 1
+     - 0 for VC 0, 1 for VCs 1 to 3 and idle frames
+   * - protocol control command flag
+     - 1
+     - 0
+   * - spare
+     - 2
+     - 00
+   * - OCF flag
+     - 1
+     - 1
+   * - VC frame count length
+     - 3
+     - 001
+   * - VC frame count
+     - 8
+     - see below
+
+The VC frame count of VC 0 is its sequence number N(S). VCs 1 to 3 each count their own frames modulo 256. An idle frame carries the low byte of the idle-frame count. A replayed frame repeats its stored header unchanged.
+
+The TFDF header of a packet frame is construction rule 000 and UPID 00000 (byte 8 = 0x00), then the 16-bit first-header pointer (FHP). The FHP is the offset within the data zone of the first packet header that starts in this frame, or 0xFFFF if none starts. An idle frame has byte 8 = 0xFF, FHP = 0xFFFF and a data zone of the idle byte 0x55.
+
+The OCF carries the ``OCF`` register as it stood when the frame was latched. It is regenerated on replay. The FECF is CRC-16-CCITT (polynomial 0x1021, initial value 0xFFFF, most significant bit first, no final inversion) over bytes 0 to 1021, with its high byte in byte 1022.
+
+Idle packets
+~~~~~~~~~~~~
+
+An idle packet is a space packet with APID all ones. Its bytes are 0x07, 0xFF, 0xC0, 0x00, then the 16-bit packet data length (total length minus 7), then the idle byte 0x55 to its end. Its total length is at least 7 bytes. Idle packets appear in two places: at the end of a fill frame's data zone, and after a residue in ingress (see below).
+
+Data flow
+---------
+
+Ingress packing
+~~~~~~~~~~~~~~~
+
+Each ``vcm_ingress`` registers its source's beat at the north edge and packs the valid bytes contiguously into its VC buffer, so each buffer word carries eight data bytes. ``srcK_bytes`` is the number of valid bytes minus one, valid bytes are the leading bytes of the word, and only the end-of-packet beat may carry fewer than eight. A packet is at least 7 bytes long. Bytes of a short end beat that do not fill a word (the residue, 1 to 7 bytes) wait in a holding register and are completed by the next packet.
+
+Each packet pushes one entry into the VC's end FIFO when its end-of-packet beat is accepted. The entry is the byte offset just past the packet's last byte, 12 bits plus a wrap bit. The buffer's write pointer that the core sees counts whole words only.
+
+A packet is complete when its end entry is published and the written words cover its last byte. If a residue has waited ``RESIDUE_WAIT`` (64) ingress cycles with no new beat, the ingress appends an idle packet of 7 to 14 bytes that ends on a word boundary, and pushes its end entry. The last packet of a burst then becomes complete. The pad length is 7 for a residue of 1 byte and 16 minus the residue for 2 to 7 bytes.
+
+``srcK_ready`` is registered. It is high only when the buffer has at least 4 free words and the end FIFO at least 3 free entries (room for the beats in flight and a pad), no pad is being written, and the buffer's flush handshake is in the run state.
+
+Each ingress keeps a packet-position flag (inside a packet or between packets) that only ``rst_ingress_n`` clears. While a flush clears the buffer, a source that was inside a packet has the rest of that packet discarded, up to and including its end-of-packet beat, so the first bytes in the emptied buffer always start a packet.
+
+VC buffers and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``vcm_vc_buffer`` holds 4 KB as two 512x32 two-port macros (``u_ram_lo`` for bits [31:0], ``u_ram_hi`` for [63:32]). Port A writes in ``clk_ingress``, port B reads in ``clk_core``. The end FIFO ``u_end_fifo`` has ``END_FIFO_DEPTH`` entries of 13 bits in flip-flops written in ``clk_ingress`` and read in ``clk_core``.
+
+Pointers cross as Gray codes through four-stage synchronizers. The flush handshake flags and the reset states cross through two-stage synchronizers, so a mask always arrives at least one cycle before a cleared pointer. FIFO entries cross as qualified data under the synchronized write pointer.
+
+The ingress publishes an end entry at least two ingress cycles before the word pointer that covers the next packet's first byte. The buffer does this by delaying the published word pointer by two ingress cycles. The core therefore never sees data past a packet end before it sees that end.
+
+The core releases buffer words to the ingress a frame at a time. The released pointer is the first word that the next read of the VC may touch, two words below the committed start at most. The end FIFO has a separate release pointer, which follows the core's pop pointer by at most one entry per core cycle, so its Gray code changes one bit at a time.
+
+Flush handshake
+~~~~~~~~~~~~~~~
+
+Each buffer has a core-side state (run, drain, hold) and an ingress-side state (wait, acknowledge, run). The core side drives ``flush`` (high in drain and hold), and the ingress side drives ``ack`` (high in acknowledge).
+
+- A core reset puts the core side in hold at once. An ingress reset, seen through the core's reset-state synchronizer, moves it from run to drain.
+- In drain the VC is not ready. When no read of the VC is in progress, its read state is cleared (start 0, owed 0, at a packet start, end FIFO empty) and the core side enters hold.
+- In hold the core side waits for a synchronized ``ack`` while the ingress domain is out of reset, then returns to run.
+- The ingress side starts in wait after its own reset, and enters wait from run when it sees ``flush``. In wait its pointers, residue and pad state are clear and ``srcK_ready`` is low. Seeing ``flush`` it moves to acknowledge, and seeing ``flush`` fall it moves to run.
+
+Both sides are therefore cleared before either runs again, and ``srcK_ready`` stays low until then.
+
+Readiness and the committed start
+---------------------------------
+
+The core side of each buffer keeps the VC's committed start: the byte offset ``S`` of the next frame's first data byte, the idle bytes ``O`` still owed to an idle packet (0 to 6), a flag telling whether ``S`` is a packet start, and the end-FIFO head. When a frame of the VC is latched, the next start is computed and committed at once, so back-to-back frames of one VC never load state that the previous frame has not finished with.
+
+An end-FIFO walker pops, one entry per cycle, every entry at or before ``S``. An entry equal to ``S`` marks ``S`` as a packet start. The head is then the first packet end after ``S``. The VC is not ready while the walker has entries to pop.
+
+A VC is ready for a new frame when its written words cover a whole data zone from its committed start, that is ``W*8 - S >= 1007 - O`` with ``W`` the synchronized word pointer. The frame then carries ``O`` owed idle bytes and ``D = 1007 - O`` data bytes.
+
+A VC is ready for a fill frame when it is not ready for a new frame, it holds at least one complete packet past ``S``, and either its end FIFO holds ``END_FIFO_DEPTH - 4`` entries or more, or its fill timer has expired. The frame carries the owed bytes, the complete packets buffered (``D`` bytes, up to the last complete packet end), and an idle packet to the end of the zone. If fewer than 7 bytes remain after the last complete packet, that idle packet is 7 bytes long and continues into the VC's next frame, which starts with the ``7 - I`` bytes still owed. Without fill frames, a run of short packets fills the end FIFO below one zone, and the VC and its source stall for good.
+
+The fill timer of each VC counts in units of 128 core cycles while the VC holds a complete packet past ``S`` but is not ready for a new frame. It restarts when a frame of the VC is latched. It expires when it reaches the ``FILL_TIMER`` register of the VC, and 0 turns it off.
+
+The committed start after a frame of the VC is ``S + D``. The owed bytes after it are ``7 - I`` when the frame ended with an idle packet shorter than 7 bytes (``I`` bytes sent), and 0 otherwise.
+
+First-header pointer
+~~~~~~~~~~~~~~~~~~~~
+
+With ``E`` the head (the first end after ``S``) and ``I = 1007 - O - D`` the idle bytes at the end of the zone, the FHP of a new or fill frame is:
+
+- ``O`` when ``O > 0``, because the owed bytes end an idle packet and ``S`` is a packet start;
+- 0 when ``S`` is a packet start;
+- ``E - S`` when a head is known and ``E - S < D``;
+- ``D`` when ``I > 0``, since the idle packet then starts the first header;
+- 0xFFFF otherwise.
+
+All of these are known when the frame is latched, so the segmenter settles the FHP in the cycle after the latch and keeps it for the frame. Each word's stream offset then advances by the bytes that the word consumed, so the realignment of every data word is set by the frame's start offset.
+
+Scheduling
+----------
+
+The scheduler registers its choice every core cycle, and a strobe latches the registered choice. In order of priority:
+
+1. A replay of VC 0, when the retransmit unit has one pending and VC 0 is not held by lockout or wait.
+2. A frame of a VC that is ready for a new or fill frame, enabled in ``CTRL``, and, for VC 0, not held by a full store, lockout or wait. The VCs are served by weighted round robin: the current VC keeps the turn for ``WEIGHT`` frames (0 counts as 1) while it stays ready, and then the turn passes to the next ready VC in the order 0, 1, 2, 3, 0.
+3. An idle frame otherwise.
+
+Output pipeline
+---------------
+
+The terminal pulls each frame with a one-cycle strobe on ``tx_pull``. Edge 0 below is the core edge at which the strobe is sampled. Every frame kind (new, fill, replay, idle) has one fixed latency: word k is loaded into the output register at edge 8 + k, and the terminal captures word 0 at edge 9. A strobe sampled fewer than 128 cycles after the last accepted one is ignored and counted. With strobes every 128 cycles, the frames follow each other with no gap.
+
+.. list-table:: Edges after the strobe (word k of a new frame)
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - ``tx_pull`` registered at the south edge; the accept decision and the buffer read start go out in the following cycle
+   * - 1
+     - frame controller latches the choice and the VC's read address register loads the first word A (reads run one word ahead)
+   * - 2 + j
+     - buffer macro samples the address of read j (j = 0 to 127)
+   * - 3 + j
+     - read data captured beside the macro pins
+   * - 4 + j
+     - transport register in the buffer
+   * - 5 + j
+     - transport register at the centre
+   * - 6 + k
+     - segmenter output, word k realigned from reads k-1 and k
+   * - 7 + k
+     - header, TFDF header and FHP merged; replay data from the store joins here
+   * - 8 + k
+     - OCF and FECF inserted into the output register; store write of word k for VC 0
+
+The first word that the buffer reads is ``A = (S - O - 3) >> 3`` (in bytes modulo 8,192), and word k of the zone takes bytes ``r`` to ``r + 7`` of reads k-1 and k, with ``r = (S - O - 3) mod 8``. A frame's reads end (edge 129) before the next frame's reads begin (edge 130 at the earliest).
+
+A replay reads store word k at edge 5 + k and captures it beside the store macro at edge 6 + k, so it joins at edge 7 + k like every other frame.
+
+Retransmission
+--------------
+
+VC 0 is the sequence-controlled channel. Go-back-N is run by ``vcm_retransmit``.
+
+- V(S) is the sequence number for the next new or fill frame of VC 0, modulo 256. V(A) is the oldest unacknowledged frame. At most eight frames are outstanding, and the store is full when ``V(S) - V(A) = 8``.
+- A frame of VC 0 with N(S) = n is written into store slot ``n mod 8``. A slot holds 128 words, interleaved by word parity: even words in ``u_store_ram0`` and odd words in ``u_store_ram1``, each at row ``slot*64 + k/2``. The words are stored before the OCF and FECF are inserted.
+- A CLCW is a report for VC 0 when its control word type is 0, its COP in effect is 01 and its VCID is 0. Its report value N(R) is accepted when ``(N(R) - V(A)) mod 256 <= (V(S) - V(A)) mod 256``, and then V(A) becomes N(R), which releases every frame before it. Any other CLCW is ignored and counted.
+- An accepted report with the retransmit flag set and N(R) not equal to V(S) starts a replay from N(R) when none is running. While a replay is running such a report does not restart it, and only moves the replay pointer forward to N(R) when N(R) is ahead of it. A replay sends every outstanding frame from its pointer to V(S) - 1 in order, ahead of any new frame, and then ends.
+- Lockout and wait of the last accepted report hold back new and replayed VC 0 frames.
+- When frames are outstanding and no VC 0 frame has been sent for ``RTX_TIMEOUT`` latched frames (0 turns this off), a replay from V(A) starts. The count restarts when a VC 0 frame is sent or V(A) moves. Without it, a fade that loses all outstanding frames leaves the receiver reporting N(R) = V(A) with the retransmit flag clear for good, and VC 0 stops although every CLCW arrives.
+- A CLCW sampled at edge c affects the choice registered at edge c + 2, so a strobe sampled at edge c + 2 or later sees it. A report that arrives while a frame is latched acts on the next frame.
+- Slots are freed between frames. A new VC 0 frame whose strobe follows a replay by 128 cycles or more writes its first word at edge 8, after the replay's last read at edge 132 of the previous frame, so a slot is never reused while it is being read.
+
+Store port sharing
+~~~~~~~~~~~~~~~~~~
+
+Writes of word k of a new VC 0 frame fall at edge 8 + k, and replay reads of word k' of the next frame, pulled T cycles later, at T + 5 + k'. A read and a write meet in one cycle when ``k - k' = T - 3``. With T = 128 that difference is odd, so they fall on different macros. When a later strobe would make them meet on one macro, that write and every later write of the frame pass through a one-word register and land one cycle later, which makes the difference odd again. A read and a write therefore never share a macro in one cycle, whatever the strobe spacing.
+
+.. include:: retransmit_model.rst
+
+Register port and crossings
+---------------------------
+
+``vcm_reg_port`` registers the port in ``clk_reg`` and runs a four-phase handshake into the core. The address, write enable and data are captured into holding registers when a request starts and are held while the request to the core is high, so they cross as qualified data. ``vcm_regs`` performs the access in the core domain, captures read data into a holding register and raises the acknowledge, and the register port loads ``reg_rdata`` from it under the synchronized acknowledge.
+
+Every crossing in the block is one of:
+
+- a two-stage synchronizer (reset states, handshake flags, register-port request and acknowledge);
+- a four-stage synchronizer on a Gray-coded pointer (buffer word pointers and end-FIFO pointers);
+- a qualified word under one of these (end-FIFO entries, register-port address, data and read data).
+
+Each crossing path is bounded in timing by ``set_max_delay`` of 8 ns or less with ``set_false_path -hold``.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop. Chains are stitched by location within one clock domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. We plan eight chains. Clock gates (``vcm_clock_gate`` around ``sg13g2_slgcp_1``, test enable from ``scan_en``) cover the end-FIFO entries, the counters and the register bank.
+
+Floorplan and clocking
+----------------------
+
+The outline is a 4:1 rectangle at 53% starting utilization. The ten macros stand in two rows along the long edges with their pin edges facing a central logic band.
+
+- North row, west to east: VC 0 (lo, hi), store RAM 0, VC 2 (lo, hi), orientation R0.
+- South row, west to east: VC 1 (lo, hi), store RAM 1, VC 3 (lo, hi), orientation MX.
+- Each VC's logic sits in the band against its own macros' pin edge, with the read capture flops beside the read-data pins. The SRAM output limit of 64 fF allows only about 250 um of wire.
+- Ingress pins are on the north edge over the row gaps, the frame output on the south edge beside the centre, the CLCW on the east edge, and the register port, clocks, resets and scan on the west edge.
+- The power grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps, with supply pins on TopMetal1. Metal5 straps cross the SRAMs' Metal4 supply pins. Nothing of the block is on TopMetal2.
+- ``clk_core`` and ``clk_ingress`` enter on the west edge, run on a buffered trunk to the centre of the band and branch east and west in balance. ``clk_reg`` stays local to the west end.
+
+The block is one level, so there is no flat timing across a hierarchy to check.
+
+Size
+----
+
+The planned size is about 30,000 cells. ``END_FIFO_DEPTH`` may be 16 to 48, and the depth chosen from the first synthesis count is recorded with that count in the run records. At depth 16, line rate still holds for packets averaging 256 bytes.
