@@ -1,0 +1,105 @@
+# CLOCKS
+create_clock -name clk_core -period 8.421 [get_ports clk_core]
+create_clock -name clk_ingress -period 10.0 [get_ports clk_ingress]
+create_clock -name clk_reg -period 40.0 [get_ports clk_reg]
+
+set_clock_uncertainty -setup 0.253 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.3 [get_clocks clk_ingress]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_reg]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST CONTROLS
+# Functional mode holds scan shift off and keeps the reset synchronizers in use.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# DRIVE AND LOAD
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# INGRESS
+set ingress_in [get_ports {src*_valid src*_data[*] src*_bytes[*] src*_eop}]
+set ingress_out [get_ports src*_ready]
+set outside [at_mean_arrival clk_ingress]
+set_input_delay {*}$outside -max 4.0 $ingress_in
+set_input_delay {*}$outside -min 0.0 $ingress_in
+set_output_delay {*}$outside -max 4.0 $ingress_out
+set_output_delay {*}$outside -min 0.0 $ingress_out
+
+# FRAME OUTPUT AND CLCW
+set tx_in [get_ports tx_pull]
+set tx_out [get_ports {tx_data[*] tx_valid tx_sof}]
+set clcw_in [get_ports {clcw_valid clcw_data[*]}]
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 3.4 $tx_in
+set_input_delay {*}$outside -min 0.0 $tx_in
+set_output_delay {*}$outside -max 3.4 $tx_out
+set_output_delay {*}$outside -min 0.0 $tx_out
+set_input_delay {*}$outside -max 4.6 $clcw_in
+set_input_delay {*}$outside -min 0.0 $clcw_in
+
+# REGISTER PORT
+set reg_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set reg_out [get_ports {reg_ack reg_rdata[*]}]
+set outside [at_mean_arrival clk_reg]
+set_input_delay {*}$outside -max 16.0 $reg_in
+set_input_delay {*}$outside -min 0.0 $reg_in
+set_output_delay {*}$outside -max 16.0 $reg_out
+set_output_delay {*}$outside -min 0.0 $reg_out
+
+# RESETS
+set resets [get_ports {rst_core_n rst_ingress_n rst_reg_n}]
+# Each reset asserts at any time and is released through a synchronizer in its own domain, so the pin is bounded rather than timed to a clock.
+set_max_delay 8.0 -ignore_clock_latency -from $resets
+# No hold check on an asynchronous pin.
+set_false_path -hold -from $resets
+
+# SCAN DATA
+# The scan pins carry nothing in this mode, and a chain may start or end in any of the three domains, so they are bounded like asynchronous pins.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# No hold check on an idle scan input.
+set_false_path -hold -from [get_ports {scan_in[*]}]
+# The chain's last flop drives its scan output in every mode, but nothing samples it outside shift.
+set_max_delay 8.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# No hold check on an idle scan output.
+set_false_path -hold -to [get_ports {scan_out[*]}]
+
+# CLOCK CROSSINGS
+# The two-port SRAMs are clocked by both domains, so they are left out of the lists to keep their own write and read paths timed.
+proc domain_registers {clock} {
+  set found {}
+  foreach cell [all_registers -clock $clock] {
+    if {![llength [get_pins -quiet [get_full_name $cell]/B_CLK]]} {
+      lappend found $cell
+    }
+  }
+  return $found
+}
+
+set core_regs [domain_registers clk_core]
+set ingress_regs [domain_registers clk_ingress]
+set reg_regs [domain_registers clk_reg]
+# Gray pointers, end-FIFO words and reset copies into the core domain end in vcm_sync stages or in words read under one, so the delay is bounded to keep their bits within a core period.
+set_max_delay 8.0 -ignore_clock_latency -from $ingress_regs -to $core_regs
+# No hold check across asynchronous clocks.
+set_false_path -hold -from $ingress_regs -to $core_regs
+# Read pointers and reset copies back to the ingress domain, bounded the same way.
+set_max_delay 8.0 -ignore_clock_latency -from $core_regs -to $ingress_regs
+# No hold check across asynchronous clocks.
+set_false_path -hold -from $core_regs -to $ingress_regs
+# Register request with its held address and data, bounded the same way.
+set_max_delay 8.0 -ignore_clock_latency -from $reg_regs -to $core_regs
+# No hold check across asynchronous clocks.
+set_false_path -hold -from $reg_regs -to $core_regs
+# Acknowledge with its held read data, bounded the same way.
+set_max_delay 8.0 -ignore_clock_latency -from $core_regs -to $reg_regs
+# No hold check across asynchronous clocks.
+set_false_path -hold -from $core_regs -to $reg_regs
