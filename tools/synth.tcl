@@ -1,0 +1,35 @@
+lassign $argv out_dir sdc
+set sources [lrange $argv 2 end]
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# LIBRARIES
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# The vcm_clock_gate wrapper places this cell on purpose, and the kit marks it dont_use only to keep it out of mapping.
+unset_dont_use sg13g2_slgcp_1
+
+# SETTINGS
+set_thread_count 4
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# DESIGN
+read_rtl -top dabke_vcm {*}$sources
+read_sdc -read_dir /opt/signoff $sdc
+
+# BUILD
+synthesize -stages $out_dir/stages
+
+# RESULTS
+write_netlist $out_dir/dabke_vcm.v
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cell_usage.txt
+report_estimate > $out_dir/estimate.txt
+report_checks -path_count 20 -format end > $out_dir/worst_paths.txt
+report_checks -path_count 5 > $out_dir/worst_paths_full.txt
+write_register_record $out_dir/registers.tsv

@@ -1,0 +1,69 @@
+# TOOLS
+SYNTHESIS := gatesyn
+EQUIVALENCE := eqcheck
+ROUTER := laypnr
+SIMULATOR := poppy
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := \
+  $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# SYNTHESIS
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT)
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# Synthesis reruns when the content of its inputs or the tool's version changes, not when only their dates do.
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ $(SYNTHESIS) --version; sha256sum $(SYNTH_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/run.json
+	TMPDIR=/tmp $(SYNTHESIS) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	python3 tools/synth_summary.py $(SYNTH_DIR)
+
+# EQUIVALENCE
+# The checker refuses paths through the build link, so it runs in the real folder with its inputs one level down.
+EQ_DIR := build/eq
+EQ_JOB := tools/eqcheck/job.yaml.in
+EQ_GOLDEN_X := free
+comma := ,
+EQ_LIBS := $(subst ' ','$(comma) ',$(strip $(patsubst %,'%',$(SLOW_LIBS))))
+
+.PHONY: eq
+eq: $(SYNTH_NETLIST)
+	test -f $(NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
+	python3 tools/eq_netlist.py $(NETLIST) $(EQ_DIR)/in/net.v $(TOP) scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(EQ_LIBS)|" \
+	  -e "s|@GOLDEN_X@|$(EQ_GOLDEN_X)|" $(EQ_JOB) > $(EQ_DIR)/job.yaml
+	cd $$(readlink -f $(EQ_DIR)) && $(EQUIVALENCE) --config job.yaml
+
+# VERSIONS
+.PHONY: tool-versions
+tool-versions:
+	$(SYNTHESIS) --version
+	$(EQUIVALENCE) --version
+	$(ROUTER) -version
+	$(SIMULATOR) --version
+
+# BAD INPUT CASES
+# A netlist with one gate swapped must be found unequal, not merely fail to run.
+.PHONY: eq-case
+eq-case: $(SYNTH_NETLIST)
+	mkdir -p build/cases
+	sed -f tests/cases/eq_swapped_gate.sed $(SYNTH_NETLIST) > build/cases/swapped_gate.v
+	! cmp -s $(SYNTH_NETLIST) build/cases/swapped_gate.v
+	! $(MAKE) --no-print-directory eq NETLIST=build/cases/swapped_gate.v > build/cases/eq_swapped_gate.log 2>&1
+	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" build/cases/eq_swapped_gate.log
+	@echo "eq-case: the swapped gate was found"
