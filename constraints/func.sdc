@@ -73,33 +73,19 @@ set_max_delay 8.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # CLOCK CROSSINGS
-# The two-port SRAMs are clocked by both domains, so they are left out of the lists to keep their own write and read paths timed.
-proc domain_registers {clock} {
-  set found {}
-  foreach cell [all_registers -clock $clock] {
-    if {![llength [get_pins -quiet [get_full_name $cell]/B_CLK]]} {
-      lappend found $cell
-    }
-  }
-  return $found
-}
-
-set core_regs [domain_registers clk_core]
-set ingress_regs [domain_registers clk_ingress]
-set reg_regs [domain_registers clk_reg]
-# Gray pointers, end-FIFO words and reset copies into the core domain end in vcm_sync stages or in words read under one, so the delay is bounded to keep their bits within a core period.
-set_max_delay 8.0 -ignore_clock_latency -from $ingress_regs -to $core_regs
+# Gray pointers, end-FIFO words and reset states into the core domain end in vcm_sync stages or in words read under one, so the delay is bounded to keep their bits within a core period.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_ingress] -to [get_clocks clk_core]
 # No hold check across asynchronous clocks.
-set_false_path -hold -from $ingress_regs -to $core_regs
-# Read pointers and reset copies back to the ingress domain, bounded the same way.
-set_max_delay 8.0 -ignore_clock_latency -from $core_regs -to $ingress_regs
+set_false_path -hold -from [get_clocks clk_ingress] -to [get_clocks clk_core]
+# Read pointers, flush flags and reset states back to the ingress domain, bounded the same way.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ingress]
 # No hold check across asynchronous clocks.
-set_false_path -hold -from $core_regs -to $ingress_regs
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ingress]
 # Register request with its held address and data, bounded the same way.
-set_max_delay 8.0 -ignore_clock_latency -from $reg_regs -to $core_regs
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # No hold check across asynchronous clocks.
-set_false_path -hold -from $reg_regs -to $core_regs
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # Acknowledge with its held read data, bounded the same way.
-set_max_delay 8.0 -ignore_clock_latency -from $core_regs -to $reg_regs
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # No hold check across asynchronous clocks.
-set_false_path -hold -from $core_regs -to $reg_regs
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

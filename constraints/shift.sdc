@@ -25,14 +25,34 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # SCAN DATA
-# Chains of every domain are timed against clk_core, which runs in phase with the other two in this mode.
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max 16.0 $scan_inputs
-set_input_delay {*}$outside -min 0.0 $scan_inputs
-set_output_delay {*}$outside -max 16.0 $scan_outputs
-set_output_delay {*}$outside -min 0.0 $scan_outputs
+# Each chain stays in one domain, so each scan pin is timed against the clock of the flops that it meets. A pin that meets no flop yet is timed against clk_core.
+set register_clock {}
+foreach clock {clk_core clk_ingress clk_reg} {
+  foreach cell [all_registers -clock $clock] {
+    dict set register_clock [get_full_name $cell] $clock
+  }
+}
+
+proc chain_clock {cells register_clock} {
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    if {[dict exists $register_clock $name]} {
+      return [dict get $register_clock $name]
+    }
+  }
+  return clk_core
+}
+
+foreach port [get_ports {scan_in[*]}] {
+  set outside [at_mean_arrival [chain_clock [get_fanout -from $port -endpoints_only -flat -only_cells] $register_clock]]
+  set_input_delay {*}$outside -max 16.0 $port
+  set_input_delay {*}$outside -min 0.0 $port
+}
+foreach port [get_ports {scan_out[*]}] {
+  set outside [at_mean_arrival [chain_clock [get_fanin -to $port -startpoints_only -flat -only_cells] $register_clock]]
+  set_output_delay {*}$outside -max 16.0 $port
+  set_output_delay {*}$outside -min 0.0 $port
+}
 
 # FUNCTIONAL PORTS
 set ingress_in [get_ports {src*_valid src*_data[*] src*_bytes[*] src*_eop}]
@@ -67,26 +87,12 @@ set_max_delay 8.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # CLOCK CROSSINGS
-# The two-port SRAMs are clocked by both domains, so they are left out of the lists to keep their own write and read paths timed.
-proc domain_registers {clock} {
-  set found {}
-  foreach cell [all_registers -clock $clock] {
-    if {![llength [get_pins -quiet [get_full_name $cell]/B_CLK]]} {
-      lappend found $cell
-    }
-  }
-  return $found
-}
-
-set core_regs [domain_registers clk_core]
-set ingress_regs [domain_registers clk_ingress]
-set reg_regs [domain_registers clk_reg]
-# Chains never cross domains, so the functional crossings keep the bound they have in func, with no hold check, rather than gaining hold repairs that shift does not need.
-set_max_delay 8.0 -ignore_clock_latency -from $ingress_regs -to $core_regs
-set_false_path -hold -from $ingress_regs -to $core_regs
-set_max_delay 8.0 -ignore_clock_latency -from $core_regs -to $ingress_regs
-set_false_path -hold -from $core_regs -to $ingress_regs
-set_max_delay 8.0 -ignore_clock_latency -from $reg_regs -to $core_regs
-set_false_path -hold -from $reg_regs -to $core_regs
-set_max_delay 8.0 -ignore_clock_latency -from $core_regs -to $reg_regs
-set_false_path -hold -from $core_regs -to $reg_regs
+# No chain crosses domains, so the functional crossings keep the bound that they have in func, with no hold check, rather than gaining hold repairs that shift does not need.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_ingress] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_ingress] -to [get_clocks clk_core]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ingress]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ingress]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
