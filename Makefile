@@ -1,0 +1,76 @@
+TOP := dabke_vcm
+CONFIG := signoff/$(TOP).toml
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+include tools/tools.mk
+-include model/model.mk
+-include flow/layout.mk
+-include tb/bench.mk
+
+# The layout flow names its placed database and netlist; without it the checks below fail for want of them.
+PLACE_TARGET ?= place
+PLACED_DEF ?= build/layout/3_place.def
+PLACED_NETLIST ?= build/layout/3_place.v
+NETLIST ?= $(PLACED_NETLIST)
+
+# PLACED DESIGN CHECKS
+.PHONY: place-check
+place-check:
+	test -f $(PLACED_DEF)
+	PLACE_DEF=$(PLACED_DEF) MODE_SDC=$(FUNC_SDC) openroad -no_init -exit checks/place_check.tcl
+	PLACE_DEF=$(PLACED_DEF) MODE_SDC=$(SHIFT_SDC) openroad -no_init -exit checks/place_check.tcl
+
+# BAD INPUT CASES
+# Each damaged input must fail the placed-design check for its own reason, on a layout that passes it.
+place_case = ! PLACE_DEF=$(PLACED_DEF) MODE_SDC=$(2) DAMAGE=$(3) openroad -no_init -exit checks/place_check.tcl > build/cases/$(1).log 2>&1 \
+  && grep -q "$(4)" build/cases/$(1).log && echo "$(1): caught"
+
+.PHONY: place-cases check-cases
+place-cases: place-check
+	mkdir -p build/cases
+	$(call place_case,sdc_unmatched,tests/cases/sdc_unmatched.sdc,,FAIL: tests/cases/sdc_unmatched.sdc: .*not found)
+	$(call place_case,sdc_unconstrained,tests/cases/sdc_unconstrained.sdc,,FAIL: .* unconstrained ports or endpoints)
+	$(call place_case,macro_overlap,$(FUNC_SDC),tests/cases/macro_overlap.tcl,FAIL: .* overlaps )
+	$(call place_case,supply_open,$(FUNC_SDC),tests/cases/supply_open.tcl,FAIL: .* supply pins are not on a wired supply net)
+
+check-cases: eq-case place-cases
+
+# SIGN-OFF
+.PHONY: signoff-ci signoff-early signoff
+signoff-ci:
+	signoff run $(CONFIG) -j 4 --only lock,design,bench --out build/signoff-ci
+
+signoff-early:
+	test -f $(PLACED_DEF)
+	signoff run $(CONFIG) -j 4 --early $(PLACED_DEF) --out build/signoff-early
+
+signoff:
+	signoff run $(CONFIG) -j 4 --out build/signoff-full
+
+# CI
+CI_STEPS := signoff-ci $(PLACE_TARGET) place-check eq signoff-early floorplan-check
+
+.PHONY: ci
+ci:
+	@mkdir -p build/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	    echo "PASS $$step"; passed=$$((passed + 1)); \
+	  else \
+	    tail -n 30 build/ci/$$step.log; echo "FAIL $$step (build/ci/$$step.log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,82 @@
+include = "signoff/dabke_vcm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/dabke_vcm.v"
+def = "build/layout/6_final.def"
+gds = "build/layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement, so scan_out is tied low in the RTL"
+
+[power]
+workload = "test=workload"
+
+# CROSSINGS IN SHIFT
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_ingress_n", "rst_reg_n"]
+reason = "test_mode bypasses the reset synchronizers, so in shift each reset pin reaches the clears of its domain directly from the tester"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["u_reg_port.addr_xs", "u_reg_port.we_xs", "u_reg_port.wdata_xs", "u_regs.rdata_xs", "u_vc*.u_end_fifo.g_entry[*].entry_xs"]
+reason = "in shift every flop loads from its own chain, so no held word is captured in another domain"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_vc*.wptr_gray_xs", "u_vc*.rel_gray_xs", "u_vc*.u_end_fifo.wr_gray_xs", "u_vc*.u_end_fifo.rd_gray_xs"]
+stages = 4
+reason = "Gray-coded buffer and end-FIFO pointers through four-stage vcm_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_vc*.flush_xs", "u_vc*.ack_xs", "u_reg_port.req_xs", "u_regs.ack_xs"]
+reason = "flush and register-port handshake flags through two-stage vcm_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_ingress_n", "rst_reg_n"]
+to = ["u_rst_core.stage", "u_rst_ingress.stage", "u_rst_reg.stage"]
+reason = "each reset pin reaches only the vcm_reset_sync of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_ingress.stage[1]"]
+reason = "the ingress reset state reaches the core only through u_ingress_run_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_vc*.u_end_fifo.g_entry[*].entry_xs"]
+reason = "end-FIFO entries are read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.addr_xs", "u_reg_port.we_xs", "u_reg_port.wdata_xs"]
+reason = "address, write enable and data are held while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_xs"]
+reason = "read data is held while the synchronized acknowledge is high"
