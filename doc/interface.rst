@@ -334,7 +334,7 @@ Collisions
    * - ``rst_reg_n`` during a handshake
      - The access is performed once with its true address and data, or not at all. No other register changes.
    * - ``rst_core_n`` during a register handshake
-     - A request still high after the reset is performed again in the reset bank. A write therefore lands, and a read returns the reset value or later.
+     - An access not yet acknowledged when the reset ends is performed after it, in the reset bank. An access acknowledged before the reset may be cleared by it, so the controller must write the configuration again after every core reset.
    * - ``rst_core_n`` during a frame
      - ``tx_valid`` falls at once and the frame is cut. The next accepted strobe starts a new frame.
    * - ``rst_ingress_n`` during a frame
