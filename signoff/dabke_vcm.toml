@@ -26,6 +26,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement, so scan_out is tied low in the RTL"
 
+[[allow]]
+what = "unread_input"
+names = ["clcw_data[8]", "clcw_data[9]", "clcw_data[10]", "clcw_data[14]", "clcw_data[15]", "clcw_data[16]", "clcw_data[17]",
+         "clcw_data[26]", "clcw_data[27]", "clcw_data[28]", "clcw_data[29]", "clcw_data[30]"]
+reason = "CLCW fields that the interface specification marks as ignored: version, status, spares, no RF, no bit lock and the FARM-B counter"
+
 [power]
 workload = "test=workload"
 
