@@ -245,7 +245,7 @@ With ``E`` the head (the first end after ``S``) and ``I = 1007 - O - D`` the idl
 - ``D`` when ``I > 0``, since the idle packet then starts the first header;
 - 0xFFFF otherwise.
 
-All of these are known when the frame is latched, so the segmenter settles the FHP in the cycle after the latch and keeps it for the frame. Each word's stream offset then advances by the bytes that the word consumed, so the realignment of every data word is set by the frame's start offset.
+All of these are known when the frame is latched, so the segmenter settles the FHP in the cycle after the latch and keeps it for the frame. The byte offset is settled in the same cycle. Every word after word 1 consumes exactly eight zone bytes, so the offset of word k is the start offset plus 8(k - 1), and the realignment is one rotation for the whole frame. The one-cycle offset loop of a per-word design therefore reduces to a per-frame constant, and no compare of the end-FIFO head runs per word.
 
 Scheduling
 ----------

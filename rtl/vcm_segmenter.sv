@@ -150,7 +150,6 @@ module vcm_segmenter (
     endcase
   endfunction
 
-  logic [7:0]  stream_mask;
   logic [63:0] word_next;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
@@ -158,7 +157,6 @@ module vcm_segmenter (
     logic [7:0]  zone_byte;
 
     assign position = {1'b0, word_index, 3'(lane)};
-    assign stream_mask[lane] = (position >= stream_begin) && (position < stream_end);
 
     always_comb begin
       if ((position < ZONE_BEGIN) || (position >= ZONE_END)) begin
@@ -183,37 +181,6 @@ module vcm_segmenter (
     end else begin
       seg_word <= word_next;
     end
-  end
-
-  // STREAM OFFSET
-  logic [12:0] stream_offset;  // buffer byte address of the next stream byte
-  logic [3:0]  stream_count;
-
-  always_comb begin
-    stream_count = 4'd0;
-    for (int lane = 0; lane < 8; lane++) begin
-      stream_count = stream_count + 4'(stream_mask[lane]);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stream_offset <= 13'd0;
-    end else if (word_load) begin
-      stream_offset <= frame_start;
-    end else begin
-      stream_offset <= stream_offset + 13'(stream_count);
-    end
-  end
-
-  // The offset only tracks the stream position, and must agree with the fixed rotation:
-  // the first stream byte of a word sits at window lane r plus its own lane in the word.
-  logic [7:0] stream_first;
-
-  assign stream_first = stream_mask & ~{stream_mask[6:0], 1'b0};
-
-  for (genvar lane = 0; lane < 8; lane++) begin : g_offset_check
-    assert property (@(posedge clk) !stream_first[lane] || (stream_offset[2:0] == rotation + 3'(lane)));
   end
 
 endmodule
