@@ -192,7 +192,7 @@ Each packet pushes one entry into the VC's end FIFO when its end-of-packet beat 
 
 A packet is complete when its end entry is published and the written words cover its last byte. If a residue has waited ``RESIDUE_WAIT`` (64) ingress cycles with no new beat, the ingress appends an idle packet of 7 to 14 bytes that ends on a word boundary, and pushes its end entry. The last packet of a burst then becomes complete. The pad length is 7 for a residue of 1 byte and 16 minus the residue for 2 to 7 bytes.
 
-``srcK_ready`` is registered. It is high only when the buffer has at least 4 free words and the end FIFO at least 3 free entries (room for the beats in flight and a pad), no pad is being written, and the buffer's flush handshake is in the run state.
+``srcK_ready`` is registered. It is high only when the buffer has at least 4 free words and the end FIFO at least 4 free entries, no pad is being written, and the buffer's flush handshake is in the run state. Four beats can be in flight between the ready register and the packer, and each can end a packet, which sets the entry margin.
 
 Each ingress keeps a packet-position flag (inside a packet or between packets) that only ``rst_ingress_n`` clears. While a flush clears the buffer, a source that was inside a packet has the rest of that packet discarded, up to and including its end-of-packet beat, so the first bytes in the emptied buffer always start a packet.
 
@@ -205,7 +205,7 @@ Pointers cross as Gray codes through four-stage synchronizers. The flush handsha
 
 The ingress publishes an end entry at least two ingress cycles before the word pointer that covers the next packet's first byte. The buffer does this by delaying the published word pointer by two ingress cycles. The core therefore never sees data past a packet end before it sees that end.
 
-The core releases buffer words to the ingress a frame at a time. The released pointer is the first word that the next read of the VC may touch, two words below the committed start at most. The end FIFO has a separate release pointer, which follows the core's pop pointer by at most one entry per core cycle, so its Gray code changes one bit at a time.
+The core releases buffer words to the ingress behind its reads. The released pointer aims at the first word that the next read of the VC may touch, two words below the committed start at most, and steps toward it by one word per core cycle so that its Gray code changes one bit at a time. The end FIFO's release pointer is its pop pointer, and the walker pops at most one entry per core cycle for the same reason.
 
 Flush handshake
 ~~~~~~~~~~~~~~~
@@ -214,7 +214,7 @@ Each buffer has a core-side state (run, drain, hold) and an ingress-side state (
 
 - A core reset puts the core side in hold at once. An ingress reset, seen through the core's reset-state synchronizer, moves it from run to drain.
 - In drain the VC is not ready. When no read of the VC is in progress, its read state is cleared (start 0, owed 0, at a packet start, end FIFO empty) and the core side enters hold.
-- In hold the core side waits for a synchronized ``ack`` while the ingress domain is out of reset, then returns to run.
+- In hold the core side waits until it has seen a synchronized ``ack`` with the ingress domain out of reset for 8 cycles, then returns to run. The 8 cycles let the cleared pointers cross the four-stage synchronizers first.
 - The ingress side starts in wait after its own reset, and enters wait from run when it sees ``flush``. In wait its pointers, residue and pad state are clear and ``srcK_ready`` is low. Seeing ``flush`` it moves to acknowledge, and seeing ``flush`` fall it moves to run.
 
 Both sides are therefore cleared before either runs again, and ``srcK_ready`` stays low until then.
