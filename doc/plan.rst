@@ -297,7 +297,7 @@ VC 0 is the sequence-controlled channel. Go-back-N is run by ``vcm_retransmit``.
 - V(S) is the sequence number for the next new or fill frame of VC 0, modulo 256. V(A) is the oldest unacknowledged frame. At most eight frames are outstanding, and the store is full when ``V(S) - V(A) = 8``.
 - A frame of VC 0 with N(S) = n is written into store slot ``n mod 8``. A slot holds 128 words, interleaved by word parity: even words in ``u_store_ram0`` and odd words in ``u_store_ram1``, each at row ``slot*64 + k/2``. The words are stored before the OCF and FECF are inserted.
 - A CLCW is a report for VC 0 when its control word type is 0, its COP in effect is 01 and its VCID is 0. Its report value N(R) is accepted when ``(N(R) - V(A)) mod 256 <= (V(S) - V(A)) mod 256``, and then V(A) becomes N(R), which releases every frame before it. Any other CLCW is ignored and counted.
-- An accepted report with the retransmit flag set and N(R) not equal to V(S) starts a replay from N(R) when none is running. While a replay is running such a report does not restart it, and only moves the replay pointer forward to N(R) when N(R) is ahead of it. A replay sends every outstanding frame from its pointer to V(S) - 1 in order, ahead of any new frame, and then ends.
+- An accepted report with the retransmit flag set and N(R) not equal to V(S) starts a replay from N(R) when none is running. While a replay is running a repeat request does not restart it. Every accepted report, with or without the retransmit flag, moves the replay pointer forward to N(R) when N(R) is ahead of it (measured from V(A) before the report), so a released frame is never replayed from its freed slot. A replay sends every outstanding frame from its pointer to V(S) - 1 in order, ahead of any new frame, and ends when the pointer reaches V(S).
 - Lockout and wait of the last accepted report hold back new and replayed VC 0 frames.
 - When frames are outstanding and no VC 0 frame has been sent for ``RTX_TIMEOUT`` latched frames (0 turns this off), a replay from V(A) starts. The count restarts when a VC 0 frame is sent or V(A) moves. Without it, a fade that loses all outstanding frames leaves the receiver reporting N(R) = V(A) with the retransmit flag clear for good, and VC 0 stops although every CLCW arrives.
 - A CLCW sampled at edge c affects the choice registered at edge c + 2, so a strobe sampled at edge c + 2 or later sees it. A report that arrives while a frame is latched acts on the next frame.
