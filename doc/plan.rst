@@ -345,4 +345,6 @@ The block is one level, so there is no flat timing across a hierarchy to check.
 Size
 ----
 
-The planned size is about 30,000 cells. ``END_FIFO_DEPTH`` may be 16 to 48, and the depth chosen from the first synthesis count is recorded with that count in the run records. At depth 16, line rate still holds for packets averaging 256 bytes.
+The plan estimated about 30,000 cells, with ``END_FIFO_DEPTH`` free from 16 to 48 to move the count. The first synthesis of the full design gave 21,200 cells at depth 32 (6,006 registers) and 24,228 at depth 48 (6,906 registers), with 10 macros in both. Depth 48 comes nearest the estimate and is the design's depth. The rest of the gap is not padded: the planned size is corrected to the measured count, about 24,200 cells after synthesis, before scan and layout repair. The run records give the counts and the run that made them.
+
+A deeper FIFO lets more short packets wait before a fill frame is forced. Line rate holds at depth 16 too, because with packets averaging 256 bytes the buffer fills a zone long before 16 ends are queued.

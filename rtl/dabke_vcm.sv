@@ -1,6 +1,6 @@
 // USLP virtual-channel multiplexer and transfer-frame generator.
 module dabke_vcm #(
-  parameter int END_FIFO_DEPTH = 32
+  parameter int END_FIFO_DEPTH = 48
 ) (
   // CLOCKS, RESETS AND TEST
   input  logic        clk_core,
