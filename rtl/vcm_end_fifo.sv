@@ -220,4 +220,12 @@ module vcm_end_fifo #(
   assign count = 6'(distance(wr_seen, rd_ptr));
   assign empty = (wr_seen == rd_ptr);
 
+  // POINTER CODES
+  // Each code that crosses to the other clock changes at most one bit a cycle, clears aside.
+  assert property (@(posedge wr_clk) disable iff (!wr_rst_n)
+    !$past(wr_clear) |-> $countones(wr_gray_xs ^ $past(wr_gray_xs)) <= 1);
+
+  assert property (@(posedge rd_clk) disable iff (!rd_rst_n)
+    !$past(rd_clear) && !$past(rd_clear, 2) |-> $countones(rd_gray_xs ^ $past(rd_gray_xs)) <= 1);
+
 endmodule

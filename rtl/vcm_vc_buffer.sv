@@ -449,4 +449,9 @@ module vcm_vc_buffer #(
     end
   end
 
+  // RELEASE CODE
+  // The released word pointer changes one bit a cycle except when hold clears it.
+  assert property (@(posedge clk_core) disable iff (!core_rst_n)
+    !$past(hold) |-> $countones(rel_gray_xs ^ $past(rel_gray_xs)) <= 1);
+
 endmodule
