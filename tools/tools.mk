@@ -32,7 +32,6 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # The checker refuses paths through the build link, so it runs in the real folder with its inputs one level down.
 EQ_DIR := build/eq
 EQ_JOB := tools/eqcheck/job.yaml.in
-EQ_GOLDEN_X := free
 comma := ,
 EQ_LIBS := $(subst ' ','$(comma) ',$(strip $(patsubst %,'%',$(SLOW_LIBS))))
 
@@ -45,8 +44,10 @@ eq: $(SYNTH_NETLIST)
 	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
 	python3 tools/eq_netlist.py $(NETLIST) $(EQ_DIR)/in/net.v $(TOP) scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	sed -e "s|@LIBERTY@|$(EQ_LIBS)|" \
-	  -e "s|@GOLDEN_X@|$(EQ_GOLDEN_X)|" $(EQ_JOB) > $(EQ_DIR)/job.yaml
+# An x that the RTL leaves (a read past the end of an array, say) may take any value in the netlist, and only then.
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings; then golden_x=dont_care; else golden_x=free; fi; \
+	  echo "golden_x: $$golden_x"; \
+	  sed -e "s|@LIBERTY@|$(EQ_LIBS)|" -e "s|@GOLDEN_X@|$$golden_x|" $(EQ_JOB) > $(EQ_DIR)/job.yaml
 	cd $$(readlink -f $(EQ_DIR)) && $(EQUIVALENCE) --config job.yaml
 
 # VERSIONS
