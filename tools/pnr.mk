@@ -1,0 +1,3 @@
+# PLACE AND ROUTE
+PNR := laypnr
+PNR_RUN := $(PNR) -exit -no_init -no_splash
