@@ -1,0 +1,107 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+read_db $layout_dir/2_2_scan_stitch.odb
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+set block [ord::get_db_block]
+set faults {}
+
+# CONSTRAINTS
+tee -quiet -variable sdc_log [list read_sdc $sdc_file]
+foreach line [split $sdc_log \n] {
+  if {[regexp -nocase {warning|error} $line]} {
+    lappend faults "constraints: $line"
+  }
+}
+set_timing_derate -early [expr {1.0 - $ocv_derate}]
+set_timing_derate -late [expr {1.0 + $ocv_derate}]
+source $rc_script
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# SUPPLIES
+global_connect
+foreach net_name {VDD VSS} {
+  if {[catch {check_power_grid -net $net_name} message]} {
+    lappend faults "supply $net_name: $message"
+  }
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      lappend faults "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $kind net"
+    }
+  }
+}
+
+# MACROS
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set core [$block getCoreArea]
+set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : ""}}] {}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend faults "macro $name lies outside the core"
+  }
+  if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+    lappend faults "macro $name is off the manufacturing grid"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend faults "macro $name is not fixed ([$inst getPlacementStatus])"
+  }
+  foreach other $macros {
+    if {$other ne $inst && [$other getName] > $name} {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "macros $name and [$other getName] overlap"
+      }
+    }
+  }
+}
+
+# TIMING
+estimate_parasitics -placement
+tee -quiet -variable unconstrained {check_setup -verbose -unconstrained_endpoints}
+if {[string trim $unconstrained] ne ""} {
+  lappend faults "unconstrained endpoints:\n$unconstrained"
+}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 3 > $layout_dir/3_place_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $layout_dir/3_place_timing.rpt
+
+tee -quiet -variable area_line {report_design_area}
+set summary [open $layout_dir/3_place.rpt w]
+puts $summary "slow corner, func, [expr {100 * $ocv_derate}]% OCV, placement parasitics"
+puts $summary [format "setup_wns_ns  %.3f" [sta::worst_slack -max]]
+puts $summary [format "setup_tns_ns  %.3f" [sta::total_negative_slack -max]]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set path [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack -to [get_clocks $name]]
+  if {[llength $path] > 0} {
+    puts $summary [format "setup_wns_%s_ns  %.3f" $name [get_property [lindex $path 0] slack]]
+  }
+}
+puts $summary [string trim $area_line]
+close $summary
+puts [exec cat $layout_dir/3_place.rpt]
+
+write_db $layout_dir/3_place.odb
+write_def $layout_dir/3_place.def
+write_verilog $layout_dir/3_place.v
+
+if {[llength $faults] > 0} {
+  error "placement fails:\n[join $faults \n]"
+}
