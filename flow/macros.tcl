@@ -29,8 +29,8 @@ if {[dict size $macros] != 10} {
 }
 
 # ROWS
-# Buffers at both ends, flush with the west and east core edges, and the store
-# in the middle. The two gaps of each row carry the ingress and output pins.
+# The VC buffers stand at both ends, flush with the west and east core edges,
+# and the store in the middle. The two gaps of each row carry the pins.
 proc snap_down {value step} {
   return [expr {($value / $step) * $step}]
 }

@@ -13,6 +13,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
+# Metal5 is used only over the SRAMs. Over the rows its straps would block the
+# via stacks from the Metal1 rails to TopMetal1, and the rails need nothing
+# more, because the TopMetal1 straps are fed along their whole length.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset [expr {$strap_tm1_pitch / 4.0}]
