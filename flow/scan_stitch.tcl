@@ -110,9 +110,9 @@ for {set chain [dict size $chains_of]} {$chain < $scan_chains} {incr chain} {
 }
 
 # ORDER BY LOCATION
-# A domain is cut into horizontal bands of equal count, one a chain. Each chain
-# runs east along the upper half of its band and back west along the lower
-# half, so that both ends lie near the scan pins on the west edge.
+# A domain is cut into horizontal bands of equal count, one for each chain. Each
+# chain runs east along the upper half of its band and back west along the
+# lower half, so that both ends lie near the scan pins on the west edge.
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
