@@ -36,12 +36,18 @@ foreach line [split $sdc_log "\n"] {
 }
 
 # EVERY ENDPOINT CONSTRAINED
-proc unconstrained {way ports} {
+# Objects pass when their paths all carry a constraint, the bound of a set_max_delay included.
+proc unconstrained {way objects} {
   set found {}
-  foreach port $ports {
-    foreach end [find_timing_paths $way $port -path_delay max -unconstrained -group_path_count 100000 -endpoint_path_count 1] {
+  foreach object $objects {
+    set ends [find_timing_paths $way $object -path_delay max -unconstrained -group_path_count 100000 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      lappend found [get_full_name $object]
+      continue
+    }
+    foreach end $ends {
       if {[$end is_unconstrained]} {
-        lappend found [get_full_name $port]
+        lappend found [get_full_name $object]
         break
       }
     }
@@ -49,11 +55,12 @@ proc unconstrained {way ports} {
   return $found
 }
 
-# Inputs without a delay pass only where set_max_delay bounds every path from them, as on the resets.
+# The timer's own lists are only a first cut: it names inputs that a set_max_delay bounds, calls the scan
+# inputs of the chain heads unconstrained though that bound covers them, and misses an output whose delay was unset.
 tee -quiet -variable setup_log {check_setup -unconstrained_endpoints -no_input_delay -verbose}
 set kind ""
 set inputs {}
-set loose {}
+set endpoints {}
 foreach line [split $setup_log "\n"] {
   if {[regexp {^Warning: There (?:is|are) \d+ (input port|unconstrained endpoint)} $line -> kind]} {
     continue
@@ -65,11 +72,11 @@ foreach line [split $setup_log "\n"] {
   if {$kind eq "input port"} {
     lappend inputs [get_ports $name]
   } else {
-    lappend loose $name
+    lappend endpoints [get_pins $name]
   }
 }
+set loose [unconstrained -to $endpoints]
 lappend loose {*}[unconstrained -from $inputs]
-# Every output is asked, since the timer's own list misses one whose delay was unset.
 lappend loose {*}[unconstrained -to [all_outputs]]
 if {[llength $loose]} {
   fail "[llength $loose] unconstrained ports or endpoints, such as [join [lrange $loose 0 4] {, }]"
