@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and reported faults they could show, each with its failing case. A second set of cases from a later reading of the plan is entered below from DR-11. Each row gives the fix that went into the specification and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A replay right after a new VC 0 frame reads the single-port store while the frame's last words are written to it, and N(R) can name that frame.
+     - serious
+     - Slots interleaved by word parity over the two store macros, reads an odd number of edges ahead of writes, and a one-word delay register for the writes when a late strobe would make them meet.
+     - bench ``replay`` (strobe spacings 128 to 133, N(R) naming the frame being written); RTL assertion in ``vcm_retransmit`` that no macro is read and written in one cycle; pipeline model
+   * - DR-2
+     - At a shallow end FIFO, short packets fill it below one data zone, and the VC and its source stall for good. 7-byte packets put two ends in one word.
+     - serious
+     - Fill frames: complete packets, then an idle packet to the zone end, carried into the next frame when under 7 bytes remain. The walker pops every end behind the start.
+     - bench ``packets`` (7-, 31- and 60-byte packets, the 32/3,840-byte mix) at depth 48. Depths 16 and 32 were run only in the buffer's unit simulation during design, which is not kept.
+   * - DR-3
+     - Back-to-back frames of one VC load state that the previous frame has not finished with, resending bytes under a valid FECF.
+     - serious
+     - The VC's next start is committed when a frame is latched. Readiness and the next load use it.
+     - bench ``packets`` and ``workload`` (one VC backlogged, frames back to back)
+   * - DR-4
+     - Output latency differed by frame kind and start offset, so consecutive frames left a gap or collided.
+     - serious
+     - One fixed latency for every kind, reads one word ahead.
+     - bench ``frame_mix`` (every order of new, fill, replay and idle frames, start offsets 0 to 7) with the latency and no-gap check in every run
+   * - DR-5
+     - The commonest CLCW, N(R) = V(S), lay outside the acceptance window, so the store filled for good.
+     - serious
+     - Accept N(R) when ``(N(R) - V(A)) mod 256 <= (V(S) - V(A)) mod 256``.
+     - message model (both boundaries); bench ``clcw``
+   * - DR-6
+     - A one-domain reset let the other side compare against a cleared pointer and send old RAM contents.
+     - serious
+     - Flush handshake with masks through two-stage synchronizers, pointers through four-stage ones, pointers cleared only after the frame in flight.
+     - bench ``reset_core``, ``reset_ingress`` and ``reset_min``
+   * - DR-7
+     - A register reset during a handshake could turn the access into a write of mixed address and data.
+     - minor
+     - No reset on the register-side holding registers. No new request until the synchronized acknowledge reads 0.
+     - bench ``reset_reg`` (reset asserted in each core cycle of a write handshake)
+   * - DR-8
+     - North-row macros in MX faced their pins to the die edge, needing over 500 um of read-data wire against about 250 um allowed.
+     - serious
+     - North row R0, south row MX.
+     - CI floorplan check; placed layout picture
+   * - DR-9
+     - The size estimate could not reach 30,000 cells through the FIFO depth.
+     - serious
+     - Depth set from the first synthesis count (48), and the planned size corrected to the measured count.
+     - first synthesis run record
+   * - DR-10
+     - A burst ending short of a zone was never sent.
+     - minor
+     - Per-VC fill timer, set by register.
+     - bench ``fill``
+   * - DR-11
+     - All eight outstanding VC 0 frames are lost in a fade. The receiver sees no later frame, reports N(R) = V(A) without the retransmit flag, and VC 0 stops for good while every CLCW arrives.
+     - serious
+     - Replay from V(A) after ``RTX_TIMEOUT`` latched frames without a VC 0 frame.
+     - message model (stalls with the timeout off, progresses with it on); bench ``replay``
+   * - DR-12
+     - A packet whose last bytes sit in the ingress residue is either sent with old bytes or never sent, because its end entry is published before its last word is written.
+     - serious
+     - A packet counts as complete only when its last word is written. After 64 idle ingress cycles the residue is closed with an idle packet of 7 to 14 bytes.
+     - bench ``fill`` (a 100-byte packet followed by silence)
+   * - DR-13
+     - A reset of one domain changed logic in the other asynchronously, so a register there could capture a mixed value.
+     - serious
+     - The other domain sees each reset only through a synchronizer, and uses it as a synchronous clear and mask. Pointer synchronizers are two stages longer than the mask's.
+     - sign-off crossing check (structure); bench ``reset_core`` and ``reset_ingress``. Zero-delay simulation cannot show metastability, so the timing side rests on the synchronizer structure.
+   * - DR-14
+     - Popping two end entries in one cycle moves the Gray read pointer two steps, and the ingress can read a value one entry too free.
+     - serious
+     - The walker pops one entry per cycle and its pop pointer is the release pointer.
+     - RTL assertion in ``vcm_end_fifo`` that each crossing code changes one bit a cycle; bench ``packets`` (7-byte packets)
+   * - DR-15
+     - Word 0 was loaded at edge 9, so the terminal could first capture it at edge 10, one cycle past the limit.
+     - serious
+     - Word 0 is loaded at edge 8 and captured at edge 9. The read addresses are loaded at edge 1.
+     - latency check in every bench run
+   * - DR-16
+     - After a core reset alone, the router continues a cut packet, and its remainder is taken as a new packet.
+     - serious
+     - A per-source packet-position flag that only the ingress reset clears. The rest of a cut packet is discarded.
+     - bench ``reset_core`` (core reset in mid-packet; the first packet afterwards is whole)
