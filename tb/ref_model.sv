@@ -515,7 +515,7 @@ package vcm_ref_pkg;
     bit [7:0] offset_seen_new, offset_seen_fill;
     realtime ready_margin = 1500.0;
     bit idle_check_on = 1;
-    int expect_kind[$];                 // directed: VCID of the next frames, -2 for any replay
+    int expect_kind[$];                 // directed: VCID of the next frames, -2 for a replay, -3 for anything but VC 0
 
     function new(string test_name, string inject);
       this.test_name = test_name;
@@ -611,13 +611,15 @@ package vcm_ref_pkg;
     endfunction
 
     // The first edge after power-on is not judged, because a reset held from time 0 acts only at an edge.
-    function void ingress_edge(int k, bit ready, bit rst_core_n, bit rst_ingress_n);
+    function void ingress_edge(int k, logic ready, bit rst_core_n, bit rst_ingress_n);
       if (need_low[k] && rst_core_n && rst_ingress_n && !ready)
         need_low[k] = 0;
       if (ingress_edges[k] < 2)
         ingress_edges[k]++;
       if (ingress_edges[k] < 2)
         return;
+      if ($isunknown(ready))
+        fail($sformatf("src%0d_ready unknown", k));
       if (!rst_ingress_n && ready)
         fail($sformatf("src%0d_ready is high during rst_ingress_n", k));
       if (core_reset_edges > 4 && ready)
@@ -666,7 +668,7 @@ package vcm_ref_pkg;
     endfunction
 
     // CORE EDGE
-    function void core_edge(bit rst_n, bit pull, bit valid, bit sof, bit [63:0] data,
+    function void core_edge(bit rst_n, bit pull, bit valid, bit sof, logic [63:0] data,
                             bit clcw_valid, bit [31:0] clcw_data);
       frame_record frame;
       cycle++;
@@ -702,7 +704,9 @@ package vcm_ref_pkg;
       if ($isunknown({valid, sof}))
         fail("tx_valid or tx_sof unknown");
       if (frame == null) begin
-        if (valid || sof || data != 0)
+        if ($isunknown(data))
+          fail("tx_data unknown outside a frame");
+        else if (valid || sof || data != 0)
           fail($sformatf("output outside a frame: tx_valid %0d tx_sof %0d tx_data %016x", valid, sof, data));
       end else begin
         int word = int'(cycle - frame.strobe_cycle - FIRST_WORD_EDGE);
@@ -791,9 +795,15 @@ package vcm_ref_pkg;
       end
       if (expect_kind.size() > 0) begin
         int wanted = expect_kind.pop_front();
-        if (wanted == -2 ? (vcid != 0 || count == rtx.vs) : (wanted != vcid))
+        bit wrong;
+        case (wanted)
+          -2: wrong = vcid != 0 || count == rtx.vs;
+          -3: wrong = vcid == 0;
+          default: wrong = vcid != wanted;
+        endcase
+        if (wrong)
           fail($sformatf("frame %0d: VCID %0d N(S) %0d, expected %s", frame.serial, vcid, count,
-                         wanted == -2 ? "a replay" : $sformatf("VCID %0d", wanted)));
+                         wanted == -2 ? "a replay" : wanted == -3 ? "no VC 0 frame" : $sformatf("VCID %0d", wanted)));
       end
       if (vcid == 0) begin
         if (frame.replay_required) begin

@@ -599,7 +599,9 @@ module tb_dabke_vcm;
     longint first_cycle;
     real share;
     configure();
-    set_weights(weights[0], weights[1], weights[2], weights[3]);
+
+    // a weight of 0 counts as 1
+    set_weights(weights[0], 0, weights[2], weights[3]);
     if (inject == "share") begin
       $display("inject: shares compared with weights 1, 1, 3, 2");
       weights = '{1, 1, 3, 2};
@@ -812,6 +814,22 @@ module tb_dabke_vcm;
     if (sb.expect_kind.size() != 0)
       sb.fail("directed frame order not reached");
 
+    // one packet of the greatest length, far longer than the buffer
+    reg_write(REG_FILL_TIMER0 + 2, 2);
+    begin
+      longint taken = src_taken_bytes[2];
+      src_script[2] = '{65542};
+      strobes_every(STROBE_SPACING);
+      while (src_taken_bytes[2] < taken + 65542)
+        frames(1);
+      frames(6);
+    end
+    quiet();
+    reg_write(REG_FILL_TIMER0 + 2, 0);
+    if (sb.streams[2].unsent() != 0)
+      sb.fail($sformatf("packet of 65,542 bytes not sent whole: %0d of %0d bytes taken, %0d sent", sb.streams[2].packets[0].accepted,
+                        sb.streams[2].packets[0].length, sb.streams[2].position));
+
     // 7-, 31- and 60-byte packets, and 32-byte packets with a 3,840-byte one
     rx_on = 1;
     source_set(1, 7, 7, 0);
@@ -916,6 +934,50 @@ module tb_dabke_vcm;
     check_rtx_status("after a report at V(S)");
     reg_expect(REG_CLCW_IGNORED, 32'(sb.clcw_ignored), " after out-of-window and foreign reports");
 
+    // a report acts on a strobe two edges after it is sampled, and not one edge after
+    src_on[1] = 0;
+    core_cycles(600);
+    send_clcw(clcw(vs, 0, 1, 0));
+    core_cycles(1);
+    sb.expect_kind = '{-3};
+    strobe_next();
+    core_cycles(STROBE_SPACING + 20);
+    send_clcw(clcw(vs, 0));
+    core_cycles(STROBE_SPACING);
+    send_clcw(clcw(vs, 0, 1, 0));
+    sb.expect_kind = '{0};
+    strobe_next();
+    core_cycles(STROBE_SPACING + 20);
+    send_clcw(clcw(vs, 0));
+    core_cycles(STROBE_SPACING);
+    vs = sb.rtx.vs;
+    sb.expect_kind = '{0};
+    strobe_next();
+    core_cycles(STROBE_SPACING + 20);
+    send_clcw(clcw(vs, 1));
+    core_cycles(1);
+    sb.expect_kind = '{-2};
+    strobe_next();
+    core_cycles(STROBE_SPACING + 20);
+    send_clcw(clcw(vs + 1, 0));
+    core_cycles(STROBE_SPACING);
+    vs = sb.rtx.vs;
+    sb.expect_kind = '{0};
+    strobe_next();
+    core_cycles(STROBE_SPACING + 20);
+    send_clcw(clcw(vs, 1));
+    sb.expect_kind = '{0, -2};
+    strobe_next();
+    core_cycles(STROBE_SPACING - 1);
+    strobe_next();
+    core_cycles(STROBE_SPACING + 20);
+    if (sb.expect_kind.size() != 0)
+      sb.fail("frames around the report timing not seen");
+    vs = sb.rtx.vs;
+    send_clcw(clcw(vs, 0));
+    src_on[1] = 1;
+    core_cycles(20);
+
     // lockout, then wait, hold VC 0
     send_clcw(clcw(vs, 0, 1, 0));
     core_cycles(20);
@@ -965,8 +1027,11 @@ module tb_dabke_vcm;
 
     // a release that passes the replay pointer moves it
     rx_on = 0;
-    frames(6);
+    reg_write(REG_CTRL, 32'h1);
+    src_gap[0] = 0;
+    frames(10);
     quiet();
+    reg_write(REG_CTRL, 32'hF);
     if (sb.rtx.outstanding() < 5)
       sb.fail($sformatf("only %0d frames outstanding before the release test", sb.rtx.outstanding()));
     vs = sb.rtx.va;
