@@ -63,11 +63,9 @@ set_max_delay 8.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # SCAN DATA
-# The scan pins carry nothing in this mode, and a chain may start or end in any of the three domains, so they are bounded like asynchronous pins.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-# No hold check on an idle scan input.
-set_false_path -hold -from [get_ports {scan_in[*]}]
-# The chain's last flop drives its scan output in every mode, but nothing samples it outside shift.
+# The chip holds the scan inputs low outside test, and the flops ignore them while scan_en is low.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+# The last flop of each chain still drives its scan output, which nothing samples outside shift and whose chain may lie in any domain, so it is bounded like an asynchronous pin.
 set_max_delay 8.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # No hold check on an idle scan output.
 set_false_path -hold -to [get_ports {scan_out[*]}]
