@@ -329,8 +329,8 @@ Collisions
      - The latched replay is sent. The pointer then moves to the later of the next frame and N(R).
    * - strobe during a frame
      - Ignored and counted if fewer than 128 cycles after the accepted strobe. Otherwise accepted, and the new frame follows with no gap or overlap.
-   * - strobe in the first cycle after a core reset ends
-     - Accepted. An idle frame is sent, since no VC is ready yet.
+   * - strobe in the first cycle after a core reset ends (the third ``clk_core`` edge after ``rst_core_n`` rises)
+     - Accepted. An idle frame is sent, since no VC is ready yet. A strobe at the first or second edge is not seen, since the core is still in reset.
    * - ``rst_reg_n`` during a handshake
      - The access is performed once with its true address and data, or not at all. No other register changes.
    * - ``rst_core_n`` during a register handshake

@@ -32,6 +32,8 @@ The three clocks are mutually asynchronous. No clock is divided or generated ins
 
 Each domain has an active-low reset, asserted asynchronously and released through a two-flop reset synchronizer (``vcm_reset_sync``) in its own domain. ``test_mode`` bypasses the synchronizers so that scan controls the resets directly.
 
+A domain's reset ends at the second rising edge of its clock after its pin rises, when the synchronizer releases it. The first transfer that the domain can take is at the third rising edge after the pin rises. Until then every port of the domain is in reset and takes nothing: a strobe or register request is not seen, and ``srcK_ready`` is low.
+
 A reset of one domain reaches another domain only through a synchronizer. Its effect there is a synchronous clear or mask, never an asynchronous one.
 
 .. list-table:: Effect of each reset applied alone
@@ -190,7 +192,7 @@ Each ``vcm_ingress`` registers its source's beat at the north edge and packs the
 
 Each packet pushes one entry into the VC's end FIFO when its end-of-packet beat is accepted. The entry is the byte offset just past the packet's last byte, 12 bits plus a wrap bit. The buffer's write pointer that the core sees counts whole words only.
 
-A packet is complete when its end entry is published and the written words cover its last byte. If a residue has waited ``RESIDUE_WAIT`` (64) ingress cycles with no new beat, the ingress appends an idle packet of 7 to 14 bytes that ends on a word boundary, and pushes its end entry. The last packet of a burst then becomes complete. The pad length is 7 for a residue of 1 byte and 16 minus the residue for 2 to 7 bytes.
+A packet is complete when its end entry is published and the written words cover its last byte. If a residue has waited ``RESIDUE_WAIT`` (64) ingress cycles in which the source offered no beat, the ingress appends an idle packet of 7 to 14 bytes that ends on a word boundary, and pushes its end entry. The last packet of a burst then becomes complete. The pad length is 7 for a residue of 1 byte and 16 minus the residue for 2 to 7 bytes.
 
 ``srcK_ready`` is registered. It is high only when the buffer has at least 4 free words and the end FIFO at least 4 free entries, no pad is being written, and the buffer's flush handshake is in the run state. Four beats can be in flight between the ready register and the packer, and each can end a packet, which sets the entry margin.
 

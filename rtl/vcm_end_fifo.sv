@@ -139,6 +139,7 @@ module vcm_end_fifo #(
 
     vcm_clock_gate u_gate (
       .clk     (wr_clk),
+      .rst_n   (wr_rst_n),
       .enable  (push && (wr_index == IDX_BITS'(i))),
       .scan_en (scan_en),
       .gclk    (entry_clk)
@@ -222,10 +223,11 @@ module vcm_end_fifo #(
 
   // POINTER CODES
   // Each code that crosses to the other clock changes at most one bit a cycle, clears aside.
+  // Every check here looks one cycle back, so that a reset arriving after a random start disables it.
   assert property (@(posedge wr_clk) disable iff (!wr_rst_n)
-    !$past(wr_clear) |-> $countones(wr_gray_xs ^ $past(wr_gray_xs)) <= 1);
+    1'b1 |=> $past(wr_clear, 2) || $countones($past(wr_gray_xs) ^ $past(wr_gray_xs, 2)) <= 1);
 
   assert property (@(posedge rd_clk) disable iff (!rd_rst_n)
-    !$past(rd_clear) && !$past(rd_clear, 2) |-> $countones(rd_gray_xs ^ $past(rd_gray_xs)) <= 1);
+    1'b1 |=> $past(rd_clear, 2) || $past(rd_clear, 3) || $countones($past(rd_gray_xs) ^ $past(rd_gray_xs, 2)) <= 1);
 
 endmodule

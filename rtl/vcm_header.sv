@@ -35,6 +35,7 @@ module vcm_header (
 
   vcm_clock_gate u_latch_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (frame_latch),
     .scan_en (scan_en),
     .gclk    (latch_clk)
@@ -83,6 +84,7 @@ module vcm_header (
 
   vcm_clock_gate u_idle_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (idle_step),
     .scan_en (scan_en),
     .gclk    (idle_clk)
@@ -107,6 +109,7 @@ module vcm_header (
 
     vcm_clock_gate u_gate (
       .clk     (clk),
+      .rst_n   (rst_n),
       .enable  (vc_step),
       .scan_en (scan_en),
       .gclk    (vc_clk)
@@ -225,6 +228,7 @@ module vcm_header (
 
   vcm_clock_gate u_ocf_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (word_first),
     .scan_en (scan_en),
     .gclk    (ocf_clk)

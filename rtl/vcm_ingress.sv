@@ -57,6 +57,7 @@ module vcm_ingress (
 
   vcm_clock_gate u_in_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (accept),
     .scan_en (scan_en),
     .gclk    (in_clk)
@@ -97,8 +98,9 @@ module vcm_ingress (
   logic       waiting;
   logic       pad_go;
 
+  // Only cycles in which the source offers nothing count, so backpressure never pads.
   assign waiting = run && (pad_state == PAD_IDLE) && (hold_count != 3'd0)
-                   && !in_packet && !in_valid && !accept;
+                   && !in_packet && !in_valid && !accept && !src_valid;
   assign pad_go = waiting && room && (wait_count == 6'(RESIDUE_WAIT - 1));
 
   always_comb begin
@@ -188,6 +190,7 @@ module vcm_ingress (
 
   vcm_clock_gate u_hold_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (beat_valid || flush),
     .scan_en (scan_en),
     .gclk    (hold_clk)

@@ -86,9 +86,6 @@ module vcm_regs (
   end
 
   // CONFIGURATION REGISTERS
-  // Gates of registers that reset to a nonzero value also open during reset.
-  // A two-state simulator starts with the reset already low, gives no reset
-  // edge, and would otherwise leave these registers at zero.
   logic ctrl_clk;
   logic scid_clk;
   logic ocf_clk;
@@ -96,7 +93,8 @@ module vcm_regs (
 
   vcm_clock_gate u_ctrl_gate (
     .clk     (clk),
-    .enable  ((write && addr_xs == ADDR_CTRL) || !rst_n),
+    .rst_n   (rst_n),
+    .enable  (write && addr_xs == ADDR_CTRL),
     .scan_en (scan_en),
     .gclk    (ctrl_clk)
   );
@@ -111,6 +109,7 @@ module vcm_regs (
 
   vcm_clock_gate u_scid_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (write && addr_xs == ADDR_SCID),
     .scan_en (scan_en),
     .gclk    (scid_clk)
@@ -126,6 +125,7 @@ module vcm_regs (
 
   vcm_clock_gate u_ocf_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (write && addr_xs == ADDR_OCF),
     .scan_en (scan_en),
     .gclk    (ocf_clk)
@@ -147,7 +147,8 @@ module vcm_regs (
 
     vcm_clock_gate u_weight_gate (
       .clk     (clk),
-      .enable  ((write && addr_xs == ADDR_WEIGHT0 + 8'(v)) || !rst_n),
+      .rst_n   (rst_n),
+      .enable  (write && addr_xs == ADDR_WEIGHT0 + 8'(v)),
       .scan_en (scan_en),
       .gclk    (weight_clk)
     );
@@ -164,6 +165,7 @@ module vcm_regs (
 
     vcm_clock_gate u_fill_gate (
       .clk     (clk),
+      .rst_n   (rst_n),
       .enable  (write && addr_xs == ADDR_FILL_TIMER0 + 8'(v)),
       .scan_en (scan_en),
       .gclk    (fill_clk)
@@ -182,7 +184,8 @@ module vcm_regs (
 
   vcm_clock_gate u_rtx_timeout_gate (
     .clk     (clk),
-    .enable  ((write && addr_xs == ADDR_RTX_TIMEOUT) || !rst_n),
+    .rst_n   (rst_n),
+    .enable  (write && addr_xs == ADDR_RTX_TIMEOUT),
     .scan_en (scan_en),
     .gclk    (rtx_timeout_clk)
   );
@@ -211,6 +214,7 @@ module vcm_regs (
 
     vcm_clock_gate u_gate (
       .clk     (clk),
+      .rst_n   (rst_n),
       .enable  (event_step[e]),
       .scan_en (scan_en),
       .gclk    (event_clk)
@@ -265,6 +269,7 @@ module vcm_regs (
 
   vcm_clock_gate u_read_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (perform && !we_xs),
     .scan_en (scan_en),
     .gclk    (read_clk)

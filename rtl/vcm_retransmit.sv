@@ -297,6 +297,7 @@ module vcm_retransmit (
 
   vcm_clock_gate u_delay_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (write_delayed),
     .scan_en (scan_en),
     .gclk    (delay_clock)
@@ -356,6 +357,7 @@ module vcm_retransmit (
 
     vcm_clock_gate u_capture_gate (
       .clk     (clk),
+      .rst_n   (rst_n),
       .enable  (capture_load[m]),
       .scan_en (scan_en),
       .gclk    (capture_clock[m])
@@ -400,26 +402,30 @@ module vcm_retransmit (
   assign store_rdata = capture_odd ? capture[1] : capture[0];
 
   // CHECKS
+  // Each check looks one cycle back, so that a reset arriving after a random start disables it.
   // verilator lint_off SYNCASYNCNET
   for (genvar m = 0; m < 2; m++) begin : g_port_check
-    assert property (@(posedge clk) disable iff (!rst_n) !(read_go[m] && write_go[m]))
+    assert property (@(posedge clk) disable iff (!rst_n)
+      1'b1 |=> !($past(read_go[m]) && $past(write_go[m])))
       else $error("store macro %0d read and written in one cycle", m);
   end
 
   // A second clash in one frame, or a new frame starting behind a delayed one, would need a
   // second word of delay.
   assert property (@(posedge clk) disable iff (!rst_n)
-    write_delayed && write_run && read_run |-> write_word[0] != read_word[0])
+    1'b1 |=> !($past(write_delayed) && $past(write_run) && $past(read_run)) || ($past(write_word[0]) != $past(read_word[0])))
     else $error("store delay register would hold two words");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    write_start[3] && write_run |-> write_word == 7'd127 && !clash && !write_delayed)
+    1'b1 |=> !($past(write_start[3]) && $past(write_run)) || ($past(write_word) == 7'd127 && !$past(clash) && !$past(write_delayed)))
     else $error("store delay register would hold two words");
 
-  assert property (@(posedge clk) disable iff (!rst_n) replay_running |-> replay_ptr != vs)
+  assert property (@(posedge clk) disable iff (!rst_n)
+    1'b1 |=> !$past(replay_running) || ($past(replay_ptr) != $past(vs)))
     else $error("replay running with its pointer at V(S)");
 
-  assert property (@(posedge clk) disable iff (!rst_n) vs - va <= 8'd8)
+  assert property (@(posedge clk) disable iff (!rst_n)
+    1'b1 |=> $past(vs - va) <= 8'd8)
     else $error("more than eight frames outstanding");
   // verilator lint_on SYNCASYNCNET
 

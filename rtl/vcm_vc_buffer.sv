@@ -434,6 +434,7 @@ module vcm_vc_buffer #(
 
   vcm_clock_gate u_units_gate (
     .clk     (clk_core),
+    .rst_n   (core_rst_n),
     .enable  (units_enable),
     .scan_en (scan_en),
     .gclk    (units_clk)
@@ -452,6 +453,6 @@ module vcm_vc_buffer #(
   // RELEASE CODE
   // The released word pointer changes one bit a cycle except when hold clears it.
   assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    !$past(hold) |-> $countones(rel_gray_xs ^ $past(rel_gray_xs)) <= 1);
+    1'b1 |=> $past(hold, 2) || $countones($past(rel_gray_xs) ^ $past(rel_gray_xs, 2)) <= 1);
 
 endmodule
