@@ -1,4 +1,3 @@
-# Run as: openroad -exit checks/place_check.tcl, with PLACE_DEF, MODE_SDC and, for a test case, DAMAGE set.
 source flow/settings.tcl
 
 set def_file $::env(PLACE_DEF)
@@ -55,8 +54,8 @@ proc unconstrained {way objects} {
   return $found
 }
 
-# The timer's own lists are only a first cut: it names inputs that a set_max_delay bounds, calls the scan
-# inputs of the chain heads unconstrained though that bound covers them, and misses an output whose delay was unset.
+# The timer's lists are confirmed path by path. They name inputs that a set_max_delay bounds and endpoints
+# that only such a bound covers, and they miss an output whose delay was unset.
 tee -quiet -variable setup_log {check_setup -unconstrained_endpoints -no_input_delay -verbose}
 set kind ""
 set inputs {}
