@@ -24,6 +24,11 @@ set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+set outside {}
+foreach clock {clk_core clk_ingress clk_reg} {
+  dict set outside $clock [at_mean_arrival $clock]
+}
+
 # SCAN DATA
 # Each chain stays in one domain, so each scan pin is timed against the clock of the flops that it meets. A pin that meets no flop yet is timed against clk_core.
 set register_clock {}
@@ -44,40 +49,40 @@ proc chain_clock {cells register_clock} {
 }
 
 foreach port [get_ports {scan_in[*]}] {
-  set outside [at_mean_arrival [chain_clock [get_fanout -from $port -endpoints_only -flat -only_cells] $register_clock]]
-  set_input_delay {*}$outside -max 16.0 $port
-  set_input_delay {*}$outside -min 0.0 $port
+  set reference [dict get $outside [chain_clock [get_fanout -from $port -endpoints_only -flat -only_cells] $register_clock]]
+  set_input_delay {*}$reference -max 16.0 $port
+  set_input_delay {*}$reference -min 0.0 $port
 }
 foreach port [get_ports {scan_out[*]}] {
-  set outside [at_mean_arrival [chain_clock [get_fanin -to $port -startpoints_only -flat -only_cells] $register_clock]]
-  set_output_delay {*}$outside -max 16.0 $port
-  set_output_delay {*}$outside -min 0.0 $port
+  set reference [dict get $outside [chain_clock [get_fanin -to $port -startpoints_only -flat -only_cells] $register_clock]]
+  set_output_delay {*}$reference -max 16.0 $port
+  set_output_delay {*}$reference -min 0.0 $port
 }
 
 # FUNCTIONAL PORTS
 set ingress_in [get_ports {src*_valid src*_data[*] src*_bytes[*] src*_eop}]
 set ingress_out [get_ports src*_ready]
-set outside [at_mean_arrival clk_ingress]
-set_input_delay {*}$outside -max 16.0 $ingress_in
-set_input_delay {*}$outside -min 0.0 $ingress_in
-set_output_delay {*}$outside -max 16.0 $ingress_out
-set_output_delay {*}$outside -min 0.0 $ingress_out
+set reference [dict get $outside clk_ingress]
+set_input_delay {*}$reference -max 16.0 $ingress_in
+set_input_delay {*}$reference -min 0.0 $ingress_in
+set_output_delay {*}$reference -max 16.0 $ingress_out
+set_output_delay {*}$reference -min 0.0 $ingress_out
 
 set core_in [get_ports {tx_pull clcw_valid clcw_data[*]}]
 set core_out [get_ports {tx_data[*] tx_valid tx_sof}]
-set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max 16.0 $core_in
-set_input_delay {*}$outside -min 0.0 $core_in
-set_output_delay {*}$outside -max 16.0 $core_out
-set_output_delay {*}$outside -min 0.0 $core_out
+set reference [dict get $outside clk_core]
+set_input_delay {*}$reference -max 16.0 $core_in
+set_input_delay {*}$reference -min 0.0 $core_in
+set_output_delay {*}$reference -max 16.0 $core_out
+set_output_delay {*}$reference -min 0.0 $core_out
 
 set reg_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set reg_out [get_ports {reg_ack reg_rdata[*]}]
-set outside [at_mean_arrival clk_reg]
-set_input_delay {*}$outside -max 16.0 $reg_in
-set_input_delay {*}$outside -min 0.0 $reg_in
-set_output_delay {*}$outside -max 16.0 $reg_out
-set_output_delay {*}$outside -min 0.0 $reg_out
+set reference [dict get $outside clk_reg]
+set_input_delay {*}$reference -max 16.0 $reg_in
+set_input_delay {*}$reference -min 0.0 $reg_in
+set_output_delay {*}$reference -max 16.0 $reg_out
+set_output_delay {*}$reference -min 0.0 $reg_out
 
 # RESETS
 set resets [get_ports {rst_core_n rst_ingress_n rst_reg_n}]
