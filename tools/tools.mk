@@ -1,8 +1,6 @@
 # TOOLS
 SYNTHESIS := gatesyn
 EQUIVALENCE := eqcheck
-ROUTER := laypnr
-SIMULATOR := poppy
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIBS := \
@@ -55,8 +53,8 @@ eq: $(SYNTH_NETLIST)
 tool-versions:
 	$(SYNTHESIS) --version
 	$(EQUIVALENCE) --version
-	$(ROUTER) -version
-	$(SIMULATOR) --version
+	laypnr -version
+	poppy --version
 
 # BAD INPUT CASES
 # A netlist with one gate swapped must be found unequal, not merely fail to run.
