@@ -16,6 +16,7 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/layout.mk
 -include tb/bench.mk
+-include checks/checks.mk
 
 # The layout flow names its placed database and netlist; without it the checks below fail for want of them.
 PLACE_TARGET ?= place
