@@ -19,8 +19,8 @@ module tb_dabke_vcm;
   localparam realtime INGRESS_RESET_NS = 80.0;
   localparam realtime REG_RESET_NS = 160.0;
 
-  // Must follow the design's END_FIFO_DEPTH, which the bench may not read.
-  localparam int END_FIFO_DEPTH = 32;
+  // Must equal the default END_FIFO_DEPTH of dabke_vcm, which the bench may neither read nor override.
+  localparam int END_FIFO_DEPTH = 48;
 
   initial begin
     #0.7;
