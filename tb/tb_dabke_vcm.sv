@@ -343,32 +343,28 @@ module tb_dabke_vcm;
 
   // REGISTER PORT
   realtime ack_seen_time;
-  // With at_once set, the request is raised at the call, between edges of clk_reg.
+  // The controller drives and samples the port at falling edges of clk_reg, clear of the edges at which
+  // the design samples it. With at_once set, the request is raised at the call instead.
   task automatic reg_access(input bit write, input int index, input bit [31:0] value, output bit [31:0] data,
                             output bit done, input bit at_once = 0);
     int waited = 0;
     done = 0;
     data = 0;
-    if (at_once) begin
-      reg_we = write;
-      reg_addr = 8'(index);
-      reg_wdata = value;
-      reg_req = 1;
-    end else begin
-      @(posedge clk_reg);
+    if (!at_once) begin
+      @(negedge clk_reg);
       while (!rst_reg_n)
-        @(posedge clk_reg);
-      reg_we <= write;
-      reg_addr <= 8'(index);
-      reg_wdata <= value;
-      reg_req <= 1;
+        @(negedge clk_reg);
     end
+    reg_we = write;
+    reg_addr = 8'(index);
+    reg_wdata = value;
+    reg_req = 1;
     if (write)
       sb.write_begin(index, value);
     forever begin
-      @(posedge clk_reg);
+      @(negedge clk_reg);
       if (!rst_reg_n) begin
-        reg_req <= 0;
+        reg_req = 0;
         if (write)
           sb.write_end(index, 0);
         return;
@@ -377,18 +373,18 @@ module tb_dabke_vcm;
         break;
       if (++waited > 400) begin
         sb.fail($sformatf("register %02x: no acknowledge", index));
-        reg_req <= 0;
+        reg_req = 0;
         return;
       end
     end
     data = reg_rdata;
     ack_seen_time = $realtime;
-    reg_req <= 0;
+    reg_req = 0;
     if (write)
       sb.write_end(index, 1);
     waited = 0;
     do begin
-      @(posedge clk_reg);
+      @(negedge clk_reg);
       waited++;
     end while (reg_ack !== 1'b0 && rst_reg_n && waited < 400);
     if (waited >= 400)
@@ -1317,6 +1313,7 @@ module tb_dabke_vcm;
   endtask
 
   task automatic test_reset_reg();
+    int handshake = 26;                 // core cycles from the request until the controller sees reg_ack
     bit [31:0] values [int];
     bit [31:0] data;
     bit done;
@@ -1326,7 +1323,7 @@ module tb_dabke_vcm;
     strobes_every(STROBE_SPACING);
 
     // assertion in each core cycle of a write, then of a read
-    for (int offset = 0; offset < 34; offset++) begin
+    for (int offset = 0; offset < 2 * handshake; offset++) begin
       for (int index = REG_CTRL; index <= REG_RTX_TIMEOUT; index++) begin
         values[index] = (index == REG_CTRL) ? 32'hF : ((index * 32'h0101_0101 + offset) & register_mask(index));
         if (index >= REG_WEIGHT0 && index < REG_WEIGHT0 + 4)
@@ -1338,18 +1335,18 @@ module tb_dabke_vcm;
         reg_write(index, values[index]);
       end
       fork
-        reg_access(offset >= 17 ? 0 : 1, REG_WEIGHT0 + 2, 32'h0000_00C7, data, done);
+        reg_access(offset >= handshake ? 0 : 1, REG_WEIGHT0 + 2, 32'h0000_00C7, data, done);
         begin
           @(posedge reg_req);
-          #(((offset % 17) * core_period) + 0.4);
+          #(((offset % handshake) * core_period) + 0.4);
           pulse_reg_reset();
         end
       join
       @(posedge clk_reg);
       reg_read(REG_WEIGHT0 + 2, data);
       sb.resolve(REG_WEIGHT0 + 2, data);
-      if (data != values[REG_WEIGHT0 + 2] && !(offset < 17 && data == 32'hC7))
-        sb.fail($sformatf("WEIGHT2 reads %08x after a register reset %0d cycles into its access", data, offset % 17));
+      if (data != values[REG_WEIGHT0 + 2] && !(offset < handshake && data == 32'hC7))
+        sb.fail($sformatf("WEIGHT2 reads %08x after a register reset %0d cycles into its access", data, offset % handshake));
       for (int index = REG_CTRL; index <= REG_RTX_TIMEOUT; index++)
         if (index != REG_WEIGHT0 + 2)
           reg_expect(index, values[index], $sformatf(" after a register reset in the access to WEIGHT2 (offset %0d)", offset));
