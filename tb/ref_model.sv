@@ -14,6 +14,9 @@ package vcm_ref_pkg;
   localparam int FIRST_WORD_EDGE = 9;
   localparam int STROBE_SPACING = 128;
 
+  // A domain is still in reset at the first two edges after its pin rises.
+  localparam int RELEASE_EDGES = 2;
+
   // REGISTER INDICES
   localparam int REG_ID = 'h00;
   localparam int REG_CTRL = 'h01;
@@ -502,10 +505,14 @@ package vcm_ref_pkg;
     int source_epoch[4];
     bit need_low[4];
     int ingress_edges[4];
+    int ingress_release_edges[4];
     int packets_made[4];
     int core_reset_edges;
+    int core_release_edges;
+    int core_reset_tail = RELEASE_EDGES;  // edges after rst_core_n rises that are still in reset
 
     // statistics
+    frame_kind_t kind_names[5] = '{KIND_NONE, KIND_NEW, KIND_FILL, KIND_REPLAY, KIND_IDLE};
     longint frames_total;
     longint kind_total[frame_kind_t];
     bit measuring;
@@ -523,6 +530,12 @@ package vcm_ref_pkg;
       rtx = new();
       for (int k = 0; k < 4; k++)
         streams[k] = new(k);
+      foreach (kind_names[i])
+        kind_total[kind_names[i]] = 0;
+      if (inject == "reset_end") begin
+        $display("inject: core reset taken to end one edge early");
+        core_reset_tail = RELEASE_EDGES - 1;
+      end
       core_reset();
     endfunction
 
@@ -612,6 +625,17 @@ package vcm_ref_pkg;
 
     // The first edge after power-on is not judged, because a reset held from time 0 acts only at an edge.
     function void ingress_edge(int k, logic ready, bit rst_core_n, bit rst_ingress_n);
+      bit releasing = 0;
+      if (!rst_ingress_n)
+        ingress_release_edges[k] = 0;
+      else if (ingress_release_edges[k] < RELEASE_EDGES) begin
+        ingress_release_edges[k]++;
+        releasing = 1;
+      end
+      if (inject == "ready_release" && releasing && ingress_release_edges[k] == 1 && ingress_edges[k] >= 2) begin
+        $display("inject: src%0d_ready taken as high at the first edge after rst_ingress_n rises", k);
+        ready = 1;
+      end
       if (need_low[k] && rst_core_n && rst_ingress_n && !ready)
         need_low[k] = 0;
       if (ingress_edges[k] < 2)
@@ -622,6 +646,8 @@ package vcm_ref_pkg;
         fail($sformatf("src%0d_ready unknown", k));
       if (!rst_ingress_n && ready)
         fail($sformatf("src%0d_ready is high during rst_ingress_n", k));
+      if (releasing && ready)
+        fail($sformatf("src%0d_ready is high at edge %0d after rst_ingress_n rises", k, ingress_release_edges[k]));
       if (core_reset_edges > 4 && ready)
         fail($sformatf("src%0d_ready is high during rst_core_n", k));
     endfunction
@@ -668,16 +694,24 @@ package vcm_ref_pkg;
     endfunction
 
     // CORE EDGE
+    // At the first two edges after rst_core_n rises the core is still in reset, so a strobe or CLCW
+    // there is not seen and not counted.
     function void core_edge(bit rst_n, bit pull, bit valid, bit sof, logic [63:0] data,
                             bit clcw_valid, bit [31:0] clcw_data);
       frame_record frame;
       cycle++;
+      if (!rst_n)
+        core_release_edges = 0;
+      else if (core_release_edges < core_reset_tail) begin
+        core_release_edges++;
+        rst_n = 0;
+      end
       if (!rst_n) begin
         core_reset_edges++;
         if (in_flight.size() > 0 || latch_queue.size() > 0)
           core_reset();
         if (reset_seen && (valid || sof))
-          fail("tx_valid or tx_sof high during rst_core_n");
+          fail("tx_valid or tx_sof high during a core reset");
         reset_seen = 1;
         model_cycle = cycle;
         return;

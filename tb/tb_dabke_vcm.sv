@@ -342,7 +342,11 @@ module tb_dabke_vcm;
   endtask
 
   // REGISTER PORT
-  realtime ack_seen_time;
+  realtime ack_rise_time;
+
+  always @(posedge reg_ack)
+    ack_rise_time = $realtime;
+
   // The controller drives and samples the port at falling edges of clk_reg, clear of the edges at which
   // the design samples it. With at_once set, the request is raised at the call instead.
   task automatic reg_access(input bit write, input int index, input bit [31:0] value, output bit [31:0] data,
@@ -378,7 +382,6 @@ module tb_dabke_vcm;
       end
     end
     data = reg_rdata;
-    ack_seen_time = $realtime;
     reg_req = 0;
     if (write)
       sb.write_end(index, 1);
@@ -449,13 +452,42 @@ module tb_dabke_vcm;
     if ($realtime > 0)
       reset_edges_seen[1]++;
 
-  // reg_ack is judged from the second edge of clk_reg in a reset, after a synchronous reset has acted.
+  // A reset ends at the second edge of its clock after the pin rises, and the domain takes its first
+  // transfer at the third.
+  realtime core_reset_end_time;
+  int core_release_edges;
+
+  always @(posedge clk_core)
+    if (!rst_core_n)
+      core_release_edges = 0;
+    else if (core_release_edges < RELEASE_EDGES) begin
+      core_release_edges++;
+      if (core_release_edges == RELEASE_EDGES)
+        core_reset_end_time = $realtime;
+    end
+
+  // reg_ack is judged from the second edge of clk_reg in a reset, after a synchronous reset has acted,
+  // to the last edge before the reset ends.
   int reg_reset_edges;
+  int reg_release_edges;
 
   always @(posedge clk_reg) begin
-    reg_reset_edges = rst_reg_n ? 0 : reg_reset_edges + 1;
-    if (reg_reset_edges > 1 && reg_ack === 1'b1 && sb != null)
-      sb.fail("reg_ack high during rst_reg_n");
+    logic ack;
+    ack = reg_ack;
+    if (!rst_reg_n) begin
+      reg_reset_edges++;
+      reg_release_edges = 0;
+    end else if (reg_release_edges < RELEASE_EDGES) begin
+      reg_release_edges++;
+      reg_reset_edges++;
+      if (inject == "ack_release" && reg_release_edges == 1 && $realtime > 1000.0) begin
+        $display("inject: reg_ack taken as high at the first edge after rst_reg_n rises");
+        ack = 1;
+      end
+    end else
+      reg_reset_edges = 0;
+    if (reg_reset_edges > 1 && ack === 1'b1 && sb != null)
+      sb.fail($sformatf("reg_ack high %s", rst_reg_n ? "at an edge before the register reset ends" : "during rst_reg_n"));
   end
 
   // Each pulse starts off the clock edges, since an assertion in the time step of an edge races with it.
@@ -1167,28 +1199,73 @@ module tb_dabke_vcm;
     set_fill_timers(3, 3, 3, 3);
   endtask
 
+  // A write acknowledged before the reset ends may be cleared by it, and one acknowledged later must land.
+  task automatic check_write_across_core_reset(int offset, realtime request_time, realtime asserted, bit [31:0] written,
+                                               ref int cleared, ref int landed, ref string cleared_at);
+    bit [31:0] data;
+    realtime ack_time;
+    bit acked_before_end;
+    ack_time = ack_rise_time;
+    acked_before_end = ack_time > request_time && ack_time < core_reset_end_time;
+    reg_read(REG_WEIGHT0 + 1, data);
+    if (sb.verbose)
+      $display("write %0d core cycles from a core reset: request %0.1f ns, reset %0.1f to %0.1f ns, reg_ack rose %0.1f ns, reads %0d",
+               offset, request_time, asserted, core_reset_end_time, ack_time, data);
+    if (inject == "reset_write" && offset == -5) begin
+      $display("inject: WEIGHT1 read back as its reset value");
+      data = register_reset(REG_WEIGHT0 + 1);
+    end
+    if (ack_time <= request_time)
+      sb.fail($sformatf("reg_ack did not rise for a write %0d core cycles from a core reset", offset));
+    else if (data == written)
+      landed++;
+    else if (data == register_reset(REG_WEIGHT0 + 1) && acked_before_end) begin
+      cleared++;
+      cleared_at = $sformatf("%s %0d", cleared_at, offset);
+    end else
+      sb.fail($sformatf("WEIGHT1 reads %0d after a core reset %0d core cycles from its write of %0d, expected %s (reg_ack rose %0.1f ns after the reset asserted, which ended at %0.1f ns)",
+                        data, offset, written,
+                        acked_before_end ? $sformatf("%0d or %0d", register_reset(REG_WEIGHT0 + 1), written) : $sformatf("%0d", written),
+                        ack_time - asserted, core_reset_end_time - asserted));
+    sb.reg_value[REG_WEIGHT0 + 1] = data;
+    for (int index = REG_CTRL; index <= REG_RTX_TIMEOUT; index++)
+      if (index != REG_WEIGHT0 + 1)
+        reg_expect(index, register_reset(index), $sformatf(" after a core reset %0d core cycles from a write to WEIGHT1", offset));
+  endtask
+
   task automatic test_reset_core();
-    realtime start;
     bit [31:0] data;
     bit done;
+    int cleared = 0;
+    int landed = 0;
+    string cleared_at = "";
     configure();
     set_fill_timers(3, 3, 3, 3);
     traffic_on();
     strobes_every(STROBE_SPACING);
     frames(6);
 
-    // mid-traffic, with a strobe and a register read in the first cycle after
+    // mid-traffic, with strobes and CLCWs at the first three edges after the pin rises and a register
+    // read raised once the reset has ended
     @(posedge clk_core);
     #1.5;
     strobe_period = 0;
+    rx_on = 0;
     sb.expect_kind = '{IDLE_VCID};
     assert_core_reset();
     #(CORE_RESET_NS);
     @(posedge clk_core);
     #0.5;
     rst_core_n = 1;
-    strobe_requests++;
+    strobe_requests = 3;
+    clcw_queue = '{clcw(0, 0, 1, 0), 32'h8000_0000, {8'h01, 2'b01, 6'd2, 16'h0000}};
+    core_cycles(RELEASE_EDGES);
+    #0.5;
     reg_expect(REG_SCID, 0, " raised as a core reset ends", 1);
+    reg_expect(REG_STROBE_IGNORED, 0, " after strobes at the first three edges out of a core reset");
+    reg_expect(REG_CLCW_IGNORED, 1, " after CLCWs at the first three edges out of a core reset");
+    check_rtx_status("after a lockout report at the first edge out of a core reset");
+    rx_on = 1;
     core_cycles(200);
     after_core_reset();
     strobes_every(STROBE_SPACING);
@@ -1224,34 +1301,31 @@ module tb_dabke_vcm;
       join
     end
 
-    // assertion in each core cycle of a register write
-    for (int offset = 0; offset < 30; offset++) begin
-      realtime asserted, released;
+    // assertion in each core cycle from before a register write is raised until after it is acknowledged
+    for (int offset = -10; offset < 30; offset++) begin
+      realtime request_time, asserted;
+      @(negedge clk_reg);
+      #1.0;
+      request_time = $realtime - 1.0 + 4 * reg_period;
       fork
-        reg_access(1, REG_WEIGHT0 + 1, 5, data, done);
         begin
-          @(posedge reg_req);
-          #(offset * core_period + 0.9);
+          repeat (3) @(negedge clk_reg);
+          reg_access(1, REG_WEIGHT0 + 1, 5, data, done);
+        end
+        begin
+          #(request_time + offset * core_period + 0.9 - $realtime);
           asserted = $realtime;
           assert_core_reset();
           #(CORE_RESET_NS);
           rst_core_n = 1;
-          released = $realtime;
         end
       join
-      reg_read(REG_WEIGHT0 + 1, data);
-      if (ack_seen_time < asserted && data != 1)
-        sb.fail($sformatf("WEIGHT1 reads %0d after a core reset that followed its write, expected 1", data));
-      else if (ack_seen_time > released + reg_period && data != 5)
-        sb.fail($sformatf("WEIGHT1 reads %0d after a core reset %0d cycles into its write, expected 5", data, offset));
-      else if (data != 1 && data != 5)
-        sb.fail($sformatf("WEIGHT1 reads %0d after a core reset %0d cycles into its write", data, offset));
-      sb.reg_value[REG_WEIGHT0 + 1] = data;
-      for (int k = 0; k < 4; k++)
-        if (k != 1)
-          reg_expect(REG_WEIGHT0 + k, 1, " after a core reset in another register's write");
+      core_cycles(RELEASE_EDGES + 1);
+      check_write_across_core_reset(offset, request_time, asserted, 5, cleared, landed, cleared_at);
       after_core_reset();
     end
+    $display("writes across a core reset: %0d landed, %0d cleared (reset asserted at core cycles%s from the request)", landed,
+             cleared, cleared_at);
     sources_off();
     drain(40000.0, "core resets");
     quiet();
@@ -1264,15 +1338,17 @@ module tb_dabke_vcm;
     strobes_every(STROBE_SPACING);
     frames(6);
 
-    // mid-traffic, with a strobe and a register read in the first cycle after
+    // mid-traffic, with a strobe and a register read raised at the third ingress edge after the pin rises
     @(posedge clk_core);
     #3.3;
     strobe_period = 0;
     assert_ingress_reset();
     #(INGRESS_RESET_NS);
-    @(posedge clk_core);
+    @(posedge clk_ingress);
     #0.5;
     rst_ingress_n = 1;
+    repeat (RELEASE_EDGES) @(posedge clk_ingress);
+    #0.5;
     strobe_requests++;
     reg_expect(REG_SCID, 16'h05A3, " raised as an ingress reset ends", 1);
     core_cycles(200);
@@ -1352,9 +1428,11 @@ module tb_dabke_vcm;
           reg_expect(index, values[index], $sformatf(" after a register reset in the access to WEIGHT2 (offset %0d)", offset));
     end
 
-    // alone mid-traffic, with an access in the first cycle after
+    // alone mid-traffic, with an access first sampled at the third edge after the pin rises
     frames(4);
     pulse_reg_reset();
+    repeat (RELEASE_EDGES) @(posedge clk_reg);
+    #0.5;
     reg_expect(REG_SCID, values[REG_SCID], " raised as a register reset ends", 1);
     frames(4);
     sources_off();
@@ -1396,8 +1474,10 @@ module tb_dabke_vcm;
   // RUN
   initial begin
     realtime period;
-    realtime limit_ns = 4000000.0;
-    int seed = 1;
+    realtime limit_ns;
+    int seed;
+    limit_ns = 4000000.0;
+    seed = 1;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if ($value$plusargs("period_ns=%f", period))
