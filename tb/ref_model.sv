@@ -17,6 +17,11 @@ package vcm_ref_pkg;
   // A domain is still in reset at the first two edges after its pin rises.
   localparam int RELEASE_EDGES = 2;
 
+  // RESIDUE_WAIT, with room for the ingress pipeline on either side
+  localparam int RESIDUE_WAIT = 64;
+  localparam int PAD_IDLE_MIN = RESIDUE_WAIT - 8;
+  localparam int PAD_IDLE_MAX = RESIDUE_WAIT + 8;
+
   // REGISTER INDICES
   localparam int REG_ID = 'h00;
   localparam int REG_CTRL = 'h01;
@@ -85,6 +90,7 @@ package vcm_ref_pkg;
     int accepted;                       // bytes taken by the ingress so far
     bit complete;                       // end-of-packet beat taken
     realtime end_time;
+    int idle_after;                     // ingress cycles without a beat offered since the end-of-packet beat
 
     function new(int source, int number, int length, int epoch);
       bit [10:0] apid;
@@ -163,6 +169,8 @@ package vcm_ref_pkg;
   class vc_stream;
     int vc;
     source_packet packets[$];           // kept packets that are not yet sent in full
+    source_packet last_real;            // last packet sent in full, for the pad rule
+    string inject;
     int epoch;                          // packets of older epochs are dropped at a restart
     longint restart_cycle [$];          // ingress resets whose flush applies to frames strobed after these cycles
     int restart_epoch [$];
@@ -181,6 +189,7 @@ package vcm_ref_pkg;
     bit [7:0] residue_mask;             // possible buffer offsets mod 8 at the parser position
     bit broken;
     longint real_sent;
+    int pads;
     int late_idle_bytes;                // idle header bytes first counted as data in an earlier frame
 
     function new(int vc);
@@ -195,6 +204,7 @@ package vcm_ref_pkg;
       residue_mask = 8'b0000_0001;
       broken = 0;
       packet_frame = null;
+      last_real = null;
       while (packets.size() > 0 && packets[0].epoch < first_epoch)
         void'(packets.pop_front());
     endfunction
@@ -220,7 +230,13 @@ package vcm_ref_pkg;
       return result;
     endfunction
 
+    // A pad follows only a residue whose source then offered no beat for RESIDUE_WAIT cycles.
     function bit pad_allowed(int length);
+      int idle = (last_real == null) ? 0 : last_real.idle_after;
+      if (inject == "pad_wait")
+        idle -= 1000;
+      if (idle < PAD_IDLE_MIN)
+        return 0;
       for (int r = 1; r < 8; r++)
         if (residue_mask[r] && length == ((r == 1) ? 7 : 16 - r))
           return 1;
@@ -257,8 +273,10 @@ package vcm_ref_pkg;
       if (!fill_ok && !pad_ok)
         return $sformatf("idle packet of %0d bytes from zone offset %0d of frame %0d is neither an ingress pad nor a closing idle packet",
                          idle_length, packet_offset, packet_frame.serial);
-      if (pad_ok && !fill_ok)
+      if (pad_ok && !fill_ok) begin
         residue_mask = 8'b0000_0001;
+        pads++;
+      end
       else if (pad_ok)
         residue_mask = residue_mask | 8'b0000_0001;
       if (fill_ok) begin
@@ -318,6 +336,14 @@ package vcm_ref_pkg;
                                packet_offset, packet_frame.serial, i, header[i], packet.bytes[i], packet.number, vc, packet.length);
           end
           packet_residue = single_residue();
+          if (packet_residue > 0 && last_real != null) begin
+            int idle = last_real.idle_after;
+            if (inject == "pad_missing")
+              idle += 1000;
+            if (idle >= PAD_IDLE_MAX)
+              return $sformatf("packet %0d at zone offset %0d of frame %0d follows a residue of %0d bytes with no pad, though source %0d offered no beat for %0d cycles after packet %0d",
+                               packet.number, packet_offset, packet_frame.serial, packet_residue, vc, idle, last_real.number);
+          end
           position = 6;
           state = PARSE_REAL;
         end
@@ -334,6 +360,7 @@ package vcm_ref_pkg;
           if (position == packet.length) begin
             residue_mask = rotate(residue_mask, packet.length);
             real_sent += packet.length;
+            last_real = packet;
             void'(packets.pop_front());
             state = PARSE_HEADER;
             header_count = 0;
@@ -528,8 +555,10 @@ package vcm_ref_pkg;
       this.test_name = test_name;
       this.inject = inject;
       rtx = new();
-      for (int k = 0; k < 4; k++)
+      for (int k = 0; k < 4; k++) begin
         streams[k] = new(k);
+        streams[k].inject = inject;
+      end
       foreach (kind_names[i])
         kind_total[kind_names[i]] = 0;
       if (inject == "reset_end") begin

@@ -134,6 +134,7 @@ module tb_dabke_vcm;
 
   for (genvar k = 0; k < 4; k++) begin : source
     source_packet packet;
+    source_packet ended;                // last packet taken whole, until the next beat is offered
     int beat;
     int pause_left;
     bit offered;
@@ -144,6 +145,14 @@ module tb_dabke_vcm;
       logic [63:0] word;
       if (sb != null)
         sb.ingress_edge(k, src_ready[k], rst_core_n, rst_ingress_n);
+
+      // cycles without a beat offered after a packet, for the residue pad
+      if (ended != null) begin
+        if (offered)
+          ended = null;
+        else
+          ended.idle_after++;
+      end
 
       // transfer
       if (offered && src_ready[k] === 1'b1 && sb != null) begin
@@ -156,6 +165,7 @@ module tb_dabke_vcm;
         beat++;
         offered = 0;
         if (first + count == packet.length) begin
+          ended = packet;
           packet = null;
           pause_left = src_pause[k];
         end
@@ -649,6 +659,7 @@ module tb_dabke_vcm;
     sb.stop_measure();
     $display("FIGURE steady_to_ns %0.1f", $realtime);
     $display("FIGURE line_rate_pct %0.2f", sb.line_rate_pct());
+    $display("line rate: %0d packet bytes in %0d zones of %0d bytes", sb.measure_real_bytes, sb.measure_frames, ZONE_BYTES);
     $display("FIGURE cycles %0d", core_cycle - first_cycle);
     for (int k = 0; k < 4; k++) begin
       share = real'(sb.measure_vc_frames[k]) / real'(sb.measure_frames);
@@ -1524,9 +1535,9 @@ module tb_dabke_vcm;
     if (resets_driven[0] != reset_edges_seen[0] || resets_driven[1] != reset_edges_seen[1])
       sb.fail($sformatf("simulator saw %0d of %0d core and %0d of %0d ingress reset edges", reset_edges_seen[0],
                         resets_driven[0], reset_edges_seen[1], resets_driven[1]));
-    $display("%0d frames: %0d new, %0d fill, %0d replay, %0d idle; %0d core cycles", sb.frames_total,
+    $display("%0d frames: %0d new, %0d fill, %0d replay, %0d idle; %0d ingress pads; %0d core cycles", sb.frames_total,
              sb.kind_total[KIND_NEW], sb.kind_total[KIND_FILL], sb.kind_total[KIND_REPLAY], sb.kind_total[KIND_IDLE],
-             core_cycle);
+             sb.streams[0].pads + sb.streams[1].pads + sb.streams[2].pads + sb.streams[3].pads, core_cycle);
     if (sb.errors == 0)
       $display("BENCH PASS");
     else
