@@ -1195,6 +1195,17 @@ module tb_dabke_vcm;
     quiet();
     if (sb.expect_kind.size() != 0)
       sb.fail("directed frame order not reached");
+
+    // A zone is 7 bytes short of a word multiple, so each new frame of one VC starts an offset lower
+    // than the last. Bursts of j zones and 500 bytes on VC 3 give new and fill frames at every offset.
+    set_fill_timers(0, 0, 0, 1);
+    strobes_every(STROBE_SPACING);
+    for (int j = 0; j <= 8; j++) begin
+      src_script[3].push_back(j * ZONE_BYTES + 500);
+      wait (src_script[3].size() == 0);
+      drain(20000.0, "start offsets");
+    end
+    quiet();
     sb.check_coverage_of_orders();
   endtask
 
