@@ -1,0 +1,68 @@
+Runs
+====
+
+One row per run that decided something. Timing is setup at the slow corner (1.08 V, 125 C) in ``func`` with 5% OCV and the specification's uncertainty. Placement figures use placement parasitics and ideal clocks, so hold is not judged there. Area is standard cells and macros, in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - `R01 <r01_first_synthesis.rst>`_
+     - ``f8601c2``
+     - synthesis, depth 32
+     - -0.97 (ideal)
+     - -29.5
+     - n/a
+     - n/a
+     - n/a
+     - 21,200
+     - 1,947,157
+   * - `R02 <r01_first_synthesis.rst>`_
+     - ``875a97c``
+     - synthesis, depth 48
+     - -1.18 (ideal)
+     - -50.4
+     - n/a
+     - n/a
+     - n/a
+     - 24,407
+     - 2,015,134
+   * - `R03 <r03_placement.rst>`_
+     - ``6e2a8b1``
+     - detailed placement, wire-length driven
+     - -2.046
+     - -70.23
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `R04 <r03_placement.rst>`_
+     - ``6e2a8b1``
+     - detailed placement, timing driven
+     - +0.671
+     - 0
+     - n/a
+     - 0 (trial route)
+     - n/a
+     - n/a
+     - n/a
+   * - `R05 <r03_placement.rst>`_
+     - ``2d772c9``
+     - detailed placement (``make place``)
+     - +0.579
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 24,407 before repair
+     - 2,165,118
