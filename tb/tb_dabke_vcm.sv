@@ -1196,8 +1196,8 @@ module tb_dabke_vcm;
     if (sb.expect_kind.size() != 0)
       sb.fail("directed frame order not reached");
 
-    // A zone is 7 bytes short of a word multiple, so each new frame of one VC starts an offset lower
-    // than the last. Bursts of j zones and 500 bytes on VC 3 give new and fill frames at every offset.
+    // A zone is one byte short of a whole number of words, so each new frame of one VC starts one offset
+    // lower than the last. Bursts of j zones and 500 bytes on VC 3 give new and fill frames at every offset.
     set_fill_timers(0, 0, 0, 1);
     strobes_every(STROBE_SPACING);
     for (int j = 0; j <= 8; j++) begin
