@@ -2,13 +2,22 @@
 
 CHECKS_DIR := build/checks
 CHECKS_FAULT_DIR := $(CHECKS_DIR)/faults
+CHECKS_OPENROAD := openroad -threads 4 -exit -no_init -no_splash
 
 # INPUTS
-# The placed design stands in until the routed flow writes 6_final.v, and then
-# CHECKS_NETLIST moves to it.
+# The placed design stands in until the routed flow writes 6_final.*, and then
+# CHECKS_NETLIST and CHECKS_LAYOUT_DEF move to 6_final.v and 6_final.def. The
+# clock tree, hold repair and GDS exist only in the final database.
 CHECKS_LAYOUT_DIR ?= $(or $(LAYOUT_DIR),build/layout)
 CHECKS_NETLIST ?= $(CHECKS_LAYOUT_DIR)/3_place.v
 CHECKS_SCAN_REPORT ?= $(CHECKS_LAYOUT_DIR)/scan_chains.rpt
+CHECKS_FLOORPLAN_DEF ?= $(CHECKS_LAYOUT_DIR)/1_5_pdn.def
+CHECKS_PLACED_DEF ?= $(CHECKS_LAYOUT_DIR)/3_place.def
+CHECKS_LAYOUT_DEF ?= $(CHECKS_PLACED_DEF)
+CHECKS_FINAL_DEF ?= $(CHECKS_LAYOUT_DIR)/6_final.def
+CHECKS_FINAL_SPEF ?= $(CHECKS_LAYOUT_DIR)/6_final.spef
+CHECKS_GDS ?= $(CHECKS_LAYOUT_DIR)/6_final.gds
+CHECKS_SDC ?= $(or $(FUNC_SDC),constraints/func.sdc)
 CHECKS_RTL ?= $(RTL_FILES)
 
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -20,6 +29,8 @@ CHECKS_MODELS := \
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
+# No clock-path slew check: constraints/*.sdc set no set_max_transition -clock_path.
+
 # VERDICTS
 # A check passes only when it exits 0, prints no FAIL line and prints its own
 # pass line, so a crash, a time-out or a missing input is a failure.
@@ -29,7 +40,7 @@ checks_judge = mkdir -p $(dir $(2)); status=0; $(4) > $(2) 2>&1 || status=$$?; \
   if [ $$status -ne 0 ] || grep -qE '^FAIL ' $(2) || ! grep -qE '$(3)' $(2); then \
     echo "FAIL $(1): exit $$status, log $(2)"; exit 1; \
   fi; \
-  echo "PASS $(1): $$(grep -m 1 -E '$(3)' $(2))"
+  echo "PASS $(1): $$(grep -m 1 -E '$(3)' $(2) | sed -E 's/^PASS [^ ]+: //')"
 
 # A bad input must make its check fail, and for the expected reason.
 # $(1) case, $(2) log, $(3) expected failure line (extended regex, no commas), $(4) command
@@ -69,12 +80,25 @@ checks_scan_run = ( test -f $(1) || { echo "FAIL scan: not built yet, no netlist
 checks_reset_run = ( test -n "$(CHECKS_SIM)" || { echo "FAIL reset: no simulator command"; exit 1; }; \
   timeout 900 $(call checks_sim,reset_outputs_tb) $(CHECKS_MODELS) $(1) checks/reset_outputs_tb.sv )
 
-SIGNOFF_OWN_STEPS := signoff-own-scan signoff-own-reset
+# LAYOUT
+checks_hold_run = CHECK_DEF=$(1) $(CHECKS_OPENROAD) checks/hold_buffers.tcl
+checks_clocks_run = CHECK_DEF=$(1) CHECK_SPEF=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(CHECKS_SDC) $(CHECKS_OPENROAD) checks/clock_skew.tcl
+checks_topmetal2_run = python3 checks/topmetal2_gds.py $(1)
+
+SIGNOFF_OWN_CLOCKS := signoff-own-clocks-slow signoff-own-clocks-fast
+SIGNOFF_OWN_STEPS := signoff-own-floorplan signoff-own-utilization signoff-own-scan signoff-own-reset \
+  signoff-own-hold $(SIGNOFF_OWN_CLOCKS) signoff-own-topmetal2
 
 .PHONY: signoff-own signoff-own-faults $(SIGNOFF_OWN_STEPS)
 
 signoff-own:
 	$(call checks_run_all,$(SIGNOFF_OWN_STEPS))
+
+signoff-own-floorplan:
+	@$(call checks_judge,floorplan,$(CHECKS_DIR)/floorplan.log,^[0-9]+ passed. 0 failed$$,LAYOUT_DIR=$(CHECKS_LAYOUT_DIR) $(CHECKS_OPENROAD) checks/floorplan_check.tcl)
+
+signoff-own-utilization:
+	@$(call checks_judge,utilization,$(CHECKS_DIR)/utilization.log,^utilization ,CHECK_DEF=$(CHECKS_LAYOUT_DEF) CHECK_FLOORPLAN_DEF=$(CHECKS_FLOORPLAN_DEF) $(CHECKS_OPENROAD) checks/utilization.tcl)
 
 signoff-own-scan:
 	@$(call checks_judge,scan,$(CHECKS_DIR)/scan/shift.log,^SCAN SHIFT PASS,$(call checks_scan_run,$(CHECKS_NETLIST)))
@@ -82,9 +106,19 @@ signoff-own-scan:
 signoff-own-reset:
 	@$(call checks_judge,reset,$(CHECKS_DIR)/reset/outputs.log,^RESET OUTPUTS PASS,$(call checks_reset_run,$(CHECKS_RTL)))
 
+signoff-own-hold:
+	@$(call checks_judge,hold,$(CHECKS_DIR)/hold.log,^PASS hold_buffers,$(call checks_hold_run,$(CHECKS_FINAL_DEF)))
+
+$(SIGNOFF_OWN_CLOCKS): signoff-own-clocks-%:
+	@$(call checks_judge,clocks-$*,$(CHECKS_DIR)/clocks_$*.log,passed$$,$(call checks_clocks_run,$(CHECKS_FINAL_DEF),$(CHECKS_FINAL_SPEF),$*))
+
+signoff-own-topmetal2:
+	@$(call checks_judge,topmetal2,$(CHECKS_DIR)/topmetal2.log,^PASS topmetal2,$(call checks_topmetal2_run,$(CHECKS_GDS)))
+
 # BAD INPUTS
 SIGNOFF_OWN_SCAN_FAULTS := signoff-own-fault-scan-cut signoff-own-fault-scan-skip signoff-own-fault-scan-invert
-SIGNOFF_OWN_FAULTS := $(SIGNOFF_OWN_SCAN_FAULTS) signoff-own-fault-reset
+SIGNOFF_OWN_FAULTS := $(SIGNOFF_OWN_SCAN_FAULTS) signoff-own-fault-reset signoff-own-fault-utilization signoff-own-fault-hold signoff-own-fault-clocks \
+  signoff-own-fault-topmetal2 signoff-own-fault-floorplan
 
 .PHONY: $(SIGNOFF_OWN_FAULTS)
 
@@ -111,3 +145,36 @@ signoff-own-fault-reset:
 	@cp --parents $(CHECKS_RTL) $(CHECKS_RESET_CASE_DIR)
 	@patch -s -d $(CHECKS_RESET_CASE_DIR) -p1 < tests/cases/reset_outputs_no_ack_reset.patch
 	@$(call checks_expect_fail,reset,$(CHECKS_FAULT_DIR)/reset.log,^FAIL reg_ack is ,$(call checks_reset_run,$(addprefix $(CHECKS_RESET_CASE_DIR)/,$(CHECKS_RTL))))
+
+# A missing layout must fail rather than report no figure.
+signoff-own-fault-utilization:
+	@$(call checks_expect_fail,utilization,$(CHECKS_FAULT_DIR)/utilization.log,^FAIL utilization: no layout,CHECK_DEF=$(CHECKS_FAULT_DIR)/missing.def CHECK_FLOORPLAN_DEF=$(CHECKS_FLOORPLAN_DEF) $(CHECKS_OPENROAD) checks/utilization.tcl)
+
+# Hold repair with a margin of 1.5 ns on a copy of the placed design.
+signoff-own-fault-hold:
+	@mkdir -p $(CHECKS_FAULT_DIR)
+	@test -n "$(PNR_RUN)" || { echo "MISSED hold: no router command"; exit 1; }
+	@GOOD_DB=$(CHECKS_PLACED_DEF:.def=.odb) DOCTORED_DEF=$(CHECKS_FAULT_DIR)/hold_overrepair.def \
+	  $(PNR_RUN) tests/cases/hold_overrepair.tcl > $(CHECKS_FAULT_DIR)/hold_overrepair_build.log 2>&1 \
+	  || { echo "MISSED hold: the over-repaired copy was not built, log $(CHECKS_FAULT_DIR)/hold_overrepair_build.log"; exit 1; }
+	@$(call checks_expect_fail,hold,$(CHECKS_FAULT_DIR)/hold.log,^FAIL hold_buffers: .* at or over,$(call checks_hold_run,$(CHECKS_FAULT_DIR)/hold_overrepair.def))
+
+# The placed design has no clock tree, so its register arrivals spread far.
+signoff-own-fault-clocks:
+	@$(call checks_expect_fail,clocks,$(CHECKS_FAULT_DIR)/clocks.log,^FAIL clocks/slow/clk_core: skew,$(call checks_clocks_run,$(CHECKS_PLACED_DEF),,slow))
+
+# One TopMetal2 rectangle added to a layout that passes. Until the routed flow
+# writes its GDS, the placed design streamed from its DEF stands in.
+CHECKS_GDS_CASE_BASE ?= $(firstword $(wildcard $(CHECKS_GDS)) $(CHECKS_PLACED_DEF))
+signoff-own-fault-topmetal2:
+	@mkdir -p $(CHECKS_FAULT_DIR)
+	@python3 tests/cases/topmetal2_add_shape.py $(CHECKS_GDS_CASE_BASE) $(CHECKS_FAULT_DIR)/topmetal2_base.gds \
+	  $(CHECKS_FAULT_DIR)/topmetal2.gds > $(CHECKS_FAULT_DIR)/topmetal2_build.log 2>&1
+	@$(call checks_topmetal2_run,$(CHECKS_FAULT_DIR)/topmetal2_base.gds) > $(CHECKS_FAULT_DIR)/topmetal2_base.log 2>&1 \
+	  || { echo "MISSED topmetal2: the layout fails before the shape is added, log $(CHECKS_FAULT_DIR)/topmetal2_base.log"; exit 1; }
+	@$(call checks_expect_fail,topmetal2,$(CHECKS_FAULT_DIR)/topmetal2.log,^FAIL topmetal2: .* 1 on TopMetal2 134/0,$(call checks_topmetal2_run,$(CHECKS_FAULT_DIR)/topmetal2.gds))
+
+signoff-own-fault-floorplan:
+	@$(MAKE) --no-print-directory check-floorplan-fault > $(CHECKS_FAULT_DIR)/floorplan.log 2>&1 \
+	  && echo "caught floorplan: $$(tail -n 1 $(CHECKS_FAULT_DIR)/floorplan.log)" \
+	  || { echo "MISSED floorplan: log $(CHECKS_FAULT_DIR)/floorplan.log"; exit 1; }
