@@ -37,7 +37,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=registers", "+test=strobes", "+test=packets", "+test=fill", "+test=clcw", "+test=replay", "+test=frame_mix", "+test=reset_core", "+test=reset_ingress", "+test=reset_reg", "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7 +seed=7"]
   },
   "spec": "doc/plan.rst",
   "model": null,
