@@ -34,6 +34,8 @@ reason = "CLCW fields that the interface specification marks as ignored: version
 
 [power]
 workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 
 # CROSSINGS IN SHIFT
 [[crossing]]
