@@ -20,9 +20,68 @@ set_timing_derate -late [expr {1.0 + $ocv_derate}]
 source $rc_script
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 
+# SCAN ENABLE TREE
+# Timing-driven global placement grows a tree on scan_en that ignores where
+# its 7,000 loads stand (one buffer drove flops 1.7 mm apart), and case
+# analysis keeps repairs off it. The tree is taken out here, with every load
+# back on the port, and repair_design below builds a new one by location.
+set enable_net [[$block findBTerm $scan_enable_port] getNet]
+set tree {}
+set loads {}
+set pending [list $enable_net 0]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net inverted]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+      lappend tree $inst
+      set out [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+      lappend pending [$out getNet] [expr {$inverted ^ ($kind eq "inv")}]
+    } elseif {$inverted} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] takes $scan_enable_port inverted"
+    } else {
+      lappend loads $iterm
+    }
+  }
+}
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $enable_net
+}
+foreach inst $tree {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      $iterm disconnect
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+puts "$scan_enable_port: [llength $tree] tree cells taken out, [llength $loads] loads on the port"
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own. The scan inputs are held
+# by case analysis in this mode, which buffer_ports leaves out, so they get
+# theirs by hand.
+buffer_ports -inputs -outputs
+foreach port [get_ports $scan_in_port*] {
+  set name [get_name $port]
+  insert_buffer -buffer_cell $port_buffer_cell -net $name \
+    -buffer_name "[string map {[ _ ] {}} $name]_buffer" -net_name "[string map {[ _ ] {}} $name]_buffered"
+}
+
 # REPAIR AND LEGALIZE
+# The test controls are freed of their case analysis for the repair, which
+# else leaves their nets as global placement buffered them.
 estimate_parasitics -placement
+unset_case_analysis [get_ports $test_controls]
 repair_design
+set_case_analysis [dict get $test_values func] [get_ports $test_controls]
 detailed_placement
 check_placement -verbose
 

@@ -45,6 +45,8 @@ set scan_twins {
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 set scan_enable_port scan_en
+set test_controls {scan_en test_mode}
+set test_values {func 0 shift 1}        ;# case analysis of the test controls by mode
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_out_buffer sg13g2_buf_2
@@ -76,4 +78,5 @@ set macro_strap_m5_pitch 25.2
 set min_signal_layer Metal2
 set max_signal_layer Metal5
 set place_density 0.60
+set port_buffer_cell sg13g2_buf_2
 set ocv_derate 0.05
