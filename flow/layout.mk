@@ -1,16 +1,18 @@
 LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/dabke_vcm.v)
 LAYOUT_SDC ?= $(or $(FUNC_SDC),constraints/func.sdc)
-export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC
+LAYOUT_SHIFT_SDC ?= $(or $(SHIFT_SDC),constraints/shift.sdc)
+export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SHIFT_SDC
 
 include tools/pnr.mk
 
-LAYOUT_SHARED := flow/settings.tcl flow/layout.mk tools/pnr.mk
+LAYOUT_SHARED := flow/settings.tcl flow/timing.tcl flow/layout.mk tools/pnr.mk
 
-.PHONY: floorplan place layout-picture floorplan-check check-floorplan check-floorplan-fault FORCE
+.PHONY: floorplan place cts layout-picture floorplan-check check-floorplan check-floorplan-fault FORCE
 
 floorplan: $(LAYOUT_DIR)/1_5_pdn.odb
 place: $(LAYOUT_DIR)/3_place.odb
+cts: $(LAYOUT_DIR)/4_1_cts.odb
 
 # STAGES
 # A stage runs again only when the hash of its script, the shared settings and
@@ -37,6 +39,7 @@ $(eval $(call layout_stage,1_5_pdn,flow/pdn.tcl,$(LAYOUT_DIR)/1_4_pins.odb))
 $(eval $(call layout_stage,2_1_place_global,flow/place_global.tcl,$(LAYOUT_DIR)/1_5_pdn.odb $(LAYOUT_SDC)))
 $(eval $(call layout_stage,2_2_scan_stitch,flow/scan_stitch.tcl,$(LAYOUT_DIR)/2_1_place_global.odb))
 $(eval $(call layout_stage,3_place,flow/place_detail.tcl,$(LAYOUT_DIR)/2_2_scan_stitch.odb $(LAYOUT_SDC)))
+$(eval $(call layout_stage,4_1_cts,flow/cts.tcl,$(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)))
 
 # PICTURE
 layout-picture: $(LAYOUT_DIR)/3_place.odb

@@ -4,6 +4,7 @@ set threads 8
 set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
 set netlist [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETLIST) : "build/synth/dabke_vcm.v"}]
 set sdc_file [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "constraints/func.sdc"}]
+set shift_sdc_file [expr {[info exists ::env(LAYOUT_SHIFT_SDC)] ? $::env(LAYOUT_SHIFT_SDC) : "constraints/shift.sdc"}]
 
 # KIT
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -19,6 +20,15 @@ set slow_libs [list \
   $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $sram_dir/lib/${sram_2p}_slow_1p08V_125C.lib \
   $sram_dir/lib/${sram_1p}_slow_1p08V_125C.lib]
+# The kit has no SRAM view at -40 C, so the fast corner takes the -55 C one.
+set fast_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_dir/lib/${sram_2p}_fast_1p32V_m55C.lib \
+  $sram_dir/lib/${sram_1p}_fast_1p32V_m55C.lib]
+set typ_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $sram_dir/lib/${sram_2p}_typ_1p20V_25C.lib \
+  $sram_dir/lib/${sram_1p}_typ_1p20V_25C.lib]
 set rc_script $platform_dir/setRC.tcl
 set site CoreSite
 set row_height 3.78
@@ -80,3 +90,20 @@ set max_signal_layer Metal5
 set place_density 0.60
 set port_buffer_cell sg13g2_buf_2
 set ocv_derate 0.05
+
+# CLOCK TREE
+set trunk_clocks {clk_core clk_ingress}
+set trunk_cell sg13g2_buf_8
+set trunk_step 600.0                    ;# longest wire between two trunk buffers, um
+set trunk_levels 3                      ;# halvings east and west of the centre, 2^3 taps
+set trunk_row_offset 3                  ;# rows between the trunks of the two clocks
+set tap_min_sinks 24
+set macro_clock_cell sg13g2_buf_4
+set leaf_fanout 8                       ;# the kit's fanout limit
+set hold_margin 0.1                     ;# ns kept for the step from estimated to extracted wires
+# Long wires came out heavier once extracted than their estimates before
+# detailed routing, so repairs keep a fifth of each slew and load limit in hand.
+set limit_margin 20
+set pad_cell sg13g2_buf_2
+set pad_delay 0.07                      ;# ns a pad adds at the slow corner, first guess
+set balance_rounds 6
