@@ -6,13 +6,15 @@ export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SHIFT_SDC
 
 include tools/pnr.mk
 
-LAYOUT_SHARED := flow/settings.tcl flow/timing.tcl flow/layout.mk tools/pnr.mk
+LAYOUT_SHARED := flow/settings.tcl flow/timing.tcl flow/route_check.tcl flow/layout.mk tools/pnr.mk
 
-.PHONY: floorplan place cts layout-picture floorplan-check check-floorplan check-floorplan-fault FORCE
+.PHONY: floorplan place cts groute route layout-picture floorplan-check check-floorplan check-floorplan-fault FORCE
 
 floorplan: $(LAYOUT_DIR)/1_5_pdn.odb
 place: $(LAYOUT_DIR)/3_place.odb
 cts: $(LAYOUT_DIR)/4_1_cts.odb
+groute: $(LAYOUT_DIR)/5_1_groute.odb
+route: $(LAYOUT_DIR)/5_2_droute.odb
 
 # STAGES
 # A stage runs again only when the hash of its script, the shared settings and
@@ -40,6 +42,8 @@ $(eval $(call layout_stage,2_1_place_global,flow/place_global.tcl,$(LAYOUT_DIR)/
 $(eval $(call layout_stage,2_2_scan_stitch,flow/scan_stitch.tcl,$(LAYOUT_DIR)/2_1_place_global.odb))
 $(eval $(call layout_stage,3_place,flow/place_detail.tcl,$(LAYOUT_DIR)/2_2_scan_stitch.odb $(LAYOUT_SDC)))
 $(eval $(call layout_stage,4_1_cts,flow/cts.tcl,$(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)))
+$(eval $(call layout_stage,5_1_groute,flow/groute.tcl,$(LAYOUT_DIR)/4_1_cts.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)))
+$(eval $(call layout_stage,5_2_droute,flow/droute.tcl,$(LAYOUT_DIR)/5_1_groute.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)))
 
 # PICTURE
 layout-picture: $(LAYOUT_DIR)/3_place.odb

@@ -107,3 +107,13 @@ set limit_margin 20
 set pad_cell sg13g2_buf_2
 set pad_delay 0.07                      ;# ns a pad adds at the slow corner, first guess
 set balance_rounds 6
+
+# ROUTING
+# Less capacity on the low layers keeps the pin-access layers open for the
+# detailed router, which spends most of its time on Metal2.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set rcx_rules $platform_dir/rcx_patterns.rules
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30                   ;# percent below the LEF's ratios
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64
