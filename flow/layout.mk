@@ -8,13 +8,14 @@ include tools/pnr.mk
 
 LAYOUT_SHARED := flow/settings.tcl flow/timing.tcl flow/route_check.tcl flow/layout.mk tools/pnr.mk
 
-.PHONY: floorplan place cts groute route layout-picture floorplan-check check-floorplan check-floorplan-fault FORCE
+.PHONY: floorplan place cts groute route gds layout-picture floorplan-check check-floorplan check-floorplan-fault FORCE
 
 floorplan: $(LAYOUT_DIR)/1_5_pdn.odb
 place: $(LAYOUT_DIR)/3_place.odb
 cts: $(LAYOUT_DIR)/4_1_cts.odb
 groute: $(LAYOUT_DIR)/5_1_groute.odb
 route: $(LAYOUT_DIR)/5_2_droute.odb
+gds: $(LAYOUT_DIR)/6_final.gds
 
 # STAGES
 # A stage runs again only when the hash of its script, the shared settings and
@@ -44,6 +45,38 @@ $(eval $(call layout_stage,3_place,flow/place_detail.tcl,$(LAYOUT_DIR)/2_2_scan_
 $(eval $(call layout_stage,4_1_cts,flow/cts.tcl,$(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)))
 $(eval $(call layout_stage,5_1_groute,flow/groute.tcl,$(LAYOUT_DIR)/4_1_cts.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)))
 $(eval $(call layout_stage,5_2_droute,flow/droute.tcl,$(LAYOUT_DIR)/5_1_groute.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)))
+
+# GDS
+# The routed DEF is merged with the kit's cell and SRAM layouts.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(patsubst %,$(KIT_SRAM)/lef/%.lef,$(KIT_MACROS))
+GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(patsubst %,$(KIT_SRAM)/gds/%.gds,$(KIT_MACROS))
+
+# Like a stage, a step of another tool runs again only when the hash of its
+# inputs changes: $(1) target, $(2) inputs, $(3) command.
+define hashed_step
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@hash=$$$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	if [ -f $$@ ] && [ "$$$$hash" = "$$$$(cat $$@.stamp 2>/dev/null)" ]; then \
+	  echo "$$(@F): inputs unchanged"; \
+	else \
+	  echo "$$(@F): $$(firstword $(2))"; \
+	  rm -f $$@.stamp; \
+	  if ! $(3) > $$@.log 2>&1; then tail -n 30 $$@.log; exit 1; fi; \
+	  echo "$$$$hash" > $$@.stamp; \
+	fi
+endef
+
+$(LAYOUT_DIR)/6_final.def: $(LAYOUT_DIR)/5_2_droute.odb
+
+$(eval $(call hashed_step,$(LAYOUT_DIR)/6_final.gds,flow/gds_merge.py $(LAYOUT_DIR)/6_final.def,\
+  klayout -zz -r flow/gds_merge.py -rd def_file=$(LAYOUT_DIR)/6_final.def -rd gds_file=$(LAYOUT_DIR)/6_final.gds \
+  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd "lef_files=$(GDS_LEFS)" -rd "cell_gds=$(GDS_CELLS)"))
 
 # PICTURE
 layout-picture: $(LAYOUT_DIR)/3_place.odb
