@@ -8,7 +8,7 @@ include tools/pnr.mk
 
 LAYOUT_SHARED := flow/settings.tcl flow/timing.tcl flow/route_check.tcl flow/layout.mk tools/pnr.mk
 
-.PHONY: floorplan place cts groute route gds views layout-picture floorplan-check check-floorplan check-floorplan-fault FORCE
+.PHONY: floorplan place cts groute route gds views layout-cases route-cases gds-cases timing-cases layout-picture floorplan-check check-floorplan check-floorplan-fault FORCE
 
 floorplan: $(LAYOUT_DIR)/1_5_pdn.odb
 place: $(LAYOUT_DIR)/3_place.odb
@@ -129,3 +129,30 @@ check-floorplan-fault: $(LAYOUT_DIR)/3_place.odb
 	grep -q "^FAIL pins/sides" $(LAYOUT_FAULT_DIR)/layout.log
 	grep -q "^FAIL scan/endings" $(LAYOUT_FAULT_DIR)/layout.log
 	@echo "floorplan check failed on both bad inputs, for the expected reasons"
+
+# ROUTING CHECK CASES
+# The checks of the later stages must each fail on a bad input, for their own reason.
+layout-cases: route-cases gds-cases timing-cases
+
+route-cases: $(LAYOUT_DIR)/6_final.def
+	@mkdir -p $(LAYOUT_FAULT_DIR)
+	! FINAL_DEF=$< REPORT_PREFIX=$(LAYOUT_FAULT_DIR)/route $(PNR_RUN) tests/cases/route_damage.tcl \
+	  > $(LAYOUT_FAULT_DIR)/route.log 2>&1
+	grep -Eq "route check: [1-9][0-9]* router violations, [1-9][0-9]* antenna violations" $(LAYOUT_FAULT_DIR)/route.log
+	@echo "route check failed on the damaged layout, for the expected reasons"
+
+gds-cases:
+	@mkdir -p $(LAYOUT_FAULT_DIR)
+	! klayout -zz -r flow/gds_merge.py -rd def_file=tests/cases/gds_topmetal2.def -rd gds_file=$(LAYOUT_FAULT_DIR)/case.gds \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd "lef_files=$(GDS_LEFS)" -rd "cell_gds=" > $(LAYOUT_FAULT_DIR)/gds_cells.log 2>&1
+	grep -q "no layout for 1 cells: sg13g2_buf_1" $(LAYOUT_FAULT_DIR)/gds_cells.log
+	! klayout -zz -r flow/gds_merge.py -rd def_file=tests/cases/gds_topmetal2.def -rd gds_file=$(LAYOUT_FAULT_DIR)/case.gds \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd "lef_files=$(GDS_LEFS)" -rd "cell_gds=$(GDS_CELLS)" > $(LAYOUT_FAULT_DIR)/gds_metal.log 2>&1
+	grep -q "shapes on TopMetal2" $(LAYOUT_FAULT_DIR)/gds_metal.log
+	@echo "GDS merge failed on a missing cell layout and on TopMetal2"
+
+timing-cases: $(LAYOUT_DIR)/4_1_cts.odb
+	@mkdir -p $(LAYOUT_FAULT_DIR)
+	! $(PNR_RUN) tests/cases/timing_limits.tcl > $(LAYOUT_FAULT_DIR)/timing.log 2>&1
+	grep -Eq "limit check: [1-9][0-9]* pins over their fanout limit" $(LAYOUT_FAULT_DIR)/timing.log
+	@echo "stage limit check failed on a fanout limit that the layout breaks"
