@@ -329,11 +329,17 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
       dict set latest $clock $arrival
     }
   }
-  set pad_count {}
   set spread 0.0
   dict for {net arrival} $arrivals {
+    set spread [expr {max($spread, [dict get $latest [dict get $tap_clock $net]] - $arrival)}]
+  }
+  if {$spread <= $balance_tolerance} {
+    puts [format "balance round %d: taps within %.3f ns of the latest of their clock" $round $spread]
+    break
+  }
+  set pad_count {}
+  dict for {net arrival} $arrivals {
     set gap [expr {[dict get $latest [dict get $tap_clock $net]] - $arrival}]
-    set spread [expr {max($spread, $gap)}]
     set count [expr {int($share * $gap / $step_delay + 0.3)}]
     set tap_buffer [[driver_of $net] getInst]
     set input [$tap_buffer findITerm A]
@@ -353,9 +359,6 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   }
   puts [format "balance round %d: taps within %.3f ns of the latest of their clock, %.3f ns a pad, %d pads added" \
     $round $spread $step_delay [tcl::mathop::+ 0 {*}[dict values $pad_count]]]
-  if {[dict size $pad_count] == 0} {
-    break
-  }
   set previous $arrivals
   detailed_placement
   estimate_parasitics -placement

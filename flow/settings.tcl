@@ -107,6 +107,7 @@ set limit_margin 20
 set pad_cell sg13g2_buf_2
 set pad_delay 0.07                      ;# ns a pad adds at the slow corner, first guess
 set balance_rounds 6
+set balance_tolerance 0.1               ;# ns between the earliest and latest tap of a clock
 
 # ROUTING
 # Less capacity on the low layers keeps the pin-access layers open for the
