@@ -44,7 +44,7 @@ place-cases: place-check
 	$(call place_case,macro_overlap,$(FUNC_SDC),tests/cases/macro_overlap.tcl,FAIL: .* overlaps )
 	$(call place_case,supply_open,$(FUNC_SDC),tests/cases/supply_open.tcl,FAIL: .* supply pins are not on a wired supply net)
 
-check-cases: eq-case place-cases
+check-cases: eq-case place-cases layout-cases
 
 # SIGN-OFF
 .PHONY: signoff-ci signoff-early signoff
@@ -55,8 +55,10 @@ signoff-early:
 	test -f $(PLACED_DEF)
 	signoff run $(CONFIG) -j 4 --early $(PLACED_DEF) --out build/signoff-early
 
-signoff:
+# The whole sign-off builds every stage first, then runs the command and the project's own checks.
+signoff: gds views
 	signoff run $(CONFIG) -j 4 --out build/signoff-full
+	$(MAKE) --no-print-directory signoff-own
 
 # CI
 CI_STEPS := signoff-ci $(PLACE_TARGET) place-check eq signoff-early floorplan-check

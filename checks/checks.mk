@@ -5,15 +5,13 @@ CHECKS_FAULT_DIR := $(CHECKS_DIR)/faults
 CHECKS_OPENROAD := openroad -threads 4 -exit -no_init -no_splash
 
 # INPUTS
-# The placed design stands in until the routed flow writes 6_final.*, and then
-# CHECKS_NETLIST and CHECKS_LAYOUT_DEF move to 6_final.v and 6_final.def. The
-# clock tree, hold repair and GDS exist only in the final database.
+# The clock tree, hold repair and GDS exist only in the final database.
 CHECKS_LAYOUT_DIR ?= $(or $(LAYOUT_DIR),build/layout)
-CHECKS_NETLIST ?= $(CHECKS_LAYOUT_DIR)/3_place.v
+CHECKS_NETLIST ?= $(CHECKS_LAYOUT_DIR)/6_final.v
 CHECKS_SCAN_REPORT ?= $(CHECKS_LAYOUT_DIR)/scan_chains.rpt
 CHECKS_FLOORPLAN_DEF ?= $(CHECKS_LAYOUT_DIR)/1_5_pdn.def
 CHECKS_PLACED_DEF ?= $(CHECKS_LAYOUT_DIR)/3_place.def
-CHECKS_LAYOUT_DEF ?= $(CHECKS_PLACED_DEF)
+CHECKS_LAYOUT_DEF ?= $(CHECKS_LAYOUT_DIR)/6_final.def
 CHECKS_FINAL_DEF ?= $(CHECKS_LAYOUT_DIR)/6_final.def
 CHECKS_FINAL_SPEF ?= $(CHECKS_LAYOUT_DIR)/6_final.spef
 CHECKS_GDS ?= $(CHECKS_LAYOUT_DIR)/6_final.gds
