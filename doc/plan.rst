@@ -339,8 +339,12 @@ The outline is a 4:1 rectangle at 53% starting utilization. The ten macros stand
 - South row, west to east: VC 1 (lo, hi), store RAM 1, VC 3 (lo, hi), orientation MX.
 - Each VC's logic sits in the band against its own macros' pin edge, with the read capture flops beside the read-data pins. The SRAM output limit of 64 fF allows only about 250 um of wire.
 - Ingress pins are on the north edge over the row gaps, the frame output on the south edge beside the centre, the CLCW on the east edge, and the register port, clocks, resets and scan on the west edge.
-- The power grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps, with supply pins on TopMetal1. Metal5 straps cross the SRAMs' Metal4 supply pins. Nothing of the block is on TopMetal2.
+- The power grid has Metal1 rails and TopMetal1 vertical straps, with supply pins on TopMetal1. Metal5 horizontal straps run over the SRAMs, crossing their Metal4 supply pins in a macro grid. In the logic band the TopMetal1 straps drop to the Metal1 rails through via stacks; Metal5 straps there would lie parallel to the rails and block those stacks, and the static drop without them is about 0.3% per rail. Nothing of the block is on TopMetal2.
 - ``clk_core`` and ``clk_ingress`` enter on the west edge, run on a buffered trunk to the centre of the band and branch east and west in balance. ``clk_reg`` stays local to the west end.
+
+Each of the two fast clocks has its own trunk of buffers placed by script along the middle of the band, from its west pin to the centre. From the centre it halves east and west three times to eight taps, and every tap sees the same eight buffers and the same wire length from the pin. The leaf trees are built under the clock gates first and then under the taps, with a fanout of 8 at most (the library's limit). Taps with fewer than 24 sinks join their neighbour, so ``clk_ingress`` has six taps. Early taps are padded with buffers until all are within 0.1 ns of the latest.
+
+The SRAM clock pins hang on the trunk, so the macros are clocked about 1 ns ahead of the registers at the slow corner. The read path from the macro to its capture flops gains that time, and the macros' hold requirement of about 1 ns on address and data is met without hold buffers. The register-to-macro setup paths lose it, and have slack to spare because the address and data registers sit beside the macro pins.
 
 The block is one level, so there is no flat timing across a hierarchy to check.
 
