@@ -66,3 +66,43 @@ One row per run that decided something. Timing is setup at the slow corner (1.08
      - n/a
      - 24,407 before repair
      - 2,165,118
+   * - `R06 <r06_route.rst>`_
+     - ``8ec5b6f^``
+     - GDS, first full route
+     - +1.293 (flow), +1.241 (sign-off)
+     - 0
+     - -0.083 (shift, fast)
+     - 0
+     - 0
+     - n/a
+     - 2,221,154
+   * - `R07 <r06_route.rst>`_
+     - ``8ec5b6f``
+     - GDS, port buffers, repair in both modes
+     - +0.942 (flow), +0.684 (sign-off)
+     - 0
+     - +0.039 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - 2,231,717
+   * - `R08 <r06_route.rst>`_
+     - ``1cea5d6``
+     - GDS, scan-enable tree rebuilt
+     - +1.011 (flow), +0.945 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - 2,233,584
+   * - `R09 <r06_route.rst>`_
+     - ``c83827f``
+     - GDS, tap balancing stops at 0.1 ns
+     - +0.915 (flow), +0.680 (sign-off)
+     - 0
+     - +0.040 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - 2,231,271
