@@ -922,6 +922,27 @@ module tb_dabke_vcm;
     if (sb.streams[2].packets.size() != 0)
       sb.fail("100-byte packet not sent");
 
+    // Two bursts of END_FIFO_DEPTH one-beat packets on a VC that has taken none yet. Each burst ends
+    // with its newest end entry in the last slot, first as the pointer passes the depth and then as it
+    // wraps at twice the depth, and the fill timer must still send the whole burst.
+    reg_write(REG_FILL_TIMER0 + 3, 2);
+    sb.streams[3].deadline_ns = 4 * unit + 2000.0;
+    for (int lap = 1; lap <= 2; lap++) begin
+      longint burst_end = src_taken_bytes[3] + END_FIFO_DEPTH * 8;
+      for (int i = 0; i < END_FIFO_DEPTH; i++)
+        src_script[3].push_back(8);
+      wait (src_taken_bytes[3] >= burst_end);
+      if (inject == "fifo_wrap" && lap == 2) begin
+        source_packet extra = sb.make_packet(3, 8);
+        $display("inject: one more complete packet of VC 3 expected after the second burst");
+        extra.accepted = 8;
+        extra.complete = 1;
+        extra.end_time = $realtime;
+        sb.streams[3].packets.push_back(extra);
+      end
+      drain(20000.0, $sformatf("burst %0d of %0d one-beat packets", lap, END_FIFO_DEPTH));
+    end
+
     // bursts on every VC
     set_fill_timers(3, 5, 2, 1);
     for (int k = 0; k < 4; k++)
