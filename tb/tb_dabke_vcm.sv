@@ -440,17 +440,37 @@ module tb_dabke_vcm;
   // inside a fork was seen to miss the edge in Verilator.
   int resets_driven [2];
   int reset_edges_seen [2];
+  bit ready_returned [4];               // srcK_ready seen high since the last core or ingress reset
 
   task automatic assert_core_reset();
     rst_core_n = 0;
     resets_driven[0]++;
+    ready_returned = '{default: 0};
     sb.core_reset_asserted();
   endtask
 
   task automatic assert_ingress_reset();
     rst_ingress_n = 0;
     resets_driven[1]++;
+    ready_returned = '{default: 0};
     sb.ingress_reset_asserted();
+  endtask
+
+  // A core or ingress reset empties every buffer, so each srcK_ready must rise again once the flush
+  // handshake has ended, whatever was in flight when the reset arrived.
+  always @(posedge clk_ingress)
+    for (int k = 0; k < 4; k++)
+      if (src_ready[k] === 1'b1 && rst_core_n && rst_ingress_n)
+        ready_returned[k] = 1;
+
+  task automatic check_ready_returned(string what);
+    if (inject == "ready_return") begin
+      $display("inject: src1_ready taken as low since the last reset");
+      ready_returned[1] = 0;
+    end
+    for (int k = 0; k < 4; k++)
+      if (!ready_returned[k])
+        sb.fail($sformatf("src%0d_ready has not risen since the last reset %s", k, what));
   endtask
 
   // Every assertion must reach event controls, or the design's asynchronous resets would miss it too.
@@ -587,6 +607,17 @@ module tb_dabke_vcm;
           sb.fail($sformatf("%s: VC %0d still holds %0d packets (first is packet %0d, %0d bytes)", what, k,
                             sb.streams[k].unsent(), sb.streams[k].packets[0].number,
                             sb.streams[k].packets[0].length));
+  endtask
+
+  // Waits for word 0 of a frame of one VC.
+  task automatic wait_for_frame(int vc, string what);
+    int waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited++;
+    end while (!(tx_sof === 1'b1 && tx_data[42:37] == 6'(vc)) && waited < 20 * STROBE_SPACING);
+    if (waited >= 20 * STROBE_SPACING)
+      sb.fail($sformatf("%s: no frame of VC %0d in 20 frame periods", what, vc));
   endtask
 
   // Stops strobes and lets the frames in flight and the model finish.
@@ -1342,6 +1373,7 @@ module tb_dabke_vcm;
           frames(3);
         end
       join
+      check_ready_returned($sformatf("(core, %0d cycles into a frame)", offset));
     end
 
     // assertion in each core cycle from before a register write is raised until after it is acknowledged
@@ -1395,8 +1427,18 @@ module tb_dabke_vcm;
     strobe_requests++;
     reg_expect(REG_SCID, 16'h05A3, " raised as an ingress reset ends", 1);
     core_cycles(200);
+    check_ready_returned("(ingress, mid-traffic)");
     strobes_every(STROBE_SPACING);
     frames(6);
+
+    // assertion while the buffer of each VC in turn is being read
+    for (int k = 0; k < 4; k++) begin
+      wait_for_frame(k, "ingress reset in a frame");
+      core_cycles(40);
+      pulse_ingress_reset();
+      core_cycles(300);
+      check_ready_returned($sformatf("(ingress, in a frame of VC %0d)", k));
+    end
 
     // assertion in each cycle of a frame, strobes every cycle after it
     for (int offset = 0; offset < 140; offset++) begin
@@ -1411,6 +1453,7 @@ module tb_dabke_vcm;
       strobe_hold = 0;
       strobes_every(STROBE_SPACING);
       frames(2);
+      check_ready_returned($sformatf("(ingress, %0d cycles into a frame)", offset));
     end
 
     // a second reset in each cycle around the flush handshake
@@ -1425,6 +1468,7 @@ module tb_dabke_vcm;
       if (offset % 2)
         after_core_reset();
       frames(3);
+      check_ready_returned($sformatf("(second reset %0d cycles after an ingress reset)", offset));
     end
     sources_off();
     drain(40000.0, "ingress resets");
@@ -1494,8 +1538,10 @@ module tb_dabke_vcm;
     pulse_core_reset();
     after_core_reset();
     frames(5);
+    check_ready_returned("(core, minimum length)");
     pulse_ingress_reset();
     frames(5);
+    check_ready_returned("(ingress, minimum length)");
     pulse_reg_reset();
     reg_expect(REG_SCID, 16'h05A3, " raised as a register reset ends", 1);
     frames(3);
@@ -1508,6 +1554,7 @@ module tb_dabke_vcm;
       join
       after_core_reset();
       frames(4);
+      check_ready_returned("(all three together, minimum length)");
     end
     sources_off();
     drain(40000.0, "minimum resets");
