@@ -44,12 +44,6 @@ modes = ["shift"]
 from = ["rst_core_n", "rst_ingress_n", "rst_reg_n"]
 reason = "test_mode bypasses the reset synchronizers, so in shift each reset pin reaches the clears of its domain directly from the tester"
 
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["u_reg_port.addr_xs", "u_reg_port.we_xs", "u_reg_port.wdata_xs", "u_regs.rdata_xs", "u_vc*.u_end_fifo.g_entry[*].entry_xs"]
-reason = "in shift every flop loads from its own chain, so no held word is captured in another domain"
-
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
