@@ -49,7 +49,7 @@ check-cases: eq-case place-cases layout-cases
 # SIGN-OFF
 .PHONY: signoff-ci signoff-early signoff
 signoff-ci:
-	signoff run $(CONFIG) -j 4 --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run $(CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 signoff-early:
 	test -f $(PLACED_DEF)
