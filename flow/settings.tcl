@@ -41,7 +41,9 @@ set aspect_ratio 4.0                    ;# die width over die height
 # and rows so that sites, rows and tracks start in step from the die corner.
 set core_margin_x 10.08                 ;# 21 sites
 set core_margin_y 11.34                 ;# 3 rows
-set frozen_die {}                       ;# {width height} once the outline is frozen
+# Frozen at RTL freeze from 510,309 um2 of cells, 100,242 um2 of scan increase and
+# 1,505,406 um2 of macros at 53%: the computation above gives this die exactly.
+set frozen_die {4052.16 1013.04}        ;# die width and height in um
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
