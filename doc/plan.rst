@@ -354,3 +354,10 @@ Size
 The plan estimated about 30,000 cells, with ``END_FIFO_DEPTH`` free from 16 to 48 to move the count. The first synthesis of the full design gave 21,200 cells at depth 32 (6,006 registers) and 24,228 at depth 48 (6,906 registers), with 10 macros in both. Depth 48 comes nearest the estimate and is the design's depth. The rest of the gap is not padded: the planned size is corrected to the measured count, about 24,200 cells after synthesis, before scan and layout repair. The run records give the counts and the run that made them.
 
 A deeper FIFO lets more short packets wait before a fill frame is forced. Line rate holds at depth 16 too, because with packets averaging 256 bytes the buffer fills a zone long before 16 ends are queued.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``7a129f1``. The first routed layout, its whole sign-off run and the coverage and mutant checks called for no further RTL change. From here an RTL change needs a reason from a report, a review or a failing test.
+
+The outline is frozen with it: a die of 4052.16 x 1013.04 um (4.105 mm2, 4:1) with a core of 4032.00 x 990.36 um, from 510,309 um2 of synthesized cells, 100,242 um2 of scan flop increase and 1,505,406 um2 of macros at 53% starting utilization. The core margins are 10.08 um (21 sites) east and west and 11.34 um (3 rows) north and south, for the pins and their first turn into the core.
