@@ -150,6 +150,11 @@ proc centre_x {iterm} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
+proc centre_y {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 set tap_nets {}
 dict for {clock tap_list} $taps {
   set members {}
@@ -190,13 +195,97 @@ while {$removed} {
   }
 }
 
+# FANOUT LIMIT
+proc loads_of {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# hang connects free input pins to a clock net without passing the fanout
+# limit. Where they don't fit beside the loads already there, they are split
+# by x into even groups, each under a new buffer, and so on up until the
+# buffers fit. Every pin passed in gets the same number of new buffers.
+set branches 0
+proc hang {net inputs} {
+  global leaf_fanout trunk_cell trunk_cells branches
+  set room [expr {$leaf_fanout - [llength [loads_of $net]]}]
+  if {$room < 1} {
+    error "[$net getName] has no room left under the fanout limit"
+  }
+  while {[llength $inputs] > $room} {
+    set inputs [lsort -command {apply {{a b} {expr {[centre_x $a] - [centre_x $b]}}}} $inputs]
+    set count [expr {int(ceil([llength $inputs] / double($leaf_fanout)))}]
+    set total [llength $inputs]
+    set next {}
+    for {set group 0} {$group < $count} {incr group} {
+      set members [lrange $inputs [expr {$group * $total / $count}] [expr {($group + 1) * $total / $count - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap pin $members {centre_x $pin}]] / [llength $members]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap pin $members {centre_y $pin}]] / [llength $members]}]
+      incr branches
+      set buffer [add_cell "[$net getName]_branch_$branches" $trunk_cell $x $y]
+      set branch_net [drive $buffer "[$buffer getName]_net"]
+      foreach pin $members {
+        $pin connect $branch_net
+      }
+      lappend trunk_cells $buffer
+      lappend next [$buffer findITerm A]
+    }
+    set inputs $next
+  }
+  foreach pin $inputs {
+    $pin connect $net
+  }
+}
+
+proc passes_clock {master} {
+  set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+  if {$cell eq ""} {
+    return 0
+  }
+  return [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter] || [get_property $cell is_clock_gate]}]
+}
+
+# Every net of the clock network below the given nets that drives more than
+# the fanout limit gets its loads moved one level down.
+proc hang_overfull {nets} {
+  global leaf_fanout
+  set pending $nets
+  set split 0
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads [loads_of $net]
+    if {[llength $loads] > $leaf_fanout} {
+      foreach pin $loads {
+        $pin disconnect
+      }
+      hang $net $loads
+      incr split
+    }
+    foreach pin [loads_of $net] {
+      set inst [$pin getInst]
+      if {![passes_clock [$inst getMaster]]} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+  return $split
+}
+
 # SRAM CLOCKS
 # Each SRAM clock pin gets its own buffer below the pin, fed from the trunk
 # where the nearest tap branches off, so the SRAMs are clocked ahead of the
 # registers by the deepest leaf tree (about 1 ns at the slow corner). The
 # read path (6.9 ns of the 8.4 ns period) gains that time, and the SRAMs'
 # hold time of up to 1 ns on address and data is met without hold buffers.
+# Where a trunk net has no room for its SRAM buffers, they share a branch
+# buffer of their own on it.
 set halo_dbu [expr {round($macro_halo * $dbu)}]
+set sram_feeds {}
 foreach item $macro_pins {
   lassign $item clock iterm
   set inst [$iterm getInst]
@@ -210,9 +299,12 @@ foreach item $macro_pins {
   set name "[string map {. _} [$inst getName]]_[[$iterm getMTerm] getName]_buffer"
   set buffer [add_cell $name $macro_clock_cell $x $y]
   set tap_net [lindex [nearest_tap [dict get $taps $clock] $x] 0]
-  [$buffer findITerm A] connect [[[[driver_of $tap_net] getInst] findITerm A] getNet]
+  dict lappend sram_feeds [[[[driver_of $tap_net] getInst] findITerm A] getNet] [$buffer findITerm A]
   $iterm connect [drive $buffer ${name}_net]
   lappend trunk_cells $buffer
+}
+dict for {net inputs} $sram_feeds {
+  hang $net $inputs
 }
 
 foreach inst $trunk_cells {
@@ -241,10 +333,19 @@ puts "[llength $tap_nets] taps, [llength $gated_nets] gated nets"
 # LEAF TREES
 # The gated branches are built first, so that the trees under the taps
 # balance their registers against the registers behind each gate.
+# -sink_clustering_size bounds only the lowest level of a tree, and the
+# tree builder can hang more leaf buffers than the limit straight on a tap
+# buffer (16 on one tap). The design-wide fanout limit bounds every level,
+# and any net still over it gets one more level of buffers before the trees
+# above it are built.
+set_max_fanout $leaf_fanout [current_design]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] -sink_clustering_size $leaf_fanout
-set leaf_nets [lmap net [concat $tap_nets [list $register_clock_net]] {$net getName}]
-clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size $leaf_fanout
+set split [hang_overfull $gated_nets]
+set leaf_nets [concat $tap_nets [list $register_clock_net]]
+clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] -sink_clustering_size $leaf_fanout
+incr split [hang_overfull $leaf_nets]
+puts "$split clock nets over the fanout limit split, $branches branch buffers"
 detailed_placement
 
 set_propagated_clock [all_clocks]
