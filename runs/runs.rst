@@ -106,3 +106,13 @@ One row per run that decided something. Timing is setup at the slow corner (1.08
      - 0
      - n/a
      - 2,231,271
+   * - `R10 <r10_cts_fanout.rst>`_
+     - ``a3918e8``
+     - GDS, platform cell views in synthesis, tree fanout bounded
+     - +1.430 (flow), +1.268 (sign-off)
+     - 0
+     - +0.043 (sign-off)
+     - 0
+     - 0
+     - 24,426 after synthesis
+     - 2,231,643
