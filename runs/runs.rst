@@ -116,3 +116,13 @@ One row per run that decided something. Timing is setup at the slow corner (1.08
      - 0
      - 24,426 after synthesis
      - 2,231,643
+   * - `R11 <r11_signoff.rst>`_
+     - ``e69627c``
+     - whole sign-off, SIGNOFF PASS
+     - +1.268
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 24,416 after synthesis, 34,182 placed
+     - 2,231,643
