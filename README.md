@@ -2,23 +2,29 @@
 
 Dabke-VCM is the USLP virtual-channel multiplexer and transfer-frame generator of a payload data-handling SoC. It takes space packets from four sources on 64-bit valid/ready ports, buffers them by virtual channel in two-port SRAM, and sends fixed 1,024-byte USLP frames to an optical terminal at one 64-bit word per 118.75 MHz core cycle, with go-back-N retransmission on VC 0. The block is closed flat as one level, `dabke_vcm`, on IHP SG13G2 with ten SRAM macros.
 
-![Placed layout](doc/layout_placed.png)
+![Routed layout](doc/layout_routed.png)
 
-The design is **not signed off**. It is placed on its floorplan with setup met at the slow corner; routing and the whole sign-off run are the next steps, and every open item is listed in `signoff/pending`.
+The frozen design is **signed off**: the whole sign-off run R11 on commit `e69627c` gave `SIGNOFF PASS`, and the project's own checks passed on the same build. The RTL is frozen at commit `7a129f1`, with a die of 4052.16 x 1013.04 um. The kit update, to be taken by ECO, is not started.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, func, setup | 8.421 ns, WNS >= 0 | +0.579 ns after placement | R05, `2d772c9` |
-| Placement timing | WNS no worse than -0.42 ns | +0.579 ns | R05, `2d772c9` |
-| Cells | about 30,000 planned | 24,407 after synthesis (corrected plan) | R02, `875a97c` |
-| Starting utilization | 53% | 52.98% | R05, `2d772c9` |
-| Outline | 4:1 | 4052.16 x 1013.04 um | R05, `2d772c9` |
-| Line rate, workload | 100% | see `signoff/pending` | bench `test=workload` |
-| Hold, static IR drop, DRC, LVS | met | not run yet (no routed layout) | |
+| Core clock, setup, slow corner (1.08 V, 125 C), func | 8.421 ns | +1.268 ns slack | R11, `e69627c` |
+| Hold, fast corner, func and shift | met | +0.043 ns slack | R11, `e69627c` |
+| Port budgets and port-register skew | locked limits | met, port skew 0.100 ns | R11, `e69627c` |
+| Crossings bounded | `set_max_delay` of 8 ns at most | 8 ns on every crossing | R11, `e69627c` |
+| Static IR drop per rail | 3% | 0.17% (2.06 mV) | R11, `e69627c` |
+| Hold buffers | under 10% of cell area | 0.31% | R11, `make signoff-own` |
+| Outline | 4:1, 53% starting utilization | 4052.16 x 1013.04 um, 52.99% | R10, frozen at `e41b77a` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | met | R11, `make signoff-own` |
+| DRC, LVS, antennas | clean | clean (DRC with the extra rules) | R11, `e69627c` |
+| Line rate, workload with 256-byte packets | 100% | 100% | R11, bench `test=workload` |
+| Coverage, lines and branches | 90% | 99.5%, 99.2% | R11, `e69627c` |
+| Cells | about 30,000 planned | 24,416 after synthesis; plan corrected to the count | R10, `a3918e8` |
+| Power, workload, typical corner | none stated | 38.7 mW | R11, `e69627c` |
 
-The run records in `runs/` give each figure's source.
+The run records in `runs/` give each figure's source and the reports behind it. Open items would stand in `signoff/pending`, which is empty.
 
 ## Layout of the repository
 
@@ -28,22 +34,24 @@ The run records in `runs/` give each figure's source.
 | `tb/` | self-checking testbench and reference model |
 | `model/` | Murphi models of the go-back-N protocol (`make model`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | floorplan, power grid, scan, placement and routing stages |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS and view stages |
 | `checks/` | the project's own checks that the sign-off command does not make |
 | `signoff/` | sign-off configuration, locked limits and the open items |
 | `doc/` | specification, interface, integration notes and design review |
-| `runs/` | run table and records |
+| `runs/` | run table and records, and the recorded sign-off figures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `tests/cases/` | test inputs and bad inputs written for the checks |
 
 ## Tools
 
-The project needs the `signoff` command (the sign-off judge), the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, KLayout, Verilator and the IHP SG13G2 kit under `$PDK_ROOT`. Only a `SIGNOFF PASS` from `signoff` counts as signed off.
+The project needs the `signoff` command (the sign-off judge), the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, KLayout, Verilator, ImageMagick for the pictures, and the IHP SG13G2 kit under `$PDK_ROOT` with the flow platform under `$FLOW_HOME`. Only a `SIGNOFF PASS` from `signoff` counts as signed off.
 
-## Test command
+## Commands
 
 ```
 make ci
 ```
 
-This runs the lock, design and bench checks of the sign-off command, the layout flow through placement with its own checks, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout and the floorplan check. `make signoff` runs everything to GDS and the whole sign-off; `make model` runs the protocol models.
+This is the test command. It runs the lock, design, bench, mutant and coverage checks of the sign-off command, the layout flow through placement with its own checks, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout and the floorplan check. It took 8 minutes on a fresh clone.
+
+`make signoff` rebuilds every stage from the RTL to GDS and the hand-off views, runs the whole sign-off (about an hour, most of it DRC) and then the project's own checks. `make views` writes the hand-off views (LEF, Liberty for each corner, netlist, SPEF, SDC and pin order) into `build/views/`. `make model` runs the protocol models.
