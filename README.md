@@ -24,7 +24,7 @@ The frozen design is **signed off**: the whole sign-off run R11 on commit `e6962
 | Cells | about 30,000 planned | 24,416 after synthesis; plan corrected to the count | R10, `a3918e8` |
 | Power, workload, typical corner | none stated | 38.7 mW | R11, `e69627c` |
 
-The run records in `runs/` give each figure's source and the reports behind it. Open items would stand in `signoff/pending`, which is empty.
+The run records in `runs/` give each figure's source and the reports behind it. `signoff/pending` holds one row, of the project's own: the locked planned size of 60,000 cells is twice the specification's figure, so the size bar it sets is looser than the specification's. The design meets both.
 
 ## Layout of the repository
 
