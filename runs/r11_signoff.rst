@@ -80,3 +80,5 @@ Main figures (``runs/signoff.csv`` is written by the sign-off command's ``--reco
 The IR drop is fed over the 40 TopMetal1 pin shapes of each supply with ideal supplies, so it leaves out the chip grid above the block. The power activity comes from a zero-delay run, so glitch power is left out. The extraction rules of the kit are nominal only, and sign-off takes max and min RC as 1.12 and 0.88 times their capacitance.
 
 DRC ran with the kit's extra rules. The thin hold margin at the fast corner (+0.043 ns) is on an input-port path, where the port budget's minimum input delay of 0 meets the clock tree's insertion.
+
+The final netlist holds 85 delay cells (``sg13g2_dlygate4sd1_1`` 5, ``sd2_1`` 37, ``sd3_1`` 43), placed by hold repair on input-port paths. The kit update bans every delay cell, so the ECO must meet those holds with other cells.
