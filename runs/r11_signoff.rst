@@ -82,3 +82,10 @@ The IR drop is fed over the 40 TopMetal1 pin shapes of each supply with ideal su
 DRC ran with the kit's extra rules. The thin hold margin at the fast corner (+0.043 ns) is on an input-port path, where the port budget's minimum input delay of 0 meets the clock tree's insertion.
 
 The final netlist holds 85 delay cells (``sg13g2_dlygate4sd1_1`` 5, ``sd2_1`` 37, ``sd3_1`` 43), placed by hold repair on input-port paths. The kit update bans every delay cell, so the ECO must meet those holds with other cells.
+
+Two mutants of the mutant check survive, and no bench check can catch them, because neither changes anything seen at the ports:
+
+- ``rtl/vcm_frame_out.sv:100``, bit 1 of ``u_out.frame_owed`` inverted on the hold path of the descriptor register. The register loads at the accept edge and is read at exactly two points, at the latch (after no hold edge) and when the segmenter loads its frame constants (after four hold edges). The bit is inverted an even number of times at both reads, and no second accept can come within 127 cycles.
+- ``rtl/vcm_sync.sv:15``, the read-pointer synchronizer of VC 2's end FIFO without its reset. After the ingress reset is released, the mutant and the design shift in the same value and agree within five ingress cycles, and the free-entry count that it feeds is used only once the flush handshake returns to run, which takes about 140 ns.
+
+Two earlier survivors (the end FIFO's newest-entry read at the pointer wrap, and the three-cycle settle of the drain state) are now caught by the bench runs ``fill`` and ``reset_ingress``.

@@ -26,6 +26,16 @@ The frozen design is **signed off**: the whole sign-off run R11 on commit `e6962
 
 The run records in `runs/` give each figure's source and the reports behind it. `signoff/pending` holds one row, of the project's own: the locked planned size of 60,000 cells is twice the specification's figure, so the size bar it sets is looser than the specification's. The design meets both.
 
+## Known weaknesses
+
+- Hold at the fast corner has +0.043 ns of margin, on an input-port path.
+- The final netlist holds 85 delay cells from hold repair, which the kit update bans.
+- The SRAMs are clocked about 1 ns early from the clock trunks on purpose (see the specification, "Floorplan and clocking").
+- Static IR drop is judged with ideal supplies on the block's TopMetal1 pins.
+- The message model of go-back-N runs at a window of 2 and modulus 4 only, and the retransmit RTL was written alongside the models rather than after them.
+- Two surviving mutants cannot be seen at the ports (run record R11 gives the reasons).
+- The end-FIFO newest-entry read relies on the core clock being faster than the ingress clock.
+
 ## Layout of the repository
 
 | Folder | Content |
