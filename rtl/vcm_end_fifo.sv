@@ -137,9 +137,11 @@ module vcm_end_fifo #(
     logic             entry_clk;
     logic [WIDTH-1:0] entry_xs;
 
+    // Entries have no reset, so their gates stay shut through an ingress reset. An entry
+    // that the core still reads until its mask arrives must keep its value.
     vcm_clock_gate u_gate (
       .clk     (wr_clk),
-      .rst_n   (wr_rst_n),
+      .rst_n   (1'b1),
       .enable  (push && (wr_index == IDX_BITS'(i))),
       .scan_en (scan_en),
       .gclk    (entry_clk)
