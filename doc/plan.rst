@@ -358,6 +358,6 @@ A deeper FIFO lets more short packets wait before a fill frame is forced. Line r
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``7a129f1``. The first routed layout, its whole sign-off run and the coverage and mutant checks called for no further RTL change. From here an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit ``7a129f1``. The first routed layout, its whole sign-off run and the coverage and mutant checks called for no further RTL change. From here an RTL change needs a reason from a report, a review or a failing test. One change has followed, at ``5868eb3``: a review of the reset fix found that opening every clock gate during reset also clocked the end-FIFO entries, which the core may still read until the ingress reset's mask arrives, so their gates now stay shut through a reset.
 
 The outline is frozen with it: a die of 4052.16 x 1013.04 um (4.105 mm2, 4:1) with a core of 4032.00 x 990.36 um, from 510,309 um2 of synthesized cells, 100,242 um2 of scan flop increase and 1,505,406 um2 of macros at 53% starting utilization. The core margins are 10.08 um (21 sites) east and west and 11.34 um (3 rows) north and south, for the pins and their first turn into the core.
