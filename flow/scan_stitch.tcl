@@ -169,14 +169,16 @@ set index 0
 foreach chain $chains {
   lassign $chain mean_y clock order
 
-  # A chain must not end on a first stage: move the last other flop to the end.
+  # A chain must not end on a synchronizer stage, since every stage but the last
+  # may feed only the next one: move the last other flop to the end.
   for {set end [expr {[llength $order] - 1}]} {$end >= 0} {incr end -1} {
-    if {![dict exists $first_stage [[lindex $order $end] getName]]} {
+    set name [[lindex $order $end] getName]
+    if {![dict exists $first_stage $name] && [sync_instance $name] eq ""} {
       break
     }
   }
   if {$end < 0} {
-    error "chain $index holds only synchronizer first stages"
+    error "chain $index holds only synchronizer stages"
   }
   set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
 
