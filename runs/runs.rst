@@ -126,3 +126,13 @@ One row per run that decided something. Timing is setup at the slow corner (1.08
      - 0
      - 24,416 after synthesis, 34,182 placed
      - 2,231,643
+   * - `R12 <r12_gate_fix.rst>`_
+     - ``212924f``
+     - GDS, partial sign-off after the end-FIFO gate fix
+     - +1.235 (flow)
+     - 0
+     - +0.062 (flow)
+     - 0
+     - 0
+     - n/a
+     - n/a
