@@ -4,7 +4,7 @@ Dabke-VCM is the USLP virtual-channel multiplexer and transfer-frame generator o
 
 ![Routed layout](doc/layout_routed.png)
 
-The frozen design is **signed off**: the whole sign-off run R11 on commit `e69627c` gave `SIGNOFF PASS`, and the project's own checks passed on the same build. The RTL is frozen at commit `7a129f1`, with a die of 4052.16 x 1013.04 um. The kit update, to be taken by ECO, is not started.
+The frozen design signed off at commit `e69627c`: the whole sign-off run R11 gave `SIGNOFF PASS`, and the project's own checks passed on the same build. The RTL was frozen at commit `7a129f1`, with a die of 4052.16 x 1013.04 um. A review then found one RTL fault (end-FIFO entries clocked during an ingress reset), fixed at `5868eb3`, and the scan stitch was tightened at `212924f`. The layout rebuilt from them passed the bench, CI, the project's own checks and a partial sign-off (R12), but its whole sign-off run has not completed, so main as it stands is **not yet signed off**; `signoff/pending` says so. The kit update, to be taken by ECO, is not started.
 
 ## Targets and results
 
@@ -24,7 +24,7 @@ The frozen design is **signed off**: the whole sign-off run R11 on commit `e6962
 | Cells | about 30,000 planned | 24,416 after synthesis; plan corrected to the count | R10, `a3918e8` |
 | Power, workload, typical corner | none stated | 38.7 mW | R11, `e69627c` |
 
-The run records in `runs/` give each figure's source and the reports behind it. `signoff/pending` holds one row, of the project's own: the locked planned size of 60,000 cells is twice the specification's figure, so the size bar it sets is looser than the specification's. The design meets both.
+The run records in `runs/` give each figure's source and the reports behind it. `signoff/pending` holds two rows of the project's own: the locked planned size of 60,000 cells is twice the specification's figure, so the size bar it sets is looser than the specification's (the design meets both); and the whole sign-off run of the rebuilt layout is not complete.
 
 ## Known weaknesses
 
