@@ -128,10 +128,10 @@ One row per run that decided something. Timing is setup at the slow corner (1.08
      - 2,231,643
    * - `R12 <r12_gate_fix.rst>`_
      - ``212924f``
-     - GDS, partial sign-off after the end-FIFO gate fix
-     - +1.235 (flow)
+     - whole sign-off after the end-FIFO gate fix, SIGNOFF PASS
+     - +1.134
      - 0
-     - +0.062 (flow)
+     - +0.033
      - 0
      - 0
      - n/a

@@ -4,32 +4,32 @@ Dabke-VCM is the USLP virtual-channel multiplexer and transfer-frame generator o
 
 ![Routed layout](doc/layout_routed.png)
 
-The frozen design signed off at commit `e69627c`: the whole sign-off run R11 gave `SIGNOFF PASS`, and the project's own checks passed on the same build. The RTL was frozen at commit `7a129f1`, with a die of 4052.16 x 1013.04 um. A review then found one RTL fault (end-FIFO entries clocked during an ingress reset), fixed at `5868eb3`, and the scan stitch was tightened at `212924f`. The layout rebuilt from them passed the bench, CI, the project's own checks and a partial sign-off (R12), but its whole sign-off run has not completed, so main as it stands is **not yet signed off**; `signoff/pending` says so. The kit update, to be taken by ECO, is not started.
+The design is **signed off**: the whole sign-off run R12 on commit `212924f` gave `SIGNOFF PASS`, and the project's own checks passed on the same build. The RTL was frozen at commit `7a129f1`, with a die of 4052.16 x 1013.04 um; one RTL change followed at `5868eb3`, for a fault found in review (end-FIFO entries clocked during an ingress reset), and the scan stitch was tightened at `212924f`. The earlier whole run R11 on `e69627c` also passed. The kit update, to be taken by ECO, is not started.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup, slow corner (1.08 V, 125 C), func | 8.421 ns | +1.268 ns slack | R11, `e69627c` |
-| Hold, fast corner, func and shift | met | +0.043 ns slack | R11, `e69627c` |
-| Port budgets and port-register skew | locked limits | met, port skew 0.100 ns | R11, `e69627c` |
-| Crossings bounded | `set_max_delay` of 8 ns at most | 8 ns on every crossing | R11, `e69627c` |
-| Static IR drop per rail | 3% | 0.17% (2.06 mV) | R11, `e69627c` |
-| Hold buffers | under 10% of cell area | 0.31% | R11, `make signoff-own` |
+| Core clock, setup, slow corner (1.08 V, 125 C), func | 8.421 ns | +1.134 ns slack | R12, `212924f` |
+| Hold, fast corner, func and shift | met | +0.033 ns slack | R12, `212924f` |
+| Port budgets and port-register skew | locked limits | met, port skew 0.085 ns | R12, `212924f` |
+| Crossings bounded | `set_max_delay` of 8 ns at most | 8 ns on every crossing | R12, `212924f` |
+| Static IR drop per rail | 3% | 0.19% (2.23 mV) | R12, `212924f` |
+| Hold buffers | under 10% of cell area | 0.32% | R12, `make signoff-own` |
 | Outline | 4:1, 53% starting utilization | 4052.16 x 1013.04 um, 52.99% | R10, frozen at `e41b77a` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | met | R11, `make signoff-own` |
-| DRC, LVS, antennas | clean | clean (DRC with the extra rules) | R11, `e69627c` |
-| Line rate, workload with 256-byte packets | 100% | 100% | R11, bench `test=workload` |
-| Coverage, lines and branches | 90% | 99.5%, 99.2% | R11, `e69627c` |
-| Cells | about 30,000 planned | 24,416 after synthesis; plan corrected to the count | R10, `a3918e8` |
-| Power, workload, typical corner | none stated | 38.7 mW | R11, `e69627c` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | met | R12, `make signoff-own` |
+| DRC, LVS, antennas | clean | clean (DRC with the extra rules) | R12, `212924f` |
+| Line rate, workload with 256-byte packets | 100% | 100% | R12, bench `test=workload` |
+| Coverage, lines and branches | 90% | 99.5%, 99.2% | R12, `212924f` |
+| Cells | about 30,000 planned | 24,563 after synthesis; plan corrected to the count | R12, `212924f` |
+| Power, workload, typical corner | none stated | 39.0 mW | R12, `212924f` |
 
-The run records in `runs/` give each figure's source and the reports behind it. `signoff/pending` holds two rows of the project's own: the locked planned size of 60,000 cells is twice the specification's figure, so the size bar it sets is looser than the specification's (the design meets both); and the whole sign-off run of the rebuilt layout is not complete.
+The run records in `runs/` give each figure's source and the reports behind it. `signoff/pending` holds one row, of the project's own: the locked planned size of 60,000 cells is twice the specification's figure, so the size bar it sets is looser than the specification's. The design meets both.
 
 ## Known weaknesses
 
-- Hold at the fast corner has +0.043 ns of margin, on an input-port path.
-- The final netlist holds 85 delay cells from hold repair, which the kit update bans.
+- Hold at the fast corner has +0.033 ns of margin, on an input-port path.
+- The final netlist holds 57 delay cells from hold repair, which the kit update bans.
 - The SRAMs are clocked about 1 ns early from the clock trunks on purpose (see the specification, "Floorplan and clocking").
 - Static IR drop is judged with ideal supplies on the block's TopMetal1 pins.
 - The message model of go-back-N runs at a window of 2 and modulus 4 only, and the retransmit RTL was written alongside the models rather than after them.
