@@ -86,3 +86,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_line_rate_pct"
 min = 100.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 4104900.0
+max = 4105100.0
