@@ -15,6 +15,7 @@ SHELL := bash
 include tools/tools.mk
 -include model/model.mk
 -include flow/layout.mk
+-include eco/eco.mk
 -include tb/bench.mk
 -include checks/checks.mk
 

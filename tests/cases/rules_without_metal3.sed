@@ -1,0 +1,1 @@
+/^Metal 3 /,/^END DIST/d
