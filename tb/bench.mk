@@ -25,10 +25,12 @@ BENCH_ARGS_reset_min := +verilator+rand+reset+2 +verilator+seed+7 +seed=7
 bench_verdict = if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $(1) || [ "$$(grep -v '^- ' $(1) | tail -n 1)" != "BENCH PASS" ]; then \
   echo "FAIL $(2): $$(grep -m 1 -E 'BENCH FAIL|%Error|^ERROR' $(1) || tail -n 1 $(1))"; exit 1; else echo "pass $(2)"; fi
 
+include tb/depth.mk
+
 # VERILATOR
 BENCH_BIN := $(BENCH_DIR)/verilator/Vtb_dabke_vcm
 
-$(BENCH_BIN): $(BENCH_SOURCES)
+$(BENCH_BIN): $(BENCH_SOURCES) $(DEPTH_STAMP)
 	mkdir -p $(BENCH_DIR)/verilator
 	verilator --binary --timing --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 	  --top-module tb_dabke_vcm \
@@ -48,7 +50,7 @@ $(BENCH_DIR)/verilator/%.pass: $(BENCH_BIN) FORCE
 
 # THE SIMULATOR
 # BENCH_SIM comes from tools/bench-sim.mk; without it these targets fail.
-$(BENCH_DIR)/sim/%.pass: $(BENCH_SOURCES) FORCE
+$(BENCH_DIR)/sim/%.pass: $(BENCH_SOURCES) $(DEPTH_STAMP) FORCE
 	@mkdir -p $(BENCH_DIR)/sim
 	@rm -f $@
 	@test -n "$(BENCH_SIM)" || { echo "FAIL $*: no simulator command"; exit 1; }
@@ -58,7 +60,7 @@ $(BENCH_DIR)/sim/%.pass: $(BENCH_SOURCES) FORCE
 
 bench-sim: $(BENCH_RUNS:%=$(BENCH_DIR)/sim/%.pass)
 
-$(BENCH_DIR)/random/%.pass: $(BENCH_SOURCES) FORCE
+$(BENCH_DIR)/random/%.pass: $(BENCH_SOURCES) $(DEPTH_STAMP) FORCE
 	@mkdir -p $(BENCH_DIR)/random
 	@rm -f $@
 	@test -n "$(BENCH_SIM_RANDOM)" || { echo "FAIL $*: no simulator command"; exit 1; }

@@ -19,7 +19,8 @@ module tb_dabke_vcm;
   localparam realtime INGRESS_RESET_NS = 80.0;
   localparam realtime REG_RESET_NS = 160.0;
 
-  // Must equal the default END_FIFO_DEPTH of dabke_vcm, which the bench may neither read nor override.
+  // Default END_FIFO_DEPTH of dabke_vcm, copied because the bench may neither read nor override it.
+  // The bench build stops when the two differ.
   localparam int END_FIFO_DEPTH = 48;
 
   initial begin
