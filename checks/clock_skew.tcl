@@ -29,8 +29,9 @@ if {![dict exists $views $corner]} {
   exit 1
 }
 lassign [dict get $views $corner] cell_corner sram_corner
+set cell_lib_dir [expr {[info exists ::env(CHECK_LIB_DIR)] ? $::env(CHECK_LIB_DIR) : "$platform_dir/lib"}]
 set libs [list \
-  $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib \
+  $cell_lib_dir/sg13g2_stdcell_$cell_corner.lib \
   $sram_dir/lib/${sram_2p}_$sram_corner.lib \
   $sram_dir/lib/${sram_1p}_$sram_corner.lib]
 

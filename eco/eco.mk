@@ -54,3 +54,54 @@ kit-update-cases: kit-update
 	@sed -f tests/cases/rules_without_metal3.sed $(KIT_RULES) > build/cases/rules_without_metal3.rules
 	@! python3 eco/kit_update.py --out build/cases/kit_no_metal3 --rules build/cases/rules_without_metal3.rules > build/cases/kit_no_metal3.log 2>&1
 	@grep -q "no table for layer 3" build/cases/kit_no_metal3.log && echo "caught kit_no_metal3: $$(grep -m 1 "^FAIL" build/cases/kit_no_metal3.log)"
+
+# OWN CHECKS OF THE ECO
+# What the sign-off command does not measure: banned cells, the frozen macros
+# and grid, and the layout checks of the frozen design, on the ECO's layout.
+ECO_OWN_CLOCKS := eco-own-clocks-slow eco-own-clocks-fast
+ECO_OWN_STEPS := eco-own-banned eco-own-frozen eco-own-utilization eco-own-hold $(ECO_OWN_CLOCKS) eco-own-topmetal2 eco-own-eq
+ECO_CHECKS_DIR := build/checks-eco
+
+.PHONY: eco-own eco-own-faults $(ECO_OWN_STEPS)
+
+eco-own:
+	$(call checks_run_all,$(ECO_OWN_STEPS))
+
+eco-own-banned:
+	@$(call checks_judge,banned,$(ECO_CHECKS_DIR)/banned.log,^PASS banned_cells,python3 checks/banned_cells.py $(KIT_UPDATE_DIR)/banned_cells.txt $(ECO_DIR)/6_final.v)
+
+eco-own-frozen:
+	@$(call checks_judge,frozen,$(ECO_CHECKS_DIR)/frozen.log,^PASS eco_frozen:,python3 checks/eco_frozen.py $(LAYOUT_DIR)/6_final.def $(ECO_DIR)/6_final.def)
+
+eco-own-utilization:
+	@$(call checks_judge,utilization,$(ECO_CHECKS_DIR)/utilization.log,^utilization ,CHECK_DEF=$(ECO_DIR)/6_final.def CHECK_FLOORPLAN_DEF=$(LAYOUT_DIR)/1_5_pdn.def $(CHECKS_OPENROAD) checks/utilization.tcl)
+
+eco-own-hold:
+	@$(call checks_judge,hold,$(ECO_CHECKS_DIR)/hold.log,^PASS hold_buffers,$(call checks_hold_run,$(ECO_DIR)/6_final.def))
+
+$(ECO_OWN_CLOCKS): eco-own-clocks-%:
+	@$(call checks_judge,clocks-$*,$(ECO_CHECKS_DIR)/clocks_$*.log,passed$$,CHECK_LIB_DIR=$(KIT_UPDATE_DIR)/lib $(call checks_clocks_run,$(ECO_DIR)/6_final.def,$(ECO_DIR)/6_final.spef,$*))
+
+eco-own-topmetal2:
+	@$(call checks_judge,topmetal2,$(ECO_CHECKS_DIR)/topmetal2.log,^PASS topmetal2,$(call checks_topmetal2_run,$(ECO_DIR)/6_final.gds))
+
+eco-own-eq:
+	@$(call checks_judge,equivalence,$(ECO_CHECKS_DIR)/eq.log,Verdict: EQUIVALENT,$(MAKE) --no-print-directory eq NETLIST=$(ECO_DIR)/6_final.v EQ_DIR=build/eq-eco)
+
+# BAD INPUTS
+# The frozen netlist still has the banned cells; a copy of the ECO's layout
+# with one macro moved, and one with one grid stripe moved.
+ECO_OWN_FAULTS := eco-own-fault-banned eco-own-fault-macro eco-own-fault-grid
+
+.PHONY: $(ECO_OWN_FAULTS)
+
+eco-own-faults:
+	$(call checks_run_all,$(ECO_OWN_FAULTS))
+
+eco-own-fault-banned:
+	@$(call checks_expect_fail,banned,$(ECO_CHECKS_DIR)/faults/banned.log,^FAIL banned_cells: [0-9]+ banned instances,python3 checks/banned_cells.py $(KIT_UPDATE_DIR)/banned_cells.txt $(LAYOUT_DIR)/6_final.v)
+
+eco-own-fault-macro eco-own-fault-grid: eco-own-fault-%:
+	@mkdir -p $(ECO_CHECKS_DIR)/faults
+	@sed -f tests/cases/eco_moved_$*.sed $(ECO_DIR)/6_final.def > $(ECO_CHECKS_DIR)/faults/moved_$*.def
+	@$(call checks_expect_fail,$*,$(ECO_CHECKS_DIR)/faults/$*.log,^FAIL eco_frozen/$*,python3 checks/eco_frozen.py $(LAYOUT_DIR)/6_final.def $(ECO_CHECKS_DIR)/faults/moved_$*.def)
