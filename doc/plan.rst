@@ -351,7 +351,7 @@ The block is one level, so there is no flat timing across a hierarchy to check.
 Size
 ----
 
-The plan estimated about 30,000 cells, with ``END_FIFO_DEPTH`` free from 16 to 48 to move the count. The first synthesis of the full design gave 21,200 cells at depth 32 (6,006 registers) and 24,228 at depth 48 (6,906 registers), with 10 macros in both. Depth 48 comes nearest the estimate and is the design's depth. The rest of the gap is not padded: the planned size is corrected to the measured count, about 24,200 cells after synthesis, before scan and layout repair. The run records give the counts and the run that made them.
+The plan estimated about 30,000 cells, with ``END_FIFO_DEPTH`` free from 16 to 48 to move the count. The first synthesis of the full design gave 21,200 cells at depth 32 (6,006 registers) and 24,228 at depth 48 (6,906 registers), with 10 macros in both. Depth 48 comes nearest the estimate and is the design's depth. The rest of the gap is not padded: the planned size is corrected to the measured count, about 24,200 cells after synthesis, before scan and layout repair. The sign-off size ceiling is set on purpose at 1.5 times a ``cells`` figure of twice the planned count (60,000 in the limits, so a ceiling of 90,000 cells), because synthesis settings alone move the count by half. The run records give the counts and the run that made them.
 
 A deeper FIFO lets more short packets wait before a fill frame is forced. Line rate holds at depth 16 too, because with packets averaging 256 bytes the buffer fills a zone long before 16 ends are queued.
 
