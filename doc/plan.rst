@@ -361,3 +361,54 @@ RTL freeze
 The RTL is frozen at commit ``7a129f1``. The first routed layout, its whole sign-off run and the coverage and mutant checks called for no further RTL change. From here an RTL change needs a reason from a report, a review or a failing test. One change has followed, at ``5868eb3``: a review of the reset fix found that opening every clock gate during reset also clocked the end-FIFO entries, which the core may still read until the ingress reset's mask arrives, so their gates now stay shut through a reset.
 
 The outline is frozen with it: a die of 4052.16 x 1013.04 um (4.105 mm2, 4:1) with a core of 4032.00 x 990.36 um, from 510,309 um2 of synthesized cells, 100,242 um2 of scan flop increase and 1,505,406 um2 of macros at 53% starting utilization. The core margins are 10.08 um (21 sites) east and west and 11.34 um (3 rows) north and south, for the pins and their first turn into the core.
+
+Kit update
+----------
+
+The kit update bans some cells and raises wire capacitance. We take it by ECO on a copy of the frozen final database, with the same targets, so the frozen RTL and scripts still rebuild the frozen database unchanged.
+
+The updated views are derived from the installed kit by ``eco/kit_update.py`` into ``build/kit_update``. The banned cells are found in the Liberty by function and input count, and we read each class as follows.
+
+- XOR and XNOR: every cell whose output is the parity of its inputs or its complement.
+- AOI and OAI: every inverting cell of three or four inputs whose complement is a two-level AND-OR or OR-AND of all its inputs. NAND and NOR cells are one level and are not in the class. The five-input ``sg13g2_a221oi_1`` is outside the ban and stays.
+- Muxes: a mux kind is its number of data inputs. The lowest drive is the one with the highest output resistance in the delay tables. ``sg13g2_mux4_1`` is the only drive of its kind, so it is also its lowest and is banned.
+- Delay cells: every buffer whose intrinsic delay is more than twice that of the fastest buffer.
+
+The generator prints this list, the same at all three corners:
+
+=========================  =================================
+Cell                       Class
+=========================  =================================
+``sg13g2_a21oi_1``         AOI with 3 inputs
+``sg13g2_a21oi_2``         AOI with 3 inputs
+``sg13g2_a22oi_1``         AOI with 4 inputs
+``sg13g2_o21ai_1``         OAI with 3 inputs
+``sg13g2_xor2_1``          XOR or XNOR
+``sg13g2_xnor2_1``         XOR or XNOR
+``sg13g2_mux2_1``          lowest drive of mux2
+``sg13g2_mux4_1``          lowest drive of mux4 (its only drive)
+``sg13g2_dlygate4sd1_1``   delay cell
+``sg13g2_dlygate4sd2_1``   delay cell
+``sg13g2_dlygate4sd3_1``   delay cell
+=========================  =================================
+
+The extraction rules and the flow's layer RC get 12% more capacitance on Metal2 to Metal5, coupling and fringe alike, with resistance and the other layers unchanged. The flow's average signal and clock wire capacitance is raised with them, since it stands for wires on those layers. The rules file keeps the kit's name, so sign-off applies the kit's corner spread (1.12 at the slow corner, 0.88 at the fast one) on top of the raise. The generator fails on a Liberty in which a banned cell survives and on rules that lack a layer.
+
+The ECO replaces each banned instance by allowed cells of the same function and the same input pins, placed at its site:
+
+==================  ==========================================
+Banned cell         Replacement
+==================  ==========================================
+XOR ``A ^ B``       ``nor2(and2(A, B), nor2(A, B))``
+XNOR                ``nand2(or2(A, B), nand2(A, B))``
+``a21oi``           ``nor2(and2(A1, A2), B1)``, ``nor2_2`` for drive 2
+``a22oi``           ``and2(nand2(A1, A2), nand2(B1, B2))``
+``o21ai``           ``nand2(or2(A1, A2), B1)``
+``mux4``            three ``mux2_2``
+``mux2_1``          ``mux2_2``, same pins
+delay cells         ``buf_1``, same pins
+==================  ==========================================
+
+Each replacement has two levels and at most three transistor stages. Repair then sizes and buffers under the new Liberty and RC, and hold repair uses buffers only. Every cell that the ECO does not add or resize is held in place during legalization, the registers, clock tree and macros among them. A net is routed again only when one of its pins belongs to a new, resized or moved cell. Outline, pins, macros and the power grid are not touched. No RTL or test change is needed, so ``eco/`` holds no patch.
+
+The ECO's own targets are in its sign-off configuration: at most the 7,602 banned instances that are replaced are removed, at most their 20,663 replacement cells and 2,000 repair and hold buffers are added, and at most 1,000 cells are resized.
