@@ -56,13 +56,19 @@ signoff-early:
 	test -f $(PLACED_DEF)
 	signoff run $(CONFIG) -j 4 --early $(PLACED_DEF) --out build/signoff-early
 
-# The whole sign-off builds every stage first, then runs the command and the project's own checks.
-signoff: gds views
-	signoff run $(CONFIG) -j 4 --out build/signoff-full
-	$(MAKE) --no-print-directory signoff-own
+# The whole sign-off builds the frozen database and the ECO on it first, then
+# runs the command and the project's own checks on each. It goes on past a
+# failure, so every verdict is seen, and fails at the end.
+signoff: gds eco views
+	@failed=0; \
+	signoff run $(CONFIG) -j 8 --out build/signoff-full || failed=1; \
+	$(MAKE) --no-print-directory signoff-own || failed=1; \
+	signoff run $(ECO_CONFIG) -j 8 --out build/signoff-eco || failed=1; \
+	$(MAKE) --no-print-directory eco-own || failed=1; \
+	test $$failed -eq 0
 
 # CI
-CI_STEPS := signoff-ci $(PLACE_TARGET) place-check eq signoff-early floorplan-check
+CI_STEPS := signoff-ci $(PLACE_TARGET) place-check eq signoff-early floorplan-check kit-update-cases
 
 .PHONY: ci
 ci:
