@@ -68,7 +68,7 @@ signoff: gds eco views
 	test $$failed -eq 0
 
 # CI
-CI_STEPS := signoff-ci $(PLACE_TARGET) place-check eq signoff-early floorplan-check kit-update-cases
+CI_STEPS := signoff-ci $(PLACE_TARGET) place-check eq signoff-early floorplan-check kit-update-cases depth-sim
 
 .PHONY: ci
 ci:
