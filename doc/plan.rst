@@ -353,7 +353,29 @@ Size
 
 The plan estimated about 30,000 cells, with ``END_FIFO_DEPTH`` free from 16 to 48 to move the count. The first synthesis of the full design gave 21,200 cells at depth 32 (6,006 registers) and 24,228 at depth 48 (6,906 registers), with 10 macros in both. Depth 48 comes nearest the estimate and is the design's depth. The rest of the gap is not padded: the planned size is corrected to the measured count, about 24,200 cells after synthesis, before scan and layout repair. The sign-off size ceiling is set on purpose at 1.5 times a ``cells`` figure of twice the planned count (60,000 in the limits, so a ceiling of 90,000 cells), because synthesis settings alone move the count by half. The run records give the counts and the run that made them.
 
-A deeper FIFO lets more short packets wait before a fill frame is forced. Line rate holds at depth 16 too, because with packets averaging 256 bytes the buffer fills a zone long before 16 ends are queued.
+A deeper FIFO lets more short packets wait before a fill frame is forced. A fill frame is forced when ``END_FIFO_DEPTH - 4`` ends are queued below one zone, which at depth 16 takes 12 packets averaging under 84 bytes. The workload, with packets of 7 to 505 bytes and 256 on average, therefore forces no fill frame and keeps line rate at each depth measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``END_FIFO_DEPTH``
+     - Workload line rate
+     - Fill frames, packets run
+     - Run, commit
+   * - 16
+     - 100.00%
+     - 64
+     - R13, ``07a853f``
+   * - 32
+     - 100.00%
+     - 45
+     - R13, ``07a853f``
+   * - 48
+     - 100.00%
+     - 24
+     - R12, ``212924f``
+
+The bench's packets run, which sends long runs of 7- to 60-byte packets, shows what a shallower FIFO costs: more of its frames are fill frames. ``make depth-sim`` builds the design at depths 16 and 32 and runs every bench run at both.
 
 RTL freeze
 ----------

@@ -136,3 +136,13 @@ One row per run that decided something. Timing is setup at the slow corner (1.08
      - 0
      - n/a
      - n/a
+   * - `R13 <r13_depth.rst>`_
+     - ``07a853f``
+     - RTL simulation at ``END_FIFO_DEPTH`` 16 and 32, line rate 100% at both
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
