@@ -5,13 +5,13 @@ export ECO_DIR KIT_UPDATE_DIR
 
 KIT_STDCELL_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(corner).lib)
 KIT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-ECO_SHARED := eco/settings.tcl eco/nets.tcl $(KIT_UPDATE_DIR)/banned_cells.txt $(LAYOUT_SHARED)
+ECO_SHARED := eco/settings.tcl eco/nets.tcl eco/replace.tcl $(KIT_UPDATE_DIR)/banned_cells.txt $(LAYOUT_SHARED)
 
 .PHONY: kit-update eco eco-route kit-update-cases
 
 kit-update: $(KIT_UPDATE_DIR)/banned_cells.txt
 eco-route: $(ECO_DIR)/3_route.odb
-eco: $(ECO_DIR)/6_final.gds
+eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/synth.v
 
 # UPDATED KIT
 $(eval $(call hashed_step,$(KIT_UPDATE_DIR)/banned_cells.txt,eco/kit_update.py $(KIT_STDCELL_LIBS) $(KIT_RULES) $(PLATFORM_DIR)/setRC.tcl,\
@@ -39,6 +39,11 @@ $(eval $(call eco_stage,2_repair,eco/repair.tcl,$(ECO_DIR)/1_swap.odb))
 $(eval $(call eco_stage,3_route,eco/route.tcl,$(ECO_DIR)/2_repair.odb))
 
 $(ECO_DIR)/6_final.def: $(ECO_DIR)/3_route.odb
+
+# The frozen synthesized netlist with the same replacements, which sign-off
+# compares the ECO's layout with.
+$(eval $(call hashed_step,$(ECO_DIR)/synth.v,eco/synth_swap.tcl $(SYNTH_NETLIST) $(ECO_SHARED),\
+  LAYOUT_NETLIST=$(SYNTH_NETLIST) $(PNR_RUN) eco/synth_swap.tcl))
 
 $(eval $(call hashed_step,$(ECO_DIR)/6_final.gds,flow/gds_merge.py $(ECO_DIR)/6_final.def,\
   klayout -zz -r flow/gds_merge.py -rd def_file=$(ECO_DIR)/6_final.def -rd gds_file=$(ECO_DIR)/6_final.gds \

@@ -1,8 +1,10 @@
 include = "signoff/dabke_vcm_eco.limits.toml"
 design = "design.json"
 
+# The synthesized netlist is the frozen one with the ECO's replacements
+# (eco/synth_swap.tcl), since the frozen one holds banned cells.
 [files]
-synth = "build/synth/dabke_vcm.v"
+synth = "build/eco/synth.v"
 def = "build/eco/6_final.def"
 gds = "build/eco/6_final.gds"
 
