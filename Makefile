@@ -59,13 +59,20 @@ signoff-early:
 # The whole sign-off builds the frozen database and the ECO on it first, then
 # runs the command and the project's own checks on each. It goes on past a
 # failure, so every verdict is seen, and fails at the end.
+SIGNOFF_FLAGS ?=
 signoff: gds eco views
 	@failed=0; \
-	signoff run $(CONFIG) -j 8 --out build/signoff-full || failed=1; \
+	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff-full || failed=1; \
 	$(MAKE) --no-print-directory signoff-own || failed=1; \
-	signoff run $(ECO_CONFIG) -j 8 --out build/signoff-eco || failed=1; \
+	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff-eco || failed=1; \
 	$(MAKE) --no-print-directory eco-own || failed=1; \
 	test $$failed -eq 0
+
+# A release is the same sign-off with the release bars, under which nothing
+# may be open and the figures must match runs/signoff.csv.
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # CI
 CI_STEPS := signoff-ci $(PLACE_TARGET) place-check eq signoff-early floorplan-check kit-update-cases depth-sim
