@@ -78,25 +78,7 @@ $(eval $(call hashed_step,$(LAYOUT_DIR)/6_final.gds,flow/gds_merge.py $(LAYOUT_D
   klayout -zz -r flow/gds_merge.py -rd def_file=$(LAYOUT_DIR)/6_final.def -rd gds_file=$(LAYOUT_DIR)/6_final.gds \
   -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd "lef_files=$(GDS_LEFS)" -rd "cell_gds=$(GDS_CELLS)"))
 
-# HAND-OFF VIEWS
-# Each corner's timing model and parasitics come from a session with that
-# corner alone, since a session with several gives the fast model the slow
-# clock-to-output.
-VIEWS_DIR := build/views
-VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dabke_vcm_$(corner).lib)
-
-views: $(VIEW_FILES) $(LAYOUT_DIR)/6_final.gds
-
-# The driving cell of the inputs would count into every arc of the model,
-# and the top applies its own derates to the model's arcs.
-$(VIEWS_DIR)/dabke_vcm_model.sdc: $(LAYOUT_SDC)
-	@mkdir -p $(@D)
-	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $< > $@
-
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call hashed_step,$(VIEWS_DIR)/dabke_vcm_$(corner).lib,\
-  flow/views.tcl $(LAYOUT_DIR)/5_2_droute.odb $(VIEWS_DIR)/dabke_vcm_model.sdc $(LAYOUT_SHARED),\
-  VIEW_CORNER=$(corner) VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl)))
+include flow/views.mk
 
 # PICTURE
 layout-picture: $(LAYOUT_DIR)/3_place.odb

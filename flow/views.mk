@@ -1,0 +1,114 @@
+# HAND-OFF VIEWS
+# Two sets: the frozen release from the frozen layout and the installed kit,
+# and the ECO from the ECO layout and the updated kit. The ECO set is built
+# by make views once its database exists; make views-frozen leaves it out.
+VIEWS_DIR := build/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES := func shift
+VIEW_THREADS := 4
+ECO_DIR ?= build/eco
+KIT_UPDATE_DIR ?= build/kit_update
+VIEW_SETS ?= $(TOP) $(if $(wildcard $(ECO_DIR)/6_final.odb),$(TOP)_eco)
+
+.PHONY: views views-frozen views-eco
+
+# Sign-off scales all capacitance by corner, on top of whichever rules it is given.
+view_scale_slow_1p08V_125C := 1.12
+view_scale_typ_1p20V_25C := 1.0
+view_scale_fast_1p32V_m40C := 0.88
+
+# The kit has no SRAM view at -40 C, so the fast corner takes the -55 C one.
+view_sram_slow_1p08V_125C := slow_1p08V_125C
+view_sram_typ_1p20V_25C := typ_1p20V_25C
+view_sram_fast_1p32V_m40C := fast_1p32V_m55C
+
+# SETS
+view_layout_$(TOP) := $(LAYOUT_DIR)/6_final
+view_cells_$(TOP) := $(PLATFORM_DIR)/lib
+view_rules_$(TOP) := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+view_config_$(TOP) := $(CONFIG)
+
+view_layout_$(TOP)_eco := $(ECO_DIR)/6_final
+view_cells_$(TOP)_eco := $(KIT_UPDATE_DIR)/lib
+view_rules_$(TOP)_eco := $(KIT_UPDATE_DIR)/rcx/IHP_rcx_patterns.rules
+view_config_$(TOP)_eco := signoff/$(TOP)_eco.toml
+
+# The layouts write their database, netlist and derived kit beside the file that make follows.
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/5_2_droute.odb ;
+$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v: $(ECO_DIR)/3_route.odb ;
+$(foreach corner,$(VIEW_CORNERS),$(KIT_UPDATE_DIR)/lib/sg13g2_stdcell_$(corner).lib) $(KIT_UPDATE_DIR)/rcx/IHP_rcx_patterns.rules: \
+  $(KIT_UPDATE_DIR)/banned_cells.txt ;
+
+# $(1) set, $(2) corner
+view_libs = $(view_cells_$(1))/sg13g2_stdcell_$(2).lib $(foreach macro,$(KIT_MACROS),$(KIT_SRAM)/lib/$(macro)_$(view_sram_$(2)).lib)
+view_files = $(addprefix $(VIEWS_DIR)/$(1)/$(TOP),.gds .lef .v _pins.txt \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+
+views: $(foreach set,$(VIEW_SETS),$(call view_files,$(set)))
+views-frozen: $(call view_files,$(TOP))
+views-eco: $(call view_files,$(TOP)_eco)
+
+# STEPS
+# As the layout's hashed steps, but with the stamp and log kept apart from the
+# hand-off files: $(1) target, $(2) inputs, $(3) command, $(4) stamp and log.
+define view_step
+$(1): $(2) FORCE
+	@mkdir -p $$(@D) $$(dir $(4))
+	@hash=$$$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	if [ -f $$@ ] && [ "$$$$hash" = "$$$$(cat $(4).stamp 2>/dev/null)" ]; then \
+	  echo "$$(@F): inputs unchanged"; \
+	else \
+	  echo "$$(@F): $$(firstword $(2))"; \
+	  rm -f $(4).stamp; \
+	  if ! $(3) > $(4).log 2>&1; then tail -n 30 $(4).log; exit 1; fi; \
+	  echo "$$$$hash" > $(4).stamp; \
+	fi
+endef
+
+# Timing models leave out the driving cell, which would count into every arc,
+# and the derates, which the chip applies to the model's arcs itself.
+VIEW_MODEL_SDC := $(VIEWS_DIR)/model/$(TOP)_func.sdc
+$(eval $(call view_step,$(VIEW_MODEL_SDC),$(FUNC_SDC) flow/views.mk,\
+  sed -n -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' -e 'w $(VIEW_MODEL_SDC)' $(FUNC_SDC),\
+  $(VIEWS_DIR)/logs/model/$(TOP)_func))
+
+# $(1) set, $(2) corner
+define view_corner
+$(eval $(call view_step,$(VIEWS_DIR)/rules/$(1)_$(2).rules,eco/kit_update.py flow/views.mk $(view_rules_$(1)),\
+  python3 eco/kit_update.py --scale-rules $(view_scale_$(2)) --rules $(view_rules_$(1)) --out $(VIEWS_DIR)/rules/$(1)_$(2).rules,\
+  $(VIEWS_DIR)/logs/rules/$(1)_$(2)))
+
+$(eval $(call view_step,$(VIEWS_DIR)/$(1)/$(TOP)_$(2).lib,\
+  flow/views.tcl flow/views.mk $(view_layout_$(1)).odb $(call view_libs,$(1),$(2)) $(VIEWS_DIR)/rules/$(1)_$(2).rules $(VIEW_MODEL_SDC) $(LAYOUT_SHARED),\
+  VIEW_CORNER=$(2) VIEW_DIR=$(VIEWS_DIR)/$(1) VIEW_DB=$(view_layout_$(1)).odb VIEW_LIBS="$(call view_libs,$(1),$(2))" \
+  VIEW_RULES=$(VIEWS_DIR)/rules/$(1)_$(2).rules VIEW_MODEL_SDC=$(VIEW_MODEL_SDC) VIEW_THREADS=$(VIEW_THREADS) $(PNR_RUN) flow/views.tcl,\
+  $(VIEWS_DIR)/logs/$(1)/$(TOP)_$(2)))
+
+$(VIEWS_DIR)/$(1)/$(TOP)_$(2).spef: $(VIEWS_DIR)/$(1)/$(TOP)_$(2).lib ;
+endef
+
+# $(1) set, $(2) mode
+define view_mode
+$(eval $(call view_step,$(VIEWS_DIR)/$(1)/$(TOP)_$(2).sdc,\
+  flow/views_sdc.tcl flow/views.mk constraints/$(2).sdc $(view_layout_$(1)).odb $(call view_libs,$(1),slow_1p08V_125C) $(VIEWS_DIR)/$(1)/$(TOP)_slow_1p08V_125C.spef,\
+  VIEW_DB=$(view_layout_$(1)).odb VIEW_LIBS="$(call view_libs,$(1),slow_1p08V_125C)" VIEW_SPEF=$(VIEWS_DIR)/$(1)/$(TOP)_slow_1p08V_125C.spef \
+  VIEW_MODE_SDC=constraints/$(2).sdc VIEW_SDC=$(VIEWS_DIR)/$(1)/$(TOP)_$(2).sdc VIEW_THREADS=$(VIEW_THREADS) $(PNR_RUN) flow/views_sdc.tcl,\
+  $(VIEWS_DIR)/logs/$(1)/$(TOP)_$(2)_sdc))
+endef
+
+# $(1) set
+define view_set
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(1),$(corner))))
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_mode,$(1),$(mode))))
+
+$(VIEWS_DIR)/$(1)/$(TOP).lef $(VIEWS_DIR)/$(1)/$(TOP)_pins.txt: $(VIEWS_DIR)/$(1)/$(TOP)_slow_1p08V_125C.lib ;
+
+$(eval $(call view_step,$(VIEWS_DIR)/$(1)/$(TOP).gds,$(view_layout_$(1)).gds,\
+  cp $(view_layout_$(1)).gds $(VIEWS_DIR)/$(1)/$(TOP).gds,$(VIEWS_DIR)/logs/$(1)/$(TOP)_gds))
+$(eval $(call view_step,$(VIEWS_DIR)/$(1)/$(TOP).v,$(view_layout_$(1)).v,\
+  cp $(view_layout_$(1)).v $(VIEWS_DIR)/$(1)/$(TOP).v,$(VIEWS_DIR)/logs/$(1)/$(TOP)_v))
+endef
+
+$(eval $(call view_set,$(TOP)))
+$(eval $(call view_set,$(TOP)_eco))
+
