@@ -12,7 +12,7 @@ $(DEPTH_STAMP): $(DEPTH_DESIGN) $(DEPTH_BENCH) tb/end_fifo_depth.py
 	$(DEPTH_TOOL) check $(DEPTH_DESIGN) $(DEPTH_BENCH)
 	@touch $@
 
-.PHONY: depth-check depth-sim depth-cases
+.PHONY: depth-check depth-sim clock-sim clock-skew depth-cases
 depth-check: $(DEPTH_STAMP)
 
 # OTHER DEPTHS
@@ -44,16 +44,64 @@ depth-sim-%: $(DEPTH_DIR)/d%/Vtb_dabke_vcm
 
 depth-sim: depth-check $(DEPTH_SIM_DEPTHS:%=depth-sim-%)
 
+# CLOCK RELATION
+# The bench with a checker bound into every end FIFO, which compares tail2 with the entry before
+# the newest one and counts how far the visible write pointer moves per core cycle.
+CLOCK_DIR := $(DEPTH_DIR)/clock
+CLOCK_BIN := $(CLOCK_DIR)/Vtb_dabke_vcm
+CLOCK_RUNS := fill packets
+CLOCK_INGRESS_PERIODS := 10.0 9.05 8.5
+CLOCK_FAST_CASES := tests/cases/depth_ingress_fast.txt
+
+$(CLOCK_BIN): $(BENCH_SOURCES) tb/end_fifo_monitor.sv $(DEPTH_STAMP)
+	mkdir -p $(@D)
+	verilator --binary --timing --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module tb_dabke_vcm -j $(BENCH_THREADS) --Mdir $(@D) -o Vtb_dabke_vcm $(BENCH_SOURCES) tb/end_fifo_monitor.sv \
+	  > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+# Runs the bench at one ingress period and prints the checker's totals over the four FIFOs:
+# instances, single steps, multiple steps, tail2 checks and mismatches.
+clock_run = timeout 300 $(CLOCK_BIN) +test=$(1) +period_ns=$(BENCH_PERIOD) +ingress_period_ns=$(2) < /dev/null > $(3) 2>&1; \
+  awk '/^END FIFO / { n++; single += $$4; multiple += $$7; checks += $$10; wrong += $$13 } \
+    END { print n + 0, single + 0, multiple + 0, checks + 0, wrong + 0 }' $(3)
+
+# A run passes when the bench passes, all four checkers report, and every check found the right tail2.
+clock-sim: $(CLOCK_BIN)
+	@failed=0; for period in $(CLOCK_INGRESS_PERIODS); do for run in $(CLOCK_RUNS); do \
+	  log=$(CLOCK_DIR)/$$run-$$period.log; \
+	  read -r instances single multiple checks wrong < <($(call clock_run,$$run,$$period,$$log) || echo 0 0 0 0 0); \
+	  verdict=$$(grep -v -e '^- ' -e '^END FIFO ' $$log | tail -n 1); \
+	  summary="clk_ingress $$period ns, $$run: $$checks tail2 checks, $$wrong wrong, $$single single and $$multiple multiple steps"; \
+	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log && [ $$instances -eq 4 ] && [ $$checks -gt 0 ] \
+	    && [ $$wrong -eq 0 ]; then echo "pass $$summary"; \
+	  else echo "FAIL $$summary ($$verdict)"; failed=1; fi; \
+	done; done; exit $$failed
+
+# Spread of the write-pointer bits at the first synchronizer stage, from a sign-off timing report.
+# Measure it again on every new layout, because no constraint bounds it.
+CLOCK_STA ?= build/signoff-full/timing/func/slow_1p08V_125C/sta.tsv
+
+clock-skew:
+	python3 tb/end_fifo_skew.py $(CLOCK_STA)
+
 # BAD INPUTS
-# A wrong bench copy, a default that is not a plain literal and a workload short of line rate must each
-# fail their check.
+# A wrong bench copy, a default that is not a plain literal, a workload short of line rate, a timing report
+# without every buffer's paths and an ingress clock beyond the clock relation must each fail their check.
 depth_case = if ! ( $(1) ) > build/cases/$(2).log 2>&1 && grep -q "$(3)" build/cases/$(2).log; then echo "$(2): caught"; \
   else echo "MISSED $(2)"; exit 1; fi
 
-depth-cases:
+depth-cases: $(CLOCK_BIN)
 	@mkdir -p build/cases
 	@sed -f tests/cases/depth_bench_copy.sed $(DEPTH_BENCH) > build/cases/depth_bench_copy.sv
 	@$(call depth_case,$(DEPTH_TOOL) check $(DEPTH_DESIGN) build/cases/depth_bench_copy.sv,depth_bench_copy,FAIL end-FIFO depth: the bench copy)
 	@sed -f tests/cases/depth_design_expression.sed $(DEPTH_DESIGN) > build/cases/depth_design_expression.sv
 	@$(call depth_case,$(DEPTH_TOOL) check build/cases/depth_design_expression.sv $(DEPTH_BENCH),depth_design_expression,FAIL end-FIFO depth: cannot read)
 	@$(call depth_case,$(call line_rate_verdict,tests/cases/depth_line_rate_short.log,16),depth_line_rate_short,FAIL depth 16: line rate short of 100)
+	@$(call depth_case,python3 tb/end_fifo_skew.py tests/cases/depth_skew_one_buffer.tsv,depth_skew_one_buffer,FAIL end-FIFO skew: write-pointer paths found for)
+	@status=0; while read -r name run period; do \
+	  case "$$name" in ''|'#'*) continue;; esac; \
+	  read -r instances single multiple checks wrong < <($(call clock_run,$$run,$$period,build/cases/$$name.log) || echo 0 0 0 0 0); \
+	  if [ $$wrong -gt 0 ] && grep -q 'BENCH FAIL: .*u_monitor' build/cases/$$name.log; then \
+	    echo "$$name: caught, $$wrong wrong tail2 of $$checks, $$multiple multiple steps"; \
+	  else echo "MISSED $$name"; status=1; fi; \
+	done < $(CLOCK_FAST_CASES); exit $$status

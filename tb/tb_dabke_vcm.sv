@@ -1573,13 +1573,16 @@ module tb_dabke_vcm;
       test_name = "workload";
     if ($value$plusargs("period_ns=%f", period))
       core_period = period;
+    if ($value$plusargs("ingress_period_ns=%f", period))
+      ingress_period = period;
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("inject=%s", inject))
       inject = "";
     void'($urandom(seed));
     if (inject == "watchdog")
       limit_ns = 1000.0;
-    $display("test %s, clk_core period %0.3f ns, seed %0d", test_name, core_period, seed);
+    $display("test %s, clk_core period %0.3f ns, clk_ingress period %0.3f ns, seed %0d", test_name, core_period,
+             ingress_period, seed);
     sb = new(test_name, inject);
     sb.verbose = $test$plusargs("verbose");
     for (int k = 0; k < 4; k++) begin
