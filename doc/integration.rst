@@ -12,6 +12,13 @@ Clocks and resets
 - After ``rst_ingress_n`` the router restarts every source at a packet's first beat. After ``rst_core_n`` alone it may continue where it was, since the block discards the rest of any packet that the reset cut.
 - In scan shift and capture, ``test_mode`` is 1 and drives the three resets straight from their pins.
 
+Clock relation
+~~~~~~~~~~~~~~
+
+The clocks are asynchronous, but ``clk_core`` must be the faster of the two fast clocks by a margin. In ``func``, every ``clk_ingress`` cycle must be at least 0.6 ns longer than every ``clk_core`` cycle, with jitter included. With ``clk_core`` at 118.75 MHz, ``clk_ingress`` must stay at or below 110.8 MHz. At the planned 100 MHz, 0.98 ns is left for the period jitter of the two clocks together.
+
+The requirement comes from the end FIFO's register of its second-newest entry, and the specification derives it ("Dabke-VCM specification", section "Floorplan and clocking"). Breaking it leaves that register stale for a while. Frames stay well formed, but a fill frame may carry fewer packets than are buffered.
+
 Terminal
 --------
 

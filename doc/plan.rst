@@ -348,6 +348,56 @@ The SRAM clock pins hang on the trunk, so the macros are clocked about 1 ns ahea
 
 The block is one level, so there is no flat timing across a hierarchy to check.
 
+Clock relation of the end FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fill-frame plan of each VC uses the end FIFO's newest entry (``tail``) and the entry before it (``tail2``). ``tail`` is read from the entries at the visible write pointer in every core cycle. ``tail2`` is a register that takes the old ``tail`` whenever the visible pointer moves, so it holds the entry before the newest only while that pointer moves by at most one step per core cycle. The end FIFO therefore needs ``clk_core`` to be faster than ``clk_ingress``.
+
+The write pointer moves at most one step per ingress cycle, and each step changes one bit of its Gray code. The code crosses through the four-stage ``u_wr_sync``. Its later stages and the decode register only delay the sampled code, so the visible pointer steps twice in one core cycle exactly when one core edge at the first stage sees neither of two code changes and the next edge sees both. That needs two changes launched one ingress cycle apart to arrive within ``T_core + w`` of each other, and they arrive at least ``T_ingress - S`` apart. The relation is therefore
+
+    ``T_ingress - T_core > S + w``
+
+where:
+
+- ``T_ingress`` is the shortest ``clk_ingress`` cycle and ``T_core`` the longest ``clk_core`` cycle, jitter included;
+- ``S`` is the largest difference between two bits of the code, at the first stage, in launch clock latency plus data delay plus setup time less capture clock latency;
+- ``w`` is the setup-plus-hold window of the first-stage flip-flop (``sg13g2_sdfrbpq_1``).
+
+The entries set no bound of their own. An entry is written at the same ingress edge as the pointer step that publishes it, and ``tail`` reads it at least five core cycles later.
+
+.. list-table:: Margin of the relation at the slow corner
+   :header-rows: 1
+
+   * - Term
+     - Value
+     - Source
+   * - ``T_ingress - T_core``, nominal periods
+     - 10.000 - 8.421 = 1.579 ns
+     - clock table
+   * - ``S``
+     - 0.430 ns in ``u_vc1``, 0.022 to 0.084 ns in the others
+     - R12 layout (``212924f``), ``make clock-skew``
+   * - ``w``
+     - 0.111 ns
+     - slow Liberty, largest setup plus hold at one slew pair
+   * - ``S + w``, rounded up
+     - 0.6 ns
+     -
+   * - left for the period jitter of both clocks
+     - 0.98 ns
+     -
+
+We therefore require every ``clk_ingress`` cycle to be at least 0.6 ns longer than every ``clk_core`` cycle in ``func``. With ``clk_core`` at 8.421 ns this is a ratio ``f_core / f_ingress`` of at least 1.072, so ``clk_ingress`` must stay at or below 110.8 MHz, against 1.1875 and 100 MHz planned. In ``shift`` the clocks are equal, which does not matter because the function does not run.
+
+If the relation is broken, ``tail2`` names an older end than the entry before the newest until the pointer moves again. A fill frame planned in that time can carry fewer of the complete packets buffered than it could, or be planned later. Frames stay well formed and no packet is lost, so the bench's own checks do not see it. ``make clock-sim`` therefore binds a checker into every end FIFO that compares ``tail2`` with the entry before the newest one.
+
+Simulation has no delays, so there ``S = w = 0`` and the limit is ``T_ingress > T_core``. Against the 8.421 ns core clock, the fill and packets runs pass with the checker at ingress periods of 10.0, 9.05 and 8.5 ns, and fail at 8.3 ns with 2 and 12 wrong ``tail2`` values (R13, ``cde9574``). At 8.5 ns the two clocks slide past each other by 0.079 ns a cycle, so each run passes through every phase many times.
+
+Two weaknesses remain:
+
+- ``S`` is measured, not constrained. The crossing's ``set_max_delay`` of 8 ns would allow a spread of several nanoseconds, and no sign-off check bounds it. Every new layout, the ECO included, must be measured again with ``make clock-skew``.
+- Simulation covers only the part of the relation without delays. The ``S + w`` part rests on the timing figures above.
+
 Size
 ----
 

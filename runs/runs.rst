@@ -137,8 +137,8 @@ One row per run that decided something. Timing is setup at the slow corner (1.08
      - n/a
      - n/a
    * - `R13 <r13_depth.rst>`_
-     - ``07a853f``
-     - RTL simulation at ``END_FIFO_DEPTH`` 16 and 32, line rate 100% at both
+     - ``07a853f``, ``cde9574``
+     - RTL simulation at ``END_FIFO_DEPTH`` 16 and 32, line rate 100% at both; end-FIFO clock relation held down to an 8.5 ns ingress period
      - n/a
      - n/a
      - n/a
