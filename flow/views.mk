@@ -10,7 +10,7 @@ ECO_DIR ?= build/eco
 KIT_UPDATE_DIR ?= build/kit_update
 VIEW_SETS ?= $(TOP) $(if $(wildcard $(ECO_DIR)/6_final.odb),$(TOP)_eco)
 
-.PHONY: views views-frozen views-eco
+.PHONY: views views-frozen views-eco views-qa views-qa-frozen views-qa-eco views-qa-cases views-ports
 
 # Sign-off scales all capacitance by corner, on top of whichever rules it is given.
 view_scale_slow_1p08V_125C := 1.12
@@ -112,3 +112,65 @@ endef
 $(eval $(call view_set,$(TOP)))
 $(eval $(call view_set,$(TOP)_eco))
 
+# VIEWS QA
+# Each set is timed in a plain timer from its own netlist, SPEF, SDC and
+# Liberty, mode by mode and corner by corner, and held against a sign-off
+# timing run of the layout that it was taken from.
+VIEWS_QA_DIR := build/viewsqa
+VIEWS_QA_TOLERANCE_PCT := 2
+VIEWS_QA := sta -no_init -exit checks/views_qa.tcl
+view_slack_$(TOP) := $(VIEWS_QA_DIR)/so-slack
+view_slack_$(TOP)_eco := $(VIEWS_QA_DIR)/so-slack-eco
+
+views-qa: $(foreach set,$(VIEW_SETS),views-qa-$(set))
+views-qa-frozen: views-qa-$(TOP)
+views-qa-eco: views-qa-$(TOP)_eco
+views-ports: views-ports-$(TOP)
+
+# $(1) set, $(2) mode, $(3) corner, $(4) SPEF
+view_qa_run = VIEWS_QA_MODE=$(2) VIEWS_QA_CORNER=$(3) VIEWS_QA_TOLERANCE_PCT=$(VIEWS_QA_TOLERANCE_PCT) \
+  VIEWS_QA_SIGNOFF=$(view_slack_$(1)) VIEWS_QA_DEF=$(view_layout_$(1)).def \
+  VIEWS_QA_LIBS="$(call view_libs,$(1),$(3))" VIEWS_QA_NETLIST=$(VIEWS_DIR)/$(1)/$(TOP).v \
+  VIEWS_QA_SDC=$(VIEWS_DIR)/$(1)/$(TOP)_$(2).sdc VIEWS_QA_SPEF=$(4) $(VIEWS_QA)
+
+# $(1) set, $(2) mode, $(3) corner
+define view_qa_case
+.PHONY: views-qa-$(1)-$(2)-$(3)
+views-qa-$(1)-$(2)-$(3): $(call view_files,$(1)) $(view_slack_$(1))/report.json
+	@$$(call checks_judge,views-qa $(1) $(2) $(3),$(VIEWS_QA_DIR)/$(1)/$(2)_$(3).log,^PASS views-qa,\
+	  $$(call view_qa_run,$(1),$(2),$(3),$(VIEWS_DIR)/$(1)/$(TOP)_$(3).spef))
+	@grep -E '^views-qa .* (within|OVER)$$$$' $(VIEWS_QA_DIR)/$(1)/$(2)_$(3).log
+endef
+
+# $(1) set
+define view_qa
+# A failing slack check still leaves its figures, which are all that the QA reads.
+$(eval $(call view_step,$(view_slack_$(1))/report.json,\
+  $(view_layout_$(1)).def $(FUNC_SDC) $(SHIFT_SDC) $(view_config_$(1)) $(basename $(view_config_$(1))).limits.toml design.json,\
+  { signoff run $(view_config_$(1)) -j $(VIEW_THREADS) --only slack --out $(view_slack_$(1)) || test -s $(view_slack_$(1))/report.json; },\
+  $(VIEWS_QA_DIR)/logs/so-slack-$(1)))
+
+views-qa-$(1): $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),views-qa-$(1)-$(mode)-$(corner)))
+
+# Port arcs of the slow model against sign-off's port paths, for the integration notes
+.PHONY: views-ports-$(1)
+views-ports-$(1): $(call view_files,$(1)) $(view_slack_$(1))/report.json
+	VIEWS_PORTS_DIR=$(VIEWS_QA_DIR)/$(1)/ports VIEWS_PORTS_SIGNOFF=$(view_slack_$(1)) \
+	  VIEWS_PORTS_LIBS="$(call view_libs,$(1),slow_1p08V_125C)" VIEWS_PORTS_MODEL=$(VIEWS_DIR)/$(1)/$(TOP)_slow_1p08V_125C.lib \
+	  VIEWS_PORTS_NETLIST=$(VIEWS_DIR)/$(1)/$(TOP).v VIEWS_PORTS_SDC=$(VIEWS_DIR)/$(1)/$(TOP)_func.sdc \
+	  sta -no_init -exit checks/views_ports.tcl | tee $(VIEWS_QA_DIR)/$(1)/ports.txt
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_qa_case,$(1),$(mode),$(corner)))))
+endef
+
+$(eval $(call view_qa,$(TOP)))
+$(eval $(call view_qa,$(TOP)_eco))
+
+# A SPEF cut short at a net boundary reads without an error, so the QA must
+# find the nets that it leaves without parasitics.
+VIEWS_QA_CASES := $(VIEWS_QA_DIR)/cases
+views-qa-cases: $(call view_files,$(TOP)) $(view_slack_$(TOP))/report.json
+	@mkdir -p $(VIEWS_QA_CASES)
+	tclsh tests/cases/views_truncate_spef.tcl $(VIEWS_DIR)/$(TOP)/$(TOP)_slow_1p08V_125C.spef $(VIEWS_QA_CASES)/truncated.spef
+	@$(call checks_expect_fail,views_truncated_spef,$(VIEWS_QA_CASES)/truncated_spef.log,loaded nets have no parasitics,\
+	  $(call view_qa_run,$(TOP),func,slow_1p08V_125C,$(VIEWS_QA_CASES)/truncated.spef))
