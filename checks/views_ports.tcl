@@ -76,7 +76,7 @@ close $input
 set constraints $work/dabke_vcm_ports.sdc
 set output [open $constraints w]
 foreach line $lines {
-  if {[string match set_timing_derate* $line]} {
+  if {[string match set_timing_derate* $line] || [string match current_design* $line]} {
     continue
   }
   if {[regexp {^(set_(input|output)_delay) (\S+) -clock \[get_clocks \{(\w+)\}\](.*) -reference_pin \[get_pins \{[^\}]+\}\](.*)$} \

@@ -22,7 +22,7 @@ proc number {value} {
 
 # SIGN-OFF FIGURES
 # The comparison is only worth something when the sign-off run timed the
-# layout that the views were taken from.
+# layout that the views were taken from, with the same kit and constraints.
 set signoff $::env(VIEWS_QA_SIGNOFF)
 foreach file [list $signoff/report.json $signoff/timing/$mode/$corner/sta.tsv $::env(VIEWS_QA_DEF)] {
   if {![file readable $file]} {
@@ -32,12 +32,13 @@ foreach file [list $signoff/report.json $signoff/timing/$mode/$corner/sta.tsv $:
 set input [open $signoff/report.json]
 set report [json::json2dict [read $input]]
 close $input
-set layout_hash [lindex [exec sha256sum $::env(VIEWS_QA_DEF)] 0]
 if {![dict exists $report inputs $::env(VIEWS_QA_DEF)]} {
   stop "the sign-off run in $signoff did not read $::env(VIEWS_QA_DEF)"
 }
-if {[dict get $report inputs $::env(VIEWS_QA_DEF)] ne $layout_hash} {
-  stop "the sign-off run in $signoff timed another version of $::env(VIEWS_QA_DEF)"
+dict for {file hash} [dict get $report inputs] {
+  if {![file readable $file] || [lindex [exec sha256sum $file] 0] ne $hash} {
+    stop "the sign-off run in $signoff is stale: $file has changed since"
+  }
 }
 foreach figure [list setup_slack_${mode}_${corner}_ns hold_slack_${mode}_${corner}_ns] {
   if {![dict exists $report figures $figure]} {

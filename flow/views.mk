@@ -146,7 +146,8 @@ endef
 define view_qa
 # A failing slack check still leaves its figures, which are all that the QA reads.
 $(eval $(call view_step,$(view_slack_$(1))/report.json,\
-  $(view_layout_$(1)).def $(FUNC_SDC) $(SHIFT_SDC) $(view_config_$(1)) $(basename $(view_config_$(1))).limits.toml design.json,\
+  $(view_layout_$(1)).def $(foreach corner,$(VIEW_CORNERS),$(view_cells_$(1))/sg13g2_stdcell_$(corner).lib) $(view_rules_$(1)) \
+  $(FUNC_SDC) $(SHIFT_SDC) $(view_config_$(1)) $(basename $(view_config_$(1))).limits.toml design.json,\
   { signoff run $(view_config_$(1)) -j $(VIEW_THREADS) --only slack --out $(view_slack_$(1)) || test -s $(view_slack_$(1))/report.json; },\
   $(VIEWS_QA_DIR)/logs/so-slack-$(1)))
 
