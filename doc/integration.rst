@@ -1,16 +1,289 @@
 Dabke-VCM integration notes
 ===========================
 
-These notes are for the SoC team that instantiates ``dabke_vcm`` between the packet router and the optical terminal. Ports, registers and protocols are in the interface specification (``doc/interface.rst``).
+These notes are for the SoC team that instantiates ``dabke_vcm`` between the packet router and the optical terminal. The block is one flat level on IHP SG13G2 with ten SRAM macros, closed at 118.75 MHz. Ports, registers and protocols are in the interface specification ("Dabke-VCM interface"), and the floorplan and clock trees in the specification ("Dabke-VCM specification", section "Floorplan and clocking").
+
+Hand-off views
+--------------
+
+We hand over two sets of views of the same block. The frozen release is the layout that signed off in run R12, built with the IHP SG13G2 kit as installed. The ECO release is that layout after the kit update, taken by ECO on the frozen database. Both sets have the same cell name, outline, macros, pins, pin order and supply straps, so the chip can take either one without other change.
+
+.. list-table:: Sets and the kit release that each belongs to
+   :header-rows: 1
+
+   * - Set
+     - Folder
+     - Layout
+     - Cell Liberty
+     - Extraction rules
+   * - frozen release
+     - ``build/views/dabke_vcm/``
+     - frozen final database (run R12)
+     - the kit's, as installed
+     - the kit's
+   * - ECO release
+     - ``build/views/dabke_vcm_eco/``
+     - ECO final database
+     - the kit update's, without the banned cells
+     - the kit's, with 12% more capacitance on Metal2 to Metal5
+
+The kit update bans the lowest-drive mux of each kind (``sg13g2_mux2_1``, ``sg13g2_mux4_1``), XOR and XNOR (``sg13g2_xor2_1``, ``sg13g2_xnor2_1``), three- and four-input AOI and OAI (``sg13g2_a21oi_1``, ``sg13g2_a21oi_2``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``) and every delay cell (``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``). We derive the updated Liberty and rules from the installed kit by script (``python3 eco/kit_update.py --out build/kit_update``), and the chip must read the ECO set with those same derived views. Both sets use the kit's SRAM Liberty unchanged. The kit has no SRAM view at -40 C, so the fast corner takes the -55 C one.
+
+Each set holds the views below. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made from
+   * - layout
+     - ``dabke_vcm.gds``
+     - the final GDS, that is the routed DEF merged with the kit's cell and SRAM layouts
+   * - abstract
+     - ``dabke_vcm.lef``
+     - the final database: outline, signal pins, supply straps and obstructions
+   * - netlist
+     - ``dabke_vcm.v``
+     - the final database, without fill cells
+   * - parasitics
+     - ``dabke_vcm_<corner>.spef``
+     - extraction of the final database with the set's rules, their capacitance scaled for the corner
+   * - timing model
+     - ``dabke_vcm_<corner>.lib``
+     - the final database with that corner's SPEF and Liberty, under the ``func`` constraints without driving cell or derates
+   * - constraints
+     - ``dabke_vcm_func.sdc``, ``dabke_vcm_shift.sdc``
+     - the mode's constraints, read on the routed design and written back with plain references
+   * - pin order
+     - ``dabke_vcm_pins.txt``
+     - edge, name, centre and layer of each signal pin, in order along each edge
+
+``make views`` builds both sets once the ECO database exists, and ``make views-frozen`` builds the frozen set alone. Each step runs again only when the hash of its inputs changes.
+
+Notes on the views:
+
+- Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast corner with 0.88 times. We extract each corner's SPEF with rules scaled by the same factor, so the SPEF needs no scaling by its reader. For the ECO set the scale applies on top of the kit update's 12%.
+- Each timing model is written in a session that holds its corner alone, because with several corners loaded the fast model takes the slow clock-to-output. The models leave out the input driving cell, which would count into every arc, and the 5% OCV derates, which the chip applies itself.
+- Our constraints count each port budget from the mean clock arrival at the block's registers, through a Tcl procedure that the sign-off command provides. The views' SDC name a register close to that mean for each clock as ``-reference_pin`` of the port delays. They therefore read in a plain timer with the netlist and SPEF alone, and stay right at every corner. The reference registers are those nearest the mean at the slow corner.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make views-qa`` loads each set's netlist, SPEF, mode SDC, cell Liberty and SRAM Liberty in a fresh plain timer, in ``func`` and ``shift`` at the three corners. It finds the worst setup and hold slack of each clock and compares them with a sign-off timing run of the same layout, which make runs first (``signoff run ... --only slack``). Each figure must lie within 2% of the period of its clock. The check also fails on a loaded net without parasitics, on an endpoint that only one side times, and on a sign-off run whose inputs have changed since.
+
+On the frozen set, at commit ``d9ebcb9``, all 51 figures passed. The largest difference is -0.078 ns, for the setup slack of ``clk_core`` in ``func`` at the slow corner (0.9% of its period). The views read about 2% more wire capacitance than sign-off's extraction (486.5 against 476.6 pF at the slow corner), which makes them slightly pessimistic for setup.
+
+.. list-table:: Worst slack, sign-off against the frozen views (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, sign-off
+     - Setup, views
+     - Hold, sign-off
+     - Hold, views
+   * - ``func``
+     - slow
+     - +1.134
+     - +1.057
+     - +0.227
+     - +0.220
+   * - ``func``
+     - typical
+     - +2.390
+     - +2.429
+     - +0.105
+     - +0.112
+   * - ``func``
+     - fast
+     - +2.829
+     - +2.869
+     - +0.033
+     - +0.046
+   * - ``shift``
+     - slow
+     - +2.466
+     - +2.444
+     - +0.227
+     - +0.220
+   * - ``shift``
+     - typical
+     - +4.607
+     - +4.610
+     - +0.105
+     - +0.112
+   * - ``shift``
+     - fast
+     - +5.810
+     - +5.833
+     - +0.033
+     - +0.046
+
+The ECO set is checked the same way against a slack run of the ECO layout (``make views-qa-eco``), and its figures will be given with the ECO sign-off run.
+
+``make views-qa-cases`` shows the check failing on a bad input. It cuts the slow SPEF to half its nets at a net boundary, which reads without an error, and the QA then reports 17,558 loaded nets without parasitics.
+
+The QA does not check the LEF, GDS or pin order against each other, nor the timing models. The models are compared with sign-off below, under "Port timing".
+
+Differences between the sets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO replaces every banned instance by allowed cells of the same function, repairs timing and hold without delay cells and routes the changed nets again. The netlist, SPEF, timing models and SDC reference registers therefore differ between the sets, while the outline, macros, pins, pin order and supply grid do not. The ECO column is filled from the ECO's sign-off run once it has been made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen release
+     - ECO release
+   * - cells after synthesis
+     - 24,563 (R12)
+     - to be filled from the ECO sign-off run
+   * - instances in the final netlist, with 10 SRAMs
+     - 34,374
+     - to be filled from the ECO sign-off run
+   * - banned instances in the final netlist
+     - 7,660, of which 57 delay cells
+     - to be filled from the ECO sign-off run (none allowed)
+   * - standard-cell area
+     - 727,765 um2 (R12)
+     - to be filled from the ECO sign-off run
+   * - setup slack, ``func``, slow corner
+     - +1.134 ns (R12)
+     - to be filled from the ECO sign-off run
+   * - hold slack, fast corner
+     - +0.033 ns (R12)
+     - to be filled from the ECO sign-off run
+   * - worst port setup slack, slow corner
+     - +1.628 ns (``clcw_data``)
+     - to be filled from the ECO sign-off run
+   * - worst port hold slack, fast corner
+     - +0.033 ns (``srcK_data``)
+     - to be filled from the ECO sign-off run
+   * - power, workload, typical corner
+     - 38.96 mW (R12)
+     - to be filled from the ECO sign-off run
+   * - static IR drop
+     - 0.19%, 2.23 mV (R12)
+     - to be filled from the ECO sign-off run
+
+The instance and banned-cell counts are taken from the frozen hand-off netlist. The port slack comes from the sign-off timing of the R12 layout made for the views QA (same DEF as R12). Of the R12 power, 10.3 mW is in the clock network and 8.3 mW in the SRAMs.
 
 Clocks and resets
 -----------------
 
 - The three clocks are asynchronous to each other and must run whenever their reset is released. ``clk_core`` comes from the terminal and sets the output rate of one word per cycle.
-- Every reset must be held for its minimum length from the specification: 80 ns for ``rst_core_n`` and ``rst_ingress_n``, 160 ns for ``rst_reg_n``. A shorter pulse may leave the buffer flush handshake half done.
 - A core reset returns every register to its reset value. The payload controller must write the configuration again after it, and must treat a write acknowledged shortly before the reset as lost.
 - After ``rst_ingress_n`` the router restarts every source at a packet's first beat. After ``rst_core_n`` alone it may continue where it was, since the block discards the rest of any packet that the reset cut.
 - In scan shift and capture, ``test_mode`` is 1 and drives the three resets straight from their pins.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period, ``func``
+     - Period, ``shift``
+   * - ``clk_core``
+     - optical terminal
+     - 8.421 ns
+     - 40 ns
+   * - ``clk_ingress``
+     - packet router
+     - 10.0 ns
+     - 40 ns
+   * - ``clk_reg``
+     - payload controller
+     - 40.0 ns
+     - 40 ns
+
+Every reset is asserted asynchronously and released through a synchronizer in its own domain. It must be held for at least the length below, which covers the synchronizers of the slowest clock that it must clear and one cycle of margin. A shorter pulse may leave the buffer flush handshake half done.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``rst_core_n``
+     - 8 cycles of ``clk_ingress`` (80 ns)
+   * - ``rst_ingress_n``
+     - 8 cycles of ``clk_ingress`` (80 ns)
+   * - ``rst_reg_n``
+     - 4 cycles of ``clk_reg`` (160 ns)
+
+The reset pins are timed only as a bound of 8 ns from the pin, with no hold check.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The table gives the latency of the rising clock edge from the block's clock pin to the register clock pins, midway between early and late, with the ``func`` constraints (an ``sg13g2_buf_4`` driving the pin). The SRAM clock pins hang on the trunks and are clocked about 1 ns ahead of the registers at the slow corner. The figures are from ``make views-qa`` on the frozen set at commit ``d9ebcb9``, and ``shift`` gives the same.
+
+.. list-table:: Insertion delay of the frozen set (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers, min
+     - Registers, mean
+     - Registers, max
+     - SRAM clock pins
+   * - ``clk_core``
+     - slow
+     - 2.650
+     - 2.720
+     - 2.784
+     - 1.621 to 1.828
+   * - ``clk_core``
+     - typical
+     - 1.618
+     - 1.664
+     - 1.700
+     - 0.984 to 1.111
+   * - ``clk_core``
+     - fast
+     - 1.043
+     - 1.070
+     - 1.094
+     - 0.630 to 0.706
+   * - ``clk_ingress``
+     - slow
+     - 2.422
+     - 2.528
+     - 2.618
+     - 1.621 to 1.826
+   * - ``clk_ingress``
+     - typical
+     - 1.496
+     - 1.563
+     - 1.617
+     - 0.984 to 1.109
+   * - ``clk_ingress``
+     - fast
+     - 0.968
+     - 1.015
+     - 1.051
+     - 0.630 to 0.704
+   * - ``clk_reg``
+     - slow
+     - 0.527
+     - 0.533
+     - 0.541
+     - none
+   * - ``clk_reg``
+     - typical
+     - 0.328
+     - 0.331
+     - 0.334
+     - none
+   * - ``clk_reg``
+     - fast
+     - 0.213
+     - 0.216
+     - 0.219
+     - none
+
+The ECO keeps the clock trees, so its insertion delays are expected to move only with the higher wire capacitance. They are to be filled from the ECO sign-off run.
 
 Clock relation
 ~~~~~~~~~~~~~~
@@ -18,6 +291,113 @@ Clock relation
 The clocks are asynchronous, but ``clk_core`` must be the faster of the two fast clocks by a margin. In ``func``, every ``clk_ingress`` cycle must be at least 0.6 ns longer than every ``clk_core`` cycle, with jitter included. With ``clk_core`` at 118.75 MHz, ``clk_ingress`` must stay at or below 110.8 MHz. At the planned 100 MHz, 0.98 ns is left for the period jitter of the two clocks together.
 
 The requirement comes from the end FIFO's register of its second-newest entry, and the specification derives it ("Dabke-VCM specification", section "Floorplan and clocking"). Breaking it leaves that register stale for a while. Frames stay well formed, but a fill frame may carry fewer packets than are buffered.
+
+Port timing
+-----------
+
+Every port budget counts from the mean clock arrival at the block's registers (the mean insertion delay above), not from the clock pin. For an input, the chip's data must reach the pin no later than the budget after that mean arrival. For an output, the block's data reaches the pin early enough to leave the budget to the chip before the next mean arrival. The minimum delay of every port is 0 ns, which sets the hold condition at each port:
+
+- An input must not change before the mean clock arrival at the block's registers.
+- An output does not change before the mean clock arrival at the block's registers, so the chip's capturing register must meet its hold with its own clock edge arriving no later than that.
+
+The slack figures below are sign-off's on the R12 layout, in ``func``, setup at the slow corner and hold at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget in
+     - Budget out
+     - Setup slack, slow
+     - Hold slack, fast
+   * - ingress
+     - ``srcK_valid``, ``srcK_data``, ``srcK_bytes``, ``srcK_eop`` in, ``srcK_ready`` out
+     - ``clk_ingress``
+     - 4.0 ns
+     - 4.0 ns
+     - +3.964 ns in, +4.755 ns out
+     - +0.033 ns in, +0.201 ns out
+   * - frame output
+     - ``tx_pull`` in, ``tx_data``, ``tx_valid``, ``tx_sof`` out
+     - ``clk_core``
+     - 3.4 ns
+     - 3.4 ns
+     - +3.593 ns in, +3.855 ns out
+     - +0.123 ns in, +0.176 ns out
+   * - CLCW
+     - ``clcw_valid``, ``clcw_data``
+     - ``clk_core``
+     - 4.6 ns
+     - none
+     - +1.628 ns
+     - +0.194 ns
+   * - register port
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` in, ``reg_ack``, ``reg_rdata`` out
+     - ``clk_reg``
+     - 16 ns
+     - 16 ns
+     - +21.473 ns in, +20.821 ns out
+     - +0.124 ns in, +0.241 ns out
+
+In ``shift`` every port has a budget of 16 ns against the 40 ns clock, and each scan pin is timed against the clock of its chain. In ``func`` the scan inputs are held at 0, and the scan outputs are bounded by 8 ns like the resets.
+
+Timing model at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We compared the slow model's port arcs with sign-off's port paths at the slow corner (``make views-ports``). The model stands as one instance under a wrapper with the same ports, and each port delay of the ``func`` SDC is placed at sign-off's latency of its reference register (2.766 ns for ``clk_core``, 2.583 ns for ``clk_ingress``, 0.553 ns for ``clk_reg``). The worst slack of each port group is then:
+
+.. list-table:: Slow corner, ``func``, frozen set (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Setup, sign-off
+     - Setup, model
+     - Hold, sign-off
+     - Hold, model
+   * - ``srcK_data`` in
+     - +4.102
+     - +4.343
+     - +0.245
+     - +0.577
+   * - ``srcK_valid`` in
+     - +4.155
+     - +4.383
+     - +0.232
+     - +0.561
+   * - ``srcK_ready`` out
+     - +4.755
+     - +4.856
+     - +0.599
+     - +0.570
+   * - ``tx_pull`` in
+     - +3.593
+     - +3.852
+     - +0.383
+     - +0.731
+   * - ``tx_data`` out
+     - +3.855
+     - +3.946
+     - +0.562
+     - +0.550
+   * - ``clcw_data`` in
+     - +1.628
+     - +1.920
+     - +0.536
+     - +0.868
+   * - ``reg_wdata`` in
+     - +21.473
+     - +21.567
+     - +0.463
+     - +0.543
+   * - ``reg_rdata`` out
+     - +20.821
+     - +20.930
+     - +0.715
+     - +0.751
+
+At the outputs the model follows sign-off within 0.11 ns. At the core and ingress inputs it is 0.23 to 0.29 ns optimistic for setup and 0.33 to 0.35 ns for hold. That is sign-off's 5% OCV on the two sides of the input path, the reference register's latency and the capturing register's, each about 2.7 ns at this corner. The model carries no derate, so the chip must apply its own OCV to the block's clock latency as well as to the model's arcs, or keep that margin at the block's inputs. At the fast corner the insertion delay is about 1.1 ns, so the same derates come to about 0.1 ns there, against a hold slack of +0.033 ns at ``srcK_data``.
 
 Terminal
 --------
@@ -38,7 +418,40 @@ Router
 - Each source must hold a beat until ``srcK_ready`` takes it. Ready may fall at any time.
 - Packets are 7 bytes or longer. A residue left by a packet's last beat is closed by an idle packet after 64 idle ingress cycles, so a burst's last packet is always sent, within the VC's fill timer.
 
-Floorplan
----------
+Floorplan and power
+-------------------
 
-- The block's outline, pin order and supply pins on TopMetal1 are fixed at RTL freeze and given in the LEF view. TopMetal2 over the block belongs to the chip. Every signal pin is on Metal2 to Metal5 on the edge given in the interface specification.
+The die is 4052.16 x 1013.04 um and was fixed at RTL freeze, with the pin order and supply straps. Signals are routed on Metal2 to Metal5. The 479 signal pins are on Metal2, Metal3 and Metal4, on the edges given in the interface specification (280 north, 67 south, 33 east, 99 west), and ``dabke_vcm_pins.txt`` lists them in order.
+
+The block's supply pins are its TopMetal1 straps, which run vertically over the whole core. The chip's grid connects to them from TopMetal2 through TopVia2 wherever it crosses them.
+
+.. list-table:: Supply straps (block coordinates, um)
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Width
+     - Pitch
+     - First centre
+     - Count
+     - Extent in y
+   * - ``VSS``
+     - TopMetal1
+     - 2.2
+     - 100.8
+     - x = 35.28
+     - 40
+     - 11.12 to 1001.92
+   * - ``VDD``
+     - TopMetal1
+     - 2.2
+     - 100.8
+     - x = 85.68
+     - 40
+     - 11.12 to 1001.92
+
+``VSS`` and ``VDD`` alternate every 50.4 um, and three ``VSS`` straps reach 0.41 um further at each end. The first strap lies a quarter pitch from the core's west edge at x = 10.08 um. Inside the block the straps drop to the Metal1 rails through via stacks, and Metal5 straps (1.6 um wide, 25.2 um pitch) run only over the SRAMs, where they pick up the macros' Metal4 supply pins.
+
+TopMetal2 over the block belongs to the chip. The block has no shape on it, which the project's own check of the GDS confirms, so the chip may route its grid and signals there freely.
+
+The static IR-drop limit is 3% of the supply on each rail, for the block and the chip's grid together. In run R12 the block's own drop was 0.19% (2.23 mV at 1.2 V, workload power at the typical corner) with ideal supplies on its TopMetal1 straps, so the chip's grid down to those straps may take up to 2.81% (33.8 mV). The ECO's figure is to be filled from the ECO sign-off run.
