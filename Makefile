@@ -57,7 +57,7 @@ signoff-early:
 	signoff run $(CONFIG) -j 4 --early $(PLACED_DEF) --out build/signoff-early
 
 # The whole sign-off builds the frozen database and the ECO on it first, then
-# runs the command and the project's own checks on each. It goes on past a
+# runs the command and the project's own checks on each, and the views' QA. It goes on past a
 # failure, so every verdict is seen, and fails at the end.
 SIGNOFF_FLAGS ?=
 signoff: gds eco views
@@ -66,6 +66,7 @@ signoff: gds eco views
 	$(MAKE) --no-print-directory signoff-own || failed=1; \
 	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff-eco || failed=1; \
 	$(MAKE) --no-print-directory eco-own || failed=1; \
+	$(MAKE) --no-print-directory views-qa || failed=1; \
 	test $$failed -eq 0
 
 # A release is the same sign-off with the release bars, under which nothing
