@@ -45,7 +45,7 @@ var
   wait_flag: boolean;
   lockout_flag: boolean;
 
--- HELPERS
+-- FUNCTIONS
 
 function wrap(n: FrameNumber): Sequence;
 begin

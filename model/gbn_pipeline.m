@@ -58,7 +58,7 @@ var
   store: array [Macro] of array [Row] of StoredWord;
   delay_register: StoredWord;
 
--- HELPERS
+-- FUNCTIONS
 
 function wrap(n: FrameNumber): Sequence;
 begin
