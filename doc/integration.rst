@@ -120,7 +120,7 @@ On the frozen set, at commit ``d9ebcb9``, all 51 figures passed. The largest dif
      - +0.033
      - +0.046
 
-The ECO set is checked the same way against a slack run of the ECO layout (``make views-qa-eco``), and its figures will be given with the ECO sign-off run.
+The ECO set is checked the same way against a slack run of the ECO layout (``make views-qa-eco``). All 51 figures passed, and the largest difference is -0.065 ns, again for the setup slack of ``clk_core`` in ``func`` at the slow corner (+0.158 ns in the views against +0.223 ns in sign-off).
 
 ``make views-qa-cases`` shows the check failing on a bad input. It cuts the slow SPEF to half its nets at a net boundary, which reads without an error, and the QA then reports 17,558 loaded nets without parasitics.
 
@@ -129,7 +129,7 @@ The QA does not check the LEF, GDS or pin order against each other, nor the timi
 Differences between the sets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO replaces every banned instance by allowed cells of the same function, repairs timing and hold without delay cells and routes the changed nets again. The netlist, SPEF, timing models and SDC reference registers therefore differ between the sets, while the outline, macros, pins, pin order and supply grid do not. The ECO column is filled from the ECO's sign-off run once it has been made.
+The ECO replaces every banned instance by allowed cells of the same function, repairs timing and hold without delay cells and routes the changed nets again. The netlist, SPEF, timing models and SDC reference registers therefore differ between the sets, while the outline, macros, pins, pin order, supply grid and clock trees do not. The ECO column is from its whole sign-off run R15 on commit ``b80b4e0``.
 
 .. list-table::
    :header-rows: 1
@@ -139,36 +139,36 @@ The ECO replaces every banned instance by allowed cells of the same function, re
      - ECO release
    * - cells after synthesis
      - 24,563 (R12)
-     - to be filled from the ECO sign-off run
+     - 37,627, the frozen synthesis with the ECO's replacements (R15)
    * - instances in the final netlist, with 10 SRAMs
-     - 34,374
-     - to be filled from the ECO sign-off run
+     - 34,384
+     - 47,814
    * - banned instances in the final netlist
      - 7,660, of which 57 delay cells
-     - to be filled from the ECO sign-off run (none allowed)
+     - none
    * - standard-cell area
      - 727,765 um2 (R12)
-     - to be filled from the ECO sign-off run
+     - 809,798 um2 (R15)
    * - setup slack, ``func``, slow corner
      - +1.134 ns (R12)
-     - to be filled from the ECO sign-off run
+     - +0.223 ns (R15)
    * - hold slack, fast corner
      - +0.033 ns (R12)
-     - to be filled from the ECO sign-off run
+     - +0.038 ns (R15)
    * - worst port setup slack, slow corner
      - +1.628 ns (``clcw_data``)
-     - to be filled from the ECO sign-off run
+     - +1.530 ns (``clcw_data``)
    * - worst port hold slack, fast corner
      - +0.033 ns (``srcK_data``)
-     - to be filled from the ECO sign-off run
+     - +0.038 ns (``srcK_data``)
    * - power, workload, typical corner
      - 38.96 mW (R12)
-     - to be filled from the ECO sign-off run
+     - 40.11 mW (R15)
    * - static IR drop
      - 0.19%, 2.23 mV (R12)
-     - to be filled from the ECO sign-off run
+     - 0.20%, 2.46 mV (R15)
 
-The instance and banned-cell counts are taken from the frozen hand-off netlist. The port slack comes from the sign-off timing of the R12 layout made for the views QA (same DEF as R12). Of the R12 power, 10.3 mW is in the clock network and 8.3 mW in the SRAMs.
+The instance and banned-cell counts are taken from each set's hand-off netlist. The port slack comes from the sign-off timing of each layout made for the views QA, on the same DEF as R12 and R15. Of the R12 power, 10.3 mW is in the clock network and 8.3 mW in the SRAMs, and of the ECO's, 10.6 mW and 8.3 mW. The ECO's extra 1.2 mW is mostly switching power in the added cells and the heavier wires.
 
 Clocks and resets
 -----------------
@@ -283,7 +283,7 @@ The table gives the latency of the rising clock edge from the block's clock pin 
      - 0.219
      - none
 
-The ECO keeps the clock trees, so its insertion delays are expected to move only with the higher wire capacitance. They are to be filled from the ECO sign-off run.
+The ECO keeps the clock trees, so its insertion delays move only with the higher wire capacitance. On the ECO set (``make views-qa-eco``, commit ``b80b4e0``) the mean register latency is 2.850, 1.740 and 1.112 ns for ``clk_core``, 2.627, 1.621 and 1.047 ns for ``clk_ingress`` and 0.559, 0.347 and 0.225 ns for ``clk_reg``, at the slow, typical and fast corner. That is 4% to 5% above the frozen set.
 
 Clock relation
 ~~~~~~~~~~~~~~
@@ -454,4 +454,4 @@ The block's supply pins are its TopMetal1 straps, which run vertically over the 
 
 TopMetal2 over the block belongs to the chip. The block has no shape on it, which the project's own check of the GDS confirms, so the chip may route its grid and signals there freely.
 
-The static IR-drop limit is 3% of the supply on each rail, for the block and the chip's grid together. In run R12 the block's own drop was 0.19% (2.23 mV at 1.2 V, workload power at the typical corner) with ideal supplies on its TopMetal1 straps, so the chip's grid down to those straps may take up to 2.81% (33.8 mV). The ECO's figure is to be filled from the ECO sign-off run.
+The static IR-drop limit is 3% of the supply on each rail, for the block and the chip's grid together. In run R12 the block's own drop was 0.19% (2.23 mV at 1.2 V, workload power at the typical corner) with ideal supplies on its TopMetal1 straps, and after the ECO 0.20% (2.46 mV, run R15). The chip's grid down to those straps may therefore take up to 2.79% (33.5 mV) with either set.

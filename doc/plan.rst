@@ -375,13 +375,13 @@ The entries set no bound of their own. An entry is written at the same ingress e
      - 10.000 - 8.421 = 1.579 ns
      - clock table
    * - ``S``
-     - 0.430 ns in ``u_vc1``, 0.022 to 0.084 ns in the others
-     - R12 layout (``212924f``), ``make clock-skew``
+     - 0.430 ns in ``u_vc1``, 0.022 to 0.084 ns in the others; 0.480 ns in ``u_vc1`` after the ECO
+     - R12 layout (``212924f``) and R15 layout (``b80b4e0``), ``make clock-skew``
    * - ``w``
      - 0.111 ns
      - slow Liberty, largest setup plus hold at one slew pair
    * - ``S + w``, rounded up
-     - 0.6 ns
+     - 0.6 ns (0.541 ns frozen, 0.591 ns after the ECO)
      -
    * - left for the period jitter of both clocks
      - 0.98 ns

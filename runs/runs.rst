@@ -146,3 +146,33 @@ One row per run that decided something. Timing is setup at the slow corner (1.08
      - n/a
      - n/a
      - n/a
+   * - `R14 <r14_eco.rst>`_
+     - ``30713b4``
+     - kit-update ECO, whole sign-off, FAIL (size, equiv, gatesim read the frozen synthesized netlist)
+     - +0.223
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 47,804 placed
+     - 2,315,203
+   * - `R15 <r14_eco.rst>`_
+     - ``b80b4e0``
+     - kit-update ECO, whole sign-off, SIGNOFF PASS
+     - +0.223
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 37,627 after synthesis and swaps, 47,804 placed
+     - 2,315,203
+   * - `R16 <r16_views.rst>`_
+     - ``d9ebcb9``
+     - hand-off views of both sets with sign-off's corner RC and plain SDC per mode; QA 102 of 102 figures within 2% of sign-off's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

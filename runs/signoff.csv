@@ -16,3 +16,20 @@ dabke_vcm,setup_slack_ns,1.13421
 dabke_vcm,synth_cells,24563
 dabke_vcm,timed_endpoints,38201
 dabke_vcm,wire_length_um,2.97348e+06
+dabke_vcm_eco,bench_cycles,23040
+dabke_vcm_eco,bench_line_rate_pct,100
+dabke_vcm_eco,bench_steady_from_ns,19489.2
+dabke_vcm_eco,bench_steady_to_ns,200596
+dabke_vcm_eco,cell_area_um2,809798
+dabke_vcm_eco,core_area_um2,3.99313e+06
+dabke_vcm_eco,die_area_um2,4.105e+06
+dabke_vcm_eco,excepted_endpoints,10784
+dabke_vcm_eco,exceptions,27
+dabke_vcm_eco,hold_slack_ns,0.037688
+dabke_vcm_eco,max_delays_ns,8
+dabke_vcm_eco,period_ns,8.421
+dabke_vcm_eco,power_mw,40.1109
+dabke_vcm_eco,setup_slack_ns,0.22317
+dabke_vcm_eco,synth_cells,37627
+dabke_vcm_eco,timed_endpoints,38201
+dabke_vcm_eco,wire_length_um,3.15627e+06
