@@ -59,6 +59,7 @@ The ECO set differs in its netlist, parasitics and models: it has no banned cell
 - The message model of go-back-N runs at a window of 2 and modulus 4 only, and the retransmit RTL was written alongside the models rather than after them.
 - Two surviving mutants cannot be seen at the ports (run record R11 gives the reasons).
 - The views QA compares slack, not the LEF, GDS or pin order, and the timing models are compared with sign-off at the slow corner only.
+- The bench's copy of `END_FIFO_DEPTH` is checked against the design's default by `make depth-check`, which every bench build of make and CI runs, but not by the sign-off command's own build of the bench.
 
 ## Layout of the repository
 
