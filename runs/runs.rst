@@ -176,3 +176,23 @@ One row per run that decided something. Timing is setup at the slow corner (1.08
      - n/a
      - n/a
      - n/a
+   * - `R17 <r17_release.rst>`_
+     - ``6bf3080``
+     - release 1.0, ``make release`` from a fresh clone: SIGNOFF PASS of the frozen design and the ECO with the release bars
+     - +1.134 frozen, +0.223 ECO
+     - 0
+     - +0.033 frozen, +0.038 ECO
+     - 0
+     - 0
+     - 34,374 and 47,804 placed
+     - 2,233,171 and 2,315,203
+   * - `R18 <r17_release.rst>`_
+     - ``6bf3080``
+     - release 1.0, ``make signoff`` from a fresh clone: SIGNOFF PASS of the frozen design and the ECO
+     - +1.134 frozen, +0.223 ECO
+     - 0
+     - +0.033 frozen, +0.038 ECO
+     - 0
+     - 0
+     - 34,374 and 47,804 placed
+     - 2,233,171 and 2,315,203

@@ -4,7 +4,9 @@ Dabke-VCM is the USLP virtual-channel multiplexer and transfer-frame generator o
 
 ![Routed layout after the kit-update ECO](doc/layout_eco.png)
 
-Both releases are **signed off**. The frozen design gave `SIGNOFF PASS` in the whole sign-off run R12 on commit `212924f`, and the kit-update ECO on its database gave `SIGNOFF PASS` against the updated kit in the whole run R15 on commit `b80b4e0`; the project's own checks passed on both builds. The RTL was frozen at commit `7a129f1`, with one later fix at `5868eb3`, and the die of 4052.16 x 1013.04 um was fixed with it. The ECO changes no RTL.
+**Release 1.0 is commit `6bf3080`.** From a fresh clone of it, `make release` (R17) rebuilt the frozen design and the kit-update ECO on its database, and both gave `SIGNOFF PASS` under the sign-off command's release bars, with nothing open; `make signoff` (R18), from another fresh clone, gave `SIGNOFF PASS` on both again, with DRC including the kit's extra rules. The project's own checks and the views QA passed in both. The frozen design first signed off in the whole run R12 on `212924f`, and the ECO, against the updated kit, in R15 on `b80b4e0`; the rebuilt layouts are byte for byte those of R12 and R15, so the figures below hold for the release. The RTL was frozen at commit `7a129f1`, with one later fix at `5868eb3`, and the die of 4052.16 x 1013.04 um was fixed with it. The ECO changes no RTL.
+
+Nothing is open: `signoff/pending` is empty. What is known to be weak is listed below.
 
 ## Targets and results
 
@@ -18,7 +20,7 @@ The frozen release is the layout of the installed kit. The ECO release is that l
 | Port budgets and port-register skew | locked limits | met, port skew 0.085 ns (R12, `212924f`) | met, port skew 0.096 ns (R15, `b80b4e0`) |
 | Crossings bounded | `set_max_delay` of 8 ns at most | 8 ns on every crossing (R12, `212924f`) | 8 ns on every crossing (R15, `b80b4e0`) |
 | Static IR drop per rail | 3% | 0.19%, 2.23 mV (R12, `212924f`) | 0.20%, 2.46 mV (R15, `b80b4e0`) |
-| Hold buffers | under 10% of cell area | 0.32% (R12, `make signoff-own`) | 0.41% (R15, `make eco-own`) |
+| Hold buffers | under 10% of cell area | 0.33% (R17, `make signoff-own`) | 0.41% (R17, `make eco-own`) |
 | Outline | 4:1, 53% starting utilization | 4052.16 x 1013.04 um, 52.99% (R10, `e41b77a`) | unchanged (R15, frozen check) |
 | Macros, pins, power grid | unchanged by the ECO | n/a | unchanged (R15, frozen check and `make eco-own`) |
 | Banned cells | none after the kit update | 7,660 instances, 57 of them delay cells | none (R15, `make eco-own`) |
@@ -31,11 +33,11 @@ The frozen release is the layout of the installed kit. The ECO release is that l
 | ECO cells added, removed, resized | at most 22,663, 7,602, 1,000 | n/a | 21,032, 7,602, 337 (R15, `b80b4e0`) |
 | Power, workload, typical corner | none stated | 38.96 mW (R12, `212924f`) | 40.11 mW (R15, `b80b4e0`) |
 
-The run records in `runs/` give each figure's source and the reports behind it, and `runs/signoff.csv` holds the figures that sign-off compares each run with. `signoff/pending` is empty.
+The run records in `runs/` give each figure's source and the reports behind it, and `runs/signoff.csv` holds the figures that sign-off compares each run with.
 
 ## Hand-off views
 
-`make views` writes two sets with the same file names, `build/views/dabke_vcm/` for the frozen release (installed kit) and `build/views/dabke_vcm_eco/` for the ECO release (kit update). The integration notes give the details and the differences between the sets.
+`make views` writes two sets with the same file names, `build/views/dabke_vcm/` for the frozen release (installed kit) and `build/views/dabke_vcm_eco/` for the ECO release (kit update, built once `make eco` has run). The integration notes give the details and the differences between the sets.
 
 | View | File | Made from |
 |---|---|---|
@@ -90,4 +92,4 @@ make ci
 
 This is the test command. It runs the lock, design, bench, mutant and coverage checks of the sign-off command, the layout flow through placement with its own checks, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout, the floorplan check, the kit-update generator's bad inputs and the bench at `END_FIFO_DEPTH` 16 and 32. It took 9 minutes on a fresh clone.
 
-`make signoff` rebuilds every stage from the RTL to the frozen GDS, then the kit-update ECO on that database and both sets of hand-off views. It runs the whole sign-off of the frozen design (`signoff/dabke_vcm.toml`) and the project's own checks (`make signoff-own`), then the whole sign-off of the ECO (`signoff/dabke_vcm_eco.toml`) and its own checks (`make eco-own`), and the views QA (`make views-qa`). `make release` is the same with the sign-off command's release bars. `make views` writes the frozen and ECO views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and pin order) into `build/views/dabke_vcm/` and `build/views/dabke_vcm_eco/`; the integration notes list them. `make model` runs the protocol models.
+`make signoff` rebuilds every stage from the RTL to the frozen GDS, then the kit-update ECO on that database and both sets of hand-off views. It runs the whole sign-off of the frozen design (`signoff/dabke_vcm.toml`) and the project's own checks (`make signoff-own`), then the whole sign-off of the ECO (`signoff/dabke_vcm_eco.toml`) and its own checks (`make eco-own`), and the views QA (`make views-qa`). `make release` is the same with the sign-off command's release bars. `make views` writes the frozen views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and pin order) into `build/views/dabke_vcm/`, and the ECO's into `build/views/dabke_vcm_eco/` once the ECO database exists (`make eco` first, as `make signoff` does); the integration notes list them. `make model` runs the protocol models.
