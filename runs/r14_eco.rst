@@ -120,7 +120,7 @@ The ECO column is from R15 on commit ``b80b4e0``, the frozen one from R12 on ``2
      - 0.199 / 0.085
      - 0.177 / 0.096
    * - hold-buffer share of standard-cell area
-     - 0.32%
+     - 0.33%
      - 0.41%
    * - wire length (um)
      - 2,973,480
