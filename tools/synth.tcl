@@ -4,8 +4,13 @@ set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # LIBRARIES
-# Cells come from the flow platform's views, which layout and sign-off read too.
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Cells come from the flow platform's views, which layout and sign-off read too,
+# unless a level names other views of the same cells (SYNTH_CELLS).
+set cells $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+if {[info exists env(SYNTH_CELLS)] && $env(SYNTH_CELLS) ne ""} {
+  set cells $env(SYNTH_CELLS)
+}
+read_liberty $cells
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_lef -tech $platform/lef/sg13g2_tech.lef
@@ -23,6 +28,10 @@ set_keep_registers
 # DESIGN
 read_rtl -top dabke_vcm {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
+# A level may aim below the period with constraints of its own (SYNTH_AIM).
+if {[info exists env(SYNTH_AIM)] && $env(SYNTH_AIM) ne ""} {
+  read_sdc $env(SYNTH_AIM)
+}
 
 # BUILD
 synthesize -stages $out_dir/stages

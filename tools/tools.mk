@@ -11,20 +11,23 @@ SLOW_LIBS := \
 
 # SYNTHESIS
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT)
+# Another level synthesizes from its own cell views and may aim below the period.
+SYNTH_CELLS ?=
+SYNTH_AIM ?=
+SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SYNTH_CELLS) $(SYNTH_AIM)
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
 # Synthesis reruns when the content of its inputs or the tool's version changes, not when only their dates do.
-$(SYNTH_DIR)/inputs.sha256: FORCE
+$(SYNTH_DIR)/inputs.sha256: $(SYNTH_CELLS) FORCE
 	@mkdir -p $(@D)
 	@{ $(SYNTHESIS) --version; sha256sum $(SYNTH_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/run.json
-	TMPDIR=/tmp $(SYNTHESIS) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	SYNTH_CELLS=$(SYNTH_CELLS) SYNTH_AIM=$(SYNTH_AIM) TMPDIR=/tmp $(SYNTHESIS) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	python3 tools/synth_summary.py $(SYNTH_DIR)
 
 # EQUIVALENCE
