@@ -496,7 +496,7 @@ proc cell_area {} {
 free_test_controls
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 hold_test_controls
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 set area_before_hold [cell_area]
 repair_timing -hold -hold_margin $hold_margin
 set hold_area [expr {[cell_area] - $area_before_hold}]

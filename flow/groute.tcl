@@ -22,7 +22,7 @@ global_route -start_incremental
 free_test_controls
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 hold_test_controls
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

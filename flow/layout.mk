@@ -2,11 +2,14 @@ LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/dabke_vcm.v)
 LAYOUT_SDC ?= $(or $(FUNC_SDC),constraints/func.sdc)
 LAYOUT_SHIFT_SDC ?= $(or $(SHIFT_SDC),constraints/shift.sdc)
-export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SHIFT_SDC
+# Another level names its own settings and the kit files that they read.
+LEVEL_SETTINGS ?=
+LEVEL_INPUTS ?=
+export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SHIFT_SDC LEVEL_SETTINGS
 
 include tools/pnr.mk
 
-LAYOUT_SHARED := flow/settings.tcl flow/timing.tcl flow/route_check.tcl flow/layout.mk tools/pnr.mk
+LAYOUT_SHARED := flow/settings.tcl flow/timing.tcl flow/route_check.tcl flow/layout.mk tools/pnr.mk $(LEVEL_SETTINGS) $(LEVEL_INPUTS)
 
 .PHONY: floorplan place cts groute route gds views layout-cases route-cases gds-cases timing-cases layout-picture floorplan-check check-floorplan check-floorplan-fault FORCE
 

@@ -103,6 +103,7 @@ set tap_min_sinks 24
 set macro_clock_cell sg13g2_buf_4
 set leaf_fanout 8                       ;# the kit's fanout limit
 set hold_margin 0.1                     ;# ns kept for the step from estimated to extracted wires
+set setup_margin 0.0                    ;# ns kept above zero by setup repair
 # Long wires came out heavier once extracted than their estimates before
 # detailed routing, so repairs keep a fifth of each slew and load limit in hand.
 set limit_margin 20
@@ -120,3 +121,9 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 30                   ;# percent below the LEF's ratios
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
+
+# LEVEL
+# Another level laid out by these stages brings its own settings on top.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}
