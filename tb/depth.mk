@@ -77,16 +77,21 @@ clock-sim: $(CLOCK_BIN)
 	  else echo "FAIL $$summary ($$verdict)"; failed=1; fi; \
 	done; done; exit $$failed
 
-# Spread of the write-pointer bits at the first synchronizer stage, from a sign-off timing report.
-# Measure it again on every new layout, because no constraint bounds it.
+# Spread of the write-pointer bits at the first synchronizer stage from a sign-off timing report, plus the
+# first stage's capture window from the slow Liberty, against the clock relation. Run it on every new layout,
+# because no constraint bounds the spread.
 CLOCK_STA ?= build/signoff-full/timing/func/slow_1p08V_125C/sta.tsv
+CLOCK_LIB ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CLOCK_RELATION_NS ?= 0.6
+CLOCK_SKEW := python3 tb/end_fifo_skew.py --limit $(CLOCK_RELATION_NS)
 
 clock-skew:
-	python3 tb/end_fifo_skew.py $(CLOCK_STA)
+	$(CLOCK_SKEW) $(CLOCK_STA) $(CLOCK_LIB)
 
 # BAD INPUTS
 # A wrong bench copy, a default that is not a plain literal, a workload short of line rate, a timing report
-# without every buffer's paths and an ingress clock beyond the clock relation must each fail their check.
+# without every buffer's paths, one whose pointer bits spread too far, a Liberty without the first-stage cell
+# and an ingress clock beyond the clock relation must each fail their check.
 depth_case = if ! ( $(1) ) > build/cases/$(2).log 2>&1 && grep -q "$(3)" build/cases/$(2).log; then echo "$(2): caught"; \
   else echo "MISSED $(2)"; exit 1; fi
 
@@ -97,7 +102,13 @@ depth-cases: $(CLOCK_BIN)
 	@sed -f tests/cases/depth_design_expression.sed $(DEPTH_DESIGN) > build/cases/depth_design_expression.sv
 	@$(call depth_case,$(DEPTH_TOOL) check build/cases/depth_design_expression.sv $(DEPTH_BENCH),depth_design_expression,FAIL end-FIFO depth: cannot read)
 	@$(call depth_case,$(call line_rate_verdict,tests/cases/depth_line_rate_short.log,16),depth_line_rate_short,FAIL depth 16: line rate short of 100)
-	@$(call depth_case,python3 tb/end_fifo_skew.py tests/cases/depth_skew_one_buffer.tsv,depth_skew_one_buffer,FAIL end-FIFO skew: write-pointer paths found for)
+	@$(call depth_case,$(CLOCK_SKEW) tests/cases/depth_skew_one_buffer.tsv $(CLOCK_LIB),depth_skew_one_buffer,FAIL clock_relation: write-pointer paths found for)
+	@$(CLOCK_SKEW) tests/cases/clock_relation_good.tsv $(CLOCK_LIB) > build/cases/clock_relation_good.log 2>&1 \
+	  && grep -q '^PASS clock_relation' build/cases/clock_relation_good.log \
+	  || { echo "MISSED clock_relation_wide_spread: its undoctored table fails, log build/cases/clock_relation_good.log"; exit 1; }
+	@$(call depth_case,$(CLOCK_SKEW) tests/cases/clock_relation_wide_spread.tsv $(CLOCK_LIB),clock_relation_wide_spread,FAIL clock_relation: S + w .* is over)
+	@sed 's/cell (sg13g2_sdfrbpq_1)/cell (sg13g2_sdfrbpq_renamed)/' $(CLOCK_LIB) > build/cases/clock_relation_no_cell.lib
+	@$(call depth_case,$(CLOCK_SKEW) tests/cases/clock_relation_good.tsv build/cases/clock_relation_no_cell.lib,clock_relation_no_cell,FAIL clock_relation: no cell sg13g2_sdfrbpq_1)
 	@status=0; while read -r name run period; do \
 	  case "$$name" in ''|'#'*) continue;; esac; \
 	  read -r instances single multiple checks wrong < <($(call clock_run,$$run,$$period,build/cases/$$name.log) || echo 0 0 0 0 0); \
