@@ -84,3 +84,4 @@ bench-faults: $(BENCH_BIN)
 	    echo "caught $$name: $$(grep -m 1 'BENCH FAIL' $(BENCH_DIR)/faults/$$name.log)"; \
 	  else echo "MISSED $$name"; status=1; fi; \
 	done < $(BENCH_FAULTS); exit $$status
+include tb/bounds.mk
