@@ -34,7 +34,13 @@ if {[info exists env(SYNTH_AIM)] && $env(SYNTH_AIM) ne ""} {
 }
 
 # BUILD
-synthesize -stages $out_dir/stages
+# A level may put a weight on power (SYNTH_POWER), with no clock gates beyond the RTL's own.
+set build_options {}
+if {[info exists env(SYNTH_POWER)] && $env(SYNTH_POWER) ne ""} {
+  set_clock_gating -off
+  lappend build_options -power $env(SYNTH_POWER)
+}
+synthesize -stages $out_dir/stages {*}$build_options
 
 # RESULTS
 write_netlist $out_dir/dabke_vcm.v

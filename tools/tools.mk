@@ -11,9 +11,10 @@ SLOW_LIBS := \
 
 # SYNTHESIS
 SYNTH_SCRIPT := tools/synth.tcl
-# Another level synthesizes from its own cell views and may aim below the period.
+# Another level synthesizes from its own cell views, may aim below the period and may weigh power.
 SYNTH_CELLS ?=
 SYNTH_AIM ?=
+SYNTH_POWER ?=
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SYNTH_CELLS) $(SYNTH_AIM)
 
 .PHONY: synth
@@ -22,12 +23,12 @@ synth: $(SYNTH_NETLIST)
 # Synthesis reruns when the content of its inputs or the tool's version changes, not when only their dates do.
 $(SYNTH_DIR)/inputs.sha256: $(SYNTH_CELLS) FORCE
 	@mkdir -p $(@D)
-	@{ $(SYNTHESIS) --version; sha256sum $(SYNTH_INPUTS); } > $@.new
+	@{ $(SYNTHESIS) --version; echo "power weight $(SYNTH_POWER)"; sha256sum $(SYNTH_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/run.json
-	SYNTH_CELLS=$(SYNTH_CELLS) SYNTH_AIM=$(SYNTH_AIM) TMPDIR=/tmp $(SYNTHESIS) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	SYNTH_CELLS=$(SYNTH_CELLS) SYNTH_AIM=$(SYNTH_AIM) SYNTH_POWER=$(SYNTH_POWER) TMPDIR=/tmp $(SYNTHESIS) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	python3 tools/synth_summary.py $(SYNTH_DIR)
 
 # EQUIVALENCE
