@@ -339,12 +339,18 @@ puts "[llength $tap_nets] taps, [llength $gated_nets] gated nets"
 # and any net still over it gets one more level of buffers before the trees
 # above it are built.
 set_max_fanout $leaf_fanout [current_design]
+if {[llength $clock_tree_dont_use] > 0} {
+  set_dont_use $clock_tree_dont_use
+}
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] -sink_clustering_size $leaf_fanout
 set split [hang_overfull $gated_nets]
 set leaf_nets [concat $tap_nets [list $register_clock_net]]
 clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] -sink_clustering_size $leaf_fanout
 incr split [hang_overfull $leaf_nets]
+if {[llength $clock_tree_dont_use] > 0} {
+  unset_dont_use $clock_tree_dont_use
+}
 puts "$split clock nets over the fanout limit split, $branches branch buffers"
 detailed_placement
 

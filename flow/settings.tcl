@@ -102,6 +102,7 @@ set trunk_row_offset 3                  ;# rows between the trunks of the two cl
 set tap_min_sinks 24
 set macro_clock_cell sg13g2_buf_4
 set leaf_fanout 8                       ;# the kit's fanout limit
+set clock_tree_dont_use {}              ;# cells kept out of the leaf trees
 set hold_margin 0.1                     ;# ns kept for the step from estimated to extracted wires
 set setup_margin 0.0                    ;# ns kept above zero by setup repair
 # Long wires came out heavier once extracted than their estimates before
