@@ -1,5 +1,6 @@
 # FLOORPLAN AND SCAN TARGETS
-set target_utilization 53.0
+set target_utilization [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : 53.0}]
+set die_area_goal {4104900.0 4105100.0}  ;# um2, the outline frozen at RTL freeze
 set utilization_tolerance 0.5           ;# points, for rounding to rows and sites
 set target_aspect 4.0
 set aspect_tolerance 0.005
@@ -83,6 +84,9 @@ set core [$placed getCoreArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 judge outline/aspect [expr {abs($aspect - $target_aspect) <= $aspect_tolerance * $target_aspect}] \
   [format "%.2f x %.2f um, %.4f:1" [um [$die dx]] [um [$die dy]] $aspect]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+judge outline/die_area [expr {$die_area >= [lindex $die_area_goal 0] && $die_area <= [lindex $die_area_goal 1]}] \
+  [format "%.1f um2, goal %.0f to %.0f" $die_area {*}$die_area_goal]
 
 # MACRO ROWS
 set macros {}
