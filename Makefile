@@ -16,6 +16,7 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/layout.mk
 -include eco/eco.mk
+-include kit2/kit2.mk
 -include tb/bench.mk
 -include checks/checks.mk
 
@@ -56,16 +57,19 @@ signoff-early:
 	test -f $(PLACED_DEF)
 	signoff run $(CONFIG) -j 4 --early $(PLACED_DEF) --out build/signoff-early
 
-# The whole sign-off builds the frozen database and the ECO on it first, then
-# runs the command and the project's own checks on each, and the views' QA. It goes on past a
+# The whole sign-off builds the frozen database, the ECO on it and the
+# re-implementation on the updated kit first, then runs the command and the
+# project's own checks on each, and the views' QA. It goes on past a
 # failure, so every verdict is seen, and fails at the end.
 SIGNOFF_FLAGS ?=
-signoff: gds eco views
+signoff: gds eco kit2 views
 	@failed=0; \
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff-full || failed=1; \
 	$(MAKE) --no-print-directory signoff-own || failed=1; \
 	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff-eco || failed=1; \
 	$(MAKE) --no-print-directory eco-own || failed=1; \
+	signoff run $(KIT2_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(KIT2_SIGNOFF_DIR) || failed=1; \
+	$(MAKE) --no-print-directory kit2-own || failed=1; \
 	$(MAKE) --no-print-directory views-qa || failed=1; \
 	test $$failed -eq 0
 
@@ -76,7 +80,8 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # CI
-CI_STEPS := signoff-ci $(PLACE_TARGET) place-check eq signoff-early floorplan-check kit-update-cases depth-sim
+CI_STEPS := signoff-ci $(PLACE_TARGET) place-check eq signoff-early floorplan-check kit-update-cases depth-sim bounds-sim \
+  kit2-place kit2-place-check kit2-eq kit2-signoff-early kit2-floorplan-check
 
 .PHONY: ci
 ci:

@@ -1,0 +1,19 @@
+# UPDATED KIT
+# The Liberty and layer RC that the kit-update generator derives, as the ECO reads them.
+source eco/settings.tcl
+
+# FLOORPLAN
+# The frozen die stays. Cells after scan and the macros cover this share of
+# its core; the specification derives it from the synthesized area.
+set utilization 0.54
+
+# CLOCK TREE
+# The tree builder took its largest cells for the inverter pairs under each
+# clock gate and for the upper levels, which cost 34,000 um2 and a tenth of
+# the clock power for loads of eight registers. It builds from the rest.
+set clock_tree_dont_use {sg13g2_inv_16 sg13g2_buf_16}
+
+# REPAIR
+# The flow reads more setup slack at global route than sign-off does at the
+# slow corner, so setup repair keeps that offset in hand.
+set setup_margin 0.35
