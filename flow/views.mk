@@ -1,16 +1,19 @@
 # HAND-OFF VIEWS
-# Two sets: the frozen release from the frozen layout and the installed kit,
-# and the ECO from the ECO layout and the updated kit. The ECO set is built
-# by make views once its database exists; make views-frozen leaves it out.
+# Three sets: the frozen release from the frozen layout and the installed kit,
+# the ECO from the ECO layout and the updated kit, and the re-implementation
+# from its own layout and the updated kit. The ECO and re-implementation sets
+# are built by make views once their databases exist; make views-frozen leaves
+# them out.
 VIEWS_DIR := build/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift
 VIEW_THREADS := 4
 ECO_DIR ?= build/eco
 KIT_UPDATE_DIR ?= build/kit_update
-VIEW_SETS ?= $(TOP) $(if $(wildcard $(ECO_DIR)/6_final.odb),$(TOP)_eco)
+KIT2_DIR ?= build/kit2
+VIEW_SETS ?= $(TOP) $(if $(wildcard $(ECO_DIR)/6_final.odb),$(TOP)_eco) $(if $(wildcard $(KIT2_DIR)/6_final.odb),$(TOP)_kit2)
 
-.PHONY: views views-frozen views-eco views-qa views-qa-frozen views-qa-eco views-qa-cases views-ports
+.PHONY: views views-frozen views-eco views-kit2 views-qa views-qa-frozen views-qa-eco views-qa-kit2 views-qa-cases views-ports
 
 # Sign-off scales all capacitance by corner, on top of whichever rules it is given.
 view_scale_slow_1p08V_125C := 1.12
@@ -33,6 +36,11 @@ view_cells_$(TOP)_eco := $(KIT_UPDATE_DIR)/lib
 view_rules_$(TOP)_eco := $(KIT_UPDATE_DIR)/rcx/IHP_rcx_patterns.rules
 view_config_$(TOP)_eco := signoff/$(TOP)_eco.toml
 
+view_layout_$(TOP)_kit2 := $(KIT2_DIR)/6_final
+view_cells_$(TOP)_kit2 := $(KIT_UPDATE_DIR)/lib
+view_rules_$(TOP)_kit2 := $(KIT_UPDATE_DIR)/rcx/IHP_rcx_patterns.rules
+view_config_$(TOP)_kit2 := signoff/$(TOP)_kit2.toml
+
 # The layouts write their database, netlist and derived kit beside the file that make follows.
 $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/5_2_droute.odb ;
 $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v: $(ECO_DIR)/3_route.odb ;
@@ -47,6 +55,7 @@ view_files = $(addprefix $(VIEWS_DIR)/$(1)/$(TOP),.gds .lef .v _pins.txt \
 views: $(foreach set,$(VIEW_SETS),$(call view_files,$(set)))
 views-frozen: $(call view_files,$(TOP))
 views-eco: $(call view_files,$(TOP)_eco)
+views-kit2: $(call view_files,$(TOP)_kit2)
 
 # STEPS
 # As the layout's hashed steps, but with the stamp and log kept apart from the
@@ -111,6 +120,7 @@ endef
 
 $(eval $(call view_set,$(TOP)))
 $(eval $(call view_set,$(TOP)_eco))
+$(eval $(call view_set,$(TOP)_kit2))
 
 # VIEWS QA
 # Each set is timed in a plain timer from its own netlist, SPEF, SDC and
@@ -121,10 +131,12 @@ VIEWS_QA_TOLERANCE_PCT := 2
 VIEWS_QA := sta -no_init -exit checks/views_qa.tcl
 view_slack_$(TOP) := $(VIEWS_QA_DIR)/so-slack
 view_slack_$(TOP)_eco := $(VIEWS_QA_DIR)/so-slack-eco
+view_slack_$(TOP)_kit2 := $(VIEWS_QA_DIR)/so-slack-kit2
 
 views-qa: $(foreach set,$(VIEW_SETS),views-qa-$(set))
 views-qa-frozen: views-qa-$(TOP)
 views-qa-eco: views-qa-$(TOP)_eco
+views-qa-kit2: views-qa-$(TOP)_kit2
 views-ports: views-ports-$(TOP)
 
 # $(1) set, $(2) mode, $(3) corner, $(4) SPEF
@@ -166,6 +178,7 @@ endef
 
 $(eval $(call view_qa,$(TOP)))
 $(eval $(call view_qa,$(TOP)_eco))
+$(eval $(call view_qa,$(TOP)_kit2))
 
 # A SPEF cut short at a net boundary reads without an error, so the QA must
 # find the nets that it leaves without parasitics.
