@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and reported faults they could show, each with its failing case. A second set of cases from a later reading of the plan is entered below from DR-11. Each row gives the fix that went into the specification and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and reported faults they could show, each with its failing case. A second set of cases from a later reading of the plan is entered below from DR-11, and a third, from a reading of the plan for the re-implementation on the updated kit (``dabke_vcm_kit2``) with the release 1.0 records as background, from DR-17. Each row gives the fix that went into the specification and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,23 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - serious
      - A per-source packet-position flag that only the ingress reset clears. The rest of a cut packet is discarded.
      - bench ``reset_core`` (core reset in mid-packet; the first packet afterwards is whole)
+   * - DR-17
+     - The power goal counted the kit's own capacitance as recoverable. R12 has 10.3 mW in the clock network and R15 10.6 mW with the tree kept cell for cell, so the raised capacitance alone costs a new layout 0.3 mW again. Halving the added cells then gives 39.69 mW at best against a goal of 39.53 mW.
+     - serious
+     - The workload power of the R12 layout under the updated extraction rules is measured with sign-off's own power check as the kit's figure (39.498 mW), and the goal is that figure plus half of the way to 40.11 mW, so 39.804 mW.
+     - ``make kit2-power-frozen`` (R19); ``power_mw`` goal in ``signoff/dabke_vcm_kit2.toml`` (R21)
+   * - DR-18
+     - The flow repairs setup to zero, but sign-off reads less. The ECO read +0.574 ns at global route, +0.429 ns at the flow's extraction and +0.223 ns at sign-off, so a layout repaired to 0 at global route would read about -0.35 ns at sign-off.
+     - serious
+     - The level's settings repair setup with a margin of 0.35 ns, and its synthesis aims 0.35 ns below the ``clk_core`` period. The frozen settings stay.
+     - offset table of R20 and R21; setup figure of the whole sign-off (R21)
+   * - DR-19
+     - Nothing bounds the write-pointer skew behind the clock relation. After the ECO, ``S`` = 0.480 ns and ``w`` = 0.111 ns, 9 ps inside the 0.6 ns given to the chip, and a new placement of ``u_vc1`` with ``S`` = 0.50 ns would make the integration notes wrong without any bench seeing it.
+     - minor
+     - ``make clock-skew`` fails when ``S + w`` exceeds 0.6 ns, with ``w`` read from the Liberty, and the level's own checks run it on its sign-off timing. The relation given to the chip stays.
+     - ``kit2-own-clock-relation`` (R21); bad input ``tests/cases/clock_relation_wide_spread.tsv`` in ``make depth-cases`` and ``make kit2-own-faults``
+   * - DR-20
+     - The floorplan check's 53% cannot pass for the new level. With the frozen die and the cells of the area goal it starts at about 54.0%.
+     - minor
+     - The level keeps the frozen die. Its floorplan check is held to the die-area goal and to its own starting utilization of 54% (53.94% measured).
+     - ``kit2-floorplan-check`` in CI
