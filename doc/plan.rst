@@ -375,13 +375,13 @@ The entries set no bound of their own. An entry is written at the same ingress e
      - 10.000 - 8.421 = 1.579 ns
      - clock table
    * - ``S``
-     - 0.430 ns in ``u_vc1``, 0.022 to 0.084 ns in the others; 0.480 ns in ``u_vc1`` after the ECO
-     - R12 layout (``212924f``) and R15 layout (``b80b4e0``), ``make clock-skew``
+     - 0.430 ns in ``u_vc1``, 0.022 to 0.084 ns in the others; 0.480 ns in ``u_vc1`` after the ECO; 0.345 ns in ``u_vc2`` in the re-implementation
+     - R12 layout (``212924f``), R15 layout (``b80b4e0``) and R21 layout, ``make clock-skew``
    * - ``w``
      - 0.111 ns
      - slow Liberty, largest setup plus hold at one slew pair
    * - ``S + w``, rounded up
-     - 0.6 ns (0.541 ns frozen, 0.591 ns after the ECO)
+     - 0.6 ns (0.541 ns frozen, 0.590 ns after the ECO, 0.456 ns in the re-implementation)
      -
    * - left for the period jitter of both clocks
      - 0.98 ns
@@ -395,7 +395,7 @@ Simulation has no delays, so there ``S = w = 0`` and the limit is ``T_ingress > 
 
 Two weaknesses remain:
 
-- ``S`` is measured, not constrained. The crossing's ``set_max_delay`` of 8 ns would allow a spread of several nanoseconds, and no sign-off check bounds it. Every new layout, the ECO included, must be measured again with ``make clock-skew``.
+- ``S`` is measured, not constrained. The crossing's ``set_max_delay`` of 8 ns would allow a spread of several nanoseconds, and no sign-off check bounds it. ``make clock-skew`` reads ``S`` from a sign-off timing table and ``w`` from the slow Liberty, and fails when ``S + w`` is over 0.6 ns. Every new layout must be measured with it, and the re-implementation's own checks run it on that level's sign-off timing.
 - Simulation covers only the part of the relation without delays. The ``S + w`` part rests on the timing figures above.
 
 Size
@@ -484,3 +484,60 @@ delay cells         ``buf_1``, same pins
 Each replacement has two levels and at most three transistor stages. Repair then sizes and buffers under the new Liberty and RC, and hold repair uses buffers only. Every cell that the ECO does not add or resize is held in place during legalization, the registers, clock tree and macros among them. A net is routed again only when one of its pins belongs to a new, resized or moved cell. Outline, pins, macros and the power grid are not touched. No RTL or test change is needed, so ``eco/`` holds no patch.
 
 The ECO's own targets are in its sign-off configuration: at most the 7,602 banned instances that are replaced are removed, at most their 20,663 replacement cells and 2,000 repair and hold buffers are added, and at most 1,000 cells are resized.
+
+Re-implementation on the updated kit
+------------------------------------
+
+The ECO pays for each banned cell with two or three cells. Release 1.1 therefore lays out the frozen RTL anew against the updated kit, as a third level ``dabke_vcm_kit2`` that the chip can take in place of the ECO's views. The RTL, the testbench and the constraints of both modes are the frozen design's. The level reuses the frozen layout stages in ``flow/`` with folders of its own (``build/synth_kit2``, ``build/kit2``) and a settings file of its own (``kit2/settings.tcl``), which ``flow/settings.tcl`` sources last. The frozen and ECO stages read no setting of it, and rebuild their databases byte for byte.
+
+Synthesis
+~~~~~~~~~
+
+Synthesis reads the updated kit's slow Liberty, so no banned cell is ever mapped. It aims below the period: the setup uncertainty of ``clk_core`` is raised from 0.253 to 0.603 ns (``constraints/kit2_synthesis.sdc``), because the flow read 0.2 to 0.35 ns more slack than sign-off on this design (R06, R14). It also puts a weight of 1 on power, with no clock gate inferred beyond the RTL's own, which took the synthesis estimate of power down by 0.7% at 0.1% less area. The result is 29,422 standard cells and 548,392 um2 (6,906 registers), against 24,563 cells and 510,959 um2 of the frozen synthesis.
+
+Floorplan
+~~~~~~~~~
+
+The die, the macro places and orientations, the pins and their order and the grid shapes are the frozen design's. The floorplan stages compute all of them from the frozen die and the ports, so they come out equal, and the level's own checks compare the macros and the grid shapes with the frozen final layout. The starting utilization follows from the synthesized area:
+
+    (548,392 + 100,242 + 1,505,406) um2 / 3,993,132 um2 = 53.94%
+
+with 100,242 um2 for the scan flops and 1,505,406 um2 of macros. The level's floorplan check is held to 54% with the frozen tolerance of 0.5 points and to the die-area goal.
+
+Layout settings
+~~~~~~~~~~~~~~~
+
+- Timing is read with the updated Liberty at all corners and the updated layer RC and extraction rules.
+- Setup repair keeps a margin of 0.35 ns, for the same offset as synthesis. In the first layouts every path already had more slack than that at the clock tree and at global route, so the margin did not act.
+- The leaf clock trees are built without ``sg13g2_inv_16`` and ``sg13g2_buf_16``. Left free, the tree builder put pairs of 16-drive inverters under each clock gate and 16-drive buffers in the upper levels, which drove eight registers each. Without them the tree took 23,000 um2 and 0.7 mW less (R20), and the register skew at the slow corner is 0.085 ns for ``clk_core`` and 0.155 ns for ``clk_ingress``, against 0.099 and 0.165 ns in the frozen design.
+
+Goals
+~~~~~
+
+The goals of the level stand in its sign-off configuration. Cells and area recover half of what the ECO added (R12 to R15). The power goal recovers half of the ECO's rise above the frozen layout's own power under the updated extraction rules, which we measured at 39.498 mW with sign-off's power check on the R12 layout (``make kit2-power-frozen``, R19). The raised capacitance costs that much in any layout, so only the cells' part is asked back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen (R12)
+     - ECO (R15)
+     - Goal
+   * - ``synth_cells``
+     - 24,563
+     - 37,627
+     - at most 31,095
+   * - ``cell_area_um2``
+     - 727,765
+     - 809,798
+     - at most 768,780
+   * - ``power_mw``
+     - 38.96 (39.498 under the updated rules)
+     - 40.11
+     - at most 39.804
+   * - ``setup_slack_ns``
+     - +1.134
+     - +0.223
+     - at least +0.223
+
+Every other limit is the block's. The run records give the level's measured figures.
