@@ -6,7 +6,9 @@ These notes are for the SoC team that instantiates ``dabke_vcm`` between the pac
 Hand-off views
 --------------
 
-We hand over two sets of views of the same block. The frozen release is the layout that signed off in run R12, built with the IHP SG13G2 kit as installed. The ECO release is that layout after the kit update, taken by ECO on the frozen database. Both sets have the same cell name, outline, macros, pins, pin order and supply straps, so the chip can take either one without other change.
+We hand over three sets of views of the same block. The frozen release is the layout that signed off in run R12, built with the IHP SG13G2 kit as installed. The ECO release is that layout after the kit update, taken by ECO on the frozen database. The re-implementation (``dabke_vcm_kit2``, release 1.1) is the frozen RTL synthesized and laid out anew against the kit update, on the frozen floorplan, and signed off in run R21. The frozen set belongs to the installed kit, and the ECO and re-implementation sets belong to the kit update.
+
+All three sets have the same cell name, outline, macros, pins, pin order and supply straps, so the chip can take any one of them without other change. In particular, the chip can swap the re-implementation's set in for the ECO's. The re-implementation's sign-off configuration holds its ports, pins, pin order and outline to the frozen final layout, and the level's own checks compare its macro places and grid shapes with the same layout. Its netlist, placement and clock trees are new, and so are its parasitics, timing models and the antenna figures of the pins in the LEF.
 
 .. list-table:: Sets and the kit release that each belongs to
    :header-rows: 1
@@ -26,8 +28,13 @@ We hand over two sets of views of the same block. The frozen release is the layo
      - ECO final database
      - the kit update's, without the banned cells
      - the kit's, with 12% more capacitance on Metal2 to Metal5
+   * - re-implementation
+     - ``build/views/dabke_vcm_kit2/``
+     - re-implementation final database (run R21)
+     - the kit update's, without the banned cells
+     - the kit's, with 12% more capacitance on Metal2 to Metal5
 
-The kit update bans the lowest-drive mux of each kind (``sg13g2_mux2_1``, ``sg13g2_mux4_1``), XOR and XNOR (``sg13g2_xor2_1``, ``sg13g2_xnor2_1``), three- and four-input AOI and OAI (``sg13g2_a21oi_1``, ``sg13g2_a21oi_2``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``) and every delay cell (``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``). We derive the updated Liberty and rules from the installed kit by script (``python3 eco/kit_update.py --out build/kit_update``), and the chip must read the ECO set with those same derived views. Both sets use the kit's SRAM Liberty unchanged. The kit has no SRAM view at -40 C, so the fast corner takes the -55 C one.
+The kit update bans the lowest-drive mux of each kind (``sg13g2_mux2_1``, ``sg13g2_mux4_1``), XOR and XNOR (``sg13g2_xor2_1``, ``sg13g2_xnor2_1``), three- and four-input AOI and OAI (``sg13g2_a21oi_1``, ``sg13g2_a21oi_2``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``) and every delay cell (``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``). We derive the updated Liberty and rules from the installed kit by script (``python3 eco/kit_update.py --out build/kit_update``), and the chip must read the ECO and re-implementation sets with those same derived views. All three sets use the kit's SRAM Liberty unchanged. The kit has no SRAM view at -40 C, so the fast corner takes the -55 C one.
 
 Each set holds the views below. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
@@ -59,11 +66,11 @@ Each set holds the views below. The corners are ``slow_1p08V_125C``, ``typ_1p20V
      - ``dabke_vcm_pins.txt``
      - edge, name, centre and layer of each signal pin, in order along each edge
 
-``make views`` builds both sets once the ECO database exists, and ``make views-frozen`` builds the frozen set alone. Each step runs again only when the hash of its inputs changes.
+``make views`` builds the frozen set and, once their databases exist, the ECO and re-implementation sets. ``make views-frozen``, ``make views-eco`` and ``make views-kit2`` build one set each. Each step runs again only when the hash of its inputs changes.
 
 Notes on the views:
 
-- Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast corner with 0.88 times. We extract each corner's SPEF with rules scaled by the same factor, so the SPEF needs no scaling by its reader. For the ECO set the scale applies on top of the kit update's 12%.
+- Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast corner with 0.88 times. We extract each corner's SPEF with rules scaled by the same factor, so the SPEF needs no scaling by its reader. For the ECO and re-implementation sets the scale applies on top of the kit update's 12%.
 - Each timing model is written in a session that holds its corner alone, because with several corners loaded the fast model takes the slow clock-to-output. The models leave out the input driving cell, which would count into every arc, and the 5% OCV derates, which the chip applies itself.
 - Our constraints count each port budget from the mean clock arrival at the block's registers, through a Tcl procedure that the sign-off command provides. The views' SDC name a register close to that mean for each clock as ``-reference_pin`` of the port delays. They therefore read in a plain timer with the netlist and SPEF alone, and stay right at every corner. The reference registers are those nearest the mean at the slow corner.
 
@@ -122,6 +129,8 @@ On the frozen set, at commit ``d9ebcb9``, all 51 figures passed. The largest dif
 
 The ECO set is checked the same way against a slack run of the ECO layout (``make views-qa-eco``). All 51 figures passed, and the largest difference is -0.065 ns, again for the setup slack of ``clk_core`` in ``func`` at the slow corner (+0.158 ns in the views against +0.223 ns in sign-off).
 
+The re-implementation's set is checked against a slack run of its own layout, on the same DEF as R21 (``make views-qa-kit2``). All 51 figures passed. The largest difference is +0.095 ns, for the setup slack of ``clk_core`` in ``func`` at the fast corner (+2.950 ns in the views against +2.855 ns in sign-off, 1.1% of the period). At the slow corner the same figure differs by -0.066 ns (+1.151 ns against +1.216 ns), as on the other two sets. In ``shift`` the worst setup figure at the slow corner (+2.032 ns in sign-off) is really the recovery check from ``rst_ingress_n`` to the ingress registers, against +2.011 ns in the views.
+
 ``make views-qa-cases`` shows the check failing on a bad input. It cuts the slow SPEF to half its nets at a net boundary, which reads without an error, and the QA then reports 17,558 loaded nets without parasitics.
 
 The QA does not check the LEF, GDS or pin order against each other, nor the timing models. The models are compared with sign-off below, under "Port timing".
@@ -129,7 +138,7 @@ The QA does not check the LEF, GDS or pin order against each other, nor the timi
 Differences between the sets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO replaces every banned instance by allowed cells of the same function, repairs timing and hold without delay cells and routes the changed nets again. The netlist, SPEF, timing models and SDC reference registers therefore differ between the sets, while the outline, macros, pins, pin order, supply grid and clock trees do not. The ECO column is from its whole sign-off run R15 on commit ``b80b4e0``.
+The ECO replaces every banned instance by allowed cells of the same function, repairs timing and hold without delay cells and routes the changed nets again. The netlist, SPEF, timing models and SDC reference registers therefore differ between the frozen and ECO sets, while the outline, macros, pins, pin order, supply grid and clock trees do not. The re-implementation keeps the outline, macros, pins, pin order and supply grid too, but its netlist, placement, clock trees and routing are new. The ECO column is from its whole sign-off run R15 on commit ``b80b4e0``, and the re-implementation's column from its whole sign-off run R21, which passed.
 
 .. list-table::
    :header-rows: 1
@@ -137,38 +146,55 @@ The ECO replaces every banned instance by allowed cells of the same function, re
    * - Figure
      - Frozen release
      - ECO release
+     - Re-implementation
    * - cells after synthesis
      - 24,563 (R12)
      - 37,627, the frozen synthesis with the ECO's replacements (R15)
+     - 29,422, the frozen RTL against the updated kit (R21)
    * - instances in the final netlist, with 10 SRAMs
      - 34,384
      - 47,814
+     - 39,387
    * - banned instances in the final netlist
      - 7,660, of which 57 delay cells
+     - none
      - none
    * - standard-cell area
      - 727,765 um2 (R12)
      - 809,798 um2 (R15)
+     - 746,330 um2 (R21)
    * - setup slack, ``func``, slow corner
      - +1.134 ns (R12)
      - +0.223 ns (R15)
+     - +1.216 ns (R21)
    * - hold slack, fast corner
      - +0.033 ns (R12)
      - +0.038 ns (R15)
+     - +0.047 ns (R21)
    * - worst port setup slack, slow corner
      - +1.628 ns (``clcw_data``)
      - +1.530 ns (``clcw_data``)
+     - +1.865 ns (``clcw_data``)
    * - worst port hold slack, fast corner
      - +0.033 ns (``srcK_data``)
      - +0.038 ns (``srcK_data``)
+     - +0.047 ns (``srcK_data``)
    * - power, workload, typical corner
      - 38.96 mW (R12)
      - 40.11 mW (R15)
+     - 39.57 mW (R21)
    * - static IR drop
      - 0.19%, 2.23 mV (R12)
      - 0.20%, 2.46 mV (R15)
+     - 0.20%, 2.42 mV (R21)
+   * - clock relation, ``S + w`` at the slow corner
+     - 0.541 ns (R12)
+     - 0.590 ns (R15)
+     - 0.456 ns (R21)
 
-The instance and banned-cell counts are taken from each set's hand-off netlist. The port slack comes from the sign-off timing of each layout made for the views QA, on the same DEF as R12 and R15. Of the R12 power, 10.3 mW is in the clock network and 8.3 mW in the SRAMs, and of the ECO's, 10.6 mW and 8.3 mW. The ECO's extra 1.2 mW is mostly switching power in the added cells and the heavier wires.
+The instance and banned-cell counts are taken from each set's hand-off netlist. The port slack comes from the sign-off timing of each layout made for the views QA, on the same DEF as R12, R15 and R21. The clock relation figure is ``make clock-skew`` on each level's sign-off timing (see "Clock relation" below). Of the R12 power, 10.3 mW is in the clock network and 8.3 mW in the SRAMs, and of the ECO's, 10.6 mW and 8.3 mW. The ECO's extra 1.2 mW is mostly switching power in the added cells and the heavier wires.
+
+In cells, area and power the re-implementation lies between the other two sets. Its final netlist has 8,427 fewer instances than the ECO's and 5,003 more than the frozen one, and its standard-cell area is 63,468 um2 below the ECO's. It has the most setup slack of the three, and its worst port slack is better than in the other sets. Single ports move by up to 0.24 ns either way against the frozen set, because the port paths were placed and buffered anew. Of its 39.57 mW, 10.2 mW is in the clock network, 8.3 mW in the SRAMs, 17.6 mW in the registers and 3.4 mW in the combinational logic. Against the ECO it saves 0.54 mW, of which 0.4 mW is in the clock network. Against the frozen set the clock network, registers and SRAMs take about the same, and the extra 0.6 mW is in the combinational logic, which has more cells and heavier wires (2.7 mW in R12). Its ``S + w`` is the lowest of the three, since the widest spread of pointer bits is 0.345 ns (in ``u_vc2``) against 0.430 and 0.480 ns in ``u_vc1`` of the other two layouts.
 
 Clocks and resets
 -----------------
@@ -285,12 +311,60 @@ The table gives the latency of the rising clock edge from the block's clock pin 
 
 The ECO keeps the clock trees, so its insertion delays move only with the higher wire capacitance. On the ECO set (``make views-qa-eco``, commit ``b80b4e0``) the mean register latency is 2.850, 1.740 and 1.112 ns for ``clk_core``, 2.627, 1.621 and 1.047 ns for ``clk_ingress`` and 0.559, 0.347 and 0.225 ns for ``clk_reg``, at the slow, typical and fast corner. That is 4% to 5% above the frozen set.
 
+The re-implementation has clock trees of its own, built on its own placement. The table gives its latencies from ``make views-qa-kit2`` on its set (the R21 layout), and ``shift`` again gives the same. The mean register latency is 3% above the frozen set for ``clk_core`` and 5% above for ``clk_ingress`` at the slow corner, and the SRAM clock pins are still clocked 0.7 to 1.0 ns ahead of the registers there. The ``clk_reg`` registers are clocked about 0.15 ns later than in the frozen set at the slow corner.
+
+.. list-table:: Insertion delay of the re-implementation's set (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers, mean
+     - SRAM clock pins
+   * - ``clk_core``
+     - slow
+     - 2.800
+     - 1.777 to 1.977
+   * - ``clk_core``
+     - typical
+     - 1.703
+     - 1.078 to 1.198
+   * - ``clk_core``
+     - fast
+     - 1.082
+     - 0.682 to 0.756
+   * - ``clk_ingress``
+     - slow
+     - 2.656
+     - 1.777 to 1.969
+   * - ``clk_ingress``
+     - typical
+     - 1.621
+     - 1.078 to 1.191
+   * - ``clk_ingress``
+     - fast
+     - 1.033
+     - 0.682 to 0.750
+   * - ``clk_reg``
+     - slow
+     - 0.679
+     - none
+   * - ``clk_reg``
+     - typical
+     - 0.412
+     - none
+   * - ``clk_reg``
+     - fast
+     - 0.258
+     - none
+
 Clock relation
 ~~~~~~~~~~~~~~
 
 The clocks are asynchronous, but ``clk_core`` must be the faster of the two fast clocks by a margin. In ``func``, every ``clk_ingress`` cycle must be at least 0.6 ns longer than every ``clk_core`` cycle, with jitter included. With ``clk_core`` at 118.75 MHz, ``clk_ingress`` must stay at or below 110.8 MHz. At the planned 100 MHz, 0.98 ns is left for the period jitter of the two clocks together.
 
 The requirement comes from the end FIFO's register of its second-newest entry, and the specification derives it ("Dabke-VCM specification", section "Floorplan and clocking"). Breaking it leaves that register stale for a while. Frames stay well formed, but a fill frame may carry fewer packets than are buffered.
+
+The requirement of 0.6 ns is unchanged for the re-implementation's set. Its measured ``S + w`` (the spread of the pointer bits at the first synchronizer stage plus that flip-flop's setup and hold window) is 0.456 ns on the R21 timing, and the level's own check fails above 0.6 ns.
 
 Port timing
 -----------
@@ -399,6 +473,8 @@ We compared the slow model's port arcs with sign-off's port paths at the slow co
 
 At the outputs the model follows sign-off within 0.11 ns. At the core and ingress inputs it is 0.23 to 0.29 ns optimistic for setup and 0.33 to 0.35 ns for hold. That is sign-off's 5% OCV on the two sides of the input path, the reference register's latency and the capturing register's, each about 2.7 ns at this corner. The model carries no derate, so the chip must apply its own OCV to the block's clock latency as well as to the model's arcs, or keep that margin at the block's inputs. At the fast corner the insertion delay is about 1.1 ns, so the same derates come to about 0.1 ns there, against a hold slack of +0.033 ns at ``srcK_data``.
 
+The same comparison on the re-implementation's set (``make views-ports-dabke_vcm_kit2``) gives the same picture. The model follows sign-off within 0.121 ns at the outputs, and at the core and ingress inputs it is 0.265 to 0.291 ns optimistic for setup and 0.322 to 0.355 ns for hold. Its worst input, ``clcw_data``, has +1.865 ns of setup slack in sign-off and +2.156 ns in the model.
+
 Terminal
 --------
 
@@ -454,4 +530,4 @@ The block's supply pins are its TopMetal1 straps, which run vertically over the 
 
 TopMetal2 over the block belongs to the chip. The block has no shape on it, which the project's own check of the GDS confirms, so the chip may route its grid and signals there freely.
 
-The static IR-drop limit is 3% of the supply on each rail, for the block and the chip's grid together. In run R12 the block's own drop was 0.19% (2.23 mV at 1.2 V, workload power at the typical corner) with ideal supplies on its TopMetal1 straps, and after the ECO 0.20% (2.46 mV, run R15). The chip's grid down to those straps may therefore take up to 2.79% (33.5 mV) with either set.
+The static IR-drop limit is 3% of the supply on each rail, for the block and the chip's grid together. In run R12 the block's own drop was 0.19% (2.23 mV at 1.2 V, workload power at the typical corner) with ideal supplies on its TopMetal1 straps, after the ECO 0.20% (2.46 mV, run R15), and in the re-implementation 0.20% (2.42 mV, run R21). The chip's grid down to those straps may therefore take up to 2.79% (33.5 mV) with any of the three sets.
