@@ -196,3 +196,43 @@ One row per run that decided something. Timing is setup at the slow corner (1.08
      - 0
      - 34,374 and 47,804 placed
      - 2,233,171 and 2,315,203
+   * - `R19 <r19_kit2.rst>`_
+     - working tree before ``6291172``
+     - sign-off's power check on the R12 layout under the updated extraction rules: 39.498 mW, which sets the re-implementation's power goal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 34,374 placed
+     - n/a
+   * - `R20 <r19_kit2.rst>`_
+     - working tree before ``6291172``
+     - re-implementation ``dabke_vcm_kit2``, four trials to GDS; clock-tree cells and a power weight in synthesis met the area and power goals
+     - +1.334 (flow, trial 3)
+     - 0
+     - +0.062 (flow, trial 3)
+     - 0
+     - 0
+     - 29,422 after synthesis
+     - 746,330 standard cells (trial 3)
+   * - `R21 <r19_kit2.rst>`_
+     - ``6291172``
+     - re-implementation ``dabke_vcm_kit2``, whole sign-off, SIGNOFF PASS
+     - +1.216
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 29,422 after synthesis, 39,377 placed
+     - 746,330 standard cells
+   * - `R22 <r22_clone.rst>`_
+     - ``299d4f9``
+     - fresh clone: CI passed 14 of 14 steps in 14 minutes; ``make gds eco`` rebuilt the frozen and ECO DEFs byte for byte as in R12 and R15
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -33,3 +33,20 @@ dabke_vcm_eco,setup_slack_ns,0.22317
 dabke_vcm_eco,synth_cells,37627
 dabke_vcm_eco,timed_endpoints,38201
 dabke_vcm_eco,wire_length_um,3.15627e+06
+dabke_vcm_kit2,bench_cycles,23040
+dabke_vcm_kit2,bench_line_rate_pct,100
+dabke_vcm_kit2,bench_steady_from_ns,19489.2
+dabke_vcm_kit2,bench_steady_to_ns,200596
+dabke_vcm_kit2,cell_area_um2,746330
+dabke_vcm_kit2,core_area_um2,3.99313e+06
+dabke_vcm_kit2,die_area_um2,4.105e+06
+dabke_vcm_kit2,excepted_endpoints,10784
+dabke_vcm_kit2,exceptions,27
+dabke_vcm_kit2,hold_slack_ns,0.047458
+dabke_vcm_kit2,max_delays_ns,8
+dabke_vcm_kit2,period_ns,8.421
+dabke_vcm_kit2,power_mw,39.5726
+dabke_vcm_kit2,setup_slack_ns,1.2164
+dabke_vcm_kit2,synth_cells,29422
+dabke_vcm_kit2,timed_endpoints,38201
+dabke_vcm_kit2,wire_length_um,3.07968e+06

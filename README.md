@@ -1,43 +1,47 @@
 # Dabke-VCM
 
-Dabke-VCM is the USLP virtual-channel multiplexer and transfer-frame generator of a payload data-handling SoC. It takes space packets from four sources on 64-bit valid/ready ports, buffers them by virtual channel in two-port SRAM, and sends fixed 1,024-byte USLP frames to an optical terminal at one 64-bit word per 118.75 MHz core cycle, with go-back-N retransmission on VC 0. The block is closed flat as one level, `dabke_vcm`, on IHP SG13G2 with ten SRAM macros, and updated by ECO for the kit update.
+Dabke-VCM is the USLP virtual-channel multiplexer and transfer-frame generator of a payload data-handling SoC. It takes space packets from four sources on 64-bit valid/ready ports, buffers them by virtual channel in two-port SRAM, and sends fixed 1,024-byte USLP frames to an optical terminal at one 64-bit word per 118.75 MHz core cycle, with go-back-N retransmission on VC 0. The block is closed flat as one level, `dabke_vcm`, on IHP SG13G2 with ten SRAM macros, updated by ECO for the kit update (`dabke_vcm_eco`), and laid out anew on the updated kit as `dabke_vcm_kit2`.
 
-![Routed layout after the kit-update ECO](doc/layout_eco.png)
+![Routed layout of dabke_vcm_kit2, the re-implementation on the updated kit](doc/layout_kit2.png)
 
 **Release 1.0 is commit `6bf3080`.** From a fresh clone of it, `make release` (R17) rebuilt the frozen design and the kit-update ECO on its database, and both gave `SIGNOFF PASS` under the sign-off command's release bars, with nothing open; `make signoff` (R18), from another fresh clone, gave `SIGNOFF PASS` on both again, with DRC including the kit's extra rules. The project's own checks and the views QA passed in both. The frozen design first signed off in the whole run R12 on `212924f`, and the ECO, against the updated kit, in R15 on `b80b4e0`; the rebuilt layouts are byte for byte those of R12 and R15, so the figures below hold for the release. The RTL was frozen at commit `7a129f1`, with one later fix at `5868eb3`, and the die of 4052.16 x 1013.04 um was fixed with it. The ECO changes no RTL.
+
+**Release 1.1** adds `dabke_vcm_kit2`: the same RTL synthesized and laid out anew against the updated kit, on the frozen floorplan, as a drop-in for the ECO's views that recovers its cells, area, power and setup. Its whole sign-off run R21 on `6291172` gave `SIGNOFF PASS` with every goal of the job met, and its own checks passed 12 of 12. A fresh clone of `299d4f9` passed CI and rebuilt the frozen and ECO DEFs byte for byte as in R12 and R15 (R22), so release 1.0 still builds and signs off from main.
 
 Nothing is open: `signoff/pending` is empty. What is known to be weak is listed below.
 
 ## Targets and results
 
-The frozen release is the layout of the installed kit. The ECO release is that layout after the kit update (banned cells replaced, 12% more capacitance on Metal2 to Metal5), taken by ECO on the frozen database and signed off against the updated kit with the same limits.
+The frozen release is the layout of the installed kit. The ECO release is that layout after the kit update (banned cells replaced, 12% more capacitance on Metal2 to Metal5), taken by ECO on the frozen database and signed off against the updated kit with the same limits. The re-implementation (release 1.1) is the same RTL synthesized and laid out anew against the updated kit on the frozen floorplan, under the same limits and the goals of its own configuration.
 
-| Target | Specification | Frozen release | ECO release |
-|---|---|---|---|
-| Core clock, setup, slow corner (1.08 V, 125 C), `func` | 8.421 ns | +1.134 ns (R12, `212924f`) | +0.223 ns (R15, `b80b4e0`) |
-| Setup, slow corner, `shift` | 40 ns | +2.466 ns (R12, `212924f`) | +2.274 ns (R15, `b80b4e0`) |
-| Hold, fast corner, `func` and `shift` | met | +0.033 ns (R12, `212924f`) | +0.038 ns (R15, `b80b4e0`) |
-| Port budgets and port-register skew | locked limits | met, port skew 0.085 ns (R12, `212924f`) | met, port skew 0.096 ns (R15, `b80b4e0`) |
-| Crossings bounded | `set_max_delay` of 8 ns at most | 8 ns on every crossing (R12, `212924f`) | 8 ns on every crossing (R15, `b80b4e0`) |
-| Static IR drop per rail | 3% | 0.19%, 2.23 mV (R12, `212924f`) | 0.20%, 2.46 mV (R15, `b80b4e0`) |
-| Hold buffers | under 10% of cell area | 0.33% (R17, `make signoff-own`) | 0.41% (R17, `make eco-own`) |
-| Outline | 4:1, 53% starting utilization | 4052.16 x 1013.04 um, 52.99% (R10, `e41b77a`) | unchanged (R15, frozen check) |
-| Macros, pins, power grid | unchanged by the ECO | n/a | unchanged (R15, frozen check and `make eco-own`) |
-| Banned cells | none after the kit update | 7,660 instances, 57 of them delay cells | none (R15, `make eco-own`) |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | met (R12, `make signoff-own`) | met (R15, `make eco-own`) |
-| DRC, LVS, antennas | clean | clean, DRC with the extra rules (R12, `212924f`) | clean, DRC with the extra rules (R15, `b80b4e0`) |
-| Line rate, workload with 256-byte packets | 100% | 100% (R12, bench `test=workload`) | 100% (R15, bench `test=workload`) |
-| Line rate at `END_FIFO_DEPTH` 16 and 32 | 100% | 100% at both (R13, `make depth-sim`, `07a853f`) | same RTL |
-| Coverage, lines and branches | 90% | 99.5%, 99.2% (R12, `212924f`) | 99.5%, 99.2% (R15, `b80b4e0`) |
-| Cells | about 30,000 planned, corrected to the count | 24,563 after synthesis (R12, `212924f`) | 37,627 after synthesis and the ECO's swaps, 47,804 placed (R15, `b80b4e0`) |
-| ECO cells added, removed, resized | at most 22,663, 7,602, 1,000 | n/a | 21,032, 7,602, 337 (R15, `b80b4e0`) |
-| Power, workload, typical corner | none stated | 38.96 mW (R12, `212924f`) | 40.11 mW (R15, `b80b4e0`) |
+| Target | Specification | Frozen release | ECO release | Re-implementation (1.1) |
+|---|---|---|---|---|
+| Core clock, setup, slow corner (1.08 V, 125 C), `func` | 8.421 ns | +1.134 ns (R12, `212924f`) | +0.223 ns (R15, `b80b4e0`) | +1.216 ns, goal at least +0.223 ns (R21, `6291172`) |
+| Setup, slow corner, `shift`, as sign-off reports it (its worst recovery check on a reset pin, which is below setup in this mode) | 40 ns | +2.466 ns (R12, `212924f`) | +2.274 ns (R15, `b80b4e0`) | +2.032 ns (R21, `6291172`) |
+| Hold, fast corner, `func` and `shift` | met | +0.033 ns (R12, `212924f`) | +0.038 ns (R15, `b80b4e0`) | +0.047 ns (R21, `6291172`) |
+| Port budgets and port-register skew | locked limits | met, port skew 0.085 ns (R12, `212924f`) | met, port skew 0.096 ns (R15, `b80b4e0`) | met, port skew 0.100 ns (R21, `6291172`) |
+| Crossings bounded | `set_max_delay` of 8 ns at most | 8 ns on every crossing (R12, `212924f`) | 8 ns on every crossing (R15, `b80b4e0`) | 8 ns on every crossing (R21, `6291172`) |
+| Static IR drop per rail | 3% | 0.19%, 2.23 mV (R12, `212924f`) | 0.20%, 2.46 mV (R15, `b80b4e0`) | 0.20%, 2.42 mV (R21, `6291172`) |
+| Hold buffers | under 10% of cell area | 0.33% (R17, `make signoff-own`) | 0.41% (R17, `make eco-own`) | 0.33% (`make kit2-own` after R21) |
+| Outline | 4:1, 53% starting utilization | 4052.16 x 1013.04 um, 52.99% (R10, `e41b77a`) | unchanged (R15, frozen check) | frozen die, 53.94% starting utilization against its own 54% (R21, `make kit2-own`) |
+| Macros, pins, power grid | unchanged by the ECO | n/a | unchanged (R15, frozen check and `make eco-own`) | as frozen (R21, frozen check and `make kit2-own`) |
+| Banned cells | none after the kit update | 7,660 instances, 57 of them delay cells | none (R15, `make eco-own`) | none, never mapped (R21, `make kit2-own`) |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | met (R12, `make signoff-own`) | met (R15, `make eco-own`) | met (R21, `make kit2-own`) |
+| DRC, LVS, antennas | clean | clean, DRC with the extra rules (R12, `212924f`) | clean, DRC with the extra rules (R15, `b80b4e0`) | clean, DRC with the extra rules (R21, `6291172`) |
+| Line rate, workload with 256-byte packets | 100% | 100% (R12, bench `test=workload`) | 100% (R15, bench `test=workload`) | 100% (R21, bench `test=workload`) |
+| Line rate at `END_FIFO_DEPTH` 16 and 32 | 100% | 100% at both (R13, `make depth-sim`, `07a853f`) | same RTL | same RTL |
+| Coverage, lines and branches | 90% | 99.5%, 99.2% (R12, `212924f`) | 99.5%, 99.2% (R15, `b80b4e0`) | 99.5%, 99.2% (R21, `6291172`) |
+| Cells | about 30,000 planned, corrected to the count | 24,563 after synthesis (R12, `212924f`) | 37,627 after synthesis and the ECO's swaps, 47,804 placed (R15, `b80b4e0`) | 29,422 after synthesis, goal at most 31,095; 39,377 placed (R21, `6291172`) |
+| ECO cells added, removed, resized | at most 22,663, 7,602, 1,000 | n/a | 21,032, 7,602, 337 (R15, `b80b4e0`) | n/a |
+| Standard-cell area | none stated, goal of the re-implementation | 727,765 um2 (R12) | 809,798 um2 (R15) | 746,330 um2, goal at most 768,780 um2 (R21, `6291172`) |
+| Clock relation of the end FIFO, `S + w` | at most 0.6 ns | 0.541 ns (R18 timing, `make clock-skew`) | 0.590 ns (R18 timing) | 0.456 ns (R21, `make kit2-own`) |
+| Power, workload, typical corner | none stated, goal of the re-implementation from 39.498 mW for the R12 layout under the updated rules (R19) | 38.96 mW (R12, `212924f`) | 40.11 mW (R15, `b80b4e0`) | 39.57 mW, goal at most 39.804 mW (R21, `6291172`) |
 
 The run records in `runs/` give each figure's source and the reports behind it, and `runs/signoff.csv` holds the figures that sign-off compares each run with.
 
 ## Hand-off views
 
-`make views` writes two sets with the same file names, `build/views/dabke_vcm/` for the frozen release (installed kit) and `build/views/dabke_vcm_eco/` for the ECO release (kit update, built once `make eco` has run). The integration notes give the details and the differences between the sets.
+`make views` writes three sets with the same file names: `build/views/dabke_vcm/` for the frozen release (installed kit), `build/views/dabke_vcm_eco/` for the ECO release and `build/views/dabke_vcm_kit2/` for the re-implementation (both for the kit update, each built once its database exists). The integration notes give the details and the differences between the sets.
 
 | View | File | Made from |
 |---|---|---|
@@ -49,13 +53,17 @@ The run records in `runs/` give each figure's source and the reports behind it, 
 | constraints | `dabke_vcm_func.sdc`, `dabke_vcm_shift.sdc` | each mode's constraints, written back with plain reference pins |
 | pin order | `dabke_vcm_pins.txt` | edge, name, centre and layer of each signal pin |
 
-The ECO set differs in its netlist, parasitics and models: it has no banned cell, 47,814 instances against 34,384, +0.223 ns of setup at the slow corner against +1.134 ns, and 40.11 mW against 38.96 mW. Outline, pins, pin order, macros, supply straps and clock trees are the same, so the chip can take either set.
+The ECO set differs in its netlist, parasitics and models: it has no banned cell, 47,814 instances against 34,384, +0.223 ns of setup at the slow corner against +1.134 ns, and 40.11 mW against 38.96 mW. Outline, pins, pin order, macros, supply straps and clock trees are the same, so the chip can take either set. The re-implementation's set has the same outline, pins, pin order, macros and supply straps on a new netlist, placement and clock trees, with 39,387 instances, +1.216 ns of setup and 39.57 mW, so the chip can take it in place of the ECO's set on the updated kit.
 
 ## Known weaknesses
 
-- Hold at the fast corner has +0.033 ns of margin in the frozen release and +0.038 ns in the ECO, on input-port paths. The timing models carry no OCV, so the chip must apply its own at the block's inputs (integration notes, "Port timing").
+- Hold at the fast corner has +0.033 ns of margin in the frozen release, +0.038 ns in the ECO and +0.047 ns in the re-implementation, on input-port paths. The timing models carry no OCV, so the chip must apply its own at the block's inputs (integration notes, "Port timing").
 - The ECO's setup margin at the slow corner is +0.223 ns, against +1.134 ns before the kit update.
-- The end FIFO's newest-entry read needs every `clk_ingress` cycle to be at least 0.6 ns longer than every `clk_core` cycle. The write-pointer skew behind that figure (0.430 ns frozen, 0.480 ns ECO) is measured from timing, not constrained, and simulation shows only the part without skew (run record R13).
+- The end FIFO's newest-entry read needs every `clk_ingress` cycle to be at least 0.6 ns longer than every `clk_core` cycle. The write-pointer skew behind that figure (0.430 ns frozen, 0.480 ns ECO, 0.345 ns re-implementation) is measured from sign-off timing, not constrained in the flow. `make clock-skew` fails when the skew plus the capture window exceeds 0.6 ns, and the re-implementation's own checks run it. Simulation shows only the part without skew (run record R13).
+- The power goal of the re-implementation is met by 0.23 mW, with activity from a simulation without cell delays, so glitch power is left out. Synthesis weighed power with random input activity, not the workload's.
+- The re-implementation repairs setup with a margin of 0.35 ns taken from the flow's offset against sign-off in R06 and R14, but on this level the flow read less slack than sign-off at global route and no path came within the margin, so the margin did not act (run record R20).
+- Sign-off's setup figure in `shift` is its worst recovery check on a reset pin, which is below the worst setup check in that mode (run record R17). The table gives the figure as reported.
+- The read-bounds check (`make bounds-sim`, in CI) shows that no end-FIFO or header read passes the end of its array over the bench's runs. It runs in a two-state simulator, so the header's check, which only an unknown channel number could break, cannot fail there, and three reset runs never wrap the head index. The bench's own checks do not see a read past the end of the end FIFO's tail (run record R22).
 - The SRAMs are clocked about 1 ns early from the clock trunks on purpose (see the specification, "Floorplan and clocking").
 - Static IR drop is judged with ideal supplies on the block's TopMetal1 straps.
 - The message model of go-back-N runs at a window of 2 and modulus 4 only, and the retransmit RTL was written alongside the models rather than after them.
@@ -73,8 +81,9 @@ The ECO set differs in its netlist, parasitics and models: it has no banned cell
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS and view stages |
 | `eco/` | the kit-update generator and the ECO stages on the frozen database |
+| `kit2/` | the re-implementation on the updated kit: its settings and make targets, which run synthesis and the `flow/` stages in its own folders |
 | `checks/` | the project's own checks that the sign-off command does not make |
-| `signoff/` | sign-off configurations of the frozen design and the ECO, locked limits and the open items |
+| `signoff/` | sign-off configurations of the frozen design, the ECO and the re-implementation, locked limits and the open items |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table and records, and the recorded sign-off figures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -90,6 +99,6 @@ The project needs the `signoff` command (the sign-off judge), the synthesis, lay
 make ci
 ```
 
-This is the test command. It runs the lock, design, bench, mutant and coverage checks of the sign-off command, the layout flow through placement with its own checks, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout, the floorplan check, the kit-update generator's bad inputs and the bench at `END_FIFO_DEPTH` 16 and 32. It took 9 minutes on a fresh clone.
+This is the test command. It runs the lock, design, bench, mutant and coverage checks of the sign-off command, the layout flow through placement with its own checks, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout, the floorplan check, the kit-update generator's bad inputs, the bench at `END_FIFO_DEPTH` 16 and 32 and with the read-bounds checker, and for the re-implementation its synthesis and flow through placement, placed-design check, equivalence check, early sign-off run and floorplan check. It took 14 minutes on a fresh clone (R22), with a whole sign-off run beside it, against 9 minutes before the re-implementation's steps joined it.
 
-`make signoff` rebuilds every stage from the RTL to the frozen GDS, then the kit-update ECO on that database and both sets of hand-off views. It runs the whole sign-off of the frozen design (`signoff/dabke_vcm.toml`) and the project's own checks (`make signoff-own`), then the whole sign-off of the ECO (`signoff/dabke_vcm_eco.toml`) and its own checks (`make eco-own`), and the views QA (`make views-qa`). `make release` is the same with the sign-off command's release bars. `make views` writes the frozen views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and pin order) into `build/views/dabke_vcm/`, and the ECO's into `build/views/dabke_vcm_eco/` once the ECO database exists (`make eco` first, as `make signoff` does); the integration notes list them. `make model` runs the protocol models.
+`make signoff` rebuilds every stage from the RTL to the frozen GDS, then the kit-update ECO on that database, the re-implementation (`make kit2`) and the three sets of hand-off views. It runs the whole sign-off of the frozen design (`signoff/dabke_vcm.toml`) and the project's own checks (`make signoff-own`), then the whole sign-off of the ECO (`signoff/dabke_vcm_eco.toml`) and its own checks (`make eco-own`), then the whole sign-off of the re-implementation (`signoff/dabke_vcm_kit2.toml`) and its own checks (`make kit2-own`), and the views QA (`make views-qa`). The own checks' bad inputs are `make signoff-own-faults`, `make eco-own-faults` and `make kit2-own-faults`, and `make kit2-power-frozen` measures the frozen layout's power under the updated extraction rules that the re-implementation's power goal starts from. `make release` is the same with the sign-off command's release bars. `make views` writes the frozen views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and pin order) into `build/views/dabke_vcm/`, the ECO's into `build/views/dabke_vcm_eco/` once the ECO database exists (`make eco` first, as `make signoff` does) and the re-implementation's into `build/views/dabke_vcm_kit2/` once its database exists (`make kit2` first); the integration notes list them. `make model` runs the protocol models.
