@@ -15,10 +15,10 @@ SHELL := bash
 include tools/tools.mk
 -include model/model.mk
 -include flow/layout.mk
+-include checks/checks.mk
 -include eco/eco.mk
 -include kit2/kit2.mk
 -include tb/bench.mk
--include checks/checks.mk
 
 # The layout flow names its placed database and netlist; without it the checks below fail for want of them.
 PLACE_TARGET ?= place

@@ -176,3 +176,20 @@ signoff-own-fault-floorplan:
 	@$(MAKE) --no-print-directory check-floorplan-fault > $(CHECKS_FAULT_DIR)/floorplan.log 2>&1 \
 	  && echo "caught floorplan: $$(tail -n 1 $(CHECKS_FAULT_DIR)/floorplan.log)" \
 	  || { echo "MISSED floorplan: log $(CHECKS_FAULT_DIR)/floorplan.log"; exit 1; }
+
+# A LEVEL ON THE UPDATED KIT
+# Its final netlist must have no banned cell and its macros and grid must stay
+# as frozen. The frozen netlist, which still has the banned cells, and copies
+# of the level's layout with one macro or one grid stripe moved must each fail.
+# $(1) target prefix, $(2) checks folder, $(3) the level's final DEF
+define updated_kit_faults
+.PHONY: $(1)-fault-banned $(1)-fault-macro $(1)-fault-grid
+
+$(1)-fault-banned:
+	@$$(call checks_expect_fail,banned,$(2)/faults/banned.log,^FAIL banned_cells: [0-9]+ banned instances,python3 checks/banned_cells.py $$(KIT_UPDATE_DIR)/banned_cells.txt $$(LAYOUT_DIR)/6_final.v)
+
+$(1)-fault-macro $(1)-fault-grid: $(1)-fault-%:
+	@mkdir -p $(2)/faults
+	@sed -f tests/cases/eco_moved_$$*.sed $(3) > $(2)/faults/moved_$$*.def
+	@$$(call checks_expect_fail,$$*,$(2)/faults/$$*.log,^FAIL eco_frozen/$$*,python3 checks/eco_frozen.py $$(LAYOUT_DIR)/6_final.def $(2)/faults/moved_$$*.def)
+endef

@@ -98,18 +98,10 @@ eco-own-eq:
 # with one macro moved, and one with one grid stripe moved.
 ECO_OWN_FAULTS := eco-own-fault-banned eco-own-fault-macro eco-own-fault-grid
 
-.PHONY: $(ECO_OWN_FAULTS)
-
 eco-own-faults:
 	$(call checks_run_all,$(ECO_OWN_FAULTS))
 
-eco-own-fault-banned:
-	@$(call checks_expect_fail,banned,$(ECO_CHECKS_DIR)/faults/banned.log,^FAIL banned_cells: [0-9]+ banned instances,python3 checks/banned_cells.py $(KIT_UPDATE_DIR)/banned_cells.txt $(LAYOUT_DIR)/6_final.v)
-
-eco-own-fault-macro eco-own-fault-grid: eco-own-fault-%:
-	@mkdir -p $(ECO_CHECKS_DIR)/faults
-	@sed -f tests/cases/eco_moved_$*.sed $(ECO_DIR)/6_final.def > $(ECO_CHECKS_DIR)/faults/moved_$*.def
-	@$(call checks_expect_fail,$*,$(ECO_CHECKS_DIR)/faults/$*.log,^FAIL eco_frozen/$*,python3 checks/eco_frozen.py $(LAYOUT_DIR)/6_final.def $(ECO_CHECKS_DIR)/faults/moved_$*.def)
+$(eval $(call updated_kit_faults,eco-own,$(ECO_CHECKS_DIR),$(ECO_DIR)/6_final.def))
 
 # PICTURE
 doc/layout_eco.png: $(ECO_DIR)/6_final.def

@@ -97,18 +97,12 @@ kit2-own-eq:
 # bits spread beyond the clock relation.
 KIT2_OWN_FAULTS := kit2-own-fault-banned kit2-own-fault-macro kit2-own-fault-grid kit2-own-fault-clock-relation
 
-.PHONY: $(KIT2_OWN_FAULTS)
+.PHONY: kit2-own-fault-clock-relation
 
 kit2-own-faults:
 	$(call checks_run_all,$(KIT2_OWN_FAULTS))
 
-kit2-own-fault-banned:
-	@$(call checks_expect_fail,banned,$(KIT2_CHECKS_DIR)/faults/banned.log,^FAIL banned_cells: [0-9]+ banned instances,python3 checks/banned_cells.py $(KIT_UPDATE_DIR)/banned_cells.txt $(LAYOUT_DIR)/6_final.v)
-
-kit2-own-fault-macro kit2-own-fault-grid: kit2-own-fault-%:
-	@mkdir -p $(KIT2_CHECKS_DIR)/faults
-	@sed -f tests/cases/eco_moved_$*.sed $(KIT2_DIR)/6_final.def > $(KIT2_CHECKS_DIR)/faults/moved_$*.def
-	@$(call checks_expect_fail,$*,$(KIT2_CHECKS_DIR)/faults/$*.log,^FAIL eco_frozen/$*,python3 checks/eco_frozen.py $(LAYOUT_DIR)/6_final.def $(KIT2_CHECKS_DIR)/faults/moved_$*.def)
+$(eval $(call updated_kit_faults,kit2-own,$(KIT2_CHECKS_DIR),$(KIT2_DIR)/6_final.def))
 
 kit2-own-fault-clock-relation:
 	@$(call checks_expect_fail,clock-relation,$(KIT2_CHECKS_DIR)/faults/clock_relation.log,^FAIL clock_relation: S . w .* is over,\
