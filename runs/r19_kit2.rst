@@ -6,7 +6,7 @@ R19 to R21: re-implementation on the updated kit
 R19: the frozen layout under the updated rules
 ----------------------------------------------
 
-``make kit2-power-frozen`` on commit ``9a0eabe`` runs sign-off's own power check in the level's configuration, with the R12 layout, the frozen synthesized netlist and the installed kit's cells put in by ``-D``, and the updated extraction rules. The workload's activity and the window are sign-off's, as for every level.
+``make kit2-power-frozen``, run in the working tree before commit ``6291172``, which commits its target and configuration as they ran, runs sign-off's own power check in the level's configuration, with the R12 layout, the frozen synthesized netlist and the installed kit's cells put in by ``-D``, and the updated extraction rules. The workload's activity and the window are sign-off's, as for every level.
 
 .. code-block:: text
 
