@@ -6,7 +6,7 @@ The flow changes for the re-implementation touch files that every frozen and ECO
 CI
 --
 
-``.ci/run`` with an empty ``HOME`` passed every step in 14 minutes, against 9 minutes before the re-implementation's steps and the read-bounds check joined it. A whole sign-off of the re-implementation ran on the same machine at the time, so the figure is high.
+``.ci/run`` with an empty ``HOME`` passed every step in 14 minutes, against 9 minutes before the re-implementation's steps and the read-bounds check joined it. A whole sign-off of the re-implementation ran on the same machine at the time. A second fresh clone, of ``8ba510b``, on an otherwise idle machine also took 14 minutes and passed 14 of 14.
 
 .. code-block:: text
 

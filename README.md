@@ -99,6 +99,6 @@ The project needs the `signoff` command (the sign-off judge), the synthesis, lay
 make ci
 ```
 
-This is the test command. It runs the lock, design, bench, mutant and coverage checks of the sign-off command, the layout flow through placement with its own checks, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout, the floorplan check, the kit-update generator's bad inputs, the bench at `END_FIFO_DEPTH` 16 and 32 and with the read-bounds checker, and for the re-implementation its synthesis and flow through placement, placed-design check, equivalence check, early sign-off run and floorplan check. It took 14 minutes on a fresh clone (R22), with a whole sign-off run beside it, against 9 minutes before the re-implementation's steps joined it.
+This is the test command. It runs the lock, design, bench, mutant and coverage checks of the sign-off command, the layout flow through placement with its own checks, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout, the floorplan check, the kit-update generator's bad inputs, the bench at `END_FIFO_DEPTH` 16 and 32 and with the read-bounds checker, and for the re-implementation its synthesis and flow through placement, placed-design check, equivalence check, early sign-off run and floorplan check. It took 14 minutes on a fresh clone, both with a whole sign-off run beside it (R22) and on an otherwise idle machine (commit `8ba510b`), against 9 minutes before the re-implementation's steps and the read-bounds check joined it.
 
 `make signoff` rebuilds every stage from the RTL to the frozen GDS, then the kit-update ECO on that database, the re-implementation (`make kit2`) and the three sets of hand-off views. It runs the whole sign-off of the frozen design (`signoff/dabke_vcm.toml`) and the project's own checks (`make signoff-own`), then the whole sign-off of the ECO (`signoff/dabke_vcm_eco.toml`) and its own checks (`make eco-own`), then the whole sign-off of the re-implementation (`signoff/dabke_vcm_kit2.toml`) and its own checks (`make kit2-own`), and the views QA (`make views-qa`). The own checks' bad inputs are `make signoff-own-faults`, `make eco-own-faults` and `make kit2-own-faults`, and `make kit2-power-frozen` measures the frozen layout's power under the updated extraction rules that the re-implementation's power goal starts from. `make release` is the same with the sign-off command's release bars. `make views` writes the frozen views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and pin order) into `build/views/dabke_vcm/`, the ECO's into `build/views/dabke_vcm_eco/` once the ECO database exists (`make eco` first, as `make signoff` does) and the re-implementation's into `build/views/dabke_vcm_kit2/` once its database exists (`make kit2` first); the integration notes list them. `make model` runs the protocol models.
