@@ -1,5 +1,5 @@
-R23: release 1.1
-================
+R23 and R24: release 1.1
+========================
 
 Release 1.1 is commit ``8e9c46f``. We cloned it into an empty folder with an empty build folder and ran ``make release``, which is ``make signoff`` with the sign-off command's release bars: nothing may be open, and every main figure must lie within 2% of ``runs/signoff.csv``. It rebuilt synthesis, the frozen layout, the ECO on it, the re-implementation and the three view sets from the RTL, then ran the whole sign-off and the own checks of each level and the views QA of each set. It took 53 minutes on 8 threads, and every step passed.
 
@@ -28,3 +28,17 @@ Not run or not applicable:
 - The lock check had nothing to compare in the clone's folder, which has no locked limits beside it. It passed in R21 and in CI (R22).
 - At a release of over 10,000 cells the command leaves out the kit's extra DRC rules. R18 ran them on the frozen design and the ECO, and R21 on the re-implementation, on the same DEFs.
 - The own checks' bad inputs, the protocol models and the depth simulation are not part of ``make release``. The bad inputs of the re-implementation's checks ran after R21, and the depth simulation and read-bounds check run in CI.
+
+R24: make signoff
+-----------------
+
+``make signoff`` from another fresh clone, of ``1d3c05c`` (the release with the records and a shared make definition of the bad inputs), ran the same steps without the release bars, so DRC included the kit's extra rules on all three levels. It took 154 minutes on 8 threads, most of it in the extra rules (2,854, 2,797 and 2,549 seconds for the DRC check of the three levels), and exited 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS dabke_vcm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS dabke_vcm_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS dabke_vcm_kit2: 30 passed; not applicable: lock, rebuilt, levels, faults
+   make signoff exit 0
+
+The own checks passed 8, 8 and 12 of their steps, the views QA all 18 cases, and the three rebuilt DEFs are again those above.

@@ -246,3 +246,13 @@ One row per run that decided something. Timing is setup at the slow corner (1.08
      - 0
      - 34,374, 47,804 and 39,377 placed
      - 746,330 standard cells (re-implementation)
+   * - `R24 <r23_release.rst>`_
+     - ``1d3c05c``
+     - ``make signoff`` from a fresh clone: SIGNOFF PASS of the frozen design, the ECO and the re-implementation, DRC with the kit's extra rules
+     - +1.134 frozen, +0.223 ECO, +1.216 re-implementation
+     - 0
+     - +0.033 frozen, +0.038 ECO, +0.047 re-implementation
+     - 0
+     - 0
+     - 34,374, 47,804 and 39,377 placed
+     - 746,330 standard cells (re-implementation)

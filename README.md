@@ -6,7 +6,7 @@ Dabke-VCM is the USLP virtual-channel multiplexer and transfer-frame generator o
 
 **Release 1.0 is commit `6bf3080`.** From a fresh clone of it, `make release` (R17) rebuilt the frozen design and the kit-update ECO on its database, and both gave `SIGNOFF PASS` under the sign-off command's release bars, with nothing open; `make signoff` (R18), from another fresh clone, gave `SIGNOFF PASS` on both again, with DRC including the kit's extra rules. The project's own checks and the views QA passed in both. The frozen design first signed off in the whole run R12 on `212924f`, and the ECO, against the updated kit, in R15 on `b80b4e0`; the rebuilt layouts are byte for byte those of R12 and R15, so the figures below hold for the release. The RTL was frozen at commit `7a129f1`, with one later fix at `5868eb3`, and the die of 4052.16 x 1013.04 um was fixed with it. The ECO changes no RTL.
 
-**Release 1.1 is commit `8e9c46f`.** It adds `dabke_vcm_kit2`: the same RTL synthesized and laid out anew against the updated kit, on the frozen floorplan, as a drop-in for the ECO's views that recovers its cells, area, power and setup. Its whole sign-off run R21 on `6291172`, with the kit's extra DRC rules, gave `SIGNOFF PASS` with every goal of the job met, and its own checks passed 12 of 12. From a fresh clone of `8e9c46f`, `make release` (R23) rebuilt all three levels and gave `SIGNOFF PASS` for `dabke_vcm`, `dabke_vcm_eco` and `dabke_vcm_kit2` under the release bars, with every own check and the views QA of all three sets passing. The rebuilt frozen and ECO DEFs are byte for byte those of R12 and R15, so release 1.0 still builds and signs off from main (R22, R23).
+**Release 1.1 is commit `8e9c46f`.** It adds `dabke_vcm_kit2`: the same RTL synthesized and laid out anew against the updated kit, on the frozen floorplan, as a drop-in for the ECO's views that recovers its cells, area, power and setup. Its whole sign-off run R21 on `6291172`, with the kit's extra DRC rules, gave `SIGNOFF PASS` with every goal of the job met, and its own checks passed 12 of 12. From a fresh clone of `8e9c46f`, `make release` (R23) rebuilt all three levels and gave `SIGNOFF PASS` for `dabke_vcm`, `dabke_vcm_eco` and `dabke_vcm_kit2` under the release bars, with every own check and the views QA of all three sets passing. `make signoff` (R24) from a fresh clone of `1d3c05c` gave `SIGNOFF PASS` on all three again, with DRC including the kit's extra rules. The rebuilt frozen and ECO DEFs are byte for byte those of R12 and R15, so release 1.0 still builds and signs off from main (R22, R23, R24).
 
 Nothing is open: `signoff/pending` is empty. What is known to be weak is listed below.
 
