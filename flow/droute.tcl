@@ -3,7 +3,7 @@ source flow/timing.tcl
 source flow/route_check.tcl
 set_thread_count $threads
 
-read_db $layout_dir/5_1_groute.odb
+read_db $layout_dir/$route_from.odb
 read_corners
 set ::clock_tree_built 1
 read_modes
@@ -15,7 +15,10 @@ detailed_route -output_drc $layout_dir/5_2_route_drc.rpt -droute_end_iter $route
   -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer
 
 # FILL
-# Plain fill only: the kit's decap cells break Metal1 spacing (M1.b).
+# Plain fill only. Decap cells placed here, after detailed routing, broke the
+# kit's Metal1 spacing rule (M1.b) against the routed wires; a level that
+# carries decap places it in a stage before this one, and the fill takes the
+# rest.
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/timing.tcl
 set_thread_count $threads
 
-read_db $layout_dir/4_1_cts.odb
+read_db $layout_dir/$groute_from.odb
 read_corners
 set ::clock_tree_built 1
 read_modes

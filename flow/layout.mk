@@ -5,7 +5,12 @@ LAYOUT_SHIFT_SDC ?= $(or $(SHIFT_SDC),constraints/shift.sdc)
 # Another level names its own settings and the kit files that they read.
 LEVEL_SETTINGS ?=
 LEVEL_INPUTS ?=
-export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SHIFT_SDC LEVEL_SETTINGS
+# A level with stages of its own names the databases that detailed placement,
+# global routing and detailed routing start from.
+PLACE_FROM ?= 2_2_scan_stitch
+GROUTE_FROM ?= 4_1_cts
+ROUTE_FROM ?= 5_1_groute
+export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SHIFT_SDC LEVEL_SETTINGS PLACE_FROM GROUTE_FROM ROUTE_FROM
 
 include tools/pnr.mk
 
@@ -44,10 +49,10 @@ $(eval $(call layout_stage,1_4_pins,flow/pins.tcl,$(LAYOUT_DIR)/1_3_macros.odb))
 $(eval $(call layout_stage,1_5_pdn,flow/pdn.tcl,$(LAYOUT_DIR)/1_4_pins.odb))
 $(eval $(call layout_stage,2_1_place_global,flow/place_global.tcl,$(LAYOUT_DIR)/1_5_pdn.odb $(LAYOUT_SDC)))
 $(eval $(call layout_stage,2_2_scan_stitch,flow/scan_stitch.tcl,$(LAYOUT_DIR)/2_1_place_global.odb))
-$(eval $(call layout_stage,3_place,flow/place_detail.tcl,$(LAYOUT_DIR)/2_2_scan_stitch.odb $(LAYOUT_SDC)))
+$(eval $(call layout_stage,3_place,flow/place_detail.tcl,$(LAYOUT_DIR)/$(PLACE_FROM).odb $(LAYOUT_SDC)))
 $(eval $(call layout_stage,4_1_cts,flow/cts.tcl,$(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)))
-$(eval $(call layout_stage,5_1_groute,flow/groute.tcl,$(LAYOUT_DIR)/4_1_cts.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)))
-$(eval $(call layout_stage,5_2_droute,flow/droute.tcl,$(LAYOUT_DIR)/5_1_groute.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)))
+$(eval $(call layout_stage,5_1_groute,flow/groute.tcl,$(LAYOUT_DIR)/$(GROUTE_FROM).odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)))
+$(eval $(call layout_stage,5_2_droute,flow/droute.tcl,$(LAYOUT_DIR)/$(ROUTE_FROM).odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)))
 
 # GDS
 # The routed DEF is merged with the kit's cell and SRAM layouts.

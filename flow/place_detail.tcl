@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-read_db $layout_dir/2_2_scan_stitch.odb
+read_db $layout_dir/$place_from.odb
 foreach lib $slow_libs {
   read_liberty $lib
 }

@@ -5,6 +5,11 @@ set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "bu
 set netlist [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETLIST) : "build/synth/dabke_vcm.v"}]
 set sdc_file [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "constraints/func.sdc"}]
 set shift_sdc_file [expr {[info exists ::env(LAYOUT_SHIFT_SDC)] ? $::env(LAYOUT_SHIFT_SDC) : "constraints/shift.sdc"}]
+# A level with stages of its own between the frozen ones names the databases
+# that detailed placement, global routing and detailed routing start from.
+set place_from [expr {[info exists ::env(PLACE_FROM)] && $::env(PLACE_FROM) ne "" ? $::env(PLACE_FROM) : "2_2_scan_stitch"}]
+set groute_from [expr {[info exists ::env(GROUTE_FROM)] && $::env(GROUTE_FROM) ne "" ? $::env(GROUTE_FROM) : "4_1_cts"}]
+set route_from [expr {[info exists ::env(ROUTE_FROM)] && $::env(ROUTE_FROM) ne "" ? $::env(ROUTE_FROM) : "5_1_groute"}]
 
 # KIT
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
