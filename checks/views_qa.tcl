@@ -89,6 +89,78 @@ if {[catch {
   stop "the views do not load: $message"
 }
 
+# SPARE CELLS
+# A set with spare cells lists them. Each must be in the netlist as its cell,
+# with every input on the tie net that the list gives and driven by a tie
+# cell, and with no output or diode pin on a net.
+if {[info exists ::env(VIEWS_QA_SPARES)]} {
+  set spare_list $::env(VIEWS_QA_SPARES)
+  if {![file readable $spare_list]} {
+    stop "missing $spare_list"
+  }
+  set spare_count {}
+  set input [open $spare_list]
+  while {[gets $input line] >= 0} {
+    if {[string match "#*" $line] || [string match "instance\t*" $line]} {
+      continue
+    }
+    set fields [split $line \t]
+    if {[llength $fields] != 7} {
+      stop "unparsed spare line: $line"
+    }
+    lassign $fields name cell island x y orient tied
+    dict incr spare_count $cell
+    set instance [get_cells -quiet $name]
+    if {$instance eq ""} {
+      fail "spare $name is not in the netlist"
+      continue
+    }
+    set master [get_property $instance ref_name]
+    if {$master ne $cell} {
+      fail "spare $name is a $master, listed as $cell"
+      continue
+    }
+    set tie_nets {}
+    if {$tied ne "-"} {
+      foreach item [split $tied ,] {
+        lassign [split $item =] pin net
+        dict set tie_nets $pin $net
+      }
+    }
+    foreach pin [get_pins -of_objects $instance] {
+      if {[get_property $pin direction] eq "internal"} {
+        continue
+      }
+      set pin_name [get_property $pin lib_pin_name]
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "NULL"} {
+        set net ""
+      }
+      set net_name [expr {$net eq "" ? "no net" : [get_full_name $net]}]
+      if {[dict exists $tie_nets $pin_name]} {
+        set listed [dict get $tie_nets $pin_name]
+        if {$net_name ne $listed} {
+          fail "[get_full_name $pin] is on $net_name, listed on $listed"
+          continue
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1 || ![string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+          fail "$net_name on [get_full_name $pin] is not driven by one tie cell"
+        }
+      } elseif {$net ne "" && ![string match sg13g2_tie* $cell]} {
+        fail "[get_full_name $pin] is on $net_name, which the list does not give"
+      }
+    }
+  }
+  close $input
+  if {[dict size $spare_count] == 0} {
+    fail "$spare_list lists no spare cell"
+  }
+  set total [tcl::mathop::+ {*}[dict values $spare_count]]
+  set kinds [lmap {cell count} [lsort -stride 2 -index 0 $spare_count] {format "%d %s" $count $cell}]
+  puts "$label spares $total listed: [join $kinds {, }]"
+}
+
 # PARASITICS
 # Drivers without a load (unread SRAM outputs, say) may stay unannotated.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
