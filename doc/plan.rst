@@ -541,3 +541,174 @@ The goals of the level stand in its sign-off configuration. Cells and area recov
      - at least +0.223
 
 Every other limit is the block's. The run records give the level's measured figures.
+
+Spare cells and decap on the updated kit
+----------------------------------------
+
+Releases 1.0 and 1.1 carry no spare cells and no decap, and their free row area holds plain fill only. Without spare cells, a logic fix found after the masks are made needs every layer again. Release 1.2 lays out ``dabke_vcm_kit2``'s synthesized netlist again as a fourth level, ``dabke_vcm_spare``, with islands of spare cells, free loads near each island and decap cells. A fifth level, ``dabke_vcm_metal_trial``, makes a fix on it in metal only.
+
+The spare level runs the frozen layout stages in a folder of its own (``build/spare``) with its own settings (``spare/settings.tcl``, which sources ``kit2/settings.tcl`` first). It adds three stages between the frozen ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Runs after
+     - Adds
+   * - ``2_3_spares`` (``spare/spares.tcl``)
+     - scan stitching
+     - 32 islands of spare cells and the spare list ``spares.tsv``
+   * - ``4_2_free_loads`` (``spare/free_loads.tcl``)
+     - clock tree
+     - tap buffers where no free load lies near an island, and ``4_2_free_loads.rpt``
+   * - ``5_1_decap`` (``spare/decap.tcl``)
+     - global routing
+     - decap cells in the free row area, and ``5_1_decap.rpt``
+
+Detailed placement starts from ``2_3_spares``, global routing from ``4_2_free_loads`` and detailed routing from ``5_1_decap``. The die, macros, pins, pin order and grid are the re-implementation's, and so is the starting utilization (53.94% in ``floorplan.rpt``). The frozen design, the ECO and ``dabke_vcm_kit2`` read none of the level's settings and rebuild as released.
+
+Spare islands
+~~~~~~~~~~~~~
+
+We sized the island from the changes that this design is likely to need after the masks: a register bit with its hold mux, its write decode, an enable and a select. Such a fix takes a flip-flop, one or two muxes, two to four two-input gates and perhaps an inverter or a buffer. Each island holds two cells of each kind, which covers one such fix with room to spare.
+
+.. list-table:: Content of one island
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+     - Inputs
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - register bit, scan flip-flop with asynchronous reset
+     - tied low
+   * - ``sg13g2_mux2_2``
+     - 2
+     - hold mux or select (the kit update bans ``mux2_1``)
+     - tied low
+   * - ``sg13g2_nand2_1``, ``sg13g2_and2_1``
+     - 2 each
+     - write decode and enable
+     - tied high
+   * - ``sg13g2_nor2_1``, ``sg13g2_or2_1``
+     - 2 each
+     - write decode and enable
+     - tied low
+   * - ``sg13g2_inv_1``, ``sg13g2_buf_2``
+     - 2 each
+     - polarity and drive
+     - tied low
+   * - ``sg13g2_antennanp``
+     - 4
+     - antenna diode for a fix net
+     - unconnected
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 2
+     - the island's tie cells
+     - none
+
+An island therefore holds 16 logic cells, 4 diodes and 6 tie cells, in three rows of about 40 um. Each tie cell holds at most 7 inputs, so a fix can still take a constant from it. Outputs are left free. The cells and their tie nets are ``dont_touch`` and fixed in place, so repair and legalization leave them alone.
+
+The spare flip-flops have their clock, reset, scan-enable, scan-data and data pins tied low, so they sit in reset with a still clock. They are on no scan chain and in no clock tree. The islands go in after scan stitching, so the stitching never sees them, and before detailed placement, so the logic legalizes around them. The scan checks take the cells of the spare list out of their coverage and fail when a spare is on a chain.
+
+Island grid
+~~~~~~~~~~~
+
+The logic band is the run of rows that span the whole core, from y = 272.16 to 740.88 um, 469 um high. The islands stand on a grid of 14 columns, 288 um apart (4,032 um of core width over 14), with the first at x = 154.1 um, and two rows in the band at a quarter and three quarters of its height (y = 389.3 and 623.7 um). This gives 28 islands, ``spare_i00`` to ``spare_i13`` in the lower row and ``spare_i14`` to ``spare_i27`` in the upper row, west to east. The four channels between macros that hold rows (x = 1,426.6 to 1,593.1 um and 2,458.1 to 2,625.1 um, south and north of the band) take one island each, 25 um in from the channel's end at the band. These are ``spare_i28`` to ``spare_i31``, south then north, west then east.
+
+Two figures set the count and the pitch:
+
+- Spare logic cells make up at least 1% of the placed standard cells. The re-implementation places about 39,400 standard cells (39,377 in its final netlist, without the SRAMs). 32 islands of 16 logic cells give 512 spares, or 1.3%. Diodes and tie cells are not counted.
+- Every placed logic cell lies within 300 um (Manhattan) of an island. In the band, the farthest point from an island lies midway between two columns and midway between the island rows or at the band's edge, 144 + 117 = 261 um away. The channels hold buffers out to their outer rows at y = 11.3 and 1,001.7 um. From a channel's island these lie at most 209 um along the channel and 83 um across it, 293 um in all.
+
+The level's own check measures the count by kind, the spare share and the farthest logic cell from an island on the final layout.
+
+Antenna diodes
+~~~~~~~~~~~~~~
+
+The kit allows a cumulative antenna ratio of 200 on Metal1 to Metal5. An input of ``sg13g2_nand2_1`` has 0.24 um2 of gate, so it may collect about 48 um2 of metal before its net reaches a driver, which is some 240 um of minimum-width wire. A fix routed 250 um to an island would fail the antenna check, and the flow's repair would add a diode cell, which changes the base layers. A fix net cannot get a new diode in metal alone, so each island holds four unconnected ``sg13g2_antennanp`` cells that a fix can join in metal.
+
+Free loads
+~~~~~~~~~~
+
+The kit limits fanout to 8, and the frozen trees and repairs fill each leaf to that limit. A spare flip-flop joined to a full leaf would make it 9 and fail sign-off's fanout check. The spare level therefore builds its leaf clusters, and repairs its reset and ``scan_en`` nets, to a fanout of 7, one short of the limit.
+
+Within 150 um of each island there must be a net with fewer than 8 loads of each of these kinds:
+
+- ``scan_en``, at every island;
+- an ungated leaf of each clock whose registers lie within 150 um of the island;
+- that clock's synchronized reset.
+
+Most register bits are behind clock gates, so a fix on an ungated leaf holds its bit with a spare mux. After the clock tree, ``4_2_free_loads`` finds for each island and kind the nearest pin of a net with room. Where that pin lies more than 120 um away (the reach of 150 um less 30 um for the placement and routing that follow), a tap buffer (``sg13g2_buf_2``) named ``free_<island>_<kind>`` is placed beside the island, with its input on the nearest net of that kind that has room for one more load. Its output is left free, and that output net is the island's free load of the kind.
+
+``4_2_free_loads.rpt`` places the clocks at the islands as below. It needed 12 taps, and every other nearest net lies within 118.9 um of its island.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net kind
+     - Islands
+     - Taps
+   * - ``scan_en``
+     - all 32
+     - ``spare_i30``
+   * - ``clk_core`` leaf and reset
+     - all but ``spare_i29`` and ``spare_i30``
+     - reset at ``spare_i24`` and ``spare_i26``
+   * - ``clk_ingress`` leaf and reset
+     - ``spare_i02``, ``i03``, ``i06``, ``i08`` to ``i11``, ``i16`` to ``i26`` and ``i29`` to ``i31``
+     - leaf at ``spare_i06``, ``i20``, ``i21``, ``i30`` and ``i31``, reset at ``spare_i21``
+   * - ``clk_reg`` leaf and reset
+     - ``spare_i01``, ``i03`` and ``i17``, at the west end
+     - leaf at ``spare_i17``, reset at ``spare_i01`` and ``spare_i17``
+
+The level's own check finds, on the final layout, the nearest net with fewer than 8 loads for each island and kind, and its distance.
+
+Decap
+~~~~~
+
+The kit's decap cells broke its Metal1 spacing rule (M1.b) against routed wires when they were placed after detailed routing, which is why releases 1.0 and 1.1 have none. The spare level places them after the clock tree, repair and global routing and before detailed routing, so the router sees them. ``5_1_decap`` fills each free gap in a row over 60% of its length, with ``sg13g2_decap_8`` and then ``sg13g2_decap_4`` spread evenly along the gap. Plain fill takes the rest after detailed routing.
+
+The clock gates, clock buffers and SRAM interface registers switch together, so they need charge nearby and not only in total. The decap cells must take:
+
+- at least half of the free row area over the whole block;
+- at least a quarter of the free row area in every 200 x 200 um window of rows that has free area.
+
+Aiming at 60% in each gap, rather than in total, keeps every window near the overall share. In ``5_1_decap.rpt`` the decap cells take 826,969 of 1,348,609 um2 of free row area (61.3%), as 62,055 ``sg13g2_decap_8`` and 5,349 ``sg13g2_decap_4``. The level's own check measures the share overall and in the worst window on the final layout. The kit gives a leakage of 0.79 nW for ``sg13g2_decap_8`` and 0.40 nW for ``sg13g2_decap_4`` at the typical corner, so the decap cells leak about 0.05 mW in all.
+
+Goals of the spare level
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The goals stand in the level's sign-off configuration, and every other limit is the block's, with the die-area goal. The outline, macros, pins, pin order and grid shapes are the frozen design's, held as for ``dabke_vcm_kit2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Reason
+   * - ``synth_cells``
+     - at most 31,095
+     - the netlist is the re-implementation's (29,422 cells)
+   * - ``setup_slack_ns``
+     - at least +1.0 ns
+     - the islands and free loads take part of the logic band and the trees, where the re-implementation had +1.216 ns (R21)
+   * - ``power_mw``
+     - at most 39.804 mW
+     - the re-implementation's bound, with about 0.05 mW of decap leakage
+   * - standard-cell area of the logic
+     - at most 768,780 um2
+     - the re-implementation's bound, measured by the level's own check without spares, taps, decap and fill
+
+Setup margin of the re-implementation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dabke_vcm_kit2`` keeps its setup margin of 0.35 ns although the margin did not act. Its flow read 0.056 ns less slack than sign-off at global route (+1.160 against +1.216 ns in R21), so no path came within the margin. Setting the margin to 0 would change the hash of the level's settings and rebuild release 1.1's database, which must stay as released. A margin that no path reaches changes nothing, so it stays.
+
+Metal-only trial
+~~~~~~~~~~~~~~~~
+
+``dabke_vcm_metal_trial`` is a scripted metal-only change on the routed ``dabke_vcm_spare`` database that keeps the function. One clock-gated register bit of the register bank is rebuilt, with its write decode and hold mux, from one island's spare cells. The new bit takes the old bit's place on its scan chain, its clock from a free ungated leaf load, and its reset and ``scan_en`` from the free loads. The cells that it replaces are left unconnected.
+
+The trial's ``[frozen]`` table starts from the ``dabke_vcm_spare`` database and keeps the base layers (the same cells in the same places, fill included), the ports, pins, pin order and outline. The equivalence check compares it with the same synthesized netlist. The level is a test of the spare layout and hands off no database. Its SIGNOFF PASS, with routing, antenna, DRC, LVS and timing clean, is what shows that a fix can be taken in metal only.
