@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and reported faults they could show, each with its failing case. A second set of cases from a later reading of the plan is entered below from DR-11, and a third, from a reading of the plan for the re-implementation on the updated kit (``dabke_vcm_kit2``) with the release 1.0 records as background, from DR-17. Each row gives the fix that went into the specification and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and reported faults they could show, each with its failing case. A second set of cases from a later reading of the plan is entered below from DR-11. A third set, from DR-17, comes from a reading of the plan for the re-implementation on the updated kit (``dabke_vcm_kit2``) with the release 1.0 records as background. A fourth, from DR-21, comes from a reading of the plan for spare cells and decap in that layout (``dabke_vcm_spare`` and ``dabke_vcm_metal_trial``) with the re-implementation's settings and stages as background. Each row gives the fix that went into the specification and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,18 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - minor
      - The level keeps the frozen die. Its floorplan check is held to the die-area goal and to its own starting utilization of 54% (53.94% measured).
      - ``kit2-floorplan-check`` in CI
+   * - DR-21
+     - Spare flip-flops broke scan stitching or the scan check. Islands placed before stitching reach it, and it takes every flop with a scan input for a chain member, then stops at a clock pin tied to no clock port. Islands placed after stitching leave their flops off every chain, and the placed-design check counts them against scan coverage in CI.
+     - serious
+     - The islands are placed after scan stitching and before detailed placement. The scan checks leave the cells of the spare list out of their coverage and fail when a spare is on a chain.
+     - the spare level's placed-design check in CI; bad inputs of the spare check with a spare flip-flop put on a chain and with a spare left off the list
+   * - DR-22
+     - A spare flip-flop could not be clocked, reset or scanned in metal alone. Leaf clusters, reset nets and ``scan_en`` were filled to the kit's fanout limit of 8, so joining a spare flop to the nearest leaf makes 9 loads and fails sign-off's fanout check. A new branch needs a free load on its parent, and the nearest leaf may be gated or of another clock.
+     - serious
+     - Leaves and repairs stop at a fanout of 7. Within 150 um of every island the level leaves a net with room of an ungated leaf of each clock whose logic lies there, of that clock's synchronized reset and of ``scan_en``, with a tap buffer where none lies near. A spare mux holds a gated bit.
+     - free-load figure of the spare check, with its bad input; the metal-only trial level ``dabke_vcm_metal_trial``
+   * - DR-23
+     - A fix net had no antenna repair in metal alone. With the kit's cumulative ratio of 200 on Metal1 to Metal5, a two-input NAND input of 0.24 um2 takes about 48 um2 of metal, so a fix routed 250 um to an island fails the antenna check. The flow's repair then adds a diode cell, which changes the base layers.
+     - serious
+     - Each island holds four unconnected antenna diode cells that a fix joins in metal.
+     - count by kind in the spare check; antenna check of ``dabke_vcm_metal_trial``
