@@ -6,9 +6,9 @@ These notes are for the SoC team that instantiates ``dabke_vcm`` between the pac
 Hand-off views
 --------------
 
-We hand over three sets of views of the same block. The frozen release is the layout that signed off in run R12, built with the IHP SG13G2 kit as installed. The ECO release is that layout after the kit update, taken by ECO on the frozen database. The re-implementation (``dabke_vcm_kit2``, release 1.1) is the frozen RTL synthesized and laid out anew against the kit update, on the frozen floorplan, and signed off in run R21. The frozen set belongs to the installed kit, and the ECO and re-implementation sets belong to the kit update.
+We hand over four sets of views of the same block. The frozen release is the layout that signed off in run R12, built with the IHP SG13G2 kit as installed. The ECO release is that layout after the kit update, taken by ECO on the frozen database. The re-implementation (``dabke_vcm_kit2``, release 1.1) is the frozen RTL synthesized and laid out anew against the kit update, on the frozen floorplan, and signed off in run R21. The spare level (``dabke_vcm_spare``, release 1.2) is the re-implementation's netlist laid out again with spare cells and decap, so that a later logic fix can be taken in metal only (see "Spare cells and metal fixes" below). The frozen set belongs to the installed kit, and the other three sets belong to the kit update.
 
-All three sets have the same cell name, outline, macros, pins, pin order and supply straps, so the chip can take any one of them without other change. In particular, the chip can swap the re-implementation's set in for the ECO's. The re-implementation's sign-off configuration holds its ports, pins, pin order and outline to the frozen final layout, and the level's own checks compare its macro places and grid shapes with the same layout. Its netlist, placement and clock trees are new, and so are its parasitics, timing models and the antenna figures of the pins in the LEF.
+All four sets have the same cell name, outline, macros, pins, pin order and supply straps, so the chip can take any one of them without other change. In particular, the chip can swap the re-implementation's set in for the ECO's. The re-implementation's sign-off configuration holds its ports, pins, pin order and outline to the frozen final layout, and the level's own checks compare its macro places and grid shapes with the same layout. Its netlist, placement and clock trees are new, and so are its parasitics, timing models and the antenna figures of the pins in the LEF.
 
 .. list-table:: Sets and the kit release that each belongs to
    :header-rows: 1
@@ -33,8 +33,13 @@ All three sets have the same cell name, outline, macros, pins, pin order and sup
      - re-implementation final database (run R21)
      - the kit update's, without the banned cells
      - the kit's, with 12% more capacitance on Metal2 to Metal5
+   * - spare level
+     - ``build/views/dabke_vcm_spare/``
+     - spare level final database
+     - the kit update's, without the banned cells
+     - the kit's, with 12% more capacitance on Metal2 to Metal5
 
-The kit update bans the lowest-drive mux of each kind (``sg13g2_mux2_1``, ``sg13g2_mux4_1``), XOR and XNOR (``sg13g2_xor2_1``, ``sg13g2_xnor2_1``), three- and four-input AOI and OAI (``sg13g2_a21oi_1``, ``sg13g2_a21oi_2``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``) and every delay cell (``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``). We derive the updated Liberty and rules from the installed kit by script (``python3 eco/kit_update.py --out build/kit_update``), and the chip must read the ECO and re-implementation sets with those same derived views. All three sets use the kit's SRAM Liberty unchanged. The kit has no SRAM view at -40 C, so the fast corner takes the -55 C one.
+The kit update bans the lowest-drive mux of each kind (``sg13g2_mux2_1``, ``sg13g2_mux4_1``), XOR and XNOR (``sg13g2_xor2_1``, ``sg13g2_xnor2_1``), three- and four-input AOI and OAI (``sg13g2_a21oi_1``, ``sg13g2_a21oi_2``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``) and every delay cell (``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``). We derive the updated Liberty and rules from the installed kit by script (``python3 eco/kit_update.py --out build/kit_update``), and the chip must read the three sets on the kit update with those same derived views. All four sets use the kit's SRAM Liberty unchanged. The kit has no SRAM view at -40 C, so the fast corner takes the -55 C one.
 
 Each set holds the views below. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
@@ -65,12 +70,15 @@ Each set holds the views below. The corners are ``slow_1p08V_125C``, ``typ_1p20V
    * - pin order
      - ``dabke_vcm_pins.txt``
      - edge, name, centre and layer of each signal pin, in order along each edge
+   * - spare list (spare level only)
+     - ``dabke_vcm_spares.tsv``
+     - the layout's list of spare cells, each found in the final DEF with its cell and at its place
 
-``make views`` builds the frozen set and, once their databases exist, the ECO and re-implementation sets. ``make views-frozen``, ``make views-eco`` and ``make views-kit2`` build one set each. Each step runs again only when the hash of its inputs changes.
+``make views`` builds the frozen set and, once their databases exist, the ECO, re-implementation and spare level sets. ``make views-frozen``, ``make views-eco``, ``make views-kit2`` and ``make views-spare`` build one set each. Each step runs again only when the hash of its inputs changes.
 
 Notes on the views:
 
-- Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast corner with 0.88 times. We extract each corner's SPEF with rules scaled by the same factor, so the SPEF needs no scaling by its reader. For the ECO and re-implementation sets the scale applies on top of the kit update's 12%.
+- Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast corner with 0.88 times. We extract each corner's SPEF with rules scaled by the same factor, so the SPEF needs no scaling by its reader. For the sets on the kit update the scale applies on top of its 12%.
 - Each timing model is written in a session that holds its corner alone, because with several corners loaded the fast model takes the slow clock-to-output. The models leave out the input driving cell, which would count into every arc, and the 5% OCV derates, which the chip applies itself.
 - Our constraints count each port budget from the mean clock arrival at the block's registers, through a Tcl procedure that the sign-off command provides. The views' SDC name a register close to that mean for each clock as ``-reference_pin`` of the port delays. They therefore read in a plain timer with the netlist and SPEF alone, and stay right at every corner. The reference registers are those nearest the mean at the slow corner.
 
@@ -131,7 +139,11 @@ The ECO set is checked the same way against a slack run of the ECO layout (``mak
 
 The re-implementation's set is checked against a slack run of its own layout, on the same DEF as R21 (``make views-qa-kit2``). All 51 figures passed. The largest difference is +0.095 ns, for the setup slack of ``clk_core`` in ``func`` at the fast corner (+2.950 ns in the views against +2.855 ns in sign-off, 1.1% of the period). At the slow corner the same figure differs by -0.066 ns (+1.151 ns against +1.216 ns), as on the other two sets. In ``shift`` the worst setup figure at the slow corner (+2.032 ns in sign-off) is really the recovery check from ``rst_ingress_n`` to the ingress registers, against +2.011 ns in the views.
 
+The spare level's set is checked against a slack run of its own layout, as built by commit ``962493c`` (``make views-qa-spare``). All 54 figures passed. The largest difference is -0.067 ns, for the setup slack of ``clk_core`` in ``func`` at the slow corner (+1.180 ns in the views against +1.247 ns in sign-off, 0.8% of the period). For this set the QA also holds the spare list against the netlist. Each of the 832 listed cells is there as its cell, each listed input is on its tie net and driven by a tie cell, and no spare output or diode pin is on a net. The list itself is written only when every listed instance is found in the final DEF with its cell and at its place.
+
 ``make views-qa-cases`` shows the check failing on a bad input. It cuts the slow SPEF to half its nets at a net boundary, which reads without an error, and the QA then reports 17,558 loaded nets without parasitics.
+
+``make views-qa-spare-cases`` does the same for the spare list. A list with an instance that the layout lacks and one with a flip-flop moved by a row both fail the list's step, and a list that puts one input on another island's tie net fails the QA.
 
 The QA does not check the LEF, GDS or pin order against each other, nor the timing models. The models are compared with sign-off below, under "Port timing".
 
@@ -195,6 +207,93 @@ The ECO replaces every banned instance by allowed cells of the same function, re
 The instance and banned-cell counts are taken from each set's hand-off netlist. The port slack comes from the sign-off timing of each layout made for the views QA, on the same DEF as R12, R15 and R21. The clock relation figure is ``make clock-skew`` on each level's sign-off timing (see "Clock relation" below). Of the R12 power, 10.3 mW is in the clock network and 8.3 mW in the SRAMs, and of the ECO's, 10.6 mW and 8.3 mW. The ECO's extra 1.2 mW is mostly switching power in the added cells and the heavier wires.
 
 In cells, area and power the re-implementation lies between the other two sets. Its final netlist has 8,427 fewer instances than the ECO's and 5,003 more than the frozen one, and its standard-cell area is 63,468 um2 below the ECO's. It has the most setup slack of the three, and its worst port slack is better than in the other sets. Single ports move by up to 0.24 ns either way against the frozen set, because the port paths were placed and buffered anew. Of its 39.57 mW, 10.2 mW is in the clock network, 8.3 mW in the SRAMs, 17.6 mW in the registers and 3.4 mW in the combinational logic. Against the ECO it saves 0.54 mW, of which 0.4 mW is in the clock network. Against the frozen set the clock network, registers and SRAMs take about the same, and the extra 0.6 mW is in the combinational logic, which has more cells and heavier wires (2.7 mW in R12). Its ``S + w`` is the lowest of the three, since the widest spread of pointer bits is 0.345 ns (in ``u_vc2``) against 0.430 and 0.480 ns in ``u_vc1`` of the other two layouts.
+
+Spare cells and metal fixes
+---------------------------
+
+The spare level's set carries what a logic fix needs after the masks are made: 32 islands of spare cells over the standard-cell area, a free load on the clock, reset and scan-enable nets near each island, and antenna diodes. The specification gives the island content, the grid and their derivation ("Dabke-VCM specification", section "Spare cells and decap on the updated kit").
+
+Drop-in use
+~~~~~~~~~~~
+
+The set is a drop-in for the ECO's and the re-implementation's sets on the kit update. It has the same cell name, outline, macros, pins, pin order and supply straps, and the chip reads it with the same derived Liberty and extraction rules. On the current layouts its pin order file is identical to the re-implementation's, its LEF differs only in the obstructions and the antenna figures of the pins, and the macro places and grid shapes in its final DEF equal the re-implementation's.
+
+What differs:
+
+- The netlist holds the spare cells, the tap buffers and the decap cells, so it has nearly three times as many instances. Decap cells have only supply pins and appear in the netlist without connections. Fill cells are left out as before.
+- Decap cells take about 61% of the free row area, and plain fill the rest.
+- The set adds the spare list, ``dabke_vcm_spares.tsv``.
+- Placement, clock trees and routing are new, and so are the parasitics, timing models and SDC reference registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Re-implementation
+     - Spare level
+   * - instances in the final netlist, with 10 SRAMs
+     - 39,387
+     - 107,766
+   * - logic cells, with the router's antenna diodes
+     - 39,377
+     - 39,508
+   * - spare cells, with the islands' diodes and tie cells
+     - none
+     - 832
+   * - tap buffers
+     - none
+     - 12
+   * - decap cells
+     - none
+     - 67,404
+   * - setup slack, ``func``, slow corner
+     - +1.216 ns (R21)
+     - +1.247 ns
+   * - hold slack, fast corner
+     - +0.047 ns (R21)
+     - +0.050 ns
+   * - worst port setup slack, slow corner
+     - +1.865 ns (``clcw_data``)
+     - +1.636 ns (``clcw_data``)
+   * - clock relation, ``S + w`` at the slow corner
+     - 0.456 ns (R21)
+     - 0.432 ns
+
+The counts are taken from each set's hand-off netlist. The spare level's timing figures come from the sign-off timing run made for its views QA. These notes do not yet give its power or static IR drop, which come from the level's whole sign-off run.
+
+Using an island
+~~~~~~~~~~~~~~~
+
+Each island holds two scan flip-flops with asynchronous reset (``sg13g2_sdfrbp_1``), two ``sg13g2_mux2_2``, two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_inv_1`` and ``sg13g2_buf_2``, four antenna diodes (``sg13g2_antennanp``) and its own tie cells. Every placed logic cell lies within 300 um of an island. The spare list gives each cell's instance, master, island, lower-left corner in um, orientation and tied inputs (pin and tie net). Spares are named ``spare_iNN_<kind><k>``, for example ``spare_i04_dff0``.
+
+A fix in metal:
+
+- takes its cells from the island nearest the logic that it changes;
+- cuts each input that it uses from the island's tie net and wires it to the fix nets;
+- wires the outputs that it uses, which are all free;
+- leaves the unused spares tied, and the cells that it replaces in place, unconnected.
+
+Every cell stays where it is, fill included, so the base layers do not change. A fix that needs a constant can take it from the island's tie nets, since each tie cell holds at most 7 inputs. The spare flip-flops have their clock, reset and scan pins tied low, and they are on no scan chain and in no clock tree until a fix wires them.
+
+Free loads
+~~~~~~~~~~
+
+The kit limits fanout to 8, so a spare flip-flop needs a clock, reset and ``scan_en`` net with fewer than 8 loads. The spare level builds its leaf clusters and repairs its reset and ``scan_en`` nets to 7 loads, and near each island it leaves a net with room of each kind that the island needs: an ungated leaf of each clock whose logic lies there, that clock's synchronized reset, and ``scan_en``. The specification lists which clocks lie at which islands.
+
+- A net with room is found in the netlist. It is a net of the kind with fewer than 8 loads, and the level leaves one within 150 um of the island.
+- Where no such net lay within 120 um, a tap buffer ``free_<island>_<kind>`` stands beside the island, hung on the nearest net of the kind that had room. Its output net, ``free_<island>_<kind>_net``, is left free for the fix. The kind is ``clk_<clock>``, ``rst_<clock>`` or ``scan_en``, so the tap for the ingress clock at island ``spare_i06`` drives ``free_spare_i06_clk_clk_ingress_net``. There are 12 taps.
+
+A bit that was behind a clock gate goes onto an ungated leaf, so it needs a spare mux to hold its value when it is not written. The new flip-flop takes a leaf and a reset of the clock of the logic that it joins. It takes the old bit's place on its scan chain, with its scan input from the previous flip-flop's output and its output to the next flip-flop's scan input, and its scan enable from the island's ``scan_en`` load.
+
+Antenna diodes
+~~~~~~~~~~~~~~
+
+A fix net cannot get a new diode cell in metal alone. The kit allows a cumulative antenna ratio of 200 on Metal1 to Metal5, which a new net of some 240 um to a two-input gate already reaches. A fix joins one of the island's four unconnected ``sg13g2_antennanp`` cells in metal to a new net that would fail the antenna check.
+
+Metal-only trial
+~~~~~~~~~~~~~~~~
+
+``dabke_vcm_metal_trial`` makes one such fix by script on the routed spare database. It rebuilds one clock-gated bit of the register bank, with its write decode and hold mux, from one island's spare cells, and signs off with the spare database as its frozen base. It is a test of the spare layout, not a hand-off database, and has no view set.
 
 Clocks and resets
 -----------------
@@ -357,6 +456,8 @@ The re-implementation has clock trees of its own, built on its own placement. Th
      - 0.258
      - none
 
+The spare level's set has clock trees of its own again (``make views-qa-spare``). At the slow, typical and fast corner its mean register latency is 2.774, 1.690 and 1.073 ns for ``clk_core``, 2.685, 1.642 and 1.048 ns for ``clk_ingress`` and 0.590, 0.361 and 0.235 ns for ``clk_reg``. Its SRAM clock pins lie at 1.768 to 1.995 ns at the slow corner.
+
 Clock relation
 ~~~~~~~~~~~~~~
 
@@ -364,7 +465,7 @@ The clocks are asynchronous, but ``clk_core`` must be the faster of the two fast
 
 The requirement comes from the end FIFO's register of its second-newest entry, and the specification derives it ("Dabke-VCM specification", section "Floorplan and clocking"). Breaking it leaves that register stale for a while. Frames stay well formed, but a fill frame may carry fewer packets than are buffered.
 
-The requirement of 0.6 ns is unchanged for the re-implementation's set. Its measured ``S + w`` (the spread of the pointer bits at the first synchronizer stage plus that flip-flop's setup and hold window) is 0.456 ns on the R21 timing, and the level's own check fails above 0.6 ns.
+The requirement of 0.6 ns is unchanged for the re-implementation's set. Its measured ``S + w`` (the spread of the pointer bits at the first synchronizer stage plus that flip-flop's setup and hold window) is 0.456 ns on the R21 timing, and the level's own check fails above 0.6 ns. The requirement also holds for the spare level's set, whose ``S + w`` is 0.432 ns on the sign-off timing made for its views QA (a spread of 0.321 ns in ``u_vc2``).
 
 Port timing
 -----------
@@ -475,6 +576,8 @@ At the outputs the model follows sign-off within 0.11 ns. At the core and ingres
 
 The same comparison on the re-implementation's set (``make views-ports-dabke_vcm_kit2``) gives the same picture. The model follows sign-off within 0.121 ns at the outputs, and at the core and ingress inputs it is 0.265 to 0.291 ns optimistic for setup and 0.322 to 0.355 ns for hold. Its worst input, ``clcw_data``, has +1.865 ns of setup slack in sign-off and +2.156 ns in the model.
 
+On the spare level's set (``make views-ports-dabke_vcm_spare``) the model follows sign-off within 0.117 ns at the outputs. At the core and ingress inputs it is 0.246 to 0.302 ns optimistic for setup and 0.326 to 0.362 ns for hold, and ``clcw_data`` has +1.636 ns of setup slack in sign-off and +1.938 ns in the model.
+
 Terminal
 --------
 
@@ -530,4 +633,4 @@ The block's supply pins are its TopMetal1 straps, which run vertically over the 
 
 TopMetal2 over the block belongs to the chip. The block has no shape on it, which the project's own check of the GDS confirms, so the chip may route its grid and signals there freely.
 
-The static IR-drop limit is 3% of the supply on each rail, for the block and the chip's grid together. In run R12 the block's own drop was 0.19% (2.23 mV at 1.2 V, workload power at the typical corner) with ideal supplies on its TopMetal1 straps, after the ECO 0.20% (2.46 mV, run R15), and in the re-implementation 0.20% (2.42 mV, run R21). The chip's grid down to those straps may therefore take up to 2.79% (33.5 mV) with any of the three sets.
+The static IR-drop limit is 3% of the supply on each rail, for the block and the chip's grid together. In run R12 the block's own drop was 0.19% (2.23 mV at 1.2 V, workload power at the typical corner) with ideal supplies on its TopMetal1 straps, after the ECO 0.20% (2.46 mV, run R15), and in the re-implementation 0.20% (2.42 mV, run R21). The chip's grid down to those straps may therefore take up to 2.79% (33.5 mV) with any of these three sets. These notes do not yet give the spare level's drop.
