@@ -68,10 +68,21 @@ test $$failed -eq 0
 endef
 
 # SCAN SHIFT
+# A level with spare cells names its list in SPARE_LIST. Its spare flops are
+# on no chain, and the simulation holds their inputs still while the chains
+# shift, through probes written from the list.
+SPARE_LIST ?=
+CHECKS_SPARE_PROBES = $(CHECKS_DIR)/scan/spare_probes.sv
+checks_spare_probes = mkdir -p $(dir $(CHECKS_SPARE_PROBES)) && awk -F '\t' \
+  'BEGIN { print "module scan_spare_flops;"; print "  task automatic sample();" } \
+  $$2 ~ /^sg13g2_sdf/ { path = ($$1 ~ /^[A-Za-z_][A-Za-z0-9_]*$$/) ? "scan_shift_tb.dut." $$1 : "scan_shift_tb.dut.\\" $$1 " "; \
+    printf "    scan_shift_tb.spare_sample(\"%s\"$(comma) {%s.SCD$(comma) %s.D$(comma) %s.SCE$(comma) %s.CLK$(comma) %s.RESET_B});\n"$(comma) $$1$(comma) path$(comma) path$(comma) path$(comma) path$(comma) path } \
+  END { print "  endtask"; print "endmodule" }' $(SPARE_LIST) > $(CHECKS_SPARE_PROBES)
+
 # $(1) netlist
 checks_scan_run = ( test -f $(1) || { echo "FAIL scan: not built yet, no netlist at $(1)"; exit 1; }; \
   test -n "$(CHECKS_SIM)" || { echo "FAIL scan: no simulator command"; exit 1; }; \
-  timeout 1800 $(call checks_sim,scan_shift_tb) $(CHECKS_MODELS) $(1) checks/scan_shift_tb.sv +report=$(CHECKS_SCAN_REPORT) )
+  $(if $(SPARE_LIST),$(checks_spare_probes) || { echo "FAIL scan: no probes from $(SPARE_LIST)"; exit 1; }; )timeout 1800 $(call checks_sim,scan_shift_tb) $(CHECKS_MODELS) $(1)$(if $(SPARE_LIST), -DSPARE_PROBES $(CHECKS_SPARE_PROBES)) checks/scan_shift_tb.sv +report=$(CHECKS_SCAN_REPORT) )
 
 # RESET OUTPUTS
 # $(1) RTL files

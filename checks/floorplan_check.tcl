@@ -343,11 +343,29 @@ proc first_stage {inst} {
   return [expr {[llength $inputs] == 0}]
 }
 
+# Spare flops of a level that has them are on no chain and out of the coverage.
+set spares {}
+set spare_list [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : ""}]
+if {$spare_list ne ""} {
+  set handle [open $spare_list]
+  foreach line [split [read $handle] "\n"] {
+    if {$line ne "" && ![string match "#*" $line] && ![string match "instance\t*" $line]} {
+      dict set spares [lindex [split $line \t] 0] 1
+    }
+  }
+  close $handle
+}
+
 set domain_of {}
 set plain_flops {}
+set spare_flops {}
 foreach inst [$placed getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm D] eq "NULL" || [$master findMTerm CLK] eq "NULL" || [$master isBlock]} {
+    continue
+  }
+  if {[dict exists $spares [$inst getName]]} {
+    lappend spare_flops [$inst getName]
     continue
   }
   if {[$master findMTerm SCD] eq "NULL"} {
@@ -363,6 +381,7 @@ judge scan/all-flops [expr {[llength $plain_flops] == 0}] \
 set chains {}
 set on_chain {}
 set chain_faults {}
+set spares_on_chain {}
 for {set index 0} {[$placed findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
   set net [[$placed findBTerm "scan_in\[$index\]"] getNet]
   set members {}
@@ -377,6 +396,10 @@ for {set index 0} {[$placed findBTerm "scan_in\[$index\]"] ne "NULL"} {incr inde
           lappend chain_faults "chain $index leaves at $object"
         }
       } elseif {$kind eq "pin" && [[$object getMTerm] getName] eq "SCD"} {
+        if {[dict exists $spares [[$object getInst] getName]]} {
+          lappend spares_on_chain "[[$object getInst] getName] on chain $index"
+          continue
+        }
         lappend next [$object getInst]
       }
     }
@@ -403,7 +426,11 @@ for {set index 0} {[$placed findBTerm "scan_in\[$index\]"] ne "NULL"} {incr inde
 judge scan/chains [expr {[dict size $chains] == $target_chains && [llength $chain_faults] == 0}] \
   [expr {[llength $chain_faults] ? [join $chain_faults {; }] : "[dict size $chains] chains from scan_in to scan_out"}]
 judge scan/coverage [expr {[dict size $on_chain] == [dict size $domain_of]}] \
-  "[dict size $on_chain] of [dict size $domain_of] scan flops on a chain"
+  "[dict size $on_chain] of [dict size $domain_of] scan flops on a chain[expr {$spare_list ne "" ? ", [llength $spare_flops] listed spare flops left out" : ""}]"
+if {$spare_list ne ""} {
+  judge scan/spares [expr {[llength $spare_flops] > 0 && [llength $spares_on_chain] == 0}] \
+    [expr {[llength $spares_on_chain] ? [join $spares_on_chain {; }] : "[llength $spare_flops] spare flops of $spare_list, none on a chain"}]
+}
 
 # Lengths: within a domain the chains differ by one at most, and none is longer
 # than the best split of the chains between the domains allows.

@@ -67,6 +67,29 @@ module scan_shift_tb;
     .reg_rdata     (reg_rdata)
   );
 
+`ifdef SPARE_PROBES
+  // SPARE FLOPS
+  // Spare flops sit on tie nets, off every chain and clock, so their scan,
+  // data, enable, clock and reset pins must hold one known value throughout.
+  logic [4:0] spare_first [string];
+  bit         spare_moved [string];
+
+  task automatic spare_sample(string name, logic [4:0] pins);
+    if (!spare_first.exists(name)) begin
+      spare_first[name] = pins;
+      spare_moved[name] = $isunknown(pins);
+    end else if (pins !== spare_first[name]) begin
+      spare_moved[name] = 1'b1;
+    end
+  endtask
+
+  scan_spare_flops spare_flops ();
+
+  // Mid-phase samples, clear of both edges.
+  always @(posedge clk) #(PERIOD_NS / 4) spare_flops.sample();
+  always @(negedge clk) #(PERIOD_NS / 4) spare_flops.sample();
+`endif
+
   // PATTERN
   // A lone one among zeros, then 0011 0101 repeated. No shift of it matches
   // itself, so the delay at which it emerges is the chain's length.
@@ -191,6 +214,29 @@ module scan_shift_tb;
       end
     end
 
+`ifdef SPARE_PROBES
+    begin
+      int moved;
+
+      moved = 0;
+      foreach (spare_moved[name]) begin
+        if (spare_moved[name]) begin
+          moved++;
+          $display("FAIL spare %s: SCD, D, SCE, CLK or RESET_B moved or was unknown while the chains shifted, so it is joined to a chain or a clock", name);
+        end
+      end
+      if (spare_first.size() == 0) begin
+        $display("FAIL spares: no spare flop was sampled");
+        moved++;
+      end else if (moved == 0) begin
+        $display("pass spares: %0d spare flops held their tied inputs", spare_first.size());
+      end
+      if (moved > 0) begin
+        $error("SCAN SHIFT FAIL: %0d of %0d chains, %0d spare flops", failures, CHAINS, moved);
+        $finish;
+      end
+    end
+`endif
     if (failures > 0) begin
       $error("SCAN SHIFT FAIL: %0d of %0d chains", failures, CHAINS);
     end else begin
