@@ -52,3 +52,5 @@ spare-signoff-early: spare-place
 # PICTURE
 doc/layout_spare.png: $(SPARE_DIR)/6_final.def
 	$(call routed_picture,$<,$(SPARE_DIR),$@)
+
+-include spare/own.mk
