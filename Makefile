@@ -58,19 +58,45 @@ signoff-early:
 	test -f $(PLACED_DEF)
 	signoff run $(CONFIG) -j 4 --early $(PLACED_DEF) --out build/signoff-early
 
-# The whole sign-off builds the frozen database, the ECO on it and the
-# re-implementation on the updated kit first, then runs the command and the
-# project's own checks on each, and the views' QA. It goes on past a
-# failure, so every verdict is seen, and fails at the end.
+# The whole sign-off builds every level first (the frozen database, the ECO
+# on it, the re-implementation, the spare level and the metal-only trial on
+# that), and the views. The levels' sign-offs then run side by side, each with
+# SIGNOFF_THREADS checks at a time and its log in build/signoff-logs, each
+# followed by the level's own checks; the views' QA comes last. It goes on
+# past a failure, so every verdict is seen, and fails at the end.
 SIGNOFF_FLAGS ?=
-signoff: gds eco kit2 views
+SIGNOFF_THREADS ?= 3
+SIGNOFF_LOGS := build/signoff-logs
+SIGNOFF_LEVELS := frozen eco kit2 spare trial
+signoff_config_frozen := $(CONFIG)
+signoff_config_eco := $(ECO_CONFIG)
+signoff_config_kit2 := $(KIT2_CONFIG)
+signoff_config_spare := $(SPARE_CONFIG)
+signoff_config_trial := $(TRIAL_CONFIG)
+signoff_out_frozen := build/signoff-full
+signoff_out_eco := build/signoff-eco
+signoff_out_kit2 := $(KIT2_SIGNOFF_DIR)
+signoff_out_spare := $(SPARE_SIGNOFF_DIR)
+signoff_out_trial := $(TRIAL_SIGNOFF_DIR)
+signoff_own_frozen := signoff-own
+signoff_own_eco := eco-own
+signoff_own_kit2 := kit2-own
+signoff_own_spare := spare-own
+signoff_own_trial := trial-own
+
+.PHONY: $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
+$(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=0; start=$$(date +%s); \
+	signoff run $(signoff_config_$*) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(signoff_out_$*) \
+	  > $(SIGNOFF_LOGS)/$*.log 2>&1 || failed=1; \
+	$(MAKE) --no-print-directory $(signoff_own_$*) > $(SIGNOFF_LOGS)/$*-own.log 2>&1 || failed=1; \
+	echo "$*: $$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$*.log || echo 'no verdict'); own checks: $$(tail -n 1 $(SIGNOFF_LOGS)/$*-own.log); $$(( ($$(date +%s) - start) / 60 )) min"; \
+	test $$failed -eq 0
+
+signoff: gds eco kit2 spare trial views
 	@failed=0; \
-	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff-full || failed=1; \
-	$(MAKE) --no-print-directory signoff-own || failed=1; \
-	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff-eco || failed=1; \
-	$(MAKE) --no-print-directory eco-own || failed=1; \
-	signoff run $(KIT2_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(KIT2_SIGNOFF_DIR) || failed=1; \
-	$(MAKE) --no-print-directory kit2-own || failed=1; \
+	$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_LEVELS)) $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) || failed=1; \
 	$(MAKE) --no-print-directory views-qa || failed=1; \
 	test $$failed -eq 0
 
@@ -82,7 +108,8 @@ release:
 
 # CI
 CI_STEPS := signoff-ci $(PLACE_TARGET) place-check eq signoff-early floorplan-check kit-update-cases depth-sim bounds-sim \
-  kit2-place kit2-place-check kit2-eq kit2-signoff-early kit2-floorplan-check
+  kit2-place kit2-place-check kit2-eq kit2-signoff-early kit2-floorplan-check \
+  spare-place spare-place-check spare-signoff-early
 
 .PHONY: ci
 ci:

@@ -6,6 +6,7 @@
 SPARE := $(TOP)_spare
 SPARE_DIR := build/spare
 SPARE_CONFIG := signoff/$(SPARE).toml
+SPARE_SIGNOFF_DIR := build/signoff-spare
 SPARE_INPUTS := spare/settings.tcl $(KIT2_INPUTS)
 
 # The frozen targets run again with the level's folders and settings; the
@@ -53,4 +54,7 @@ spare-signoff-early: spare-place
 doc/layout_spare.png: $(SPARE_DIR)/6_final.def
 	$(call routed_picture,$<,$(SPARE_DIR),$@)
 
+-include spare/own.mk
+
+# OWN CHECKS
 -include spare/own.mk
