@@ -47,3 +47,76 @@ spare-own-eq:
 
 $(SPARE_LEVEL_STEPS): spare-own-%:
 	@$(call checks_judge,$*,$(SPARE_CHECKS_DIR)/$*.log,^PASS $(subst -,_,$*): ,$(call spare_check_run,$(SPARE_DIR)/6_final.odb,$(SPARE_LIST_FILE),$(subst -,_,$*)))
+
+# BAD INPUTS
+# Copies of the level's final database with a spare flop joined into a chain,
+# one spare input cut from its tie, every scan_en net with room near one
+# island filled to the fanout limit, and the decap of one window taken out; a
+# copy of the list without one spare flop. The scan simulation and the
+# placed-design check see the spare on a chain and the spare left off the
+# list too.
+SPARE_CASE_FLOP := spare_i05_dff0
+SPARE_CASE_INPUT := spare_i12_nand0 A
+SPARE_CASE_ISLAND := spare_i30
+SPARE_CASE_WINDOW := 10 2
+SPARE_OWN_FAULTS := spare-own-fault-chain spare-own-fault-unlisted spare-own-fault-tie-cut spare-own-fault-full-leaf \
+  spare-own-fault-decap-window spare-own-fault-scan-chain spare-own-fault-place-chain spare-own-fault-place-unlisted
+
+.PHONY: $(SPARE_OWN_FAULTS)
+
+spare-own-faults: CHECKS_DIR := $(SPARE_CASES_DIR)
+spare-own-faults:
+	$(call checks_run_all,$(SPARE_OWN_FAULTS))
+
+# $(1) case, $(2) copy script, $(3) its settings
+spare_case_copy = mkdir -p $(SPARE_CASES_DIR); \
+  CASE_DB=$(SPARE_DIR)/6_final.odb CASE_OUT_DB=$(SPARE_CASES_DIR)/$(1).odb $(3) $(PNR_RUN) $(2) > $(SPARE_CASES_DIR)/$(1)_copy.log 2>&1 \
+  || { echo "MISSED $(1): the copy was not built, log $(SPARE_CASES_DIR)/$(1)_copy.log"; exit 1; }
+
+spare-own-fault-chain:
+	@$(call spare_case_copy,chain,tests/cases/spare_on_chain.tcl,CASE_SPARE=$(SPARE_CASE_FLOP))
+	@$(call checks_expect_fail,spare-chain,$(SPARE_CASES_DIR)/chain.log,^FAIL spares/scan: ,\
+	  $(call spare_check_run,$(SPARE_CASES_DIR)/chain.odb,$(SPARE_LIST_FILE),spares))
+
+spare-own-fault-unlisted:
+	@mkdir -p $(SPARE_CASES_DIR)
+	@sed -f tests/cases/spare_unlisted.sed $(SPARE_LIST_FILE) > $(SPARE_CASES_DIR)/unlisted.tsv
+	@! cmp -s $(SPARE_LIST_FILE) $(SPARE_CASES_DIR)/unlisted.tsv || { echo "MISSED unlisted: the list copy lost no line"; exit 1; }
+	@$(call checks_expect_fail,spare-unlisted,$(SPARE_CASES_DIR)/unlisted.log,^FAIL spares/unlisted: ,\
+	  $(call spare_check_run,$(SPARE_DIR)/6_final.odb,$(SPARE_CASES_DIR)/unlisted.tsv,spares))
+
+spare-own-fault-tie-cut:
+	@$(call spare_case_copy,tie_cut,tests/cases/spare_tie_cut.tcl,CASE_SPARE=$(word 1,$(SPARE_CASE_INPUT)) CASE_PIN=$(word 2,$(SPARE_CASE_INPUT)))
+	@$(call checks_expect_fail,spare-tie-cut,$(SPARE_CASES_DIR)/tie_cut.log,^FAIL spares/tied: .*$(word 1,$(SPARE_CASE_INPUT))/$(word 2,$(SPARE_CASE_INPUT)) on no net,\
+	  $(call spare_check_run,$(SPARE_CASES_DIR)/tie_cut.odb,$(SPARE_LIST_FILE),spares))
+
+spare-own-fault-full-leaf:
+	@$(call spare_case_copy,full_leaf,tests/cases/spare_full_leaf.tcl,CASE_ISLAND=$(SPARE_CASE_ISLAND) CASE_REACH=150)
+	@$(call checks_expect_fail,spare-full-leaf,$(SPARE_CASES_DIR)/full_leaf.log,^FAIL free_loads/$(SPARE_CASE_ISLAND)/scan_en: ,\
+	  $(call spare_check_run,$(SPARE_CASES_DIR)/full_leaf.odb,$(SPARE_LIST_FILE),free_loads))
+
+spare-own-fault-decap-window:
+	@$(call spare_case_copy,decap_window,tests/cases/spare_decap_window.tcl,CASE_WINDOW="$(SPARE_CASE_WINDOW)")
+	@$(call checks_expect_fail,spare-decap-window,$(SPARE_CASES_DIR)/decap_window.log,^FAIL decap/window: ,\
+	  $(call spare_check_run,$(SPARE_CASES_DIR)/decap_window.odb,$(SPARE_LIST_FILE),decap))
+
+spare-own-fault-scan-chain:
+	@mkdir -p $(SPARE_CASES_DIR)
+	@python3 tests/cases/spare_on_chain.py $(SPARE_CASE_FLOP) $(SPARE_DIR)/6_final.v $(SPARE_CASES_DIR)/scan_chain.v
+	@$(call checks_expect_fail,scan-spare-chain,$(SPARE_CASES_DIR)/scan_chain.log,^FAIL spare $(SPARE_CASE_FLOP): ,\
+	  $(MAKE) --no-print-directory signoff-own-scan CHECKS_DIR=$(SPARE_CASES_DIR) CHECKS_NETLIST=$(SPARE_CASES_DIR)/scan_chain.v \
+	  CHECKS_SCAN_REPORT=$(SPARE_DIR)/scan_chains.rpt SPARE_LIST=$(SPARE_LIST_FILE))
+
+spare-own-fault-place-chain:
+	@mkdir -p $(SPARE_CASES_DIR)
+	@CASE_DB=$(SPARE_DIR)/3_place.odb CASE_OUT_DEF=$(SPARE_CASES_DIR)/place_chain.def CASE_SPARE=$(SPARE_CASE_FLOP) \
+	  $(PNR_RUN) tests/cases/spare_on_chain.tcl > $(SPARE_CASES_DIR)/place_chain_copy.log 2>&1 \
+	  || { echo "MISSED place-chain: the copy was not built, log $(SPARE_CASES_DIR)/place_chain_copy.log"; exit 1; }
+	@$(call checks_expect_fail,place-spare-chain,$(SPARE_CASES_DIR)/place_chain.log,^FAIL scan/spares: $(SPARE_CASE_FLOP) on chain,\
+	  $(call spare_floorplan_run,$(SPARE_CASES_DIR)/place_chain.def,$(SPARE_LIST_FILE)))
+
+spare-own-fault-place-unlisted:
+	@mkdir -p $(SPARE_CASES_DIR)
+	@sed -f tests/cases/spare_unlisted.sed $(SPARE_LIST_FILE) > $(SPARE_CASES_DIR)/place_unlisted.tsv
+	@$(call checks_expect_fail,place-spare-unlisted,$(SPARE_CASES_DIR)/place_unlisted.log,^FAIL scan/coverage: ,\
+	  $(call spare_floorplan_run,$(SPARE_DIR)/3_place.def,$(SPARE_CASES_DIR)/place_unlisted.tsv))

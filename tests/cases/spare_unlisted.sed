@@ -1,0 +1,1 @@
+/^spare_i07_dff1	/d
