@@ -54,7 +54,5 @@ spare-signoff-early: spare-place
 doc/layout_spare.png: $(SPARE_DIR)/6_final.def
 	$(call routed_picture,$<,$(SPARE_DIR),$@)
 
--include spare/own.mk
-
 # OWN CHECKS
 -include spare/own.mk
