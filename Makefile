@@ -109,7 +109,7 @@ release:
 # CI
 CI_STEPS := signoff-ci $(PLACE_TARGET) place-check eq signoff-early floorplan-check kit-update-cases depth-sim bounds-sim \
   kit2-place kit2-place-check kit2-eq kit2-signoff-early kit2-floorplan-check \
-  spare-place spare-place-check spare-signoff-early
+  spare-place spare-place-check spare-signoff-early spare-floorplan-check
 
 .PHONY: ci
 ci:

@@ -114,6 +114,11 @@ proc reset_root {net} {
       return ""
     }
     set inst [$driver getInst]
+    # Registers without a reset hold RESET_B on a tie cell's tree, which is
+    # no reset net.
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      return ""
+    }
     if {![is_repeater $inst]} {
       return [$inst getName]
     }
@@ -129,6 +134,9 @@ foreach net [$block getNets] {
   set clears [lmap iterm [loads_of $net] {expr {[[$iterm getMTerm] getName] eq "RESET_B" ? $iterm : [continue]}}]
   if {[llength $clears] > 0} {
     set root [reset_root $net]
+    if {$root eq ""} {
+      continue
+    }
     if {![dict exists $clock_of_root $root]} {
       foreach iterm $clears {
         set name [[$iterm getInst] getName]

@@ -41,6 +41,12 @@ set free_load_margin 30.0
 set free_load_cell sg13g2_buf_2
 set free_load_clock_cell sg13g2_buf_2
 
+# REPAIR
+# Sign-off read 0.001 ns less setup slack on the routed layout than the flow
+# at global route (1.247 against 1.248 ns at the slow corner), so setup repair
+# keeps that offset, rounded up, in hand.
+set setup_margin 0.01
+
 # DECAP
 # After global routing, each free gap in a row takes decap cells over this
 # share of its length, spread along it; plain fill takes the rest after
