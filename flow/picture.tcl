@@ -9,6 +9,11 @@ foreach lef $lef_files {
 }
 read_def $def_file
 
+# HIGHLIGHT
+if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+  select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+}
+
 # VIEW
 # Supply wires are hidden so that cells, macros and pins show.
 set die [[ord::get_db_block] getDieArea]

@@ -51,8 +51,9 @@ spare-signoff-early: spare-place
 	signoff run $(SPARE_CONFIG) -j 4 --early $(SPARE_DIR)/3_place.def --out build/signoff-early-spare
 
 # PICTURE
+# The spare cells are highlighted, so that the islands show.
 doc/layout_spare.png: $(SPARE_DIR)/6_final.def
-	$(call routed_picture,$<,$(SPARE_DIR),$@)
+	$(call routed_picture,$<,$(SPARE_DIR),$@,spare_*)
 
 # OWN CHECKS
 -include spare/own.mk
