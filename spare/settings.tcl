@@ -26,11 +26,16 @@ set spare_content {
 set spare_tie_cells {lo sg13g2_tielo hi sg13g2_tiehi}
 set spare_tie_loads 7                   ;# below the fanout limit, so a fix can take a constant too
 
+# CLOCK TREE
+# Around the islands the tree builder hung more 8-drive leaf buffers than in
+# the re-implementation (558 against 476), for 0.44 mW of clock power. A leaf
+# cluster of at most 8 sinks needs no 8-drive buffer; the trunks are built
+# from them by the flow itself.
+set clock_tree_dont_use {sg13g2_inv_16 sg13g2_buf_16 sg13g2_buf_8}
+
 # FREE LOADS
-# Leaf clusters and the trees and repairs of the clock, reset and scan-enable
-# nets stop one load short of the kit's fanout limit of 8, so that each of
-# their nets has room for a spare flip-flop.
-set leaf_fanout 7
+# The trees and repairs stay at the kit's fanout limit of 8: at 7 the leaf
+# clusters cost 0.85 mW more clock power (R25), over the power goal.
 # A clock's logic lies at an island when one of its registers is within
 # spare_logic_reach. Where no net of a kind with room lies within
 # free_load_reach less free_load_margin after the clock tree, a tap buffer
