@@ -120,7 +120,7 @@ The plan was reviewed before design work by readers who had no part in it and ha
    * - DR-22
      - A spare flip-flop could not be clocked, reset or scanned in metal alone. Leaf clusters, reset nets and ``scan_en`` were filled to the kit's fanout limit of 8, so joining a spare flop to the nearest leaf makes 9 loads and fails sign-off's fanout check. A new branch needs a free load on its parent, and the nearest leaf may be gated or of another clock.
      - serious
-     - Leaves and repairs stop at a fanout of 7. Within 150 um of every island the level leaves a net with room of an ungated leaf of each clock whose logic lies there, of that clock's synchronized reset and of ``scan_en``, with a tap buffer where none lies near. A spare mux holds a gated bit.
+     - Within 150 um of every island the level leaves a net with room of an ungated leaf of each clock whose logic lies there, of that clock's synchronized reset and of ``scan_en``. Most nets have room at the kit's limit, and a tap buffer with a free output is hung beside the island where none lies within 120 um. A spare mux holds a gated bit. Leaves and repairs at a fanout of 7 were tried and left out, since they found no load that the taps miss and cost 0.85 mW (R25).
      - free-load figure of the spare check, with its bad input; the metal-only trial level ``dabke_vcm_metal_trial``
    * - DR-23
      - A fix net had no antenna repair in metal alone. With the kit's cumulative ratio of 200 on Metal1 to Metal5, a two-input NAND input of 0.24 um2 takes about 48 um2 of metal, so a fix routed 250 um to an island fails the antenna check. The flow's repair then adds a diode cell, which changes the base layers.

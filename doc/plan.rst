@@ -632,38 +632,45 @@ The kit allows a cumulative antenna ratio of 200 on Metal1 to Metal5. An input o
 Free loads
 ~~~~~~~~~~
 
-The kit limits fanout to 8, and the frozen trees and repairs fill each leaf to that limit. A spare flip-flop joined to a full leaf would make it 9 and fail sign-off's fanout check. The spare level therefore builds its leaf clusters, and repairs its reset and ``scan_en`` nets, to a fanout of 7, one short of the limit.
+The kit limits fanout to 8, and the trees and repairs fill many nets to that limit. A spare flip-flop joined to a full net would make it 9 and fail sign-off's fanout check. Most nets still have room, because the leaf clusters and repair trees come out uneven, so the level keeps the kit's limit and adds a load only where no net with room lies near an island. Building the leaves and repairs to 7 gave no island a free load that it lacked at 8, and cost 0.85 mW of clock power (R25).
 
 Within 150 um of each island there must be a net with fewer than 8 loads of each of these kinds:
 
 - ``scan_en``, at every island;
 - an ungated leaf of each clock whose registers lie within 150 um of the island;
-- that clock's synchronized reset.
+- that clock's synchronized reset, traced back through buffers to its synchronizer (the tie cells that hold the clears of registers without reset do not count).
 
-Most register bits are behind clock gates, so a fix on an ungated leaf holds its bit with a spare mux. After the clock tree, ``4_2_free_loads`` finds for each island and kind the nearest pin of a net with room. Where that pin lies more than 120 um away (the reach of 150 um less 30 um for the placement and routing that follow), a tap buffer (``sg13g2_buf_2``) named ``free_<island>_<kind>`` is placed beside the island, with its input on the nearest net of that kind that has room for one more load. Its output is left free, and that output net is the island's free load of the kind.
+Most register bits are behind clock gates, so a fix on an ungated leaf holds its bit with a spare mux. After the clock tree, ``4_2_free_loads`` finds for each island and kind the nearest pin of a net with room. Where that pin lies more than 120 um away (the reach of 150 um less 30 um for the repair and routing that follow), a tap buffer (``sg13g2_buf_2``) named ``free_<island>_<kind>`` is placed beside the island. Its input goes on the nearest net of that kind with at most 6 loads, which keeps that net below the limit too, and its output is left free as the island's free load of the kind.
 
-``4_2_free_loads.rpt`` places the clocks at the islands as below. It needed 12 taps, and every other nearest net lies within 118.9 um of its island.
+In the layout of R26, ``4_2_free_loads.rpt`` needed 17 taps:
 
 .. list-table::
    :header-rows: 1
 
    * - Net kind
-     - Islands
+     - Islands where it is needed
      - Taps
    * - ``scan_en``
      - all 32
      - ``spare_i30``
    * - ``clk_core`` leaf and reset
      - all but ``spare_i29`` and ``spare_i30``
-     - reset at ``spare_i24`` and ``spare_i26``
+     - reset at ``spare_i24``, ``i26`` and ``i31``
    * - ``clk_ingress`` leaf and reset
      - ``spare_i02``, ``i03``, ``i06``, ``i08`` to ``i11``, ``i16`` to ``i26`` and ``i29`` to ``i31``
-     - leaf at ``spare_i06``, ``i20``, ``i21``, ``i30`` and ``i31``, reset at ``spare_i21``
+     - leaf and reset at ``spare_i06``, ``i20``, ``i21`` and ``i30``, leaf at ``spare_i31``
    * - ``clk_reg`` leaf and reset
      - ``spare_i01``, ``i03`` and ``i17``, at the west end
-     - leaf at ``spare_i17``, reset at ``spare_i01`` and ``spare_i17``
+     - leaf and reset at ``spare_i01`` and ``spare_i17``
 
 The level's own check finds, on the final layout, the nearest net with fewer than 8 loads for each island and kind, and its distance.
+
+Clock tree and repair
+~~~~~~~~~~~~~~~~~~~~~
+
+The level takes ``sg13g2_buf_8`` out of the leaf trees, besides the 16-drive cells that the re-implementation already leaves out. With the islands in the band, the tree builder hung 558 leaf buffers of that drive against 476 in the re-implementation, and the level read 40.12 mW against its goal of 39.804 mW (R25). A leaf cluster of at most 8 sinks needs no 8-drive buffer, and without it the same layout read 38.95 mW. The trunks are still built of ``sg13g2_buf_8`` by the flow itself.
+
+The setup margin of repair comes from the level's own offset between the flow at global route and sign-off on the routed layout. In R25 sign-off read +1.247 ns where the flow had read +1.248 ns, so repair keeps 0.01 ns in hand.
 
 Decap
 ~~~~~
@@ -675,7 +682,7 @@ The clock gates, clock buffers and SRAM interface registers switch together, so 
 - at least half of the free row area over the whole block;
 - at least a quarter of the free row area in every 200 x 200 um window of rows that has free area.
 
-Aiming at 60% in each gap, rather than in total, keeps every window near the overall share. In ``5_1_decap.rpt`` the decap cells take 826,969 of 1,348,609 um2 of free row area (61.3%), as 62,055 ``sg13g2_decap_8`` and 5,349 ``sg13g2_decap_4``. The level's own check measures the share overall and in the worst window on the final layout. The kit gives a leakage of 0.79 nW for ``sg13g2_decap_8`` and 0.40 nW for ``sg13g2_decap_4`` at the typical corner, so the decap cells leak about 0.05 mW in all.
+Aiming at 60% in each gap, rather than in total, keeps every window near the overall share. In ``5_1_decap.rpt`` of R26 the decap cells take 828,702 of 1,351,490 um2 of free row area (61.3%), as 62,188 ``sg13g2_decap_8`` and 5,355 ``sg13g2_decap_4``. The level's own check measures the share overall and in the worst window on the final layout. The kit gives a leakage of 0.79 nW for ``sg13g2_decap_8`` and 0.40 nW for ``sg13g2_decap_4`` at the typical corner, so the decap cells leak about 0.05 mW in all.
 
 Goals of the spare level
 ~~~~~~~~~~~~~~~~~~~~~~~~
