@@ -27,7 +27,7 @@ spare-own:
 	$(call checks_run_all,$(SPARE_OWN_STEPS))
 
 spare-floorplan-check: spare-place
-	$(SPARE_MAKE) SPARE_LIST=$(SPARE_LIST_FILE) floorplan-check
+	$(SPARE_CHECKS) floorplan-check
 
 spare-own-banned:
 	@$(call checks_judge,banned,$(SPARE_CHECKS_DIR)/banned.log,^PASS banned_cells,python3 checks/banned_cells.py $(KIT_UPDATE_DIR)/banned_cells.txt $(SPARE_DIR)/6_final.v)
