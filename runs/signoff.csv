@@ -50,3 +50,20 @@ dabke_vcm_kit2,setup_slack_ns,1.2164
 dabke_vcm_kit2,synth_cells,29422
 dabke_vcm_kit2,timed_endpoints,38201
 dabke_vcm_kit2,wire_length_um,3.07968e+06
+dabke_vcm_spare,bench_cycles,23040
+dabke_vcm_spare,bench_line_rate_pct,100
+dabke_vcm_spare,bench_steady_from_ns,19489.2
+dabke_vcm_spare,bench_steady_to_ns,200596
+dabke_vcm_spare,cell_area_um2,758209
+dabke_vcm_spare,core_area_um2,3.99313e+06
+dabke_vcm_spare,die_area_um2,4.105e+06
+dabke_vcm_spare,excepted_endpoints,10802
+dabke_vcm_spare,exceptions,27
+dabke_vcm_spare,hold_slack_ns,0.037095
+dabke_vcm_spare,max_delays_ns,8
+dabke_vcm_spare,period_ns,8.421
+dabke_vcm_spare,power_mw,38.953
+dabke_vcm_spare,setup_slack_ns,1.39248
+dabke_vcm_spare,synth_cells,29422
+dabke_vcm_spare,timed_endpoints,38210
+dabke_vcm_spare,wire_length_um,3.08536e+06
