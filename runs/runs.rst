@@ -256,3 +256,23 @@ One row per run that decided something. Timing is setup at the slow corner (1.08
      - 0
      - 34,374, 47,804 and 39,377 placed
      - 746,330 standard cells (re-implementation)
+   * - `R25 <r25_spare.rst>`_
+     - ``962493c``
+     - whole sign-off of ``dabke_vcm_spare``, leaves and repairs at fanout 7: power goal missed (40.494 mW), no record yet
+     - +1.247
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 40,352 placed
+     - 761,079 standard cells with spares
+   * - `R26 <r25_spare.rst>`_
+     - ``764c1d4``
+     - whole sign-off of ``dabke_vcm_spare``: SIGNOFF PASS, recorded; own checks 16 of 16
+     - +1.392
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 40,544 placed
+     - 758,209 standard cells with spares

@@ -14,28 +14,31 @@ Nothing is open: `signoff/pending` is empty. What is known to be weak is listed 
 
 The frozen release is the layout of the installed kit. The ECO release is that layout after the kit update (banned cells replaced, 12% more capacitance on Metal2 to Metal5), taken by ECO on the frozen database and signed off against the updated kit with the same limits. The re-implementation (release 1.1) is the same RTL synthesized and laid out anew against the updated kit on the frozen floorplan, under the same limits and the goals of its own configuration.
 
-| Target | Specification | Frozen release | ECO release | Re-implementation (1.1) |
-|---|---|---|---|---|
-| Core clock, setup, slow corner (1.08 V, 125 C), `func` | 8.421 ns | +1.134 ns (R12, `212924f`) | +0.223 ns (R15, `b80b4e0`) | +1.216 ns, goal at least +0.223 ns (R21, `6291172`) |
-| Setup, slow corner, `shift`, as sign-off reports it (its worst recovery check on a reset pin, which is below setup in this mode) | 40 ns | +2.466 ns (R12, `212924f`) | +2.274 ns (R15, `b80b4e0`) | +2.032 ns (R21, `6291172`) |
-| Hold, fast corner, `func` and `shift` | met | +0.033 ns (R12, `212924f`) | +0.038 ns (R15, `b80b4e0`) | +0.047 ns (R21, `6291172`) |
-| Port budgets and port-register skew | locked limits | met, port skew 0.085 ns (R12, `212924f`) | met, port skew 0.096 ns (R15, `b80b4e0`) | met, port skew 0.100 ns (R21, `6291172`) |
-| Crossings bounded | `set_max_delay` of 8 ns at most | 8 ns on every crossing (R12, `212924f`) | 8 ns on every crossing (R15, `b80b4e0`) | 8 ns on every crossing (R21, `6291172`) |
-| Static IR drop per rail | 3% | 0.19%, 2.23 mV (R12, `212924f`) | 0.20%, 2.46 mV (R15, `b80b4e0`) | 0.20%, 2.42 mV (R21, `6291172`) |
-| Hold buffers | under 10% of cell area | 0.33% (R17, `make signoff-own`) | 0.41% (R17, `make eco-own`) | 0.33% (`make kit2-own` after R21) |
-| Outline | 4:1, 53% starting utilization | 4052.16 x 1013.04 um, 52.99% (R10, `e41b77a`) | unchanged (R15, frozen check) | frozen die, 53.94% starting utilization against its own 54% (R21, `make kit2-own`) |
-| Macros, pins, power grid | unchanged by the ECO | n/a | unchanged (R15, frozen check and `make eco-own`) | as frozen (R21, frozen check and `make kit2-own`) |
-| Banned cells | none after the kit update | 7,660 instances, 57 of them delay cells | none (R15, `make eco-own`) | none, never mapped (R21, `make kit2-own`) |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | met (R12, `make signoff-own`) | met (R15, `make eco-own`) | met (R21, `make kit2-own`) |
-| DRC, LVS, antennas | clean | clean, DRC with the extra rules (R12, `212924f`) | clean, DRC with the extra rules (R15, `b80b4e0`) | clean, DRC with the extra rules (R21, `6291172`) |
-| Line rate, workload with 256-byte packets | 100% | 100% (R12, bench `test=workload`) | 100% (R15, bench `test=workload`) | 100% (R21, bench `test=workload`) |
-| Line rate at `END_FIFO_DEPTH` 16 and 32 | 100% | 100% at both (R13, `make depth-sim`, `07a853f`) | same RTL | same RTL |
-| Coverage, lines and branches | 90% | 99.5%, 99.2% (R12, `212924f`) | 99.5%, 99.2% (R15, `b80b4e0`) | 99.5%, 99.2% (R21, `6291172`) |
-| Cells | about 30,000 planned, corrected to the count | 24,563 after synthesis (R12, `212924f`) | 37,627 after synthesis and the ECO's swaps, 47,804 placed (R15, `b80b4e0`) | 29,422 after synthesis, goal at most 31,095; 39,377 placed (R21, `6291172`) |
-| ECO cells added, removed, resized | at most 22,663, 7,602, 1,000 | n/a | 21,032, 7,602, 337 (R15, `b80b4e0`) | n/a |
-| Standard-cell area | none stated, goal of the re-implementation | 727,765 um2 (R12) | 809,798 um2 (R15) | 746,330 um2, goal at most 768,780 um2 (R21, `6291172`) |
-| Clock relation of the end FIFO, `S + w` | at most 0.6 ns | 0.541 ns (R18 timing, `make clock-skew`) | 0.590 ns (R18 timing) | 0.456 ns (R21, `make kit2-own`) |
-| Power, workload, typical corner | none stated, goal of the re-implementation from 39.498 mW for the R12 layout under the updated rules (R19) | 38.96 mW (R12, `212924f`) | 40.11 mW (R15, `b80b4e0`) | 39.57 mW, goal at most 39.804 mW (R21, `6291172`) |
+| Target | Specification | Frozen release | ECO release | Re-implementation (1.1) | Spare level (1.2) |
+|---|---|---|---|---|---|
+| Core clock, setup, slow corner (1.08 V, 125 C), `func` | 8.421 ns | +1.134 ns (R12, `212924f`) | +0.223 ns (R15, `b80b4e0`) | +1.216 ns, goal at least +0.223 ns (R21, `6291172`) | +1.392 ns, goal at least +1.0 ns (R26, `764c1d4`) |
+| Setup, slow corner, `shift`, as sign-off reports it (its worst recovery check on a reset pin, which is below setup in this mode) | 40 ns | +2.466 ns (R12, `212924f`) | +2.274 ns (R15, `b80b4e0`) | +2.032 ns (R21, `6291172`) | +1.903 ns (R26, `764c1d4`) |
+| Hold, fast corner, `func` and `shift` | met | +0.033 ns (R12, `212924f`) | +0.038 ns (R15, `b80b4e0`) | +0.047 ns (R21, `6291172`) | +0.037 ns (R26, `764c1d4`) |
+| Port budgets and port-register skew | locked limits | met, port skew 0.085 ns (R12, `212924f`) | met, port skew 0.096 ns (R15, `b80b4e0`) | met, port skew 0.100 ns (R21, `6291172`) | met, port skew 0.089 ns (R26, `764c1d4`) |
+| Crossings bounded | `set_max_delay` of 8 ns at most | 8 ns on every crossing (R12, `212924f`) | 8 ns on every crossing (R15, `b80b4e0`) | 8 ns on every crossing (R21, `6291172`) | 8 ns on every crossing (R26, `764c1d4`) |
+| Static IR drop per rail | 3% | 0.19%, 2.23 mV (R12, `212924f`) | 0.20%, 2.46 mV (R15, `b80b4e0`) | 0.20%, 2.42 mV (R21, `6291172`) | 0.19%, 2.30 mV (R26, `764c1d4`) |
+| Hold buffers | under 10% of cell area | 0.33% (R17, `make signoff-own`) | 0.41% (R17, `make eco-own`) | 0.33% (`make kit2-own` after R21) | 0.52% (`make spare-own` after R26) |
+| Outline | 4:1, 53% starting utilization | 4052.16 x 1013.04 um, 52.99% (R10, `e41b77a`) | unchanged (R15, frozen check) | frozen die, 53.94% starting utilization against its own 54% (R21, `make kit2-own`) | frozen die, 53.94% starting utilization against its own 54% (`make spare-own` after R26) |
+| Macros, pins, power grid | unchanged by the ECO | n/a | unchanged (R15, frozen check and `make eco-own`) | as frozen (R21, frozen check and `make kit2-own`) | as frozen (R26, frozen check and `make spare-own`) |
+| Banned cells | none after the kit update | 7,660 instances, 57 of them delay cells | none (R15, `make eco-own`) | none, never mapped (R21, `make kit2-own`) | none, never mapped (`make spare-own` after R26) |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | met (R12, `make signoff-own`) | met (R15, `make eco-own`) | met (R21, `make kit2-own`) | met (`make spare-own` after R26) |
+| DRC, LVS, antennas | clean | clean, DRC with the extra rules (R12, `212924f`) | clean, DRC with the extra rules (R15, `b80b4e0`) | clean, DRC with the extra rules (R21, `6291172`) | clean, DRC with the extra rules (R26, `764c1d4`) |
+| Line rate, workload with 256-byte packets | 100% | 100% (R12, bench `test=workload`) | 100% (R15, bench `test=workload`) | 100% (R21, bench `test=workload`) | 100% (R26, bench `test=workload`) |
+| Line rate at `END_FIFO_DEPTH` 16 and 32 | 100% | 100% at both (R13, `make depth-sim`, `07a853f`) | same RTL | same RTL | same RTL |
+| Coverage, lines and branches | 90% | 99.5%, 99.2% (R12, `212924f`) | 99.5%, 99.2% (R15, `b80b4e0`) | 99.5%, 99.2% (R21, `6291172`) | 99.5%, 99.2% (R26, `764c1d4`) |
+| Cells | about 30,000 planned, corrected to the count | 24,563 after synthesis (R12, `212924f`) | 37,627 after synthesis and the ECO's swaps, 47,804 placed (R15, `b80b4e0`) | 29,422 after synthesis, goal at most 31,095; 39,377 placed (R21, `6291172`) | 29,422 after synthesis, goal at most 31,095; 40,544 placed, 832 of them spares (R26, `764c1d4`) |
+| ECO cells added, removed, resized | at most 22,663, 7,602, 1,000 | n/a | 21,032, 7,602, 337 (R15, `b80b4e0`) | n/a | n/a |
+| Standard-cell area | none stated, goal of the re-implementation | 727,765 um2 (R12) | 809,798 um2 (R15) | 746,330 um2, goal at most 768,780 um2 (R21, `6291172`) | 758,209 um2 with the spares (R26, `764c1d4`); the logic alone 747,409 um2, goal at most 768,780 um2 (`make spare-own` after R26) |
+| Clock relation of the end FIFO, `S + w` | at most 0.6 ns | 0.541 ns (R18 timing, `make clock-skew`) | 0.590 ns (R18 timing) | 0.456 ns (R21, `make kit2-own`) | 0.503 ns (`make spare-own` after R26) |
+| Power, workload, typical corner | none stated, goal of the re-implementation from 39.498 mW for the R12 layout under the updated rules (R19) | 38.96 mW (R12, `212924f`) | 40.11 mW (R15, `b80b4e0`) | 39.57 mW, goal at most 39.804 mW (R21, `6291172`) | 38.95 mW, goal at most 39.804 mW (R26, `764c1d4`) |
+| Spare cells | at least 1% of placed standard cells; every logic cell within 300 um of an island | none | none | none | 512 logic spares in 32 islands, 1.26%; farthest logic cell 286.9 um (`make spare-own` after R26) |
+| Free loads | within 150 um of every island, a net with fewer than 8 loads of each clock's ungated leaf and reset there, and of `scan_en` | n/a | n/a | n/a | 140 of 140, farthest 119.2 um, 17 tap buffers (`make spare-own` after R26) |
+| Decap | at least 50% of the free row area, and 25% in every 200 x 200 um window | none | none | none | 61.3%, worst window 55.3%, 67,543 cells (`make spare-own` after R26) |
 
 The run records in `runs/` give each figure's source and the reports behind it, and `runs/signoff.csv` holds the figures that sign-off compares each run with.
 
