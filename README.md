@@ -44,7 +44,7 @@ The run records in `runs/` give each figure's source and the reports behind it, 
 
 ## Hand-off views
 
-`make views` writes three sets with the same file names: `build/views/dabke_vcm/` for the frozen release (installed kit), `build/views/dabke_vcm_eco/` for the ECO release and `build/views/dabke_vcm_kit2/` for the re-implementation (both for the kit update, each built once its database exists). The integration notes give the details and the differences between the sets.
+`make views` writes four sets with the same file names: `build/views/dabke_vcm/` for the frozen release (installed kit), `build/views/dabke_vcm_eco/` for the ECO release, `build/views/dabke_vcm_kit2/` for the re-implementation and `build/views/dabke_vcm_spare/` for the spare level (the last three for the kit update, each built once its database exists). The spare set adds the spare-cell list `dabke_vcm_spares.tsv` (instance, cell, island, place, orientation and tied pins). The integration notes give the details and the differences between the sets.
 
 | View | File | Made from |
 |---|---|---|
@@ -55,8 +55,9 @@ The run records in `runs/` give each figure's source and the reports behind it, 
 | timing model | `dabke_vcm_<corner>.lib` | the final database with that corner's SPEF and Liberty, one corner per session |
 | constraints | `dabke_vcm_func.sdc`, `dabke_vcm_shift.sdc` | each mode's constraints, written back with plain reference pins |
 | pin order | `dabke_vcm_pins.txt` | edge, name, centre and layer of each signal pin |
+| spare cells (spare set only) | `dabke_vcm_spares.tsv` | the layout's spare list, each instance found in the final DEF at its place |
 
-The ECO set differs in its netlist, parasitics and models: it has no banned cell, 47,814 instances against 34,384, +0.223 ns of setup at the slow corner against +1.134 ns, and 40.11 mW against 38.96 mW. Outline, pins, pin order, macros, supply straps and clock trees are the same, so the chip can take either set. The re-implementation's set has the same outline, pins, pin order, macros and supply straps on a new netlist, placement and clock trees, with 39,387 instances, +1.216 ns of setup and 39.57 mW, so the chip can take it in place of the ECO's set on the updated kit.
+The ECO set differs in its netlist, parasitics and models: it has no banned cell, 47,814 instances against 34,384, +0.223 ns of setup at the slow corner against +1.134 ns, and 40.11 mW against 38.96 mW. Outline, pins, pin order, macros, supply straps and clock trees are the same, so the chip can take either set. The re-implementation's set has the same outline, pins, pin order, macros and supply straps on a new netlist, placement and clock trees, with 39,387 instances, +1.216 ns of setup and 39.57 mW, so the chip can take it in place of the ECO's set on the updated kit. The spare level's set keeps the same outline, pins, pin order, macros and supply straps again, with 832 spare cells in 32 islands, 17 free-load tap buffers and 67,543 decap cells in the rows, +1.392 ns of setup and 38.95 mW (R26), so it is a drop-in for the ECO's and the re-implementation's sets on the updated kit, and a later logic fix can be taken on it in metal only.
 
 ## Known weaknesses
 
@@ -85,8 +86,10 @@ The ECO set differs in its netlist, parasitics and models: it has no banned cell
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS and view stages |
 | `eco/` | the kit-update generator and the ECO stages on the frozen database |
 | `kit2/` | the re-implementation on the updated kit: its settings and make targets, which run synthesis and the `flow/` stages in its own folders |
+| `spare/` | the spare level: its settings, the stages that place the spare islands, the free-load taps and the decap, its make targets and own checks |
+| `trial/` | the metal-only trial on the spare level's routed database: the change script, its settings and make targets |
 | `checks/` | the project's own checks that the sign-off command does not make |
-| `signoff/` | sign-off configurations of the frozen design, the ECO and the re-implementation, locked limits and the open items |
+| `signoff/` | sign-off configurations of the five levels, locked limits and the open items |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table and records, and the recorded sign-off figures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -104,4 +107,4 @@ make ci
 
 This is the test command. It runs the lock, design, bench, mutant and coverage checks of the sign-off command, the layout flow through placement with its own checks, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout, the floorplan check, the kit-update generator's bad inputs, the bench at `END_FIFO_DEPTH` 16 and 32 and with the read-bounds checker, and for the re-implementation its synthesis and flow through placement, placed-design check, equivalence check, early sign-off run and floorplan check. It took 14 minutes on a fresh clone, both with a whole sign-off run beside it (R22) and on an otherwise idle machine (commit `8ba510b`), against 9 minutes before the re-implementation's steps and the read-bounds check joined it.
 
-`make signoff` rebuilds every stage from the RTL to the frozen GDS, then the kit-update ECO on that database, the re-implementation (`make kit2`) and the three sets of hand-off views. It runs the whole sign-off of the frozen design (`signoff/dabke_vcm.toml`) and the project's own checks (`make signoff-own`), then the whole sign-off of the ECO (`signoff/dabke_vcm_eco.toml`) and its own checks (`make eco-own`), then the whole sign-off of the re-implementation (`signoff/dabke_vcm_kit2.toml`) and its own checks (`make kit2-own`), and the views QA (`make views-qa`). The own checks' bad inputs are `make signoff-own-faults`, `make eco-own-faults` and `make kit2-own-faults`, and `make kit2-power-frozen` measures the frozen layout's power under the updated extraction rules that the re-implementation's power goal starts from. `make release` is the same with the sign-off command's release bars. `make views` writes the frozen views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and pin order) into `build/views/dabke_vcm/`, the ECO's into `build/views/dabke_vcm_eco/` once the ECO database exists (`make eco` first, as `make signoff` does) and the re-implementation's into `build/views/dabke_vcm_kit2/` once its database exists (`make kit2` first); the integration notes list them. `make model` runs the protocol models.
+`make signoff` rebuilds every level from the RTL: the frozen design to GDS, the kit-update ECO on its database, the re-implementation (`make kit2`), the spare level (`make spare`) and the metal-only trial on it (`make trial`), and the four sets of hand-off views. It then runs the five levels' whole sign-offs side by side (`signoff/dabke_vcm.toml`, `signoff/dabke_vcm_eco.toml`, `signoff/dabke_vcm_kit2.toml`, `signoff/dabke_vcm_spare.toml` and `signoff/dabke_vcm_metal_trial.toml`), three checks at a time each (`SIGNOFF_THREADS`), each followed by its own checks (`make signoff-own`, `eco-own`, `kit2-own`, `spare-own` and `trial-own`), with a log of each in `build/signoff-logs/` and a verdict line each at the end, and the views QA (`make views-qa`) last. The own checks' bad inputs are `make signoff-own-faults`, `make eco-own-faults`, `make kit2-own-faults` and `make spare-own-faults`, and `make kit2-power-frozen` measures the frozen layout's power under the updated extraction rules that the re-implementation's power goal starts from. `make release` is the same with the sign-off command's release bars. `make views` writes the frozen views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and pin order) into `build/views/dabke_vcm/`, and the ECO's, the re-implementation's and the spare level's into their own folders once their databases exist; the integration notes list them. `make model` runs the protocol models.
