@@ -50,6 +50,23 @@ dabke_vcm_kit2,setup_slack_ns,1.2164
 dabke_vcm_kit2,synth_cells,29422
 dabke_vcm_kit2,timed_endpoints,38201
 dabke_vcm_kit2,wire_length_um,3.07968e+06
+dabke_vcm_metal_trial,bench_cycles,23040
+dabke_vcm_metal_trial,bench_line_rate_pct,100
+dabke_vcm_metal_trial,bench_steady_from_ns,19489.2
+dabke_vcm_metal_trial,bench_steady_to_ns,200596
+dabke_vcm_metal_trial,cell_area_um2,758209
+dabke_vcm_metal_trial,core_area_um2,3.99313e+06
+dabke_vcm_metal_trial,die_area_um2,4.105e+06
+dabke_vcm_metal_trial,excepted_endpoints,10808
+dabke_vcm_metal_trial,exceptions,27
+dabke_vcm_metal_trial,hold_slack_ns,0.022143
+dabke_vcm_metal_trial,max_delays_ns,8
+dabke_vcm_metal_trial,period_ns,8.421
+dabke_vcm_metal_trial,power_mw,38.9591
+dabke_vcm_metal_trial,setup_slack_ns,1.39248
+dabke_vcm_metal_trial,synth_cells,29422
+dabke_vcm_metal_trial,timed_endpoints,38216
+dabke_vcm_metal_trial,wire_length_um,3.08551e+06
 dabke_vcm_spare,bench_cycles,23040
 dabke_vcm_spare,bench_line_rate_pct,100
 dabke_vcm_spare,bench_steady_from_ns,19489.2
