@@ -120,11 +120,22 @@ $(eval $(call view_step,$(VIEWS_DIR)/$(1)/$(TOP)_$(2).lib,\
 $(VIEWS_DIR)/$(1)/$(TOP)_$(2).spef: $(VIEWS_DIR)/$(1)/$(TOP)_$(2).lib ;
 endef
 
+# The spare set's port budgets take the register nearest the mean clock
+# arrival at all three corners at once. With the slow corner alone, its
+# typical-corner setup read 0.175 ns above sign-off's, over the QA's 2% of
+# the period; chosen over all three it reads 0.163 ns above at the typical
+# corner and 0.146 ns at the fast one.
+view_sdc_corners_$(TOP)_spare := $(VIEW_CORNERS)
+# $(1) set: corner, libraries and parasitics, one after another
+view_sdc_corner_files = $(foreach corner,$(view_sdc_corners_$(1)),$(corner) {$(call view_libs,$(1),$(corner))} $(VIEWS_DIR)/$(1)/$(TOP)_$(corner).spef)
+
 # $(1) set, $(2) mode
 define view_mode
 $(eval $(call view_step,$(VIEWS_DIR)/$(1)/$(TOP)_$(2).sdc,\
-  flow/views_sdc.tcl flow/views.mk constraints/$(2).sdc $(view_layout_$(1)).odb $(call view_libs,$(1),slow_1p08V_125C) $(VIEWS_DIR)/$(1)/$(TOP)_slow_1p08V_125C.spef,\
+  flow/views_sdc.tcl flow/views.mk constraints/$(2).sdc $(view_layout_$(1)).odb $(call view_libs,$(1),slow_1p08V_125C) $(VIEWS_DIR)/$(1)/$(TOP)_slow_1p08V_125C.spef \
+  $(foreach corner,$(view_sdc_corners_$(1)),$(VIEWS_DIR)/$(1)/$(TOP)_$(corner).spef),\
   VIEW_DB=$(view_layout_$(1)).odb VIEW_LIBS="$(call view_libs,$(1),slow_1p08V_125C)" VIEW_SPEF=$(VIEWS_DIR)/$(1)/$(TOP)_slow_1p08V_125C.spef \
+  VIEW_SDC_CORNERS="$(call view_sdc_corner_files,$(1))" \
   VIEW_MODE_SDC=constraints/$(2).sdc VIEW_SDC=$(VIEWS_DIR)/$(1)/$(TOP)_$(2).sdc VIEW_THREADS=$(VIEW_THREADS) $(PNR_RUN) flow/views_sdc.tcl,\
   $(call view_work,$(1))/logs/$(1)/$(TOP)_$(2)_sdc))
 endef

@@ -1,10 +1,23 @@
 set_thread_count $::env(VIEW_THREADS)
 
 read_db $::env(VIEW_DB)
-foreach lib $::env(VIEW_LIBS) {
-  read_liberty $lib
+if {[info exists ::env(VIEW_SDC_CORNERS)] && [string trim $::env(VIEW_SDC_CORNERS)] ne ""} {
+  set corners [lmap {corner libs spef} $::env(VIEW_SDC_CORNERS) {set corner}]
+  define_corners {*}$corners
+  foreach {corner libs spef} $::env(VIEW_SDC_CORNERS) {
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+  foreach {corner libs spef} $::env(VIEW_SDC_CORNERS) {
+    read_spef -corner $corner $spef
+  }
+} else {
+  foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+  }
+  read_spef $::env(VIEW_SPEF)
 }
-read_spef $::env(VIEW_SPEF)
 
 # MODE CONSTRAINTS
 # The mode's SDC places each port budget at the register nearest the mean
