@@ -139,7 +139,7 @@ The ECO set is checked the same way against a slack run of the ECO layout (``mak
 
 The re-implementation's set is checked against a slack run of its own layout, on the same DEF as R21 (``make views-qa-kit2``). All 51 figures passed. The largest difference is +0.095 ns, for the setup slack of ``clk_core`` in ``func`` at the fast corner (+2.950 ns in the views against +2.855 ns in sign-off, 1.1% of the period). At the slow corner the same figure differs by -0.066 ns (+1.151 ns against +1.216 ns), as on the other two sets. In ``shift`` the worst setup figure at the slow corner (+2.032 ns in sign-off) is really the recovery check from ``rst_ingress_n`` to the ingress registers, against +2.011 ns in the views.
 
-The spare level's set is checked against a slack run of its own layout, as built by commit ``962493c`` (``make views-qa-spare``). All 54 figures passed. The largest difference is -0.067 ns, for the setup slack of ``clk_core`` in ``func`` at the slow corner (+1.180 ns in the views against +1.247 ns in sign-off, 0.8% of the period). For this set the QA also holds the spare list against the netlist. Each of the 832 listed cells is there as its cell, each listed input is on its tie net and driven by a tie cell, and no spare output or diode pin is on a net. The list itself is written only when every listed instance is found in the final DEF with its cell and at its place.
+The spare level's set is checked against a slack run of its own layout, the layout of run R26 (``make views-qa-spare``). All 54 figures passed. The largest difference is +0.163 ns, for the setup slack of ``clk_core`` in ``func`` at the typical corner (+2.644 ns in the views against +2.481 ns in sign-off, 1.9% of the period), on the ``clcw_data`` input path. Its SDC takes each port budget's reference register over all three corners at once. With the slow corner alone, as for the other sets, that figure was +0.175 ns, over the QA's 2% of the period. For this set the QA also holds the spare list against the netlist. Each of the 832 listed cells is there as its cell, each listed input is on its tie net and driven by a tie cell, and no spare output or diode pin is on a net. The list itself is written only when every listed instance is found in the final DEF with its cell and at its place.
 
 ``make views-qa-cases`` shows the check failing on a bad input. It cuts the slow SPEF to half its nets at a net boundary, which reads without an error, and the QA then reports 17,558 loaded nets without parasitics.
 
@@ -233,33 +233,39 @@ What differs:
      - Spare level
    * - instances in the final netlist, with 10 SRAMs
      - 39,387
-     - 107,766
+     - 108,097
    * - logic cells, with the router's antenna diodes
      - 39,377
-     - 39,508
+     - 39,695
    * - spare cells, with the islands' diodes and tie cells
      - none
      - 832
    * - tap buffers
      - none
-     - 12
+     - 17
    * - decap cells
      - none
-     - 67,404
+     - 67,543
    * - setup slack, ``func``, slow corner
      - +1.216 ns (R21)
-     - +1.247 ns
+     - +1.392 ns (R26)
    * - hold slack, fast corner
      - +0.047 ns (R21)
-     - +0.050 ns
+     - +0.037 ns (R26)
    * - worst port setup slack, slow corner
      - +1.865 ns (``clcw_data``)
-     - +1.636 ns (``clcw_data``)
+     - +1.908 ns (``clcw_data``)
+   * - power, workload, typical corner
+     - 39.57 mW (R21)
+     - 38.95 mW (R26)
+   * - static IR drop
+     - 0.20%, 2.42 mV (R21)
+     - 0.19%, 2.30 mV (R26)
    * - clock relation, ``S + w`` at the slow corner
      - 0.456 ns (R21)
-     - 0.432 ns
+     - 0.503 ns (R26)
 
-The counts are taken from each set's hand-off netlist. The spare level's timing figures come from the sign-off timing run made for its views QA. These notes do not yet give its power or static IR drop, which come from the level's whole sign-off run.
+The counts are taken from each set's hand-off netlist. The spare level's figures come from its whole sign-off run R26 and its own checks, and the port slack from the sign-off timing made for its views QA on the same layout. It takes less power than the re-implementation although it adds spares and decap, because its leaf trees hold no 8-drive buffer.
 
 Using an island
 ~~~~~~~~~~~~~~~
@@ -278,10 +284,10 @@ Every cell stays where it is, fill included, so the base layers do not change. A
 Free loads
 ~~~~~~~~~~
 
-The kit limits fanout to 8, so a spare flip-flop needs a clock, reset and ``scan_en`` net with fewer than 8 loads. The spare level builds its leaf clusters and repairs its reset and ``scan_en`` nets to 7 loads, and near each island it leaves a net with room of each kind that the island needs: an ungated leaf of each clock whose logic lies there, that clock's synchronized reset, and ``scan_en``. The specification lists which clocks lie at which islands.
+The kit limits fanout to 8, so a spare flip-flop needs a clock, reset and ``scan_en`` net with fewer than 8 loads. Most nets of the trees and repairs have room at that limit, and near each island the spare level leaves a net with room of each kind that the island needs: an ungated leaf of each clock whose logic lies there, that clock's synchronized reset, and ``scan_en``. The specification lists which clocks lie at which islands.
 
 - A net with room is found in the netlist. It is a net of the kind with fewer than 8 loads, and the level leaves one within 150 um of the island.
-- Where no such net lay within 120 um, a tap buffer ``free_<island>_<kind>`` stands beside the island, hung on the nearest net of the kind that had room. Its output net, ``free_<island>_<kind>_net``, is left free for the fix. The kind is ``clk_<clock>``, ``rst_<clock>`` or ``scan_en``, so the tap for the ingress clock at island ``spare_i06`` drives ``free_spare_i06_clk_clk_ingress_net``. There are 12 taps.
+- Where no such net lay within 120 um, a tap buffer ``free_<island>_<kind>`` stands beside the island, hung on the nearest net of the kind that had room. Its output net, ``free_<island>_<kind>_net``, is left free for the fix. The kind is ``clk_<clock>``, ``rst_<clock>`` or ``scan_en``, so the tap for the ingress clock at island ``spare_i06`` drives ``free_spare_i06_clk_clk_ingress_net``. There are 17 taps.
 
 A bit that was behind a clock gate goes onto an ungated leaf, so it needs a spare mux to hold its value when it is not written. The new flip-flop takes a leaf and a reset of the clock of the logic that it joins. It takes the old bit's place on its scan chain, with its scan input from the previous flip-flop's output and its output to the next flip-flop's scan input, and its scan enable from the island's ``scan_en`` load.
 
@@ -293,7 +299,7 @@ A fix net cannot get a new diode cell in metal alone. The kit allows a cumulativ
 Metal-only trial
 ~~~~~~~~~~~~~~~~
 
-``dabke_vcm_metal_trial`` makes one such fix by script on the routed spare database. It rebuilds one clock-gated bit of the register bank, with its write decode and hold mux, from one island's spare cells, and signs off with the spare database as its frozen base. It is a test of the spare layout, not a hand-off database, and has no view set.
+``dabke_vcm_metal_trial`` makes one such fix by script on the routed spare database. It rebuilds one clock-gated bit of the register bank, with its write decode and hold mux, from one island's spare cells, and signs off with the spare database as its frozen base. It is a test of the spare layout, not a hand-off database, and has no view set. In run R27 it rebuilt bit 11 of ``FILL_TIMER3`` from the flip-flop, hold mux and AND gate of ``spare_i04``, with the island's free ``clk_core`` leaf, core reset and ``scan_en`` nets, and gave SIGNOFF PASS with no cell added, removed or moved and only the 13 touched nets rerouted. Its worst hold path, +0.022 ns, is the scan hop from the new flip-flop on the ungated leaf to its successor behind the clock gate, so a fix that puts a bit on an ungated leaf should check the hold of its scan output and may take a spare buffer there.
 
 Clocks and resets
 -----------------
@@ -456,7 +462,7 @@ The re-implementation has clock trees of its own, built on its own placement. Th
      - 0.258
      - none
 
-The spare level's set has clock trees of its own again (``make views-qa-spare``). At the slow, typical and fast corner its mean register latency is 2.774, 1.690 and 1.073 ns for ``clk_core``, 2.685, 1.642 and 1.048 ns for ``clk_ingress`` and 0.590, 0.361 and 0.235 ns for ``clk_reg``. Its SRAM clock pins lie at 1.768 to 1.995 ns at the slow corner.
+The spare level's set has clock trees of its own again (``make views-qa-spare``). At the slow, typical and fast corner its mean register latency is 2.897, 1.762 and 1.121 ns for ``clk_core``, 2.585, 1.579 and 1.006 ns for ``clk_ingress`` and 0.583, 0.358 and 0.226 ns for ``clk_reg``. Its SRAM clock pins lie at 1.743 to 1.981 ns at the slow corner.
 
 Clock relation
 ~~~~~~~~~~~~~~
@@ -465,7 +471,7 @@ The clocks are asynchronous, but ``clk_core`` must be the faster of the two fast
 
 The requirement comes from the end FIFO's register of its second-newest entry, and the specification derives it ("Dabke-VCM specification", section "Floorplan and clocking"). Breaking it leaves that register stale for a while. Frames stay well formed, but a fill frame may carry fewer packets than are buffered.
 
-The requirement of 0.6 ns is unchanged for the re-implementation's set. Its measured ``S + w`` (the spread of the pointer bits at the first synchronizer stage plus that flip-flop's setup and hold window) is 0.456 ns on the R21 timing, and the level's own check fails above 0.6 ns. The requirement also holds for the spare level's set, whose ``S + w`` is 0.432 ns on the sign-off timing made for its views QA (a spread of 0.321 ns in ``u_vc2``).
+The requirement of 0.6 ns is unchanged for the re-implementation's set. Its measured ``S + w`` (the spread of the pointer bits at the first synchronizer stage plus that flip-flop's setup and hold window) is 0.456 ns on the R21 timing, and the level's own check fails above 0.6 ns. The requirement also holds for the spare level's set, whose ``S + w`` is 0.503 ns on the R26 timing (a spread of 0.393 ns in ``u_vc2``).
 
 Port timing
 -----------
@@ -576,7 +582,7 @@ At the outputs the model follows sign-off within 0.11 ns. At the core and ingres
 
 The same comparison on the re-implementation's set (``make views-ports-dabke_vcm_kit2``) gives the same picture. The model follows sign-off within 0.121 ns at the outputs, and at the core and ingress inputs it is 0.265 to 0.291 ns optimistic for setup and 0.322 to 0.355 ns for hold. Its worst input, ``clcw_data``, has +1.865 ns of setup slack in sign-off and +2.156 ns in the model.
 
-On the spare level's set (``make views-ports-dabke_vcm_spare``) the model follows sign-off within 0.117 ns at the outputs. At the core and ingress inputs it is 0.246 to 0.302 ns optimistic for setup and 0.326 to 0.362 ns for hold, and ``clcw_data`` has +1.636 ns of setup slack in sign-off and +1.938 ns in the model.
+On the spare level's set (``make views-ports-dabke_vcm_spare``) the model follows sign-off within 0.110 ns at the outputs. At the core and ingress inputs it is 0.229 to 0.275 ns optimistic for setup and 0.311 to 0.360 ns for hold, and ``clcw_data`` has +1.908 ns of setup slack in sign-off and +2.322 ns in the model, 0.414 ns optimistic. That is 0.11 ns more than with the slow corner's reference, which this set gave up for the typical corner.
 
 Terminal
 --------
@@ -633,4 +639,4 @@ The block's supply pins are its TopMetal1 straps, which run vertically over the 
 
 TopMetal2 over the block belongs to the chip. The block has no shape on it, which the project's own check of the GDS confirms, so the chip may route its grid and signals there freely.
 
-The static IR-drop limit is 3% of the supply on each rail, for the block and the chip's grid together. In run R12 the block's own drop was 0.19% (2.23 mV at 1.2 V, workload power at the typical corner) with ideal supplies on its TopMetal1 straps, after the ECO 0.20% (2.46 mV, run R15), and in the re-implementation 0.20% (2.42 mV, run R21). The chip's grid down to those straps may therefore take up to 2.79% (33.5 mV) with any of these three sets. These notes do not yet give the spare level's drop.
+The static IR-drop limit is 3% of the supply on each rail, for the block and the chip's grid together. In run R12 the block's own drop was 0.19% (2.23 mV at 1.2 V, workload power at the typical corner) with ideal supplies on its TopMetal1 straps, after the ECO 0.20% (2.46 mV, run R15), and in the re-implementation 0.20% (2.42 mV, run R21). The spare level's drop is 0.19% (2.30 mV, run R26). The chip's grid down to those straps may therefore take up to 2.79% (33.5 mV) with any of these four sets.

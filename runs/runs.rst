@@ -276,3 +276,13 @@ One row per run that decided something. Timing is setup at the slow corner (1.08
      - 0
      - 40,544 placed
      - 758,209 standard cells with spares
+   * - `R27 <r27_metal_trial.rst>`_
+     - ``764c1d4`` (spare), ``acaef95`` (trial)
+     - whole sign-off of ``dabke_vcm_metal_trial``, one register bit rebuilt from ``spare_i04`` in metal only: SIGNOFF PASS, recorded
+     - +1.392
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - 40,544 placed, none added or moved
+     - 758,209 standard cells with spares

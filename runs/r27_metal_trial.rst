@@ -1,4 +1,4 @@
-R25: metal-only trial on the spare level
+R27: metal-only trial on the spare level
 ========================================
 
 ``dabke_vcm_metal_trial`` rebuilds one clock-gated bit of the register bank from the spare cells of one island of ``dabke_vcm_spare``, on its routed database, in metal and vias only (``make trial``, ``trial/metal_fix.tcl``). It is a test of the spare layout, not a hand-off database. We ran it twice, on the spare database of commit ``962493c`` and on that of ``764c1d4``, whose trees and free loads were rebuilt. The figures below are from the second.
@@ -94,7 +94,7 @@ The first whole run, on the spare database of ``962493c``, passed 30 checks, DRC
            error run: runs/signoff.csv has no row for dabke_vcm_metal_trial: run once with --record, and commit it
    SIGNOFF FAIL dabke_vcm_metal_trial (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
 
-The spare level was then rebuilt (``764c1d4``), and we ran ``make trial`` again on it. A run with ``--record`` wrote the level's 17 figures, and ``signoff run signoff/dabke_vcm_metal_trial.toml -j 4 --out build/signoff-trial`` (61 minutes) then gave:
+The spare level was then rebuilt (``764c1d4``, the layout of R26), and we ran ``make trial`` again on it, with the trial's scripts of ``acaef95``. ``signoff run signoff/dabke_vcm_metal_trial.toml -j 5 --record`` on that build gave ``SIGNOFF PASS dabke_vcm_metal_trial: 30 passed; not applicable: rebuilt, levels, faults, record`` and wrote the level's 17 figures to ``runs/signoff.csv``. A second whole run on the same build, ``signoff run signoff/dabke_vcm_metal_trial.toml -j 4 --out build/signoff-trial`` (61 minutes), then compared them:
 
 .. code-block:: text
 
