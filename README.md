@@ -2,7 +2,9 @@
 
 Dabke-VCM is the USLP virtual-channel multiplexer and transfer-frame generator of a payload data-handling SoC. It takes space packets from four sources on 64-bit valid/ready ports, buffers them by virtual channel in two-port SRAM, and sends fixed 1,024-byte USLP frames to an optical terminal at one 64-bit word per 118.75 MHz core cycle, with go-back-N retransmission on VC 0. The block is closed flat as one level, `dabke_vcm`, on IHP SG13G2 with ten SRAM macros, updated by ECO for the kit update (`dabke_vcm_eco`), and laid out anew on the updated kit as `dabke_vcm_kit2`.
 
-![Routed layout of dabke_vcm_kit2, the re-implementation on the updated kit](doc/layout_kit2.png)
+![Routed layout of dabke_vcm_spare, with its 32 islands of spare cells highlighted in green](doc/layout_spare.png)
+
+The re-implementation's routed layout is `doc/layout_kit2.png`; the spare level's (above, made by `make doc/layout_spare.png` from the layout of R26) is the same floorplan with the spare islands, the free-load taps and decap in the rows.
 
 **Release 1.0 is commit `6bf3080`.** From a fresh clone of it, `make release` (R17) rebuilt the frozen design and the kit-update ECO on its database, and both gave `SIGNOFF PASS` under the sign-off command's release bars, with nothing open; `make signoff` (R18), from another fresh clone, gave `SIGNOFF PASS` on both again, with DRC including the kit's extra rules. The project's own checks and the views QA passed in both. The frozen design first signed off in the whole run R12 on `212924f`, and the ECO, against the updated kit, in R15 on `b80b4e0`; the rebuilt layouts are byte for byte those of R12 and R15, so the figures below hold for the release. The RTL was frozen at commit `7a129f1`, with one later fix at `5868eb3`, and the die of 4052.16 x 1013.04 um was fixed with it. The ECO changes no RTL.
 
