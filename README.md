@@ -67,9 +67,14 @@ The ECO set differs in its netlist, parasitics and models: it has no banned cell
 - The ECO's setup margin at the slow corner is +0.223 ns, against +1.134 ns before the kit update.
 - The end FIFO's newest-entry read needs every `clk_ingress` cycle to be at least 0.6 ns longer than every `clk_core` cycle. The write-pointer skew behind that figure (0.430 ns frozen, 0.480 ns ECO, 0.345 ns re-implementation) is measured from sign-off timing, not constrained in the flow. `make clock-skew` fails when the skew plus the capture window exceeds 0.6 ns, and the re-implementation's own checks run it. Simulation shows only the part without skew (run record R13).
 - The power goal of the re-implementation is met by 0.23 mW, with activity from a simulation without cell delays, so glitch power is left out. Synthesis weighed power with random input activity, not the workload's.
-- The re-implementation repairs setup with a margin of 0.35 ns taken from the flow's offset against sign-off in R06 and R14, but on this level the flow read less slack than sign-off at global route and no path came within the margin, so the margin did not act (run record R20).
+- The re-implementation repairs setup with a margin of 0.35 ns taken from the flow's offset against sign-off in R06 and R14, but on this level the flow read less slack than sign-off at global route and no path came within the margin, so the margin did not act (run record R20). The specification says why it stays. The spare level's margin of 0.01 ns, from its own offset in R25, did not act either: in R26 the flow read 0.134 ns less setup slack at global route than sign-off.
 - Sign-off's setup figure in `shift` is its worst recovery check on a reset pin, which is below the worst setup check in that mode (run record R17). The table gives the figure as reported.
 - The read-bounds check (`make bounds-sim`, in CI) shows that no end-FIFO or header read passes the end of its array over the bench's runs. It runs in a two-state simulator, so the header's check, which only an unknown channel number could break, cannot fail there, and three reset runs never wrap the head index. The bench's own checks do not see a read past the end of the end FIFO's tail (run record R22).
+- The spare level's hold at the fast corner is +0.037 ns on an ingress input path, and the metal-only trial's +0.022 ns on the scan hop from its new flip-flop on an ungated leaf to a successor behind a clock gate (run record R27). A real fix of that kind should check its scan output's hold and may take a spare buffer there.
+- The spare level's timing views are 0.163 ns optimistic against sign-off at the typical corner on the `clcw_data` input path, 5 ps inside the views QA's 2% of the period, and its port model is 0.414 ns optimistic for setup at `clcw_data` (integration notes, "Port timing"). Its SDC picks the port budgets' reference registers over all three corners, unlike the released sets.
+- Some free-load taps hang on nets far from their island (up to 488 um for the `clk_ingress` reset at `spare_i06`), since no net of that kind with room lay nearer. The tap's output is at the island, but its input wire is long.
+- The spare flip-flops are held in reset with their clock tied low, so a fix must cut their ties before use, and the 300 um reach and free-load distances are measured from island centres to cell centres, not along routes.
+- The decap window check tiles the core on a fixed 200 um grid, so a window that straddles two tiles is not judged as one, and the tiles at the core's edges are smaller.
 - The SRAMs are clocked about 1 ns early from the clock trunks on purpose (see the specification, "Floorplan and clocking").
 - Static IR drop is judged with ideal supplies on the block's TopMetal1 straps.
 - The message model of go-back-N runs at a window of 2 and modulus 4 only, and the retransmit RTL was written alongside the models rather than after them.
