@@ -670,7 +670,7 @@ Clock tree and repair
 
 The level takes ``sg13g2_buf_8`` out of the leaf trees, besides the 16-drive cells that the re-implementation already leaves out. With the islands in the band, the tree builder hung 558 leaf buffers of that drive against 476 in the re-implementation, and the level read 40.12 mW against its goal of 39.804 mW (R25). A leaf cluster of at most 8 sinks needs no 8-drive buffer, and without it the same layout read 38.95 mW. The trunks are still built of ``sg13g2_buf_8`` by the flow itself.
 
-The setup margin of repair comes from the level's own offset between the flow at global route and sign-off on the routed layout. In R25 sign-off read +1.247 ns where the flow had read +1.248 ns, so repair keeps 0.01 ns in hand.
+The setup margin of repair comes from the level's own offset between the flow at global route and sign-off on the routed layout. In R25 sign-off read +1.247 ns where the flow had read +1.248 ns, so repair keeps 0.01 ns in hand. On the signed-off layout of R26 the flow read +1.258 ns at global route against +1.392 ns at sign-off, so the margin did not act there.
 
 Decap
 ~~~~~
