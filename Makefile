@@ -61,14 +61,18 @@ signoff-early:
 
 # The whole sign-off builds every level first (the frozen database, the ECO
 # on it, the re-implementation, the spare level and the metal-only trial on
-# that), and the views. The levels' sign-offs then run side by side, each with
-# SIGNOFF_THREADS checks at a time and its log in build/signoff-logs, each
-# followed by the level's own checks; the views' QA comes last. It goes on
-# past a failure, so every verdict is seen, and fails at the end.
+# that), and the views. The levels' sign-offs then run side by side, at most
+# SIGNOFF_PARALLEL at once, longest first, each with SIGNOFF_THREADS checks at
+# a time and its log in build/signoff-logs, each followed by the level's own
+# checks; the views' QA comes last. It goes on past a failure, so every
+# verdict is seen, and fails at the end.
+# All five at once ran out of memory (47 GB): each run holds about 4.7 GB and
+# each of its DRC decks up to 2.8 GB, and the kernel killed one run.
 SIGNOFF_FLAGS ?=
+SIGNOFF_PARALLEL ?= 3
 SIGNOFF_THREADS ?= 3
 SIGNOFF_LOGS := build/signoff-logs
-SIGNOFF_LEVELS := frozen eco kit2 spare trial
+SIGNOFF_LEVELS := trial spare frozen eco kit2
 signoff_config_frozen := $(CONFIG)
 signoff_config_eco := $(ECO_CONFIG)
 signoff_config_kit2 := $(KIT2_CONFIG)
@@ -97,7 +101,7 @@ $(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
 
 signoff: gds eco kit2 spare trial views
 	@failed=0; \
-	$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_LEVELS)) $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) || failed=1; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) || failed=1; \
 	$(MAKE) --no-print-directory views-qa || failed=1; \
 	test $$failed -eq 0
 
