@@ -116,14 +116,14 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - Spare flip-flops broke scan stitching or the scan check. Islands placed before stitching reach it, and it takes every flop with a scan input for a chain member, then stops at a clock pin tied to no clock port. Islands placed after stitching leave their flops off every chain, and the placed-design check counts them against scan coverage in CI.
      - serious
      - The islands are placed after scan stitching and before detailed placement. The scan checks leave the cells of the spare list out of their coverage and fail when a spare is on a chain.
-     - the spare level's placed-design check in CI; bad inputs of the spare check with a spare flip-flop put on a chain and with a spare left off the list
+     - the spare level's floorplan check in CI (``spare-floorplan-check``, whose scan coverage takes the spare list out); bad inputs of ``make spare-own-faults`` with a spare flip-flop put on a chain and with a spare left off the list, caught by the spare check, the scan simulation and the placed-design check (R26)
    * - DR-22
      - A spare flip-flop could not be clocked, reset or scanned in metal alone. Leaf clusters, reset nets and ``scan_en`` were filled to the kit's fanout limit of 8, so joining a spare flop to the nearest leaf makes 9 loads and fails sign-off's fanout check. A new branch needs a free load on its parent, and the nearest leaf may be gated or of another clock.
      - serious
      - Within 150 um of every island the level leaves a net with room of an ungated leaf of each clock whose logic lies there, of that clock's synchronized reset and of ``scan_en``. Most nets have room at the kit's limit, and a tap buffer with a free output is hung beside the island where none lies within 120 um. A spare mux holds a gated bit. Leaves and repairs at a fanout of 7 were tried and left out, since they found no load that the taps miss and cost 0.85 mW (R25).
-     - free-load figure of the spare check, with its bad input; the metal-only trial level ``dabke_vcm_metal_trial``
+     - free-load figure of the spare check, 140 of 140 within 150 um, with its bad input (R26); the metal-only trial level ``dabke_vcm_metal_trial``, whose new bit took a free leaf, reset and ``scan_en`` load of ``spare_i04`` (R27)
    * - DR-23
      - A fix net had no antenna repair in metal alone. With the kit's cumulative ratio of 200 on Metal1 to Metal5, a two-input NAND input of 0.24 um2 takes about 48 um2 of metal, so a fix routed 250 um to an island fails the antenna check. The flow's repair then adds a diode cell, which changes the base layers.
      - serious
      - Each island holds four unconnected antenna diode cells that a fix joins in metal.
-     - count by kind in the spare check; antenna check of ``dabke_vcm_metal_trial``
+     - count by kind in the spare check (128 diodes, R26); antenna check of ``dabke_vcm_metal_trial``, whose nets reached 43.8 of 200 and needed no diode (R27)
