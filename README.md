@@ -112,6 +112,6 @@ The project needs the `signoff` command (the sign-off judge), the synthesis, lay
 make ci
 ```
 
-This is the test command. It runs the lock, design, bench, mutant and coverage checks of the sign-off command, the layout flow through placement with its own checks, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout, the floorplan check, the kit-update generator's bad inputs, the bench at `END_FIFO_DEPTH` 16 and 32 and with the read-bounds checker, and for the re-implementation its synthesis and flow through placement, placed-design check, equivalence check, early sign-off run and floorplan check. It took 14 minutes on a fresh clone, both with a whole sign-off run beside it (R22) and on an otherwise idle machine (commit `8ba510b`), against 9 minutes before the re-implementation's steps and the read-bounds check joined it.
+This is the test command. It runs the lock, design, bench, mutant and coverage checks of the sign-off command, the layout flow through placement with its own checks, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout, the floorplan check, the kit-update generator's bad inputs, the bench at `END_FIFO_DEPTH` 16 and 32 and with the read-bounds checker, for the re-implementation its synthesis and flow through placement, placed-design check, equivalence check, early sign-off run and floorplan check, and for the spare level its flow through placement, placed-design check, early sign-off run and floorplan check with the spare list. It took 15 minutes (889 s, 18 of 18 steps passed) on a fresh clone of `81ffd4e` with three levels' sign-offs running beside it, against 14 minutes before the spare level's steps joined it.
 
 `make signoff` rebuilds every level from the RTL: the frozen design to GDS, the kit-update ECO on its database, the re-implementation (`make kit2`), the spare level (`make spare`) and the metal-only trial on it (`make trial`), and the four sets of hand-off views. It then runs the five levels' whole sign-offs side by side (`signoff/dabke_vcm.toml`, `signoff/dabke_vcm_eco.toml`, `signoff/dabke_vcm_kit2.toml`, `signoff/dabke_vcm_spare.toml` and `signoff/dabke_vcm_metal_trial.toml`), three checks at a time each (`SIGNOFF_THREADS`), each followed by its own checks (`make signoff-own`, `eco-own`, `kit2-own`, `spare-own` and `trial-own`), with a log of each in `build/signoff-logs/` and a verdict line each at the end, and the views QA (`make views-qa`) last. The own checks' bad inputs are `make signoff-own-faults`, `make eco-own-faults`, `make kit2-own-faults` and `make spare-own-faults`, and `make kit2-power-frozen` measures the frozen layout's power under the updated extraction rules that the re-implementation's power goal starts from. `make release` is the same with the sign-off command's release bars. `make views` writes the frozen views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and pin order) into `build/views/dabke_vcm/`, and the ECO's, the re-implementation's and the spare level's into their own folders once their databases exist; the integration notes list them. `make model` runs the protocol models.
