@@ -286,3 +286,13 @@ One row per run that decided something. Timing is setup at the slow corner (1.08
      - 0
      - 40,544 placed, none added or moved
      - 758,209 standard cells with spares
+   * - `R28 <r28_signoff.rst>`_
+     - ``81ffd4e``
+     - ``make signoff`` from a fresh clone, five levels three at a time, 149 min: SIGNOFF PASS for all five, DRC with the extra rules, every own check and the views QA
+     - +1.134 frozen, +0.223 ECO, +1.216 re-implementation, +1.392 spare and trial
+     - 0
+     - +0.033, +0.038, +0.047, +0.037, +0.022
+     - 0
+     - 0
+     - 34,374, 47,804, 39,377, 40,544 and 40,544 placed
+     - 758,209 standard cells with spares (spare level)
