@@ -43,6 +43,7 @@ The frozen release is the layout of the installed kit. The ECO release is that l
 | Spare cells | at least 1% of placed standard cells; every logic cell within 300 um of an island | none | none | none | 512 logic spares in 32 islands, 1.26%; farthest logic cell 286.9 um (`make spare-own` after R26) |
 | Free loads | within 150 um of every island, a net with fewer than 8 loads of each clock's ungated leaf and reset there, and of `scan_en` | n/a | n/a | n/a | 140 of 140, farthest 119.2 um, 17 tap buffers (`make spare-own` after R26) |
 | Decap | at least 50% of the free row area, and 25% in every 200 x 200 um window | none | none | none | 61.3%, worst window 55.3%, 67,543 cells (`make spare-own` after R26) |
+| Metal-only fix, `dabke_vcm_metal_trial` on the spare level | SIGNOFF PASS with only metal and vias changed | n/a | n/a | n/a | one register bit from `spare_i04`, 13 nets rerouted, no cell added, removed or moved; setup +1.392 ns, hold +0.022 ns, 38.959 mW (R27, `764c1d4` with the trial of `acaef95`; again in R28, `81ffd4e`) |
 
 The run records in `runs/` give each figure's source and the reports behind it, and `runs/signoff.csv` holds the figures that sign-off compares each run with.
 
