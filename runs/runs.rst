@@ -296,3 +296,13 @@ One row per run that decided something. Timing is setup at the slow corner (1.08
      - 0
      - 34,374, 47,804, 39,377, 40,544 and 40,544 placed
      - 758,209 standard cells with spares (spare level)
+   * - `R29 <r29_release.rst>`_
+     - ``dc28793``
+     - release 1.2, ``make release`` from a fresh clone, 74 min: SIGNOFF PASS for all five levels with the release bars, every own check and the views QA
+     - +1.134 frozen, +0.223 ECO, +1.216 re-implementation, +1.392 spare and trial
+     - 0
+     - +0.033, +0.038, +0.047, +0.037, +0.022
+     - 0
+     - 0
+     - 34,374, 47,804, 39,377, 40,544 and 40,544 placed
+     - 758,209 standard cells with spares (spare level)

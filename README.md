@@ -10,7 +10,7 @@ The re-implementation's routed layout is `doc/layout_kit2.png`; the spare level'
 
 **Release 1.1 is commit `8e9c46f`.** It adds `dabke_vcm_kit2`: the same RTL synthesized and laid out anew against the updated kit, on the frozen floorplan, as a drop-in for the ECO's views that recovers its cells, area, power and setup. Its whole sign-off run R21 on `6291172`, with the kit's extra DRC rules, gave `SIGNOFF PASS` with every goal of the job met, and its own checks passed 12 of 12. From a fresh clone of `8e9c46f`, `make release` (R23) rebuilt all three levels and gave `SIGNOFF PASS` for `dabke_vcm`, `dabke_vcm_eco` and `dabke_vcm_kit2` under the release bars, with every own check and the views QA of all three sets passing. `make signoff` (R24) from a fresh clone of `1d3c05c` gave `SIGNOFF PASS` on all three again, with DRC including the kit's extra rules. The rebuilt frozen and ECO DEFs are byte for byte those of R12 and R15, so release 1.0 still builds and signs off from main (R22, R23, R24).
 
-**Release 1.2 is not made yet, so release 1.1 stands.** Release 1.2 adds two levels on the updated kit. `dabke_vcm_spare` is the re-implementation's netlist laid out again with 32 islands of spare cells, a free load of each clock, reset and `scan_en` near every island, and decap cells in the rows. `dabke_vcm_metal_trial` rebuilds one clock-gated register bit from one island's spare cells on the routed spare database, in metal and vias only, as a test that the spare layout takes a fix without new base layers. The spare level's whole sign-off R26 on `764c1d4` gave `SIGNOFF PASS` with every goal of its configuration met, and its own checks passed 16 of 16; the trial's R27 gave `SIGNOFF PASS` with no cell added, removed or moved. `make signoff` from a fresh clone of `81ffd4e` (R28, 149 minutes) rebuilt all five levels, each DEF byte for byte that of R12, R15, R21, R26 and R27, and gave `SIGNOFF PASS` on all five with DRC including the kit's extra rules, every own check and the views QA of the four sets. `make release` on the five levels has not been run yet, and release 1.2 waits for it.
+**Release 1.2 is commit `dc28793`.** Release 1.2 adds two levels on the updated kit. `dabke_vcm_spare` is the re-implementation's netlist laid out again with 32 islands of spare cells, a free load of each clock, reset and `scan_en` near every island, and decap cells in the rows. `dabke_vcm_metal_trial` rebuilds one clock-gated register bit from one island's spare cells on the routed spare database, in metal and vias only, as a test that the spare layout takes a fix without new base layers. The spare level's whole sign-off R26 on `764c1d4` gave `SIGNOFF PASS` with every goal of its configuration met, and its own checks passed 16 of 16; the trial's R27 gave `SIGNOFF PASS` with no cell added, removed or moved. `make signoff` from a fresh clone of `81ffd4e` (R28, 149 minutes) rebuilt all five levels, each DEF byte for byte that of R12, R15, R21, R26 and R27, and gave `SIGNOFF PASS` on all five with DRC including the kit's extra rules, every own check and the views QA of the four sets. From a fresh clone of `dc28793`, `make release` (R29, 74 minutes) rebuilt all five levels, each DEF again byte for byte that of its signed-off run, and gave `SIGNOFF PASS` for `dabke_vcm`, `dabke_vcm_eco`, `dabke_vcm_kit2`, `dabke_vcm_spare` and `dabke_vcm_metal_trial` under the release bars, with nothing open, every own check and the views QA of the four sets passing. Releases 1.0 and 1.1 still build and sign off from main, with the same DEFs (R28, R29).
 
 Nothing is open: `signoff/pending` is empty. What is known to be weak is listed below.
 
@@ -117,4 +117,4 @@ make ci
 
 This is the test command. It runs the lock, design, bench, mutant and coverage checks of the sign-off command, the layout flow through placement with its own checks, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout, the floorplan check, the kit-update generator's bad inputs, the bench at `END_FIFO_DEPTH` 16 and 32 and with the read-bounds checker, for the re-implementation its synthesis and flow through placement, placed-design check, equivalence check, early sign-off run and floorplan check, and for the spare level its flow through placement, placed-design check, early sign-off run and floorplan check with the spare list. It took 15 minutes (889 s, 18 of 18 steps passed) on a fresh clone of `81ffd4e` with three levels' sign-offs running beside it, against 14 minutes before the spare level's steps joined it.
 
-`make signoff` rebuilds every level from the RTL: the frozen design to GDS, the kit-update ECO on its database, the re-implementation (`make kit2`), the spare level (`make spare`) and the metal-only trial on it (`make trial`), and the four sets of hand-off views. It then runs the five levels' whole sign-offs side by side (`signoff/dabke_vcm.toml`, `signoff/dabke_vcm_eco.toml`, `signoff/dabke_vcm_kit2.toml`, `signoff/dabke_vcm_spare.toml` and `signoff/dabke_vcm_metal_trial.toml`), three checks at a time each (`SIGNOFF_THREADS`), each followed by its own checks (`make signoff-own`, `eco-own`, `kit2-own`, `spare-own` and `trial-own`), with a log of each in `build/signoff-logs/` and a verdict line each at the end, and the views QA (`make views-qa`) last. The own checks' bad inputs are `make signoff-own-faults`, `make eco-own-faults`, `make kit2-own-faults` and `make spare-own-faults`, and `make kit2-power-frozen` measures the frozen layout's power under the updated extraction rules that the re-implementation's power goal starts from. It took 149 minutes from a fresh clone (R28): 5 for the builds and views, 136 for the sign-offs and own checks, and 8 for the views QA. The five sign-offs run at most three at once (`SIGNOFF_PARALLEL`), since all five at once ran out of the machine's 47 GB. `make release` is the same with the sign-off command's release bars. `make views` writes the frozen views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and pin order) into `build/views/dabke_vcm/`, and the ECO's, the re-implementation's and the spare level's into their own folders once their databases exist; the integration notes list them. `make model` runs the protocol models.
+`make signoff` rebuilds every level from the RTL: the frozen design to GDS, the kit-update ECO on its database, the re-implementation (`make kit2`), the spare level (`make spare`) and the metal-only trial on it (`make trial`), and the four sets of hand-off views. It then runs the five levels' whole sign-offs side by side (`signoff/dabke_vcm.toml`, `signoff/dabke_vcm_eco.toml`, `signoff/dabke_vcm_kit2.toml`, `signoff/dabke_vcm_spare.toml` and `signoff/dabke_vcm_metal_trial.toml`), three checks at a time each (`SIGNOFF_THREADS`), each followed by its own checks (`make signoff-own`, `eco-own`, `kit2-own`, `spare-own` and `trial-own`), with a log of each in `build/signoff-logs/` and a verdict line each at the end, and the views QA (`make views-qa`) last. The own checks' bad inputs are `make signoff-own-faults`, `make eco-own-faults`, `make kit2-own-faults` and `make spare-own-faults`, and `make kit2-power-frozen` measures the frozen layout's power under the updated extraction rules that the re-implementation's power goal starts from. It took 149 minutes from a fresh clone (R28): 5 for the builds and views, 136 for the sign-offs and own checks, and 8 for the views QA. The five sign-offs run at most three at once (`SIGNOFF_PARALLEL`), since all five at once ran out of the machine's 47 GB. `make release` is the same with the sign-off command's release bars, which leave out the kit's extra DRC rules at this size; it took 74 minutes from a fresh clone (R29). `make views` writes the frozen views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and pin order) into `build/views/dabke_vcm/`, and the ECO's, the re-implementation's and the spare level's into their own folders once their databases exist; the integration notes list them. `make model` runs the protocol models.
