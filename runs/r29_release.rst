@@ -71,6 +71,6 @@ The spare level's own checks gave the same figures as in R26 and R28: 512 logic 
 
 Not run or not applicable:
 
-- The lock check had nothing to compare in the clone's folder, which has no locked limits beside it. It passes in the project's own tree and in CI.
+- The lock check had nothing to compare in the clone's folder, which has no locked limits beside it. ``signoff lock`` passes in the project's own tree on the same commit.
 - At a release of over 10,000 cells the command leaves out the kit's extra DRC rules (``note: the kit's extra rules were not run``). R28 ran them on all five levels, on the same DEFs.
-- The own checks' bad inputs, the protocol models and the depth simulation are not part of ``make release``. After it, on the same clone and build, ``make signoff-own-faults``, ``eco-own-faults``, ``kit2-own-faults`` and ``spare-own-faults`` caught all their bad inputs (9 of 9, 3 of 3, 4 of 4 and 8 of 8, in about a minute together). The protocol models were not run again; the depth simulation and read-bounds checks run in CI.
+- The own checks' bad inputs, the protocol models and the depth simulation are not part of ``make release``. After it, on the same clone and build, ``make signoff-own-faults``, ``eco-own-faults``, ``kit2-own-faults`` and ``spare-own-faults`` caught all their bad inputs (9 of 9, 3 of 3, 4 of 4 and 8 of 8, in about a minute together). ``make model`` then passed its three models and found all eleven expected failures of its bad models and mutants in 111 s. The depth simulation and read-bounds checks were not run here; they run in CI.
