@@ -1,7 +1,7 @@
 R29: release 1.2
 ================
 
-Release 1.2 is commit ``dc28793``. We cloned it into an empty folder with an empty build folder and ran ``make release``, which is ``make signoff`` with the sign-off command's release bars: nothing may be open, and every main figure must lie within 2% of ``runs/signoff.csv``. It rebuilt synthesis, the frozen layout, the ECO on it, the re-implementation, the spare level, the metal-only trial on the spare database and the four view sets from the RTL, then ran the whole sign-off and the own checks of each level, at most three levels at once (``SIGNOFF_PARALLEL`` of 3, ``SIGNOFF_THREADS`` of 3), and the views QA of each set. The peak resident size of any one process was 5.3 GB.
+Release 1.2 is commit ``dc28793``. We cloned it into an empty folder with an empty build folder and ran ``make release``, which is ``make signoff`` with the sign-off command's release bars: nothing may be open, and every main figure must lie within 2% of ``runs/signoff.csv``. It rebuilt synthesis, the frozen layout, the ECO on it, the re-implementation, the spare level, the metal-only trial on the spare database and the four view sets from the RTL, then ran the whole sign-off and the own checks of each level, at most three levels at once (``SIGNOFF_PARALLEL`` of 3, ``SIGNOFF_THREADS`` of 3), and the views QA of each set. The largest resident size of any one process, as GNU time reported it, was 5,459,304 kB (5.2 GiB).
 
 ``make release`` exited 0 after 74 minutes (4,436 s): 5 for synthesis, the five layouts and the frozen view set, 54 for the sign-offs and own checks, and 15 for the other three view sets, which a clean tree builds only once their databases exist, and the views QA. Each level's line from the run, with its own checks and its minutes from the start of its sign-off:
 
