@@ -15,7 +15,9 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_CELLS ?=
 SYNTH_AIM ?=
 SYNTH_POWER ?=
-SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SYNTH_CELLS) $(SYNTH_AIM)
+# Files that the constraints read in turn count as inputs too (SYNTH_SDC_READS).
+SYNTH_SDC_READS ?=
+SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SDC_READS) $(SYNTH_SCRIPT) $(SYNTH_CELLS) $(SYNTH_AIM)
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
