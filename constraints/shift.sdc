@@ -1,3 +1,7 @@
+# GRADE
+# The bound on crossings is the block's unless a speed grade's constraints set it first and then read this file.
+if {![info exists crossing_bound_ns]} { set crossing_bound_ns 8.0 }
+
 # CLOCKS
 # The tester drives every clock at 25 MHz in shift.
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
@@ -87,17 +91,17 @@ set_output_delay {*}$reference -min 0.0 $reg_out
 # RESETS
 set resets [get_ports {rst_core_n rst_ingress_n rst_reg_n}]
 # With test_mode set, each reset pin reaches the clears of its whole domain directly, so it is bounded rather than timed to a clock.
-set_max_delay 8.0 -ignore_clock_latency -from $resets
+set_max_delay $crossing_bound_ns -ignore_clock_latency -from $resets
 # No hold check on an asynchronous pin.
 set_false_path -hold -from $resets
 
 # CLOCK CROSSINGS
 # No chain crosses domains, so the functional crossings keep the bound that they have in func, with no hold check, rather than gaining hold repairs that shift does not need.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_ingress] -to [get_clocks clk_core]
+set_max_delay $crossing_bound_ns -ignore_clock_latency -from [get_clocks clk_ingress] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_ingress] -to [get_clocks clk_core]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ingress]
+set_max_delay $crossing_bound_ns -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ingress]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ingress]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $crossing_bound_ns -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $crossing_bound_ns -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
