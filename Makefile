@@ -20,6 +20,7 @@ include tools/tools.mk
 -include kit2/kit2.mk
 -include spare/spare.mk
 -include trial/trial.mk
+-include fast/fast.mk
 -include tb/bench.mk
 
 # The layout flow names its placed database and netlist; without it the checks below fail for want of them.

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and reported faults they could show, each with its failing case. A second set of cases from a later reading of the plan is entered below from DR-11. A third set, from DR-17, comes from a reading of the plan for the re-implementation on the updated kit (``dabke_vcm_kit2``) with the release 1.0 records as background. A fourth, from DR-21, comes from a reading of the plan for spare cells and decap in that layout (``dabke_vcm_spare`` and ``dabke_vcm_metal_trial``) with the re-implementation's settings and stages as background. Each row gives the fix that went into the specification and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and reported faults they could show, each with its failing case. A second set of cases from a later reading of the plan is entered below from DR-11. A third set, from DR-17, comes from a reading of the plan for the re-implementation on the updated kit (``dabke_vcm_kit2``) with the release 1.0 records as background. A fourth, from DR-21, comes from a reading of the plan for spare cells and decap in that layout (``dabke_vcm_spare`` and ``dabke_vcm_metal_trial``) with the re-implementation's settings and stages as background. A fifth, from DR-24, comes from a reading of the plan for the 143.75 MHz speed grade (``dabke_vcm_fast``) with the grade's limits beside the spare level's and the kit's SRAM and cell Liberty as background. Each row gives the fix that went into the specification and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,23 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - serious
      - Each island holds four unconnected antenna diode cells that a fix joins in metal.
      - count by kind in the spare check (128 diodes, R26); antenna check of ``dabke_vcm_metal_trial``, whose nets reached 43.8 of 200 and needed no diode (R27)
+   * - DR-24
+     - The walker's figure was given as an arrival that reads as -0.28 ns at 6.956 ns. From its slack, every core path loses 1.421 ns at the new period (1.465 ns of period less 0.044 ns of uncertainty), so the walker comes to about -0.03 ns and every path with less than 1.421 ns in the spare level fails too. An RTL change only below -0.35 ns at placement would let a placed -0.30 ns through to fail sign-off.
+     - serious
+     - The estimate is taken from the spare level's slack. Its routed layout is first timed at the new period and the failing endpoints are listed by unit. The logic is restructured in RTL whenever setup at the slow corner is still negative after the clock tree and global route; the segmenter's offset loop stays one cycle.
+     - the re-timed table of the spare level (R30); the grade's runs at global route and its sign-off timing (runs of the grade's record)
+   * - DR-25
+     - The power goal scaled the whole of the spare level's power with the core clock (48.18 mW), but the ``clk_ingress`` and ``clk_reg`` trees, the ingress logic and the leakage do not follow it.
+     - minor
+     - The baseline is the spare level's routed layout with the workload run at 6.956 ns, measured by sign-off's own power check, and the goal is that figure plus 3%.
+     - ``make fast-power-baseline`` (R31); ``power_mw`` goal in ``signoff/dabke_vcm_fast.toml``
+   * - DR-26
+     - The SRAM cycle check and the read path were not told apart. With the 5% late derate the two-port macro's fastest access is 6.883 ns, above the 6.747 ns left in the cycle, while the cycle check compares the access without derate with 6.747 ns and passes.
+     - minor
+     - The cycle check is the macro's own rule, with no derate. The read path, with derate, closes through the clock lead, whose derivation at the new period the specification gives.
+     - the grade's own SRAM cycle check with its bad input (a period below the access, ``tests/cases``); the clock lead's table in the specification; sign-off setup on the macro read paths
+   * - DR-27
+     - The grid is the frozen one and the current rises about 1.2 times, so the grade meets 3% only if the spare level's drop is at most 2.48% on every rail.
+     - minor
+     - None needed: the spare level's 0.19% comes to about 0.23%.
+     - sign-off's power-grid check on the grade

@@ -16,11 +16,13 @@ SPARE_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(KIT2_SYNTH_DIR) LAYOUT_DIR
   LEVEL_SETTINGS=spare/settings.tcl LEVEL_INPUTS="$(SPARE_INPUTS)" PLACE_FROM=2_3_spares GROUTE_FROM=4_2_free_loads ROUTE_FROM=5_1_decap \
   PLACED_DEF=$(SPARE_DIR)/3_place.def PLACED_NETLIST=$(SPARE_DIR)/3_place.v EQ_DIR=build/eq-spare
 
-# The level's own stages, between the frozen ones.
+# The level's own stages, between the frozen ones; a level built like this
+# one expands them in its own folder.
+spare_stages = $(eval $(call layout_stage,2_3_spares,spare/spares.tcl,$(LAYOUT_DIR)/2_2_scan_stitch.odb)) \
+  $(eval $(call layout_stage,4_2_free_loads,spare/free_loads.tcl,$(LAYOUT_DIR)/4_1_cts.odb $(LAYOUT_DIR)/2_3_spares.odb)) \
+  $(eval $(call layout_stage,5_1_decap,spare/decap.tcl,$(LAYOUT_DIR)/5_1_groute.odb))
 ifeq ($(LAYOUT_DIR),$(SPARE_DIR))
-$(eval $(call layout_stage,2_3_spares,spare/spares.tcl,$(LAYOUT_DIR)/2_2_scan_stitch.odb))
-$(eval $(call layout_stage,4_2_free_loads,spare/free_loads.tcl,$(LAYOUT_DIR)/4_1_cts.odb $(LAYOUT_DIR)/2_3_spares.odb))
-$(eval $(call layout_stage,5_1_decap,spare/decap.tcl,$(LAYOUT_DIR)/5_1_groute.odb))
+$(spare_stages)
 endif
 
 .PHONY: spare-place spare-groute spare-route spare spare-place-check spare-eq spare-signoff-early
