@@ -67,9 +67,10 @@ dict for {island boxes} $islands {
 # NETS BY KIND
 # Clock nets from each clock port through buffers, inverters and clock gates;
 # a net is gated once a clock gate lies on its way. Registers are the flops
-# reached. A reset net leads back through repeaters to the flop or port that
-# drives the clears of one clock's registers; scan_en nets lead back to the
-# port.
+# reached. A reset net leads back through repeaters to the flop that drives
+# the clears of one clock's registers; a net that leads back to a reset pin
+# clears only the synchronizer of that pin, and is no synchronized reset.
+# scan_en nets lead back to the port.
 set nets_of {}               ;# kind -> its nets
 set registers {}             ;# clock -> register centres
 set clock_of_register {}
@@ -146,7 +147,7 @@ foreach net [$block getNets] {
         }
       }
     }
-    if {[dict exists $clock_of_root $root]} {
+    if {[dict exists $clock_of_root $root] && [$block findBTerm $root] eq "NULL"} {
       dict lappend nets_of rst:[dict get $clock_of_root $root] $net
     }
   }
@@ -163,10 +164,13 @@ while {[llength $pending] > 0} {
 }
 
 # Nearest pin of a net of the kind to a point, and the net: with room (fewer
-# than the fanout limit) or with room for one more (below it by two).
+# than the fanout limit) or with room for one more (below it by two). A tap's
+# parent is no clock leaf that already carries a tap, since each tap's wire
+# slows its leaf.
 set fanout_limit 8
+set tapped {}
 proc nearest {kind x y spare_loads} {
-  global nets_of fanout_limit
+  global nets_of fanout_limit tapped
   set best ""
   set best_distance 0
   if {![dict exists $nets_of $kind]} {
@@ -175,6 +179,9 @@ proc nearest {kind x y spare_loads} {
   foreach net [dict get $nets_of $kind] {
     # The clock trunks are kept as built, and a leaf of them is no trunk.
     if {[$net isDoNotTouch] || [llength [loads_of $net]] > $fanout_limit - 1 - $spare_loads} {
+      continue
+    }
+    if {$spare_loads > 0 && [string match clk:* $kind] && [dict exists $tapped [$net getName]]} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -224,6 +231,18 @@ dict for {island box} $island_boxes {
       $inst setLocation $x1 $y0
       $inst setPlacementStatus PLACED
       [$inst findITerm A] connect $parent
+      dict set tapped [$parent getName] 1
+      # A clock leaf driven by a smaller buffer than free_load_clock_driver
+      # takes that buffer, so that the tap's wire does not slow the leaf.
+      if {[string match clk:* $kind] && [info exists free_load_clock_driver] && $free_load_clock_driver ne ""} {
+        set driver [[driver_of $parent] getInst]
+        set drive [regexp -inline {_(\d+)$} [[$driver getMaster] getName]]
+        set wanted [regexp -inline {_(\d+)$} $free_load_clock_driver]
+        if {[regexp {^sg13g2_buf_} [[$driver getMaster] getName]] && [lindex $drive 1] < [lindex $wanted 1]} {
+          $driver swapMaster [$db findMaster $free_load_clock_driver]
+          puts "$island $kind: [$driver getName] resized to $free_load_clock_driver"
+        }
+      }
       set out [odb::dbNet_create $block ${name}_net]
       if {[string match clk:* $kind]} {
         $out setSigType CLOCK
