@@ -7,7 +7,8 @@ set fanout_limit 8
 set decap_goal 50.0                    ;# percent of the free row area, whole block
 set decap_window_goal 25.0             ;# percent, in every window that has free area
 set window_size 200.0                  ;# um
-set logic_area_goal 768780.0           ;# um2
+# um2; a level with another area goal gives it in LOGIC_AREA_GOAL
+set logic_area_goal [expr {[info exists ::env(LOGIC_AREA_GOAL)] && $::env(LOGIC_AREA_GOAL) ne "" ? $::env(LOGIC_AREA_GOAL) : 768780.0}]
 set island_content {sdfrbp 2 mux2 2 nand2 2 nor2 2 and2 2 or2 2 inv 2 buf 2 antennanp 4}
 set logic_kinds {sdfrbp mux2 nand2 nor2 and2 or2 inv buf}
 set tie_kinds {tielo tiehi}

@@ -7,17 +7,23 @@ SPARE_SIGNOFF_DIR ?= build/signoff-spare
 SPARE_CHECKS_DIR := build/checks-spare
 SPARE_CASES_DIR := build/cases-spare
 SPARE_LIST_FILE := $(SPARE_DIR)/spares.tsv
-SPARE_CHECKS = $(SPARE_MAKE) CHECKS_DIR=$(SPARE_CHECKS_DIR) CHECK_LIB_DIR=$(KIT_UPDATE_DIR)/lib CHECK_UTILIZATION=$(KIT2_UTILIZATION) \
+SPARE_CHECKS = $(SPARE_MAKE) CHECKS_DIR=$(SPARE_CHECKS_DIR) CHECK_LIB_DIR=$(KIT_UPDATE_DIR)/lib CHECK_UTILIZATION=$(SPARE_UTILIZATION) \
   SPARE_LIST=$(SPARE_LIST_FILE)
 SPARE_SHARED_STEPS := spare-own-floorplan spare-own-utilization spare-own-scan spare-own-reset spare-own-hold \
   spare-own-clocks-slow spare-own-clocks-fast spare-own-topmetal2
 SPARE_LEVEL_STEPS := spare-own-spares spare-own-free-loads spare-own-decap spare-own-logic-area
 SPARE_OWN_STEPS := spare-own-banned spare-own-frozen $(SPARE_SHARED_STEPS) spare-own-clock-relation spare-own-eq $(SPARE_LEVEL_STEPS)
 
+# A level built like this one runs these checks with its own folders, make
+# and bounds in place of these.
+SPARE_SETTINGS ?= spare/settings.tcl
+SPARE_UTILIZATION ?= $(KIT2_UTILIZATION)
+SPARE_LOGIC_AREA_GOAL ?= 768780
+
 # $(1) database, $(2) spare list, $(3) part of the check
-spare_check_run = CHECK_DB=$(1) SPARE_LIST=$(2) CHECK_PART=$(3) $(PNR_RUN) checks/spare_check.tcl
+spare_check_run = CHECK_DB=$(1) SPARE_LIST=$(2) CHECK_PART=$(3) LOGIC_AREA_GOAL=$(SPARE_LOGIC_AREA_GOAL) $(PNR_RUN) checks/spare_check.tcl
 # $(1) placed DEF, $(2) spare list
-spare_floorplan_run = LAYOUT_DIR=$(SPARE_DIR) LEVEL_SETTINGS=spare/settings.tcl CHECK_UTILIZATION=$(KIT2_UTILIZATION) \
+spare_floorplan_run = LAYOUT_DIR=$(SPARE_DIR) LEVEL_SETTINGS=$(SPARE_SETTINGS) CHECK_UTILIZATION=$(SPARE_UTILIZATION) \
   CHECK_PLACED_DEF=$(1) SPARE_LIST=$(2) $(CHECKS_OPENROAD) checks/floorplan_check.tcl
 
 .PHONY: spare-own spare-own-faults spare-floorplan-check $(SPARE_OWN_STEPS)
