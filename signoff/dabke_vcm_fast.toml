@@ -121,9 +121,11 @@ reason = "read data is held while the synchronized acknowledge is high"
 
 # GOALS OF THE GRADE
 # Setup and hold are met at every corner and mode, with nothing above zero
-# asked. Power is at most 3% above the spare level's layout measured with the
-# workload at the grade's period (the baseline run). The logic's own cell
-# area, without spares, decap and fill, is judged by the level's own check.
+# asked. Power is at most 3% above the spare level's routed layout measured by
+# sign-off's power check with the workload at the grade's period (46.651 mW in
+# run R31, make fast-power-baseline), so 48.050 mW. The logic's own cell area,
+# without spares, decap and fill, is judged by the level's own check against
+# 784,780 um2.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.0
@@ -131,3 +133,7 @@ min = 0.0
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0
+
+[[goal]]
+figure = "power_mw"
+max = 48.050
