@@ -1,9 +1,10 @@
 # HAND-OFF VIEWS
-# Four sets: the frozen release from the frozen layout and the installed kit,
+# Five sets: the frozen release from the frozen layout and the installed kit,
 # the ECO from the ECO layout and the updated kit, the re-implementation from
-# its own layout and the updated kit, and the spare level from its layout and
-# the updated kit, with its spare-cell list. The later sets are built by make
-# views once their databases exist; make views-frozen leaves them out.
+# its own layout and the updated kit, the spare level from its layout and the
+# updated kit, with its spare-cell list, and the 143.75 MHz grade likewise at
+# its own period. The later sets are built by make views once their databases
+# exist; make views-frozen leaves them out.
 VIEWS_DIR := build/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift
@@ -12,10 +13,11 @@ ECO_DIR ?= build/eco
 KIT_UPDATE_DIR ?= build/kit_update
 KIT2_DIR ?= build/kit2
 SPARE_DIR ?= build/spare
+FAST_DIR ?= build/fast
 VIEW_SETS ?= $(TOP) $(if $(wildcard $(ECO_DIR)/6_final.odb),$(TOP)_eco) $(if $(wildcard $(KIT2_DIR)/6_final.odb),$(TOP)_kit2) \
-  $(if $(wildcard $(SPARE_DIR)/6_final.odb),$(TOP)_spare)
+  $(if $(wildcard $(SPARE_DIR)/6_final.odb),$(TOP)_spare) $(if $(wildcard $(FAST_DIR)/6_final.odb),$(TOP)_fast)
 
-.PHONY: views views-frozen views-eco views-kit2 views-spare views-qa views-qa-frozen views-qa-eco views-qa-kit2 views-qa-spare \
+.PHONY: views views-frozen views-eco views-kit2 views-spare views-fast views-qa views-qa-frozen views-qa-eco views-qa-kit2 views-qa-spare views-qa-fast \
   views-qa-cases views-qa-spare-cases views-ports
 
 # Sign-off scales all capacitance by corner, on top of whichever rules it is given.
@@ -50,11 +52,29 @@ view_rules_$(TOP)_spare := $(KIT_UPDATE_DIR)/rcx/IHP_rcx_patterns.rules
 view_config_$(TOP)_spare := signoff/$(TOP)_spare.toml
 view_spares_$(TOP)_spare := $(SPARE_DIR)/spares.tsv
 
-# The spare set keeps its logs, rules and QA in a folder of its own, so that
-# building it leaves the folders of the released sets as they were released.
+# The grade's set: its layout at 143.75 MHz, its constraints, which set the
+# grade's period, uncertainty and crossing bound first (view_grade), and the
+# grade's sign-off configuration and design description.
+view_layout_$(TOP)_fast := $(FAST_DIR)/6_final
+view_cells_$(TOP)_fast := $(KIT_UPDATE_DIR)/lib
+view_rules_$(TOP)_fast := $(KIT_UPDATE_DIR)/rcx/IHP_rcx_patterns.rules
+view_config_$(TOP)_fast := signoff/$(TOP)_fast.toml
+view_spares_$(TOP)_fast := $(FAST_DIR)/spares.tsv
+view_grade_$(TOP)_fast := constraints/fast_grade.sdc
+view_mode_prefix_$(TOP)_fast := fast_
+view_design_$(TOP)_fast := build/fast_design/design.json
+
+# The spare set and the grade's set keep their logs, rules and QA in folders
+# of their own, so that building them leaves the folders of the released sets
+# as they were released.
 VIEWS_SPARE_WORK := build/viewsqa-spare
+VIEWS_FAST_WORK := build/viewsqa-fast
 view_work_$(TOP)_spare := $(VIEWS_SPARE_WORK)
+view_work_$(TOP)_fast := $(VIEWS_FAST_WORK)
 view_work = $(or $(view_work_$(1)),$(VIEWS_DIR))
+# $(1) set, $(2) mode: the mode's constraints, and the files that they read in turn
+view_mode_sdc = constraints/$(view_mode_prefix_$(1))$(2).sdc
+view_mode_inputs = $(call view_mode_sdc,$(1),$(2)) $(if $(view_grade_$(1)),$(view_grade_$(1)) constraints/$(2).sdc)
 
 # The layouts write their database, netlist and derived kit beside the file that make follows.
 $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/5_2_droute.odb ;
@@ -73,6 +93,7 @@ views-frozen: $(call view_files,$(TOP))
 views-eco: $(call view_files,$(TOP)_eco)
 views-kit2: $(call view_files,$(TOP)_kit2)
 views-spare: $(call view_files,$(TOP)_spare)
+views-fast: $(call view_files,$(TOP)_fast)
 
 # STEPS
 # As the layout's hashed steps, but with the stamp and log kept apart from the
@@ -92,18 +113,20 @@ $(1): $(2) FORCE
 endef
 
 # Timing models leave out the driving cell, which would count into every arc,
-# and the derates, which the chip applies to the model's arcs itself.
+# and the derates, which the chip applies to the model's arcs itself. A grade's
+# file that sets its period comes first.
 view_model_sdc = $(call view_work,$(1))/model/$(TOP)_func.sdc
 
-# $(1) folder of the sets' logs and rules
+# $(1) folder of the sets' logs and rules, $(2) the grade's file, if any
 define view_model
-$(eval $(call view_step,$(1)/model/$(TOP)_func.sdc,$(FUNC_SDC) flow/views.mk,\
-  sed -n -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' -e 'w $(1)/model/$(TOP)_func.sdc' $(FUNC_SDC),\
+$(eval $(call view_step,$(1)/model/$(TOP)_func.sdc,$(2) $(FUNC_SDC) flow/views.mk,\
+  { $(if $(2),cat $(2);) sed -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' $(FUNC_SDC); } > $(1)/model/$(TOP)_func.sdc,\
   $(1)/logs/model/$(TOP)_func))
 endef
 
 $(eval $(call view_model,$(VIEWS_DIR)))
 $(eval $(call view_model,$(VIEWS_SPARE_WORK)))
+$(eval $(call view_model,$(VIEWS_FAST_WORK),$(view_grade_$(TOP)_fast)))
 
 # $(1) set, $(2) corner
 define view_corner
@@ -126,17 +149,18 @@ endef
 # the period; chosen over all three it reads 0.163 ns above at the typical
 # corner and 0.146 ns at the fast one.
 view_sdc_corners_$(TOP)_spare := $(VIEW_CORNERS)
+view_sdc_corners_$(TOP)_fast := $(VIEW_CORNERS)
 # $(1) set: corner, libraries and parasitics, one after another
 view_sdc_corner_files = $(foreach corner,$(view_sdc_corners_$(1)),$(corner) {$(call view_libs,$(1),$(corner))} $(VIEWS_DIR)/$(1)/$(TOP)_$(corner).spef)
 
 # $(1) set, $(2) mode
 define view_mode
 $(eval $(call view_step,$(VIEWS_DIR)/$(1)/$(TOP)_$(2).sdc,\
-  flow/views_sdc.tcl flow/views.mk constraints/$(2).sdc $(view_layout_$(1)).odb $(call view_libs,$(1),slow_1p08V_125C) $(VIEWS_DIR)/$(1)/$(TOP)_slow_1p08V_125C.spef \
+  flow/views_sdc.tcl flow/views.mk $(call view_mode_inputs,$(1),$(2)) $(view_layout_$(1)).odb $(call view_libs,$(1),slow_1p08V_125C) $(VIEWS_DIR)/$(1)/$(TOP)_slow_1p08V_125C.spef \
   $(foreach corner,$(view_sdc_corners_$(1)),$(VIEWS_DIR)/$(1)/$(TOP)_$(corner).spef),\
   VIEW_DB=$(view_layout_$(1)).odb VIEW_LIBS="$(call view_libs,$(1),slow_1p08V_125C)" VIEW_SPEF=$(VIEWS_DIR)/$(1)/$(TOP)_slow_1p08V_125C.spef \
   VIEW_SDC_CORNERS="$(call view_sdc_corner_files,$(1))" \
-  VIEW_MODE_SDC=constraints/$(2).sdc VIEW_SDC=$(VIEWS_DIR)/$(1)/$(TOP)_$(2).sdc VIEW_THREADS=$(VIEW_THREADS) $(PNR_RUN) flow/views_sdc.tcl,\
+  VIEW_MODE_SDC=$(call view_mode_sdc,$(1),$(2)) VIEW_SDC=$(VIEWS_DIR)/$(1)/$(TOP)_$(2).sdc VIEW_THREADS=$(VIEW_THREADS) $(PNR_RUN) flow/views_sdc.tcl,\
   $(call view_work,$(1))/logs/$(1)/$(TOP)_$(2)_sdc))
 endef
 
@@ -189,6 +213,7 @@ $(eval $(call view_set,$(TOP)))
 $(eval $(call view_set,$(TOP)_eco))
 $(eval $(call view_set,$(TOP)_kit2))
 $(eval $(call view_set,$(TOP)_spare))
+$(eval $(call view_set,$(TOP)_fast))
 
 # VIEWS QA
 # Each set is timed in a plain timer from its own netlist, SPEF, SDC and
@@ -201,6 +226,7 @@ view_slack_$(TOP) := $(VIEWS_QA_DIR)/so-slack
 view_slack_$(TOP)_eco := $(VIEWS_QA_DIR)/so-slack-eco
 view_slack_$(TOP)_kit2 := $(VIEWS_QA_DIR)/so-slack-kit2
 view_slack_$(TOP)_spare := $(VIEWS_SPARE_WORK)/so-slack
+view_slack_$(TOP)_fast := $(VIEWS_FAST_WORK)/so-slack
 view_qa_dir = $(or $(view_work_$(1)),$(VIEWS_QA_DIR))
 
 views-qa: $(foreach set,$(VIEW_SETS),views-qa-$(set))
@@ -208,6 +234,7 @@ views-qa-frozen: views-qa-$(TOP)
 views-qa-eco: views-qa-$(TOP)_eco
 views-qa-kit2: views-qa-$(TOP)_kit2
 views-qa-spare: views-qa-$(TOP)_spare
+views-qa-fast: views-qa-$(TOP)_fast
 views-ports: views-ports-$(TOP)
 
 # A set with spare cells also has its list held against its netlist.
@@ -232,7 +259,8 @@ define view_qa
 # A failing slack check still leaves its figures, which are all that the QA reads.
 $(eval $(call view_step,$(view_slack_$(1))/report.json,\
   $(view_layout_$(1)).def $(foreach corner,$(VIEW_CORNERS),$(view_cells_$(1))/sg13g2_stdcell_$(corner).lib) $(view_rules_$(1)) \
-  $(FUNC_SDC) $(SHIFT_SDC) $(view_config_$(1)) $(basename $(view_config_$(1))).limits.toml design.json,\
+  $(FUNC_SDC) $(SHIFT_SDC) $(foreach mode,$(VIEW_MODES),$(call view_mode_inputs,$(1),$(mode))) \
+  $(view_config_$(1)) $(basename $(view_config_$(1))).limits.toml $(or $(view_design_$(1)),design.json),\
   { signoff run $(view_config_$(1)) -j $(VIEW_THREADS) --only slack --out $(view_slack_$(1)) || test -s $(view_slack_$(1))/report.json; },\
   $(call view_qa_dir,$(1))/logs/so-slack-$(1)))
 
@@ -253,6 +281,7 @@ $(eval $(call view_qa,$(TOP)))
 $(eval $(call view_qa,$(TOP)_eco))
 $(eval $(call view_qa,$(TOP)_kit2))
 $(eval $(call view_qa,$(TOP)_spare))
+$(eval $(call view_qa,$(TOP)_fast))
 
 # A SPEF cut short at a net boundary reads without an error, so the QA must
 # find the nets that it leaves without parasitics.
