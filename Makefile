@@ -61,8 +61,8 @@ signoff-early:
 	signoff run $(CONFIG) -j 4 --early $(PLACED_DEF) --out build/signoff-early
 
 # The whole sign-off builds every level first (the frozen database, the ECO
-# on it, the re-implementation, the spare level and the metal-only trial on
-# that), and the views. The levels' sign-offs then run side by side, at most
+# on it, the re-implementation, the spare level, the metal-only trial on that
+# and the 143.75 MHz grade), and the views. The levels' sign-offs then run side by side, at most
 # SIGNOFF_PARALLEL at once, longest first, each with SIGNOFF_THREADS checks at
 # a time and its log in build/signoff-logs, each followed by the level's own
 # checks; the views' QA comes last. It goes on past a failure, so every
@@ -73,22 +73,25 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_THREADS ?= 3
 SIGNOFF_LOGS := build/signoff-logs
-SIGNOFF_LEVELS := trial spare frozen eco kit2
+SIGNOFF_LEVELS := trial fast spare frozen eco kit2
 signoff_config_frozen := $(CONFIG)
 signoff_config_eco := $(ECO_CONFIG)
 signoff_config_kit2 := $(KIT2_CONFIG)
 signoff_config_spare := $(SPARE_CONFIG)
 signoff_config_trial := $(TRIAL_CONFIG)
+signoff_config_fast := $(FAST_CONFIG)
 signoff_out_frozen := build/signoff-full
 signoff_out_eco := build/signoff-eco
 signoff_out_kit2 := $(KIT2_SIGNOFF_DIR)
 signoff_out_spare := $(SPARE_SIGNOFF_DIR)
 signoff_out_trial := $(TRIAL_SIGNOFF_DIR)
+signoff_out_fast := $(FAST_SIGNOFF_DIR)
 signoff_own_frozen := signoff-own
 signoff_own_eco := eco-own
 signoff_own_kit2 := kit2-own
 signoff_own_spare := spare-own
 signoff_own_trial := trial-own
+signoff_own_fast := fast-own
 
 .PHONY: $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
 $(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
@@ -100,7 +103,7 @@ $(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
 	echo "$*: $$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$*.log || echo 'no verdict'); own checks: $$(tail -n 1 $(SIGNOFF_LOGS)/$*-own.log); $$(( ($$(date +%s) - start) / 60 )) min"; \
 	test $$failed -eq 0
 
-signoff: gds eco kit2 spare trial views
+signoff: gds eco kit2 spare trial fast fast-design views
 	@failed=0; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) || failed=1; \
 	$(MAKE) --no-print-directory views-qa || failed=1; \
@@ -113,21 +116,44 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # CI
-CI_STEPS := signoff-ci $(PLACE_TARGET) place-check eq signoff-early floorplan-check kit-update-cases depth-sim bounds-sim \
-  kit2-place kit2-place-check kit2-eq kit2-signoff-early kit2-floorplan-check \
+# The steps run in lanes side by side, each lane in its own order: the
+# sign-off checks of the sources with the benches, split in two, and the
+# layout flows to placement with their checks, one lane for the frozen
+# design, one for the re-implementation and the spare level, which share a
+# netlist, and one for the grade. The kit update and the grade's RTL copy and
+# design description come first, since the lanes share them. Every step runs,
+# past a failure, and CI fails at the end if any step failed.
+CI_FIRST := kit-update fast-design
+CI_LANES := checks grade-checks frozen kit2 fast
+CI_LANE_checks := signoff-ci depth-sim bounds-sim
+CI_LANE_grade-checks := fast-signoff-ci kit-update-cases fast-depth-sim
+CI_LANE_frozen := $(PLACE_TARGET) place-check eq signoff-early floorplan-check
+CI_LANE_kit2 := kit2-place kit2-place-check kit2-eq kit2-signoff-early kit2-floorplan-check \
   spare-place spare-place-check spare-signoff-early spare-floorplan-check
+CI_LANE_fast := fast-synth fast-place fast-place-check fast-eq fast-signoff-early fast-floorplan-check
+CI_STEPS := $(CI_FIRST) $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
-.PHONY: ci
+# $(1) step: runs it with its log and time, and leaves its verdict in
+# build/ci/STEP.result; a step's own make runs one job at a time.
+ci_step = start=$$(date +%s); \
+  if $(MAKE) --no-print-directory -j 1 $(1) > build/ci/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+  echo "$$verdict $(1) ($$(( $$(date +%s) - start )) s)" | tee build/ci/$(1).result
+
+.PHONY: ci $(addprefix ci-lane-,$(CI_LANES))
+$(addprefix ci-lane-,$(CI_LANES)): ci-lane-%:
+	@$(foreach step,$(CI_LANE_$*),$(call ci_step,$(step));)
+
 ci:
+	@rm -rf build/ci
 	@mkdir -p build/ci
-	@passed=0; failed=0; \
+	@ci_start=$$(date +%s); \
+	$(foreach step,$(CI_FIRST),$(call ci_step,$(step));) \
+	$(MAKE) --no-print-directory -j $(words $(CI_LANES)) $(addprefix ci-lane-,$(CI_LANES)); \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
-	    echo "PASS $$step"; passed=$$((passed + 1)); \
-	  else \
-	    tail -n 30 build/ci/$$step.log; echo "FAIL $$step (build/ci/$$step.log)"; failed=$$((failed + 1)); \
-	  fi; \
+	  if grep -q '^PASS ' build/ci/$$step.result 2>/dev/null; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step"; tail -n 30 build/ci/$$step.log 2>/dev/null; \
+	    echo "FAIL $$step (build/ci/$$step.log)"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed, $$(( $$(date +%s) - ci_start )) s"; \
 	test $$failed -eq 0
