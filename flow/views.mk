@@ -114,13 +114,13 @@ endef
 
 # Timing models leave out the driving cell, which would count into every arc,
 # and the derates, which the chip applies to the model's arcs itself. A grade's
-# file that sets its period comes first.
+# file that sets its period comes first, through the same filter.
 view_model_sdc = $(call view_work,$(1))/model/$(TOP)_func.sdc
 
 # $(1) folder of the sets' logs and rules, $(2) the grade's file, if any
 define view_model
 $(eval $(call view_step,$(1)/model/$(TOP)_func.sdc,$(2) $(FUNC_SDC) flow/views.mk,\
-  { $(if $(2),cat $(2);) sed -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' $(FUNC_SDC); } > $(1)/model/$(TOP)_func.sdc,\
+  sed -n -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' -e 'w $(1)/model/$(TOP)_func.sdc' $(2) $(FUNC_SDC),\
   $(1)/logs/model/$(TOP)_func))
 endef
 
