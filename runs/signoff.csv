@@ -33,6 +33,23 @@ dabke_vcm_eco,setup_slack_ns,0.22317
 dabke_vcm_eco,synth_cells,37627
 dabke_vcm_eco,timed_endpoints,38201
 dabke_vcm_eco,wire_length_um,3.15627e+06
+dabke_vcm_fast,bench_cycles,23040
+dabke_vcm_fast,bench_line_rate_pct,100
+dabke_vcm_fast,bench_steady_from_ns,16611.6
+dabke_vcm_fast,bench_steady_to_ns,166194
+dabke_vcm_fast,cell_area_um2,757991
+dabke_vcm_fast,core_area_um2,3.99313e+06
+dabke_vcm_fast,die_area_um2,4.105e+06
+dabke_vcm_fast,excepted_endpoints,10818
+dabke_vcm_fast,exceptions,27
+dabke_vcm_fast,hold_slack_ns,0.045117
+dabke_vcm_fast,max_delays_ns,6.6
+dabke_vcm_fast,period_ns,6.956
+dabke_vcm_fast,power_mw,46.5907
+dabke_vcm_fast,setup_slack_ns,0.223189
+dabke_vcm_fast,synth_cells,29599
+dabke_vcm_fast,timed_endpoints,38218
+dabke_vcm_fast,wire_length_um,3.04949e+06
 dabke_vcm_kit2,bench_cycles,23040
 dabke_vcm_kit2,bench_line_rate_pct,100
 dabke_vcm_kit2,bench_steady_from_ns,19489.2
