@@ -301,6 +301,21 @@ Metal-only trial
 
 ``dabke_vcm_metal_trial`` makes one such fix by script on the routed spare database. It rebuilds one clock-gated bit of the register bank, with its write decode and hold mux, from one island's spare cells, and signs off with the spare database as its frozen base. It is a test of the spare layout, not a hand-off database, and has no view set. In run R27 it rebuilt bit 11 of ``FILL_TIMER3`` from the flip-flop, hold mux and AND gate of ``spare_i04``, with the island's free ``clk_core`` leaf, core reset and ``scan_en`` nets, and gave SIGNOFF PASS with no cell added, removed or moved and only the 13 touched nets rerouted. Its worst hold path, +0.022 ns, is the scan hop from the new flip-flop on the ungated leaf to its successor behind the clock gate, so a fix that puts a bit on an ungated leaf should check the hold of its scan output and may take a spare buffer there.
 
+The 143.75 MHz grade's set
+--------------------------
+
+``build/views/dabke_vcm_fast/`` is the spare set's drop-in for a chip that runs ``clk_core`` at 143.75 MHz (6.956 ns). It has the same cell name, outline, macros, pins, pin order and supply straps, the updated kit's Liberty and extraction rules, 832 spare cells in 32 islands with their spare list, free loads near every island and decap in the rows. Its netlist comes from the grade's own synthesis at 6.956 ns with its one RTL change (the specification, "143.75 MHz speed grade"), so placement, clock trees, routing, parasitics, timing models and SDC reference registers are new. Its figures are from the grade's whole sign-off run R34 and the views QA's slack run of the same layout.
+
+What the chip changes to use it:
+
+- ``clk_core`` runs at 6.956 ns, with 0.209 ns of setup uncertainty, and every crossing between the block's clocks is bounded to 6.6 ns inside the block. ``clk_ingress`` stays at 10 ns and ``clk_reg`` at 40 ns, so the end FIFO's clock relation holds with 3.0 ns between the two periods against ``S + w`` = 0.245 ns.
+- The port budgets in ns are the block's, so at the faster clock the block keeps less of each core cycle for itself. At the slow corner sign-off leaves +0.356 ns of setup at ``clcw_data`` (against +1.908 ns in the spare level), +2.169 ns at ``tx_pull`` and +2.344 ns at ``tx_data``. The ingress and register ports keep their slack.
+- ``srcK_ready`` is an AND of the ingress ready register and the buffer's flush-handshake state, not a register output: it falls in the ingress cycle in which a flush is seen. Its setup slack at the slow corner is +4.010 ns against the 4.0 ns budget.
+- Power is {POWER} mW on the workload at the typical corner, against 38.95 mW in the spare set, and the static IR drop {IR}.
+- The models carry no OCV. At the slow corner the model's core and ingress inputs are 0.25 to 0.31 ns optimistic for setup and 0.33 to 0.39 ns for hold against sign-off (``make views-ports-dabke_vcm_fast``), which is sign-off's 5% OCV on the block's clock latency of about 2.8 to 3.0 ns. At ``clcw_data`` that is 0.314 ns, nearly all of the 0.356 ns left inside the block. So at the faster clock the chip must apply its own OCV to the block's clock latency at ``clcw_data`` and ``clcw_valid``, and not only to the model's arcs, or give those inputs that much of the 4.6 ns budget back. ``tx_pull`` and the ingress inputs keep over 2 ns.
+
+The set's QA (``make views-qa-fast``) passed all 54 figures, each within 2% of the period of sign-off's (0.139 ns for ``clk_core``). The largest differences are -0.127 ns for the setup slack of ``clk_ingress`` in ``func`` at the slow corner (views pessimistic) and -0.064 ns for ``clk_core`` there (+0.159 ns in the views against +0.223 ns in sign-off, on the end-FIFO walker). At the typical and fast corners the worst ``clk_core`` setup path is the ``clcw_data`` input path, as in the spare set, and there the views are +0.029 and +0.026 ns optimistic (+1.107 against +1.078 ns, +1.522 against +1.496 ns), against 0.163 ns in the spare set at the typical corner. Like the spare set's, the grade's SDC takes each port budget's reference register over all three corners. At the typical corner both sets' ``clk_core`` reference registers lie within 5 ps of sign-off's mean latency (``u_vc1.units[5]`` +0.002 ns in the spare set, ``u_seg.centre_prev[41]`` -0.005 ns in the grade's), so the reference register does not explain the spare set's 0.163 ns, and why the grade's set comes so much closer was not worked out. The QA judges each corner alone, and the grade's set is within its bound at all three, by 0.075 ns or more for ``clk_core``. The QA times the set's netlist with its SPEF and SDC, not the Liberty model, so the model's missing OCV above does not show in it; ``make views-ports-dabke_vcm_fast`` measures that. The spare list was held against the netlist in every case.
+
 Clocks and resets
 -----------------
 

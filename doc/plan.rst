@@ -719,3 +719,96 @@ Metal-only trial
 ``dabke_vcm_metal_trial`` is a scripted metal-only change on the routed ``dabke_vcm_spare`` database that keeps the function. One clock-gated register bit of the register bank is rebuilt, with its write decode and hold mux, from one island's spare cells. The new bit takes the old bit's place on its scan chain, its clock from a free ungated leaf load, and its reset and ``scan_en`` from the free loads. The cells that it replaces are left unconnected.
 
 The trial's ``[frozen]`` table starts from the ``dabke_vcm_spare`` database and keeps the base layers (the same cells in the same places, fill included), the ports, pins, pin order and outline. The equivalence check compares it with the same synthesized netlist. The level is a test of the spare layout and hands off no database. Its SIGNOFF PASS, with routing, antenna, DRC, LVS and timing clean, is what shows that a fix can be taken in metal only.
+
+143.75 MHz speed grade
+----------------------
+
+The next terminal takes 9.2 Gb/s, 64 bits a cycle, so its chip runs the block's core at 143.75 MHz. Release 1.3 adds that grade as a sixth level, ``dabke_vcm_fast``, on the updated kit. It is built like ``dabke_vcm_spare`` (the frozen floorplan, the spare islands, the free loads and the decap) and is a drop-in for the spare level's views on a chip that runs the core clock faster: same outline, macros, pins, pin order and grid. The other clocks, the shift mode, every port budget in ns, the outline and the line-rate goal are the block's. The router, the terminal and the return-link decoder stay the same parts, so the external delays do not shrink with the period.
+
+Period and uncertainty
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_core`` runs at 6.956 ns in ``func``, with a setup uncertainty of 0.209 ns (3% of the period) and the block's hold uncertainty of 0.05 ns. The grade's constraints (``constraints/fast_grade.sdc``) set the period, the uncertainty and the crossing bound, and then read the block's functional or shift constraints (``constraints/fast_func.sdc``, ``constraints/fast_shift.sdc``), which take these three from variables with the block's values as defaults. The five earlier levels read the block's files alone and rebuild to the same DEFs.
+
+Against the spare level, every core path loses 1.421 ns (1.465 ns of period less 0.044 ns of uncertainty). Timed at the new period, the spare level's routed layout (R26) has setup -0.029 ns at the slow corner on two end-FIFO head registers, in ``u_vc2`` and ``u_vc1``, and every other endpoint met (R30, ``make fast-retime-spare``, table in the grade's record).
+
+SRAM cycle rule and the clock lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both macros read in one cycle. Their slow-corner read access is 6.56 to 6.86 ns for the two-port 512x32 macro and 6.42 to 6.73 ns for the single-port 512x64 macro over the clock slews and loads of their Liberty tables. 143.75 MHz is the fastest common rate whose cycle, less its setup uncertainty (6.747 ns), exceeds the access at the clock slews and loads of this layout; at 150 MHz (6.467 ns after uncertainty) the cycle is shorter than the access at any load. The macros' Liberty sets no minimum period, so sign-off does not see this rule, and the grade's own checks hold it: each read port's access from its clock pin to its data outputs, at the slow corner, at the clock slew and output loads of the layout and with no derate, is at most the period less the setup uncertainty (``checks/sram_cycle.tcl``). The rule takes no derate because it is the macro's own. With sign-off's 5% late derate the two-port macro's fastest access is 6.883 ns, above the 6.747 ns left in the cycle, so the read path itself closes only through the clock lead; it is sign-off's, and the lead's derivation below gives its figure.
+
+The SRAM clock pins hang on the trunk, so the macros are clocked ahead of the registers. At the new period the lead is derived again from the grade's layout (R34):
+
+.. list-table:: SRAM timing of the grade, R34
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - read access, no derate (cycle rule), slowest port
+     - 6.606 ns at ``u_vc1.u_ram_hi`` port B, 0.141 ns inside 6.747 ns; the store macros 6.472 ns
+     - not judged
+   * - clock at the macro pins, no derate
+     - 1.81 to 2.05 ns
+     -
+   * - mean ``clk_core`` register latency (sign-off, midway between early and late)
+     - 2.955 ns
+     - 1.180 ns
+   * - lead, register latency less macro clock
+     - 0.91 to 1.15 ns
+     -
+   * - read path, macro to capture register, setup (with OCV)
+     - +0.296 ns (``u_vc1.u_ram_hi`` to ``u_vc1.capture[42]``)
+     - +4.423 ns
+   * - read path, hold
+     - +5.122 ns
+     - +1.791 ns
+   * - macro address and data inputs, setup
+     - +1.891 ns (``u_rtx.u_store_ram0`` ``A_DIN[59]``)
+     - +4.830 ns
+   * - macro address and data inputs, hold
+     - +0.284 ns
+     - +0.084 ns (``u_vc0.u_ram_hi`` ``A_DIN[14]``, written from ``clk_ingress``)
+
+The read path needs a lead of at least the derated access plus the capture register's setup time less the cycle: 6.606 x 1.05 + about 0.3 - 6.747, about 0.49 ns. The layout gives 0.9 to 1.1 ns, of which OCV on the two clock paths takes about 0.2 ns, and the read path keeps +0.296 ns. The register-to-macro paths lose the lead and keep +1.9 ns, since the address and data registers sit beside the macro pins. The macros' hold on address and data is met without hold buffers at both corners.
+
+Crossing bound
+~~~~~~~~~~~~~~
+
+Every crossing bound that the block's constraints set to 8 ns is 6.6 ns in the grade, 5% under the core period as 8 ns is under 8.421 ns, so that the bits of a Gray pointer still land within one core cycle. The bound is the longest ``set_max_delay`` in either mode, so the shift mode's bounds on the reset pins and the crossings drop to 6.6 ns as well, and so does the functional bound on the scan outputs. In R34 the worst shift-mode recovery check on a reset pin has +1.150 ns (``rst_core_n`` to ``u_vc2.words[0]``), an arrival near 5.4 ns against 6.6 ns, the worst shift-mode crossing +1.002 ns (``u_reg_port.addr_xs`` to ``u_regs.rdata_xs``) and the scan outputs +5.287 ns in ``func``.
+
+End-FIFO relation at the new ratio
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The relation ``T_ingress - T_core > S + w`` (see "Clock relation of the end FIFO") holds with more room: ``T_ingress - T_core`` = 10.000 - 6.956 = 3.044 ns, and ``S + w`` = 0.245 ns in the grade's layout (``S`` 0.134 ns, ``w`` 0.111 ns, R34 timing, the grade's own clock-relation check), which leaves 2.8 ns for the period jitter of both clocks. The bound of 0.6 ns on ``S + w`` stays. ``make fast-depth-sim`` runs the clock-relation checker at the grade's core period with ``clk_ingress`` at 10.0, 9.05 and 8.5 ns.
+
+The walker and the RTL change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The end-FIFO head walker (about 40 cells from the VC's start to the head index) limits setup in every earlier level and failed by 0.029 ns in the re-timed spare layout. Synthesized and repaired at the new period, the grade's layout met setup with the walker as it is: +0.174 ns at global route in the flow's own timing (R32), and +0.223 ns in sign-off (R34), where the walker is again the worst path, from ``u_vc3``'s head register back to itself. The walk over two cycles was not needed, and the segmenter's offset loop stays one cycle, so the line rate is the block's: 100% with 256-byte packets at ``END_FIFO_DEPTH`` 48, 32 and 16 with the core at 6.956 ns (the sign-off bench's workload and ``make fast-depth-sim``).
+
+One RTL change was needed for the function, not for timing. At 6.956 ns the locked bench's ``reset_core`` run failed: after a core reset asserted, ``srcK_ready`` was still high at the fifth core edge (R32). A core reset sets the buffer's flush at once, the flush reaches the ingress side through a two-stage synchronizer, and ``srcK_ready`` was registered after that, so it fell at the third ingress edge, up to 30 ns after the reset. That is within four core cycles at 8.421 ns (33.7 ns) but not at 6.956 ns (27.8 ns). In the grade, ``srcK_ready`` is the registered readiness gated by the flush handshake's run state (``fast/rtl.patch``), so it falls right after the second ingress edge, at most 20 ns after the reset. The ready register and every other register keep their next-state functions, but the port's function changes, so the change is not proved equal to the released RTL: the locked bench, coverage and mutants run on the patched RTL at the grade's period in CI (``make fast-signoff-ci``) and in the grade's sign-off. ``srcK_ready`` is then no longer straight from a register: it is the ready register ANDed with the run state, which two registers of the buffer's ingress side give (``ingress_side_run`` and the flush synchronizer's last stage). All three are ``clk_ingress`` registers within 0.07 ns of that clock's mean latency at the slow corner (R34). The earlier levels keep ``rtl/`` as released, and make applies the patch to a copy in ``build/fast_rtl``.
+
+Goals of the grade
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - ``power_mw``
+     - at most 48.050 mW
+     - the spare level's routed layout measured by sign-off's power check with the workload at 6.956 ns (46.651 mW, R31), plus 3% for the cells that a tighter synthesis adds. Scaling the spare level's power with the core clock (48.18 mW) would count the ``clk_ingress`` and ``clk_reg`` trees, the ingress logic and the leakage, which do not follow it.
+   * - standard-cell area of the logic
+     - at most 784,780 um2
+     - 5% over the spare level's 747,409 um2, which keeps the starting utilization near 54%; measured by the level's own check without spares, taps, decap and fill
+   * - ``setup_slack_ns``, ``hold_slack_ns``
+     - at least 0 at every corner and mode
+     - the grade asks for nothing above zero
+   * - SRAM cycle rule
+     - access at most 6.747 ns at the slow corner, no derate
+     - the macros' one-cycle read (above)
+
+The synthesis of the grade aims 0.35 ns below the period, on top of its uncertainty (``constraints/fast_synthesis.sdc``), with the re-implementation's power weight. The static IR drop was 0.19% in the spare level; at about 1.2 times the current it comes to about 0.23%, well within 3%, on the frozen grid.
