@@ -306,3 +306,63 @@ One row per run that decided something. Timing is setup at the slow corner (1.08
      - 0
      - 34,374, 47,804, 39,377, 40,544 and 40,544 placed
      - 758,209 standard cells with spares (spare level)
+   * - `R30 <r30_fast.rst>`_
+     - ``c2ac1da``
+     - the spare level's R26 layout timed at 6.956 ns (``make fast-retime-spare``): two end-FIFO walker endpoints fail, the rest met
+     - -0.029
+     - -0.041
+     - +0.037
+     - 0
+     - 0
+     - 40,544 placed (R26)
+     - 758,209 standard cells with spares
+   * - `R31 <r30_fast.rst>`_
+     - ``c2ac1da``
+     - power baseline of the grade: the R26 layout with the workload at 6.956 ns (``make fast-power-baseline``): 46.651 mW, goal 48.050 mW
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 40,544 placed (R26)
+     - 758,209
+   * - `R32 <r30_fast.rst>`_
+     - working tree after ``c2ac1da``
+     - the grade's first layout from the released RTL, flow's timing: +0.174 at global route, +0.187 routed; sign-off stopped after the bench's ``reset_core`` failed at 6.956 ns
+     - +0.187 (flow)
+     - 0
+     - +0.059 (flow)
+     - 1 track
+     - 0
+     - 29,372 synthesized
+     - n/a
+   * - `R33 <r30_fast.rst>`_
+     - working tree after ``c2ac1da``, before ``c8f121d``
+     - with the RTL change: bench 17 of 17, ``clocks`` 20 of 22, own checks 15 of 17 (``clk_ingress`` skew 406.5 ps from two taps on a one-drive leaf, a reset tap on a pin's net); stopped in DRC
+     - +0.311 (flow)
+     - 0
+     - +0.062 (flow)
+     - 2 tracks
+     - 0
+     - 29,609 synthesized
+     - n/a
+   * - `R34 <r30_fast.rst>`_
+     - ``8bb2bcd``
+     - whole sign-off of ``dabke_vcm_fast`` with the corrected free loads: SIGNOFF PASS, 30 passed, recorded; own checks 17 of 17; 46.591 mW
+     - +0.223
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 40,917 placed
+     - 757,991 standard cells with spares
+   * - `R35 <r30_fast.rst>`_
+     - ``765dffb``
+     - ``.ci/run`` from a fresh clone, five lanes: 28 of 28 in 742 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
