@@ -1,55 +1,59 @@
 # Dabke-VCM
 
-Dabke-VCM is the USLP virtual-channel multiplexer and transfer-frame generator of a payload data-handling SoC. It takes space packets from four sources on 64-bit valid/ready ports, buffers them by virtual channel in two-port SRAM, and sends fixed 1,024-byte USLP frames to an optical terminal at one 64-bit word per 118.75 MHz core cycle, with go-back-N retransmission on VC 0. The block is closed flat as one level, `dabke_vcm`, on IHP SG13G2 with ten SRAM macros, updated by ECO for the kit update (`dabke_vcm_eco`), and laid out anew on the updated kit as `dabke_vcm_kit2`.
+Dabke-VCM is the USLP virtual-channel multiplexer and transfer-frame generator of a payload data-handling SoC. It takes space packets from four sources on 64-bit valid/ready ports, buffers them by virtual channel in two-port SRAM, and sends fixed 1,024-byte USLP frames to an optical terminal at one 64-bit word per core cycle, with go-back-N retransmission on VC 0. It is closed flat as one level on IHP SG13G2 with ten SRAM macros, and signed off as six levels of the same floorplan: the frozen design at 118.75 MHz, its kit-update ECO, the re-implementation on the updated kit, a layout with spare cells and decap, a metal-only fix on that layout, and a 143.75 MHz speed grade.
 
-![Routed layout of dabke_vcm_spare, with its 32 islands of spare cells highlighted in green](doc/layout_spare.png)
+![Routed layout of dabke_vcm_fast, the 143.75 MHz grade, with its 32 islands of spare cells highlighted in green](doc/layout_fast.png)
 
-The re-implementation's routed layout is `doc/layout_kit2.png`; the spare level's (above, made by `make doc/layout_spare.png` from the layout of R26) is the same floorplan with the spare islands, the free-load taps and decap in the rows.
+The picture is the grade's routed layout (`make doc/layout_fast.png`, layout of R34). The other levels' pictures are `doc/layout_routed.png`, `doc/layout_eco.png`, `doc/layout_kit2.png` and `doc/layout_spare.png`.
 
-**Release 1.0 is commit `6bf3080`.** From a fresh clone of it, `make release` (R17) rebuilt the frozen design and the kit-update ECO on its database, and both gave `SIGNOFF PASS` under the sign-off command's release bars, with nothing open; `make signoff` (R18), from another fresh clone, gave `SIGNOFF PASS` on both again, with DRC including the kit's extra rules. The project's own checks and the views QA passed in both. The frozen design first signed off in the whole run R12 on `212924f`, and the ECO, against the updated kit, in R15 on `b80b4e0`; the rebuilt layouts are byte for byte those of R12 and R15, so the figures below hold for the release. The RTL was frozen at commit `7a129f1`, with one later fix at `5868eb3`, and the die of 4052.16 x 1013.04 um was fixed with it. The ECO changes no RTL.
+## Releases
 
-**Release 1.1 is commit `8e9c46f`.** It adds `dabke_vcm_kit2`: the same RTL synthesized and laid out anew against the updated kit, on the frozen floorplan, as a drop-in for the ECO's views that recovers its cells, area, power and setup. Its whole sign-off run R21 on `6291172`, with the kit's extra DRC rules, gave `SIGNOFF PASS` with every goal of the job met, and its own checks passed 12 of 12. From a fresh clone of `8e9c46f`, `make release` (R23) rebuilt all three levels and gave `SIGNOFF PASS` for `dabke_vcm`, `dabke_vcm_eco` and `dabke_vcm_kit2` under the release bars, with every own check and the views QA of all three sets passing. `make signoff` (R24) from a fresh clone of `1d3c05c` gave `SIGNOFF PASS` on all three again, with DRC including the kit's extra rules. The rebuilt frozen and ECO DEFs are byte for byte those of R12 and R15, so release 1.0 still builds and signs off from main (R22, R23, R24).
+| Release | Commit | Levels | Signed off by |
+|---|---|---|---|
+| 1.0 | `6bf3080` | `dabke_vcm`, `dabke_vcm_eco` | whole runs R12 and R15; `make release` R17, `make signoff` R18 |
+| 1.1 | `8e9c46f` | adds `dabke_vcm_kit2` | whole run R21; `make release` R23, `make signoff` R24 |
+| 1.2 | `dc28793` | adds `dabke_vcm_spare` and `dabke_vcm_metal_trial` | whole runs R26 and R27; `make signoff` R28, `make release` R29 |
+| 1.3 | not released | adds `dabke_vcm_fast` | whole run R34; `make signoff` and `make release` of the six levels not yet run |
 
-**Release 1.2 is commit `dc28793`.** Release 1.2 adds two levels on the updated kit. `dabke_vcm_spare` is the re-implementation's netlist laid out again with 32 islands of spare cells, a free load of each clock, reset and `scan_en` near every island, and decap cells in the rows. `dabke_vcm_metal_trial` rebuilds one clock-gated register bit from one island's spare cells on the routed spare database, in metal and vias only, as a test that the spare layout takes a fix without new base layers. The spare level's whole sign-off R26 on `764c1d4` gave `SIGNOFF PASS` with every goal of its configuration met, and its own checks passed 16 of 16; the trial's R27 gave `SIGNOFF PASS` with no cell added, removed or moved. `make signoff` from a fresh clone of `81ffd4e` (R28, 149 minutes) rebuilt all five levels, each DEF byte for byte that of R12, R15, R21, R26 and R27, and gave `SIGNOFF PASS` on all five with DRC including the kit's extra rules, every own check and the views QA of the four sets. From a fresh clone of `dc28793`, `make release` (R29, 74 minutes) rebuilt all five levels, each DEF again byte for byte that of its signed-off run, and gave `SIGNOFF PASS` for `dabke_vcm`, `dabke_vcm_eco`, `dabke_vcm_kit2`, `dabke_vcm_spare` and `dabke_vcm_metal_trial` under the release bars, with nothing open, every own check and the views QA of the four sets passing. Releases 1.0 and 1.1 still build and sign off from main, with the same DEFs (R28, R29).
-
-Nothing is open: `signoff/pending` is empty. What is known to be weak is listed below.
+Release 1.2 stands. The grade signed off in its whole run R34, but release 1.3 waits for `make signoff` and `make release` of all six levels from a clean checkout. Each release's levels rebuild from main to the DEFs that signed them off. The records in `runs/` give the details of each run. Nothing is open: `signoff/pending` is empty. What is known to be weak is listed below.
 
 ## Targets and results
 
-The frozen release is the layout of the installed kit. The ECO release is that layout after the kit update (banned cells replaced, 12% more capacitance on Metal2 to Metal5), taken by ECO on the frozen database and signed off against the updated kit with the same limits. The re-implementation (release 1.1) is the same RTL synthesized and laid out anew against the updated kit on the frozen floorplan, under the same limits and the goals of its own configuration.
+The frozen release is the layout of the installed kit. The ECO release is that layout after the kit update (banned cells replaced, 12% more capacitance on Metal2 to Metal5), taken by ECO on the frozen database and signed off against the updated kit with the same limits. The re-implementation (release 1.1) is the same RTL synthesized and laid out anew against the updated kit on the frozen floorplan, under the same limits and the goals of its own configuration. The 143.75 MHz grade is judged against its own locked limits: `clk_core` at 6.956 ns with 0.209 ns of setup uncertainty, and every crossing bounded to 6.6 ns; its other targets are the block's.
 
-| Target | Specification | Frozen release | ECO release | Re-implementation (1.1) | Spare level (1.2) |
-|---|---|---|---|---|---|
-| Core clock, setup, slow corner (1.08 V, 125 C), `func` | 8.421 ns | +1.134 ns (R12, `212924f`) | +0.223 ns (R15, `b80b4e0`) | +1.216 ns, goal at least +0.223 ns (R21, `6291172`) | +1.392 ns, goal at least +1.0 ns (R26, `764c1d4`) |
-| Setup, slow corner, `shift`, as sign-off reports it (its worst recovery check on a reset pin, which is below setup in this mode) | 40 ns | +2.466 ns (R12, `212924f`) | +2.274 ns (R15, `b80b4e0`) | +2.032 ns (R21, `6291172`) | +1.903 ns (R26, `764c1d4`) |
-| Hold, fast corner, `func` and `shift` | met | +0.033 ns (R12, `212924f`) | +0.038 ns (R15, `b80b4e0`) | +0.047 ns (R21, `6291172`) | +0.037 ns (R26, `764c1d4`) |
-| Port budgets and port-register skew | locked limits | met, port skew 0.085 ns (R12, `212924f`) | met, port skew 0.096 ns (R15, `b80b4e0`) | met, port skew 0.100 ns (R21, `6291172`) | met, port skew 0.089 ns (R26, `764c1d4`) |
-| Crossings bounded | `set_max_delay` of 8 ns at most | 8 ns on every crossing (R12, `212924f`) | 8 ns on every crossing (R15, `b80b4e0`) | 8 ns on every crossing (R21, `6291172`) | 8 ns on every crossing (R26, `764c1d4`) |
-| Static IR drop per rail | 3% | 0.19%, 2.23 mV (R12, `212924f`) | 0.20%, 2.46 mV (R15, `b80b4e0`) | 0.20%, 2.42 mV (R21, `6291172`) | 0.19%, 2.30 mV (R26, `764c1d4`) |
-| Hold buffers | under 10% of cell area | 0.33% (R17, `make signoff-own`) | 0.41% (R17, `make eco-own`) | 0.33% (`make kit2-own` after R21) | 0.52% (`make spare-own` after R26) |
-| Outline | 4:1, 53% starting utilization | 4052.16 x 1013.04 um, 52.99% (R10, `e41b77a`) | unchanged (R15, frozen check) | frozen die, 53.94% starting utilization against its own 54% (R21, `make kit2-own`) | frozen die, 53.94% starting utilization against its own 54% (`make spare-own` after R26) |
-| Macros, pins, power grid | unchanged by the ECO | n/a | unchanged (R15, frozen check and `make eco-own`) | as frozen (R21, frozen check and `make kit2-own`) | as frozen (R26, frozen check and `make spare-own`) |
-| Banned cells | none after the kit update | 7,660 instances, 57 of them delay cells | none (R15, `make eco-own`) | none, never mapped (R21, `make kit2-own`) | none, never mapped (`make spare-own` after R26) |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | met (R12, `make signoff-own`) | met (R15, `make eco-own`) | met (R21, `make kit2-own`) | met (`make spare-own` after R26) |
-| DRC, LVS, antennas | clean | clean, DRC with the extra rules (R12, `212924f`) | clean, DRC with the extra rules (R15, `b80b4e0`) | clean, DRC with the extra rules (R21, `6291172`) | clean, DRC with the extra rules (R26, `764c1d4`) |
-| Line rate, workload with 256-byte packets | 100% | 100% (R12, bench `test=workload`) | 100% (R15, bench `test=workload`) | 100% (R21, bench `test=workload`) | 100% (R26, bench `test=workload`) |
-| Line rate at `END_FIFO_DEPTH` 16 and 32 | 100% | 100% at both (R13, `make depth-sim`, `07a853f`) | same RTL | same RTL | same RTL |
-| Coverage, lines and branches | 90% | 99.5%, 99.2% (R12, `212924f`) | 99.5%, 99.2% (R15, `b80b4e0`) | 99.5%, 99.2% (R21, `6291172`) | 99.5%, 99.2% (R26, `764c1d4`) |
-| Cells | about 30,000 planned, corrected to the count | 24,563 after synthesis (R12, `212924f`) | 37,627 after synthesis and the ECO's swaps, 47,804 placed (R15, `b80b4e0`) | 29,422 after synthesis, goal at most 31,095; 39,377 placed (R21, `6291172`) | 29,422 after synthesis, goal at most 31,095; 40,544 placed, 832 of them spares (R26, `764c1d4`) |
-| ECO cells added, removed, resized | at most 22,663, 7,602, 1,000 | n/a | 21,032, 7,602, 337 (R15, `b80b4e0`) | n/a | n/a |
-| Standard-cell area | none stated, goal of the re-implementation | 727,765 um2 (R12) | 809,798 um2 (R15) | 746,330 um2, goal at most 768,780 um2 (R21, `6291172`) | 758,209 um2 with the spares (R26, `764c1d4`); the logic alone 747,409 um2, goal at most 768,780 um2 (`make spare-own` after R26) |
-| Clock relation of the end FIFO, `S + w` | at most 0.6 ns | 0.541 ns (R18 timing, `make clock-skew`) | 0.590 ns (R18 timing) | 0.456 ns (R21, `make kit2-own`) | 0.503 ns (`make spare-own` after R26) |
-| Power, workload, typical corner | none stated, goal of the re-implementation from 39.498 mW for the R12 layout under the updated rules (R19) | 38.96 mW (R12, `212924f`) | 40.11 mW (R15, `b80b4e0`) | 39.57 mW, goal at most 39.804 mW (R21, `6291172`) | 38.95 mW, goal at most 39.804 mW (R26, `764c1d4`) |
-| Spare cells | at least 1% of placed standard cells; every logic cell within 300 um of an island | none | none | none | 512 logic spares in 32 islands, 1.26%; farthest logic cell 286.9 um (`make spare-own` after R26) |
-| Free loads | within 150 um of every island, a net with fewer than 8 loads of each clock's ungated leaf and reset there, and of `scan_en` | n/a | n/a | n/a | 140 of 140, farthest 119.2 um, 17 tap buffers (`make spare-own` after R26) |
-| Decap | at least 50% of the free row area, and 25% in every 200 x 200 um window | none | none | none | 61.3%, worst window 55.3%, 67,543 cells (`make spare-own` after R26) |
-| Metal-only fix, `dabke_vcm_metal_trial` on the spare level | SIGNOFF PASS with only metal and vias changed | n/a | n/a | n/a | one register bit from `spare_i04`, 13 nets rerouted, no cell added, removed or moved; setup +1.392 ns, hold +0.022 ns, 38.959 mW (R27, `764c1d4` with the trial of `acaef95`; again in R28, `81ffd4e`) |
+| Target | Specification | Frozen release | ECO release | Re-implementation (1.1) | Spare level (1.2) | 143.75 MHz grade (1.3) |
+|---|---|---|---|---|---|---|
+| Core clock, setup, slow corner (1.08 V, 125 C), `func` | 8.421 ns | +1.134 ns (R12, `212924f`) | +0.223 ns (R15, `b80b4e0`) | +1.216 ns, goal at least +0.223 ns (R21, `6291172`) | +1.392 ns, goal at least +1.0 ns (R26, `764c1d4`) | 6.956 ns: +0.223 ns, goal at least 0 (R34, `8bb2bcd`) |
+| Setup, slow corner, `shift`, as sign-off reports it (its worst recovery check on a reset pin, which is below setup in this mode) | 40 ns | +2.466 ns (R12, `212924f`) | +2.274 ns (R15, `b80b4e0`) | +2.032 ns (R21, `6291172`) | +1.903 ns (R26, `764c1d4`) | +1.002 ns (R34, `8bb2bcd`) |
+| Hold, fast corner, `func` and `shift` | met | +0.033 ns (R12, `212924f`) | +0.038 ns (R15, `b80b4e0`) | +0.047 ns (R21, `6291172`) | +0.037 ns (R26, `764c1d4`) | +0.045 ns (R34, `8bb2bcd`) |
+| Port budgets and port-register skew | locked limits | met, port skew 0.085 ns (R12, `212924f`) | met, port skew 0.096 ns (R15, `b80b4e0`) | met, port skew 0.100 ns (R21, `6291172`) | met, port skew 0.089 ns (R26, `764c1d4`) | met, port skew 0.130 ns (R34, `8bb2bcd`) |
+| Crossings bounded | `set_max_delay` of 8 ns at most | 8 ns on every crossing (R12, `212924f`) | 8 ns on every crossing (R15, `b80b4e0`) | 8 ns on every crossing (R21, `6291172`) | 8 ns on every crossing (R26, `764c1d4`) | 6.6 ns on every crossing, the grade's bound (R34, `8bb2bcd`) |
+| Static IR drop per rail | 3% | 0.19%, 2.23 mV (R12, `212924f`) | 0.20%, 2.46 mV (R15, `b80b4e0`) | 0.20%, 2.42 mV (R21, `6291172`) | 0.19%, 2.30 mV (R26, `764c1d4`) | 0.21%, 2.48 mV (R34, `8bb2bcd`) |
+| Hold buffers | under 10% of cell area | 0.33% (R17, `make signoff-own`) | 0.41% (R17, `make eco-own`) | 0.33% (`make kit2-own` after R21) | 0.52% (`make spare-own` after R26) | 0.47% (`make fast-own` after R34) |
+| Outline | 4:1, 53% starting utilization | 4052.16 x 1013.04 um, 52.99% (R10, `e41b77a`) | unchanged (R15, frozen check) | frozen die, 53.94% starting utilization against its own 54% (R21, `make kit2-own`) | frozen die, 53.94% starting utilization against its own 54% (`make spare-own` after R26) | frozen die, 53.96% starting utilization against 54% (`make fast-own` after R34) |
+| Macros, pins, power grid | unchanged by the ECO | n/a | unchanged (R15, frozen check and `make eco-own`) | as frozen (R21, frozen check and `make kit2-own`) | as frozen (R26, frozen check and `make spare-own`) | as frozen (R34, frozen check and `make fast-own`) |
+| Banned cells | none after the kit update | 7,660 instances, 57 of them delay cells | none (R15, `make eco-own`) | none, never mapped (R21, `make kit2-own`) | none, never mapped (`make spare-own` after R26) | none, never mapped (`make fast-own` after R34) |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | met (R12, `make signoff-own`) | met (R15, `make eco-own`) | met (R21, `make kit2-own`) | met (`make spare-own` after R26) | met (`make fast-own` after R34) |
+| DRC, LVS, antennas | clean | clean, DRC with the extra rules (R12, `212924f`) | clean, DRC with the extra rules (R15, `b80b4e0`) | clean, DRC with the extra rules (R21, `6291172`) | clean, DRC with the extra rules (R26, `764c1d4`) | clean, DRC with the extra rules (R34, `8bb2bcd`) |
+| Line rate, workload with 256-byte packets | 100% | 100% (R12, bench `test=workload`) | 100% (R15, bench `test=workload`) | 100% (R21, bench `test=workload`) | 100% (R26, bench `test=workload`) | 100% at 6.956 ns (R34, bench `test=workload`) |
+| Line rate at `END_FIFO_DEPTH` 16 and 32 | 100% | 100% at both (R13, `make depth-sim`, `07a853f`) | same RTL | same RTL | same RTL | 100% at both, at 6.956 ns (`make fast-depth-sim`, R34) |
+| Coverage, lines and branches | 90% | 99.5%, 99.2% (R12, `212924f`) | 99.5%, 99.2% (R15, `b80b4e0`) | 99.5%, 99.2% (R21, `6291172`) | 99.5%, 99.2% (R26, `764c1d4`) | 99.5%, 99.2% on the patched RTL (R34, `8bb2bcd`) |
+| Cells | about 30,000 planned, corrected to the count | 24,563 after synthesis (R12, `212924f`) | 37,627 after synthesis and the ECO's swaps, 47,804 placed (R15, `b80b4e0`) | 29,422 after synthesis, goal at most 31,095; 39,377 placed (R21, `6291172`) | 29,422 after synthesis, goal at most 31,095; 40,544 placed, 832 of them spares (R26, `764c1d4`) | 29,599 after synthesis; 40,917 placed, 832 of them spares (R34, `8bb2bcd`) |
+| ECO cells added, removed, resized | at most 22,663, 7,602, 1,000 | n/a | 21,032, 7,602, 337 (R15, `b80b4e0`) | n/a | n/a | n/a |
+| Standard-cell area | none stated, goal of the re-implementation | 727,765 um2 (R12) | 809,798 um2 (R15) | 746,330 um2, goal at most 768,780 um2 (R21, `6291172`) | 758,209 um2 with the spares (R26, `764c1d4`); the logic alone 747,409 um2, goal at most 768,780 um2 (`make spare-own` after R26) | 757,991 um2 with the spares (R34); the logic alone 747,192 um2, goal at most 784,780 um2 (`make fast-own` after R34) |
+| Clock relation of the end FIFO, `S + w` | at most 0.6 ns | 0.541 ns (R18 timing, `make clock-skew`) | 0.590 ns (R18 timing) | 0.456 ns (R21, `make kit2-own`) | 0.503 ns (`make spare-own` after R26) | 0.245 ns (`make fast-own` after R34) |
+| Power, workload, typical corner | none stated, goal of the re-implementation from 39.498 mW for the R12 layout under the updated rules (R19) | 38.96 mW (R12, `212924f`) | 40.11 mW (R15, `b80b4e0`) | 39.57 mW, goal at most 39.804 mW (R21, `6291172`) | 38.95 mW, goal at most 39.804 mW (R26, `764c1d4`) | 46.59 mW at 6.956 ns, goal at most 48.050 mW, 3% over the spare layout's 46.651 mW at that period (R31) (R34, `8bb2bcd`) |
+| Spare cells | at least 1% of placed standard cells; every logic cell within 300 um of an island | none | none | none | 512 logic spares in 32 islands, 1.26%; farthest logic cell 286.9 um (`make spare-own` after R26) | 512 logic spares in 32 islands, 1.25%; farthest logic cell 287.4 um (`make fast-own` after R34) |
+| Free loads | within 150 um of every island, a net with fewer than 8 loads of each clock's ungated leaf and reset there, and of `scan_en` | n/a | n/a | n/a | 140 of 140, farthest 119.2 um, 17 tap buffers (`make spare-own` after R26) | 144 of 144, farthest 116.9 um, 28 tap buffers (`make fast-own` after R34) |
+| Decap | at least 50% of the free row area, and 25% in every 200 x 200 um window | none | none | none | 61.3%, worst window 55.3%, 67,543 cells (`make spare-own` after R26) | 61.3%, worst window 55.3%, 67,634 cells (`make fast-own` after R34) |
+| Metal-only fix, `dabke_vcm_metal_trial` on the spare level | SIGNOFF PASS with only metal and vias changed | n/a | n/a | n/a | one register bit from `spare_i04`, 13 nets rerouted, no cell added, removed or moved; setup +1.392 ns, hold +0.022 ns, 38.959 mW (R27, `764c1d4` with the trial of `acaef95`; again in R28, `81ffd4e`) | n/a |
+| SRAM cycle rule: each macro's read access, slow corner, no derate | at most the period less the setup uncertainty | n/a at 8.421 ns | n/a at 8.421 ns | n/a at 8.421 ns | 6.626 ns against 8.168 ns (`checks/sram_cycle.tcl` on the R26 layout) | 6.606 ns against 6.747 ns (`make fast-own` after R34) |
 
 The run records in `runs/` give each figure's source and the reports behind it, and `runs/signoff.csv` holds the figures that sign-off compares each run with.
 
 ## Hand-off views
 
-`make views` writes four sets with the same file names: `build/views/dabke_vcm/` for the frozen release (installed kit), `build/views/dabke_vcm_eco/` for the ECO release, `build/views/dabke_vcm_kit2/` for the re-implementation and `build/views/dabke_vcm_spare/` for the spare level (the last three for the kit update, each built once its database exists). The spare set adds the spare-cell list `dabke_vcm_spares.tsv` (instance, cell, island, place, orientation and tied pins). The integration notes give the details and the differences between the sets.
+`make views` writes five sets with the same file names: `build/views/dabke_vcm/` for the frozen release (installed kit), `build/views/dabke_vcm_eco/` for the ECO release, `build/views/dabke_vcm_kit2/` for the re-implementation, `build/views/dabke_vcm_spare/` for the spare level and `build/views/dabke_vcm_fast/` for the 143.75 MHz grade (the last four for the kit update, each built once its database exists). The spare and grade sets add the spare-cell list `dabke_vcm_spares.tsv` (instance, cell, island, place, orientation and tied pins). The integration notes give the details and the differences between the sets.
 
 | View | File | Made from |
 |---|---|---|
@@ -60,9 +64,9 @@ The run records in `runs/` give each figure's source and the reports behind it, 
 | timing model | `dabke_vcm_<corner>.lib` | the final database with that corner's SPEF and Liberty, one corner per session |
 | constraints | `dabke_vcm_func.sdc`, `dabke_vcm_shift.sdc` | each mode's constraints, written back with plain reference pins |
 | pin order | `dabke_vcm_pins.txt` | edge, name, centre and layer of each signal pin |
-| spare cells (spare set only) | `dabke_vcm_spares.tsv` | the layout's spare list, each instance found in the final DEF at its place |
+| spare cells (spare and grade sets only) | `dabke_vcm_spares.tsv` | the layout's spare list, each instance found in the final DEF at its place |
 
-The ECO set differs in its netlist, parasitics and models: it has no banned cell, 47,814 instances against 34,384, +0.223 ns of setup at the slow corner against +1.134 ns, and 40.11 mW against 38.96 mW. Outline, pins, pin order, macros, supply straps and clock trees are the same, so the chip can take either set. The re-implementation's set has the same outline, pins, pin order, macros and supply straps on a new netlist, placement and clock trees, with 39,387 instances, +1.216 ns of setup and 39.57 mW, so the chip can take it in place of the ECO's set on the updated kit. The spare level's set keeps the same outline, pins, pin order, macros and supply straps again, with 832 spare cells in 32 islands, 17 free-load tap buffers and 67,543 decap cells in the rows, +1.392 ns of setup and 38.95 mW (R26), so it is a drop-in for the ECO's and the re-implementation's sets on the updated kit, and a later logic fix can be taken on it in metal only.
+The ECO set differs in its netlist, parasitics and models: it has no banned cell, 47,814 instances against 34,384, +0.223 ns of setup at the slow corner against +1.134 ns, and 40.11 mW against 38.96 mW. Outline, pins, pin order, macros, supply straps and clock trees are the same, so the chip can take either set. The re-implementation's set has the same outline, pins, pin order, macros and supply straps on a new netlist, placement and clock trees, with 39,387 instances, +1.216 ns of setup and 39.57 mW, so the chip can take it in place of the ECO's set on the updated kit. The spare level's set keeps the same outline, pins, pin order, macros and supply straps again, with 832 spare cells in 32 islands, 17 free-load tap buffers and 67,543 decap cells in the rows, +1.392 ns of setup and 38.95 mW (R26), so it is a drop-in for the ECO's and the re-implementation's sets on the updated kit, and a later logic fix can be taken on it in metal only. The grade's set is the spare set's drop-in for a chip that runs `clk_core` at 143.75 MHz: same outline, pins, pin order, macros and supply straps, a new netlist from the grade's synthesis with its one RTL change, +0.223 ns of setup at 6.956 ns, 46.59 mW and 0.21% IR drop (R34). At its faster clock the block keeps only +0.356 ns of setup at `clcw_data`, and the timing models are about 0.3 ns optimistic there for want of OCV, so the chip must apply its own OCV to the block's clock latency at the CLCW inputs (integration notes, "The 143.75 MHz grade's set").
 
 ## Known weaknesses
 
@@ -79,6 +83,13 @@ The ECO set differs in its netlist, parasitics and models: it has no banned cell
 - The spare flip-flops are held in reset with their clock tied low, so a fix must cut their ties before use, and the 300 um reach and free-load distances are measured from island centres to cell centres, not along routes.
 - The decap window check tiles the core on a fixed 200 um grid, so a window that straddles two tiles is not judged as one, and the tiles at the core's edges are smaller.
 - The SRAMs are clocked about 1 ns early from the clock trunks on purpose (see the specification, "Floorplan and clocking").
+- The 143.75 MHz grade has +0.223 ns of setup at the slow corner, on the end-FIFO walker, and its SRAM read path +0.296 ns. Its macros' slowest read access is 6.606 ns without derate, 0.141 ns inside the cycle less its uncertainty; 150 MHz is out of reach of these macros (specification, "143.75 MHz speed grade").
+- The grade's `srcK_ready` is an AND of three ingress registers rather than one register, a change made in its RTL copy only (`fast/rtl.patch`) so that ready falls within four core cycles of a core reset at 6.956 ns. The change alters a port's function, so it is not proved equal to the released RTL; the locked bench, coverage and mutants cover it at the grade's period (in CI and R34). The released levels keep the old port, which meets the bench at 8.421 ns only.
+- At 6.956 ns the `clcw_data` input keeps +0.356 ns of setup inside the block at the slow corner, and the grade's timing models are 0.314 ns optimistic there, since they carry no OCV. The chip must add its own OCV on the block's clock latency at the CLCW inputs (integration notes).
+- The grade's views are within the QA's 2% of the period at every corner, but why its `clcw_data` figure at the typical corner is 0.029 ns optimistic where the spare set's was 0.163 ns was not worked out; both sets' reference registers lie within 5 ps of the mean latency there.
+- The free-load stage took a net that leads back to a reset pin for a synchronized reset and could hang two clock taps on one weak leaf; both showed only in the grade (R33) and were corrected there without changing the spare level's layout. The grade sizes a tapped leaf's driver up; the spare level keeps its layout as released.
+- Sign-off's RTL check on the grade rests 24 of 23,885 compare points (the FECF's CRC registers) on 20,000 random cycles rather than a proof (R34 note).
+- The SRAM cycle check reads the macros' Liberty tables through the timer at the layout's clock slew and output load. It does not model the macros beyond their Liberty.
 - Static IR drop is judged with ideal supplies on the block's TopMetal1 straps.
 - The message model of go-back-N runs at a window of 2 and modulus 4 only, and the retransmit RTL was written alongside the models rather than after them.
 - Two surviving mutants cannot be seen at the ports (run record R11 gives the reasons).
@@ -92,14 +103,15 @@ The ECO set differs in its netlist, parasitics and models: it has no banned cell
 | `rtl/` | SystemVerilog, one module per file; `dabke_vcm.sv` is the top |
 | `tb/` | self-checking testbench, reference model, and the depth and clock-relation simulations |
 | `model/` | Murphi models of the go-back-N protocol (`make model`) |
-| `constraints/` | SDC for the modes `func` and `shift` |
+| `constraints/` | SDC for the modes `func` and `shift`, and the grade's, which set its period, uncertainty and crossing bound and then read the block's |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS and view stages |
 | `eco/` | the kit-update generator and the ECO stages on the frozen database |
 | `kit2/` | the re-implementation on the updated kit: its settings and make targets, which run synthesis and the `flow/` stages in its own folders |
 | `spare/` | the spare level: its settings, the stages that place the spare islands, the free-load taps and the decap, its make targets and own checks |
 | `trial/` | the metal-only trial on the spare level's routed database: the change script, its settings and make targets |
+| `fast/` | the 143.75 MHz grade: its RTL patch, settings, design-description writer, make targets and own checks; it runs the `flow/` and `spare/` stages in its own folders |
 | `checks/` | the project's own checks that the sign-off command does not make |
-| `signoff/` | sign-off configurations of the five levels, locked limits and the open items |
+| `signoff/` | sign-off configurations of the six levels, locked limits and the open items |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table and records, and the recorded sign-off figures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -115,6 +127,6 @@ The project needs the `signoff` command (the sign-off judge), the synthesis, lay
 make ci
 ```
 
-This is the test command. It runs the lock, design, bench, mutant and coverage checks of the sign-off command, the layout flow through placement with its own checks, the equivalence check of the placed netlist against the RTL, the early sign-off run on the placed layout, the floorplan check, the kit-update generator's bad inputs, the bench at `END_FIFO_DEPTH` 16 and 32 and with the read-bounds checker, for the re-implementation its synthesis and flow through placement, placed-design check, equivalence check, early sign-off run and floorplan check, and for the spare level its flow through placement, placed-design check, early sign-off run and floorplan check with the spare list. It took 15 minutes (889 s, 18 of 18 steps passed) on a fresh clone of `81ffd4e` with three levels' sign-offs running beside it, against 14 minutes before the spare level's steps joined it.
+This is the test command. It runs, in five lanes side by side: the lock, design, bench, mutant and coverage checks of the sign-off command for the block and, on its patched RTL at 6.956 ns, for the grade; the bench at `END_FIFO_DEPTH` 16 and 32 with the clock-relation runs, at both core periods, and with the read-bounds checker; the kit-update generator's bad inputs; and for the frozen design, the re-implementation, the spare level and the grade, the flow through placement with the placed-design check, the equivalence check of the placed netlist (not for the spare level, whose netlist is the re-implementation's), the early sign-off run on the placed layout and the floorplan check. The kit update and the grade's RTL copy come first. It took 12 minutes (742 s, 28 of 28 steps passed) on a fresh clone of `765dffb` with the grade's whole sign-off running beside it (R35), against 15 minutes for 18 steps one after another before.
 
-`make signoff` rebuilds every level from the RTL: the frozen design to GDS, the kit-update ECO on its database, the re-implementation (`make kit2`), the spare level (`make spare`) and the metal-only trial on it (`make trial`), and the four sets of hand-off views. It then runs the five levels' whole sign-offs side by side (`signoff/dabke_vcm.toml`, `signoff/dabke_vcm_eco.toml`, `signoff/dabke_vcm_kit2.toml`, `signoff/dabke_vcm_spare.toml` and `signoff/dabke_vcm_metal_trial.toml`), three checks at a time each (`SIGNOFF_THREADS`), each followed by its own checks (`make signoff-own`, `eco-own`, `kit2-own`, `spare-own` and `trial-own`), with a log of each in `build/signoff-logs/` and a verdict line each at the end, and the views QA (`make views-qa`) last. The own checks' bad inputs are `make signoff-own-faults`, `make eco-own-faults`, `make kit2-own-faults` and `make spare-own-faults`, and `make kit2-power-frozen` measures the frozen layout's power under the updated extraction rules that the re-implementation's power goal starts from. It took 149 minutes from a fresh clone (R28): 5 for the builds and views, 136 for the sign-offs and own checks, and 8 for the views QA. The five sign-offs run at most three at once (`SIGNOFF_PARALLEL`), since all five at once ran out of the machine's 47 GB. `make release` is the same with the sign-off command's release bars, which leave out the kit's extra DRC rules at this size; it took 74 minutes from a fresh clone (R29). `make views` writes the frozen views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and pin order) into `build/views/dabke_vcm/`, and the ECO's, the re-implementation's and the spare level's into their own folders once their databases exist; the integration notes list them. `make model` runs the protocol models.
+`make signoff` rebuilds every level from the RTL: the frozen design to GDS, the kit-update ECO on its database, the re-implementation (`make kit2`), the spare level (`make spare`), the metal-only trial on it (`make trial`) and the 143.75 MHz grade (`make fast`), and the five sets of hand-off views. It then runs the six levels' whole sign-offs side by side (`signoff/dabke_vcm.toml`, `signoff/dabke_vcm_eco.toml`, `signoff/dabke_vcm_kit2.toml`, `signoff/dabke_vcm_spare.toml`, `signoff/dabke_vcm_metal_trial.toml` and `signoff/dabke_vcm_fast.toml`), three checks at a time each (`SIGNOFF_THREADS`), each followed by its own checks (`make signoff-own`, `eco-own`, `kit2-own`, `spare-own`, `trial-own` and `fast-own`), with a log of each in `build/signoff-logs/` and a verdict line each at the end, and the views QA (`make views-qa`) last. The own checks' bad inputs are `make signoff-own-faults`, `make eco-own-faults`, `make kit2-own-faults`, `make spare-own-faults` and `make fast-own-faults`. `make fast-retime-spare` and `make fast-power-baseline` time and measure the spare layout at the grade's period, `make fast-depth-sim` runs the bench at the grade's period, and `make kit2-power-frozen` measures the frozen layout's power under the updated extraction rules that the re-implementation's power goal starts from. For five levels it took 149 minutes from a fresh clone (R28): 5 for the builds and views, 136 for the sign-offs and own checks, and 8 for the views QA; the run with six levels is R36. The sign-offs run at most three at once (`SIGNOFF_PARALLEL`), since all five at once ran out of the machine's 47 GB. `make release` is the same with the sign-off command's release bars, which leave out the kit's extra DRC rules at this size; for five levels it took 74 minutes from a fresh clone (R29), and it has not yet been run on six. `make views` writes the frozen views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and pin order) into `build/views/dabke_vcm/`, and the ECO's, the re-implementation's, the spare level's and the grade's into their own folders once their databases exist; the integration notes list them. `make model` runs the protocol models.
