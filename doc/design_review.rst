@@ -131,19 +131,19 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - The walker's figure was given as an arrival that reads as -0.28 ns at 6.956 ns. From its slack, every core path loses 1.421 ns at the new period (1.465 ns of period less 0.044 ns of uncertainty), so the walker comes to about -0.03 ns and every path with less than 1.421 ns in the spare level fails too. An RTL change only below -0.35 ns at placement would let a placed -0.30 ns through to fail sign-off.
      - serious
      - The estimate is taken from the spare level's slack. Its routed layout is first timed at the new period and the failing endpoints are listed by unit. The logic is restructured in RTL whenever setup at the slow corner is still negative after the clock tree and global route; the segmenter's offset loop stays one cycle.
-     - the re-timed table of the spare level (R30); the grade's runs at global route and its sign-off timing (runs of the grade's record)
+     - the re-timed table of the spare level (R30); the grade's runs at global route, +0.174 and +0.291 ns in the flow's timing (R32, R33); its sign-off timing, +0.223 ns (R34)
    * - DR-25
      - The power goal scaled the whole of the spare level's power with the core clock (48.18 mW), but the ``clk_ingress`` and ``clk_reg`` trees, the ingress logic and the leakage do not follow it.
      - minor
      - The baseline is the spare level's routed layout with the workload run at 6.956 ns, measured by sign-off's own power check, and the goal is that figure plus 3%.
-     - ``make fast-power-baseline`` (R31); ``power_mw`` goal in ``signoff/dabke_vcm_fast.toml``
+     - ``make fast-power-baseline``, 46.651 mW (R31); ``power_mw`` goal of 48.050 mW in ``signoff/dabke_vcm_fast.toml``, met at 46.591 mW (R34)
    * - DR-26
      - The SRAM cycle check and the read path were not told apart. With the 5% late derate the two-port macro's fastest access is 6.883 ns, above the 6.747 ns left in the cycle, while the cycle check compares the access without derate with 6.747 ns and passes.
      - minor
      - The cycle check is the macro's own rule, with no derate. The read path, with derate, closes through the clock lead, whose derivation at the new period the specification gives.
-     - the grade's own SRAM cycle check with its bad input (a period below the access, ``tests/cases``); the clock lead's table in the specification; sign-off setup on the macro read paths
+     - the grade's own SRAM cycle check, 6.606 ns against 6.747 ns, with its bad input at 6.5 ns caught (``tests/cases/sram_cycle_short_period.sdc``); the clock lead's table in the specification; sign-off setup on the macro read paths, +0.296 ns (R34)
    * - DR-27
      - The grid is the frozen one and the current rises about 1.2 times, so the grade meets 3% only if the spare level's drop is at most 2.48% on every rail.
      - minor
      - None needed: the spare level's 0.19% comes to about 0.23%.
-     - sign-off's power-grid check on the grade
+     - sign-off's power-grid check on the grade, 0.21% (R34)
