@@ -311,7 +311,7 @@ What the chip changes to use it:
 - ``clk_core`` runs at 6.956 ns, with 0.209 ns of setup uncertainty, and every crossing between the block's clocks is bounded to 6.6 ns inside the block. ``clk_ingress`` stays at 10 ns and ``clk_reg`` at 40 ns, so the end FIFO's clock relation holds with 3.0 ns between the two periods against ``S + w`` = 0.245 ns.
 - The port budgets in ns are the block's, so at the faster clock the block keeps less of each core cycle for itself. At the slow corner sign-off leaves +0.356 ns of setup at ``clcw_data`` (against +1.908 ns in the spare level), +2.169 ns at ``tx_pull`` and +2.344 ns at ``tx_data``. The ingress and register ports keep their slack.
 - ``srcK_ready`` is an AND of the ingress ready register and the buffer's flush-handshake state, not a register output: it falls in the ingress cycle in which a flush is seen. Its setup slack at the slow corner is +4.010 ns against the 4.0 ns budget.
-- Power is {POWER} mW on the workload at the typical corner, against 38.95 mW in the spare set, and the static IR drop {IR}.
+- Power is 46.59 mW on the workload at the typical corner with the core at 6.956 ns (R34), against 38.95 mW for the spare set at 8.421 ns and 46.65 mW for the spare layout at 6.956 ns (R31). Of it, 10.73 mW is in the clock network. The block's static IR drop is 0.21% (2.48 mV on ``VSS``) with ideal supplies on its TopMetal1 straps, so the chip's grid down to those straps may take up to 2.79% with this set too.
 - The models carry no OCV. At the slow corner the model's core and ingress inputs are 0.25 to 0.31 ns optimistic for setup and 0.33 to 0.39 ns for hold against sign-off (``make views-ports-dabke_vcm_fast``), which is sign-off's 5% OCV on the block's clock latency of about 2.8 to 3.0 ns. At ``clcw_data`` that is 0.314 ns, nearly all of the 0.356 ns left inside the block. So at the faster clock the chip must apply its own OCV to the block's clock latency at ``clcw_data`` and ``clcw_valid``, and not only to the model's arcs, or give those inputs that much of the 4.6 ns budget back. ``tx_pull`` and the ingress inputs keep over 2 ns.
 
 The set's QA (``make views-qa-fast``) passed all 54 figures, each within 2% of the period of sign-off's (0.139 ns for ``clk_core``). The largest differences are -0.127 ns for the setup slack of ``clk_ingress`` in ``func`` at the slow corner (views pessimistic) and -0.064 ns for ``clk_core`` there (+0.159 ns in the views against +0.223 ns in sign-off, on the end-FIFO walker). At the typical and fast corners the worst ``clk_core`` setup path is the ``clcw_data`` input path, as in the spare set, and there the views are +0.029 and +0.026 ns optimistic (+1.107 against +1.078 ns, +1.522 against +1.496 ns), against 0.163 ns in the spare set at the typical corner. Like the spare set's, the grade's SDC takes each port budget's reference register over all three corners. At the typical corner both sets' ``clk_core`` reference registers lie within 5 ps of sign-off's mean latency (``u_vc1.units[5]`` +0.002 ns in the spare set, ``u_seg.centre_prev[41]`` -0.005 ns in the grade's), so the reference register does not explain the spare set's 0.163 ns, and why the grade's set comes so much closer was not worked out. The QA judges each corner alone, and the grade's set is within its bound at all three, by 0.075 ns or more for ``clk_core``. The QA times the set's netlist with its SPEF and SDC, not the Liberty model, so the model's missing OCV above does not show in it; ``make views-ports-dabke_vcm_fast`` measures that. The spare list was held against the netlist in every case.
