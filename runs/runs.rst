@@ -366,3 +366,13 @@ One row per run that decided something. Timing is setup at the slow corner (1.08
      - n/a
      - n/a
      - n/a
+   * - `R36 <r36_signoff.rst>`_
+     - ``322f82a``
+     - ``make signoff`` from a fresh clone, six levels three at a time, 176 min: SIGNOFF PASS for all six, DRC with the extra rules, every own check and the views QA of the five sets, every DEF byte for byte its signed-off run's
+     - +1.134 frozen, +0.223 ECO, +1.216 re-implementation, +1.392 spare and trial, +0.223 grade
+     - 0
+     - +0.033, +0.038, +0.047, +0.037, +0.022, +0.045
+     - 0
+     - 0
+     - 34,374, 47,804, 39,377, 40,544, 40,544 and 40,917 placed
+     - 757,991 standard cells with spares (grade)
