@@ -49,4 +49,4 @@ Every DEF is byte for byte that of the run that signed its level off:
 
 So releases 1.0 to 1.2 still build and sign off from main after the constraints took their period and bounds from variables and the free-load stage was corrected. With five levels the same target took 149 minutes (R28); the sixth level and the views QA's fifth set added 27 minutes. Three levels at once use up to about 34 GB of the machine's 47 GB at their DRC peaks, so the parallelism stays at three.
 
-``make release`` on the six levels has not been run yet, so release 1.3 is not made.
+``make release`` on the six levels was not part of this run; R37 ran it and made release 1.3.

@@ -376,3 +376,13 @@ One row per run that decided something. Timing is setup at the slow corner (1.08
      - 0
      - 34,374, 47,804, 39,377, 40,544, 40,544 and 40,917 placed
      - 757,991 standard cells with spares (grade)
+   * - `R37 <r37_release.rst>`_
+     - ``5d91666``
+     - release 1.3, ``make release`` from a fresh clone, six levels three at a time, 103 min: SIGNOFF PASS for all six with the release bars, every own check and the views QA of the five sets, every DEF byte for byte its signed-off run's
+     - +1.134 frozen, +0.223 ECO, +1.216 re-implementation, +1.392 spare and trial, +0.223 grade
+     - 0
+     - +0.033, +0.038, +0.047, +0.037, +0.022, +0.045
+     - 0
+     - 0
+     - 34,374, 47,804, 39,377, 40,544, 40,544 and 40,917 placed
+     - 757,991 standard cells with spares (grade)

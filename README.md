@@ -13,9 +13,9 @@ The picture is the grade's routed layout (`make doc/layout_fast.png`, layout of 
 | 1.0 | `6bf3080` | `dabke_vcm`, `dabke_vcm_eco` | whole runs R12 and R15; `make release` R17, `make signoff` R18 |
 | 1.1 | `8e9c46f` | adds `dabke_vcm_kit2` | whole run R21; `make release` R23, `make signoff` R24 |
 | 1.2 | `dc28793` | adds `dabke_vcm_spare` and `dabke_vcm_metal_trial` | whole runs R26 and R27; `make signoff` R28, `make release` R29 |
-| 1.3 | not released | adds `dabke_vcm_fast` | whole run R34; `make signoff` R36 (all six); `make release` of the six levels not yet run |
+| 1.3 | `5d91666` | adds `dabke_vcm_fast` | whole run R34; `make signoff` R36, `make release` R37 (all six) |
 
-Release 1.2 stands. The grade signed off in its whole run R34, and `make signoff` from a clean checkout rebuilt and signed off all six levels in 176 minutes (R36), but release 1.3 waits for `make release` of the six levels. Each release's levels rebuild from main to the DEFs that signed them off. The records in `runs/` give the details of each run. Nothing is open: `signoff/pending` is empty. What is known to be weak is listed below.
+The current release is 1.3. The grade signed off in its whole run R34; from a clean checkout of the release commit, `make release` rebuilt and signed off all six levels with the release bars in 103 minutes (R37), and `make signoff` did so with the kit's extra DRC rules in 176 minutes (R36). Each release's levels rebuild from main to the DEFs that signed them off. The records in `runs/` give the details of each run. Nothing is open: `signoff/pending` is empty. What is known to be weak is listed below.
 
 ## Targets and results
 
@@ -129,4 +129,4 @@ make ci
 
 This is the test command. It runs, in five lanes side by side: the lock, design, bench, mutant and coverage checks of the sign-off command for the block and, on its patched RTL at 6.956 ns, for the grade; the bench at `END_FIFO_DEPTH` 16 and 32 with the clock-relation runs, at both core periods, and with the read-bounds checker; the kit-update generator's bad inputs; and for the frozen design, the re-implementation, the spare level and the grade, the flow through placement with the placed-design check, the equivalence check of the placed netlist (not for the spare level, whose netlist is the re-implementation's), the early sign-off run on the placed layout and the floorplan check. The kit update and the grade's RTL copy come first. It took 12 minutes (742 s, 28 of 28 steps passed) on a fresh clone of `765dffb` with the grade's whole sign-off running beside it (R35), against 15 minutes for 18 steps one after another before.
 
-`make signoff` rebuilds every level from the RTL: the frozen design to GDS, the kit-update ECO on its database, the re-implementation (`make kit2`), the spare level (`make spare`), the metal-only trial on it (`make trial`) and the 143.75 MHz grade (`make fast`), and the five sets of hand-off views. It then runs the six levels' whole sign-offs side by side (`signoff/dabke_vcm.toml`, `signoff/dabke_vcm_eco.toml`, `signoff/dabke_vcm_kit2.toml`, `signoff/dabke_vcm_spare.toml`, `signoff/dabke_vcm_metal_trial.toml` and `signoff/dabke_vcm_fast.toml`), three checks at a time each (`SIGNOFF_THREADS`), each followed by its own checks (`make signoff-own`, `eco-own`, `kit2-own`, `spare-own`, `trial-own` and `fast-own`), with a log of each in `build/signoff-logs/` and a verdict line each at the end, and the views QA (`make views-qa`) last. The own checks' bad inputs are `make signoff-own-faults`, `make eco-own-faults`, `make kit2-own-faults`, `make spare-own-faults` and `make fast-own-faults`. `make fast-retime-spare` and `make fast-power-baseline` time and measure the spare layout at the grade's period, `make fast-depth-sim` runs the bench at the grade's period, and `make kit2-power-frozen` measures the frozen layout's power under the updated extraction rules that the re-implementation's power goal starts from. For five levels it took 149 minutes from a fresh clone (R28): 5 for the builds and views, 136 for the sign-offs and own checks, and 8 for the views QA; with six levels it took 176 minutes (R36): 8 for the builds and views, 148 for the sign-offs and own checks, and 25 for the views QA. The sign-offs run at most three at once (`SIGNOFF_PARALLEL`), since all five at once ran out of the machine's 47 GB. `make release` is the same with the sign-off command's release bars, which leave out the kit's extra DRC rules at this size; for five levels it took 74 minutes from a fresh clone (R29), and it has not yet been run on six. `make views` writes the frozen views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and pin order) into `build/views/dabke_vcm/`, and the ECO's, the re-implementation's, the spare level's and the grade's into their own folders once their databases exist; the integration notes list them. `make model` runs the protocol models.
+`make signoff` rebuilds every level from the RTL: the frozen design to GDS, the kit-update ECO on its database, the re-implementation (`make kit2`), the spare level (`make spare`), the metal-only trial on it (`make trial`) and the 143.75 MHz grade (`make fast`), and the five sets of hand-off views. It then runs the six levels' whole sign-offs side by side (`signoff/dabke_vcm.toml`, `signoff/dabke_vcm_eco.toml`, `signoff/dabke_vcm_kit2.toml`, `signoff/dabke_vcm_spare.toml`, `signoff/dabke_vcm_metal_trial.toml` and `signoff/dabke_vcm_fast.toml`), three checks at a time each (`SIGNOFF_THREADS`), each followed by its own checks (`make signoff-own`, `eco-own`, `kit2-own`, `spare-own`, `trial-own` and `fast-own`), with a log of each in `build/signoff-logs/` and a verdict line each at the end, and the views QA (`make views-qa`) last. The own checks' bad inputs are `make signoff-own-faults`, `make eco-own-faults`, `make kit2-own-faults`, `make spare-own-faults` and `make fast-own-faults`. `make fast-retime-spare` and `make fast-power-baseline` time and measure the spare layout at the grade's period, `make fast-depth-sim` runs the bench at the grade's period, and `make kit2-power-frozen` measures the frozen layout's power under the updated extraction rules that the re-implementation's power goal starts from. For five levels it took 149 minutes from a fresh clone (R28): 5 for the builds and views, 136 for the sign-offs and own checks, and 8 for the views QA; with six levels it took 176 minutes (R36): 8 for the builds and views, 148 for the sign-offs and own checks, and 25 for the views QA. The sign-offs run at most three at once (`SIGNOFF_PARALLEL`), since all five at once ran out of the machine's 47 GB. `make release` is the same with the sign-off command's release bars, which leave out the kit's extra DRC rules at this size; for five levels it took 74 minutes from a fresh clone (R29), and for six 103 minutes (R37): 6 for the builds and the frozen views, 72 for the sign-offs and own checks, and 25 for the other view sets and the views QA. `make views` writes the frozen views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and pin order) into `build/views/dabke_vcm/`, and the ECO's, the re-implementation's, the spare level's and the grade's into their own folders once their databases exist; the integration notes list them. `make model` runs the protocol models.
