@@ -20,7 +20,7 @@ Each level's line from the run, with its own checks and its minutes from the sta
    eco: SIGNOFF PASS dabke_vcm_eco: 30 passed; not applicable: lock, rebuilt, levels, faults; own checks: 8 passed, 0 failed; 30 min
    kit2: SIGNOFF PASS dabke_vcm_kit2: 30 passed; not applicable: lock, rebuilt, levels, faults; own checks: 12 passed, 0 failed; 30 min
 
-The record check passed 19 of 19 figures for each level. The goals check passed 3 of 3 (frozen), 6 of 6 (ECO), 7 of 7 (re-implementation), 6 of 6 (spare level), 3 of 3 (trial) and 6 of 6 (grade). The views QA passed all 30 mode and corner cases, six for each of the five sets, with the spare and grade sets' list of 832 spare cells held against their netlists in each case. The largest difference of each set, against its bound:
+The record check passed 19 of 19 figures for each level. The goals check passed 3 of 3 (frozen), 6 of 6 (ECO), 7 of 7 (re-implementation), 6 of 6 (spare level), 3 of 3 (trial) and 6 of 6 (grade). The views QA passed all 30 mode and corner cases, six for each of the five sets, with the spare and grade sets' list of 832 spare cells held against their netlists in each of their twelve cases. The largest difference of each set, against its bound:
 
 .. code-block:: text
 

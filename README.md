@@ -15,7 +15,7 @@ The picture is the grade's routed layout (`make doc/layout_fast.png`, layout of 
 | 1.2 | `dc28793` | adds `dabke_vcm_spare` and `dabke_vcm_metal_trial` | whole runs R26 and R27; `make signoff` R28, `make release` R29 |
 | 1.3 | `5d91666` | adds `dabke_vcm_fast` | whole run R34; `make signoff` R36, `make release` R37 (all six) |
 
-The current release is 1.3. The grade signed off in its whole run R34; from a clean checkout of the release commit, `make release` rebuilt and signed off all six levels with the release bars in 103 minutes (R37), and `make signoff` did so with the kit's extra DRC rules in 176 minutes (R36). Each release's levels rebuild from main to the DEFs that signed them off. The records in `runs/` give the details of each run. Nothing is open: `signoff/pending` is empty. What is known to be weak is listed below.
+The current release is 1.3. The grade signed off in its whole run R34; from a clean checkout of the release commit, `make release` rebuilt and signed off all six levels with the release bars in 103 minutes (R37), and `make signoff` from a clean checkout of `322f82a`, which differs from it only in documents and run records, did so with the kit's extra DRC rules in 176 minutes (R36). Each release's levels rebuild from main to the DEFs that signed them off. The records in `runs/` give the details of each run. Nothing is open: `signoff/pending` is empty. What is known to be weak is listed below.
 
 ## Targets and results
 
