@@ -11,8 +11,16 @@ if {[info exists env(SYNTH_CELLS)] && $env(SYNTH_CELLS) ne ""} {
   set cells $env(SYNTH_CELLS)
 }
 read_liberty $cells
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+# A level with other macros names their views (SYNTH_MACRO_LIBS).
+set macro_libs [list \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib]
+if {[info exists env(SYNTH_MACRO_LIBS)] && $env(SYNTH_MACRO_LIBS) ne ""} {
+  set macro_libs $env(SYNTH_MACRO_LIBS)
+}
+foreach lib $macro_libs {
+  read_liberty $lib
+}
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 

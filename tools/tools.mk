@@ -4,10 +4,10 @@ EQUIVALENCE := eqcheck
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-SLOW_LIBS := \
-  $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
-  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+# A level with other macros names them (KIT_MACROS) for synthesis and equivalence.
+KIT_MACROS ?= RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+MACRO_SLOW_LIBS := $(patsubst %,$(KIT_REF)/sg13g2_sram/lib/%_slow_1p08V_125C.lib,$(KIT_MACROS))
+SLOW_LIBS := $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW_LIBS)
 
 # SYNTHESIS
 SYNTH_SCRIPT := tools/synth.tcl
@@ -25,12 +25,12 @@ synth: $(SYNTH_NETLIST)
 # Synthesis reruns when the content of its inputs or the tool's version changes, not when only their dates do.
 $(SYNTH_DIR)/inputs.sha256: $(SYNTH_CELLS) FORCE
 	@mkdir -p $(@D)
-	@{ $(SYNTHESIS) --version; echo "power weight $(SYNTH_POWER)"; sha256sum $(SYNTH_INPUTS); } > $@.new
+	@{ $(SYNTHESIS) --version; echo "power weight $(SYNTH_POWER)"; sha256sum $(SYNTH_INPUTS) $(MACRO_SLOW_LIBS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/run.json
-	SYNTH_CELLS=$(SYNTH_CELLS) SYNTH_AIM=$(SYNTH_AIM) SYNTH_POWER=$(SYNTH_POWER) TMPDIR=/tmp $(SYNTHESIS) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	SYNTH_CELLS=$(SYNTH_CELLS) SYNTH_AIM=$(SYNTH_AIM) SYNTH_POWER=$(SYNTH_POWER) SYNTH_MACRO_LIBS="$(MACRO_SLOW_LIBS)" TMPDIR=/tmp $(SYNTHESIS) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	python3 tools/synth_summary.py $(SYNTH_DIR)
 
 # EQUIVALENCE
