@@ -343,3 +343,29 @@ Collisions
      - Never happens. Writes of a new VC 0 frame are delayed by one cycle when a replay read would meet them.
    * - two packet ends in one output word
      - Both are handled. Packets are at least 7 bytes long, so a word holds at most two ends.
+
+Derivative with 8 KB channel buffers
+------------------------------------
+
+``dabke_vcm_8k`` has the ports, port timing, rules and register map of ``dabke_vcm``, with ``clk_core`` at 118.75 MHz only. It differs in the size of each VC's buffer, in when ``srcK_ready`` falls after a core reset, which it takes from the 143.75 MHz grade, and in when buffer space is given back to a source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``dabke_vcm``
+     - ``dabke_vcm_8k``
+   * - buffer of each VC
+     - 4 KB
+     - 8 KB
+   * - ``srcK_ready`` after ``rst_core_n`` is asserted
+     - low from the third ``clk_ingress`` edge, up to 30 ns
+     - low from the second ``clk_ingress`` edge, up to 20 ns
+   * - ``srcK_ready`` is driven by
+     - a register
+     - a register ANDed with the run state of the buffer's flush handshake, which two ``clk_ingress`` registers give
+   * - buffer words released while a VC goes out in back-to-back frames
+     - none until the VC misses a strobe
+     - behind the read in progress
+
+The end FIFO keeps its 48 entries, and ``srcK_ready`` still needs 4 free words and 4 free entries. With short packets the end FIFO fills first, and ``srcK_ready`` falls with buffer space left (the integration notes give the packet lengths for which the 8 KB holds). No register reports a buffer level or pointer, and the register map is unchanged. ``ID`` reads 0x4456_4D01 in both, so software cannot tell the two apart.

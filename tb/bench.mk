@@ -7,7 +7,8 @@ BENCH_RUNS := workload registers strobes packets fill clcw replay frame_mix rese
 BENCH_PERIOD := 8.421
 BENCH_THREADS := 4
 
-SRAM_MODELS := \
+# A level with other buffer macros passes its own list.
+SRAM_MODELS ?= \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
