@@ -21,7 +21,9 @@ include tools/tools.mk
 -include spare/spare.mk
 -include trial/trial.mk
 -include fast/fast.mk
+-include 8k/8k.mk
 -include tb/bench.mk
+-include tb/replay.mk
 
 # The layout flow names its placed database and netlist; without it the checks below fail for want of them.
 PLACE_TARGET ?= place
@@ -61,8 +63,8 @@ signoff-early:
 	signoff run $(CONFIG) -j 4 --early $(PLACED_DEF) --out build/signoff-early
 
 # The whole sign-off builds every level first (the frozen database, the ECO
-# on it, the re-implementation, the spare level, the metal-only trial on that
-# and the 143.75 MHz grade), and the views. The levels' sign-offs then run side by side, at most
+# on it, the re-implementation, the spare level, the metal-only trial on that,
+# the 143.75 MHz grade and the derivative with 8 KB buffers), and the views. The levels' sign-offs then run side by side, at most
 # SIGNOFF_PARALLEL at once, longest first, each with SIGNOFF_THREADS checks at
 # a time and its log in build/signoff-logs, each followed by the level's own
 # checks; the views' QA comes last. It goes on past a failure, so every
@@ -73,25 +75,28 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_THREADS ?= 3
 SIGNOFF_LOGS := build/signoff-logs
-SIGNOFF_LEVELS := trial fast spare frozen eco kit2
+SIGNOFF_LEVELS := 8k trial fast spare frozen eco kit2
 signoff_config_frozen := $(CONFIG)
 signoff_config_eco := $(ECO_CONFIG)
 signoff_config_kit2 := $(KIT2_CONFIG)
 signoff_config_spare := $(SPARE_CONFIG)
 signoff_config_trial := $(TRIAL_CONFIG)
 signoff_config_fast := $(FAST_CONFIG)
+signoff_config_8k := $(K8_CONFIG)
 signoff_out_frozen := build/signoff-full
 signoff_out_eco := build/signoff-eco
 signoff_out_kit2 := $(KIT2_SIGNOFF_DIR)
 signoff_out_spare := $(SPARE_SIGNOFF_DIR)
 signoff_out_trial := $(TRIAL_SIGNOFF_DIR)
 signoff_out_fast := $(FAST_SIGNOFF_DIR)
+signoff_out_8k := $(K8_SIGNOFF_DIR)
 signoff_own_frozen := signoff-own
 signoff_own_eco := eco-own
 signoff_own_kit2 := kit2-own
 signoff_own_spare := spare-own
 signoff_own_trial := trial-own
 signoff_own_fast := fast-own
+signoff_own_8k := 8k-own
 
 .PHONY: $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
 $(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
@@ -103,7 +108,7 @@ $(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
 	echo "$*: $$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$*.log || echo 'no verdict'); own checks: $$(tail -n 1 $(SIGNOFF_LOGS)/$*-own.log); $$(( ($$(date +%s) - start) / 60 )) min"; \
 	test $$failed -eq 0
 
-signoff: gds eco kit2 spare trial fast fast-design views
+signoff: gds eco kit2 spare trial fast fast-design 8k 8k-design views
 	@failed=0; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) || failed=1; \
 	$(MAKE) --no-print-directory views-qa || failed=1; \
@@ -120,17 +125,21 @@ release:
 # sign-off checks of the sources with the benches, split in two, and the
 # layout flows to placement with their checks, one lane for the frozen
 # design, one for the re-implementation and the spare level, which share a
-# netlist, and one for the grade. The kit update and the grade's RTL copy and
-# design description come first, since the lanes share them. Every step runs,
+# netlist, one for the grade and one for the derivative, whose benches have a
+# lane of their own. The kit update and the RTL copies and design
+# descriptions of the grade and the derivative come first, since the lanes
+# share them. Every step runs,
 # past a failure, and CI fails at the end if any step failed.
-CI_FIRST := kit-update fast-design
-CI_LANES := checks grade-checks frozen kit2 fast
+CI_FIRST := kit-update fast-design 8k-design
+CI_LANES := checks grade-checks 8k-checks frozen kit2 fast 8k
 CI_LANE_checks := signoff-ci depth-sim bounds-sim
 CI_LANE_grade-checks := fast-signoff-ci kit-update-cases fast-depth-sim
+CI_LANE_8k-checks := 8k-signoff-ci 8k-depth-sim
 CI_LANE_frozen := $(PLACE_TARGET) place-check eq signoff-early floorplan-check
 CI_LANE_kit2 := kit2-place kit2-place-check kit2-eq kit2-signoff-early kit2-floorplan-check \
   spare-place spare-place-check spare-signoff-early spare-floorplan-check
 CI_LANE_fast := fast-synth fast-place fast-place-check fast-eq fast-signoff-early fast-floorplan-check
+CI_LANE_8k := 8k-synth 8k-place 8k-place-check 8k-eq 8k-signoff-early 8k-floorplan-check
 CI_STEPS := $(CI_FIRST) $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
 # $(1) step: runs it with its log and time, and leaves its verdict in

@@ -1,6 +1,10 @@
 # FLOORPLAN AND SCAN TARGETS
 set target_utilization [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : 53.0}]
+# A level on an outline of its own gives its die-area goal (CHECK_DIE_AREA, min and max).
 set die_area_goal {4104900.0 4105100.0}  ;# um2, the outline frozen at RTL freeze
+if {[info exists ::env(CHECK_DIE_AREA)] && $::env(CHECK_DIE_AREA) ne ""} {
+  set die_area_goal $::env(CHECK_DIE_AREA)
+}
 set utilization_tolerance 0.5           ;# points, for rounding to rows and sites
 set target_aspect 4.0
 set aspect_tolerance 0.005

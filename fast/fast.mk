@@ -18,7 +18,7 @@ FAST_INPUTS := fast/settings.tcl $(FAST_SDC_READS) $(SPARE_INPUTS)
 # The grade's RTL change is a patch that make applies to a copy of rtl/, so
 # that the released levels keep their RTL.
 FAST_RTL_DIR := build/fast_rtl
-FAST_RTL_FILES := $(patsubst rtl/%,$(FAST_RTL_DIR)/rtl/%,$(RTL_FILES))
+FAST_RTL_FILES := $(patsubst rtl/%,$(FAST_RTL_DIR)/rtl/%,$(filter rtl/%,$(RTL_FILES)))
 $(eval $(call hashed_step,$(FAST_RTL_DIR)/rtl.ok,fast/rtl.patch $(RTL_FILES),\
   { rm -rf $(FAST_RTL_DIR)/rtl && mkdir -p $(FAST_RTL_DIR) && cp -r rtl $(FAST_RTL_DIR)/rtl \
     && patch -p1 -d $(FAST_RTL_DIR) < fast/rtl.patch && touch $(FAST_RTL_DIR)/rtl.ok; }))

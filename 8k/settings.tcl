@@ -1,0 +1,24 @@
+# The spare level's settings, then what the derivative changes.
+source spare/settings.tcl
+
+# KIT
+# Each half of a VC buffer is the 1024x32 macro, at the same place in every list.
+set sram_2p RM_IHPSG13_2P_1024x32_c2_bm_bist
+set lef_files [lreplace $lef_files 2 2 $sram_dir/lef/$sram_2p.lef]
+set slow_libs [lreplace $slow_libs 1 1 $sram_dir/lib/${sram_2p}_slow_1p08V_125C.lib]
+set fast_libs [lreplace $fast_libs 1 1 $sram_dir/lib/${sram_2p}_fast_1p32V_m55C.lib]
+set typ_libs [lreplace $typ_libs 1 1 $sram_dir/lib/${sram_2p}_typ_1p20V_25C.lib]
+
+# FLOORPLAN
+# Frozen at the derivative's RTL freeze from 577,612 um2 of cells, 104,393 um2
+# of scan increase and 2,413,543 um2 of macros at 53%: the computation of the
+# floorplan stage, rounded to whole rows and sites, gives this die exactly.
+set utilization 0.53
+set frozen_die {4884.00 1220.94}        ;# die width and height in um
+
+# SPARE ISLANDS
+# The block's island pitch of about 288 um across the wider core.
+set spare_columns 17
+
+# FREE LOADS
+set free_load_clock_driver sg13g2_buf_4

@@ -1,0 +1,136 @@
+include = "signoff/dabke_vcm_8k.limits.toml"
+design = "$design"
+
+# The derivative with 8 KB channel buffers: two 1024x32 macros a channel, the
+# store as in the block, at 118.75 MHz on the updated kit, on an outline of its
+# own, laid out like the spare level.
+[vars]
+design = "build/8k_design/design.json"
+synth = "build/synth_8k/dabke_vcm.v"
+layout = "build/8k"
+cells = "build/kit_update/lib"
+
+[files]
+synth = "$synth"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# UPDATED KIT
+# Liberty without the banned cells, and the kit's extraction rules with 12%
+# more capacitance on Metal2 to Metal5, both written by eco/kit_update.py.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = ["$cells/sg13g2_stdcell_slow_1p08V_125C.lib"]
+rcx = "build/kit_update/rcx/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = ["$cells/sg13g2_stdcell_typ_1p20V_25C.lib"]
+rcx = "build/kit_update/rcx/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = ["$cells/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+rcx = "build/kit_update/rcx/IHP_rcx_patterns.rules"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement, so scan_out is tied low in the RTL"
+
+[[allow]]
+what = "unread_input"
+names = ["clcw_data[8]", "clcw_data[9]", "clcw_data[10]", "clcw_data[14]", "clcw_data[15]", "clcw_data[16]", "clcw_data[17]",
+         "clcw_data[26]", "clcw_data[27]", "clcw_data[28]", "clcw_data[29]", "clcw_data[30]"]
+reason = "CLCW fields that the interface specification marks as ignored: version, status, spares, no RF, no bit lock and the FARM-B counter"
+
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+
+# CROSSINGS IN SHIFT
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_ingress_n", "rst_reg_n"]
+reason = "test_mode bypasses the reset synchronizers, so in shift each reset pin reaches the clears of its domain directly from the tester"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_vc*.wptr_gray_xs", "u_vc*.rel_gray_xs", "u_vc*.u_end_fifo.wr_gray_xs", "u_vc*.u_end_fifo.rd_gray_xs"]
+stages = 4
+reason = "Gray-coded buffer and end-FIFO pointers through four-stage vcm_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_vc*.flush_xs", "u_vc*.ack_xs", "u_reg_port.req_xs", "u_regs.ack_xs"]
+reason = "flush and register-port handshake flags through two-stage vcm_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_ingress_n", "rst_reg_n"]
+to = ["u_rst_core.stage", "u_rst_ingress.stage", "u_rst_reg.stage"]
+reason = "each reset pin reaches only the vcm_reset_sync of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_ingress.stage[1]"]
+reason = "the ingress reset state reaches the core only through u_ingress_run_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_vc*.u_end_fifo.g_entry[*].entry_xs"]
+reason = "end-FIFO entries are read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.addr_xs", "u_reg_port.we_xs", "u_reg_port.wdata_xs"]
+reason = "address, write enable and data are held while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_xs"]
+reason = "read data is held while the synchronized acknowledge is high"
+
+# GOALS
+# Setup and hold are met at every corner and mode. The die is the outline
+# frozen at the derivative's RTL freeze, 4884.00 x 1220.94 um. Power is at
+# most 3% over the estimate derived before the first layout from the spare
+# level's 38.953 mW (R26), the macros' Liberty tables at the workload's access
+# rates and the longer trunks, 41.436 mW (make 8k-power-estimate), so
+# 42.679 mW. The logic's own cell area and the spare level's bounds are judged
+# by the level's own checks.
+[[goal]]
+figure = "die_area_um2"
+min = 5962900.0
+max = 5963200.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "power_mw"
+max = 42.679
