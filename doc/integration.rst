@@ -618,6 +618,70 @@ Router
 - Each source must hold a beat until ``srcK_ready`` takes it. Ready may fall at any time.
 - Packets are 7 bytes or longer. A residue left by a packet's last beat is closed by an idle packet after 64 idle ingress cycles, so a burst's last packet is always sent, within the VC's fill timer.
 
+Sources during a replay
+-----------------------
+
+Replayed frames of VC 0 go out ahead of every other frame, so while a replay runs no other VC is read and a source that keeps sending fills its buffer. The worst phase is a CLCW that asks for an eight-frame replay one cycle after a strobe. The other VCs then wait 1,152 core cycles (9.70 us) for their next strobe, 128 for the frame in flight and 1,024 for the replay, and a source at full port rate (8 bytes every ``clk_ingress`` cycle) brings in about 7,800 bytes meanwhile. The block's 4 KB buffer holds such a source off for 4.6 us of that wait.
+
+``dabke_vcm_8k`` buffers 8 KB per VC for payloads whose live instruments burst at full rate into small FIFOs of their own and cannot be held off. Its ingress takes 8,184 bytes into an empty buffer before ``srcK_ready`` falls, which leaves room for about 380 bytes resting when a burst starts. The derivative takes such a burst through one whole replay on two conditions:
+
+- The fill timers of the live VCs (``FILL_TIMER1`` to ``FILL_TIMER3``) are on and shorter than the gaps between an instrument's bursts, so that each burst starts on a nearly empty buffer.
+- Packets average at least about 170 bytes (22 beats). ``srcK_ready`` needs 4 free entries of the 48-entry end FIFO, so 45 packet ends can wait for the VC's first frame, and packets of 21 beats (161 to 168 bytes) reach that count within the wait.
+
+We measure this with ``make replay-sim``, a directed testbench of its own (``tb/replay_tb.sv``). VC 0 first fills the store with eight unacknowledged frames, then VC 1's source starts a burst at full rate on a strobe edge, and the report asking for the replay is sampled one cycle later. The run counts the ``clk_ingress`` cycles in which the source offers a beat and ``srcK_ready`` is low, from the burst's first beat to its last. No hold-off means no more such cycles, in total or in one stretch, than the same burst gives with the report's retransmit flag clear. ``make replay-faults`` shows that this bound fails on the block.
+
+.. list-table:: Hold-off of a full-rate source on VC 1 (``make replay-sim``, R38)
+   :header-rows: 1
+
+   * - Case
+     - Level
+     - Before VC 1's first frame
+     - In all (longest)
+     - Same burst, no replay
+     - Verdict
+   * - empty buffer, 256-byte packets
+     - ``dabke_vcm_8k``
+     - 0
+     - 0
+     - 0
+     - pass
+   * - empty buffer, 165-byte packets
+     - ``dabke_vcm_8k``
+     - 0.21 us
+     - 0.31 us (0.31 us)
+     - 0
+     - fail, listed in ``signoff/pending``
+   * - empty buffer, 170-byte packets
+     - ``dabke_vcm_8k``
+     - 0
+     - 0
+     - 0
+     - pass
+   * - 1,006 bytes resting, fill timer off
+     - ``dabke_vcm_8k``
+     - 0.72 us
+     - 0.84 us (0.84 us)
+     - not run
+     - figure
+   * - empty buffer, 256-byte packets
+     - ``dabke_vcm``
+     - 4.58 us
+     - 11.87 us (9.00 us)
+     - 4.32 us (1.45 us)
+     - figure
+   * - empty buffer, 256-byte packets, retransmit flag still set after the replay
+     - ``dabke_vcm_8k``
+     - 8.08 us
+     - 8.20 us (8.20 us)
+     - 0
+     - figure
+
+With 256-byte and 170-byte packets the derivative takes the burst through the whole replay without a hold-off. With 165-byte packets the end FIFO's entries run out 0.21 us before VC 1's first frame, which is why the condition above is 170 bytes.
+
+The block moves a VC's released pointer only between reads of that VC. While a VC goes out in back-to-back frames, as VC 1 does after a replay until its backlog is gone, no word is released and the ingress sees a full buffer until the VC misses a strobe. That is most of the block's 11.87 us above, and even without a replay a full-rate source whose VC is sent in back-to-back frames is held off for up to 1.45 us at a time once its 4 KB is full. On the widened RTL alone the derivative showed the same: 8.19 us with 256-byte packets. The derivative's released pointer therefore also follows the read in progress (the specification, "Derivative with 8 KB channel buffers"). The block keeps its rule, and this remains a weakness of the block.
+
+The block's replay rule is a weakness of the block and the derivative alike. A report whose retransmit flag is still set after a replay has ended starts another replay (the specification, "Retransmission"). The ground keeps the flag set until it has the replayed frames, so over a return-link round trip longer than one replay the other VCs are held off again, and the derivative's 8 KB covers one replay only. In the last case of the table the ground sends a report every frame period with the flag set for 2,048 core cycles after its first request. The second replay starts at the strobe that follows the first, 1,152 cycles after the burst starts, 16 frames are replayed, and VC 1's first frame comes after 2,176 cycles (128 + 2 x 1,024, 18.32 us). The burst is then held off for 8.20 us, against none after one replay. Changing the rule changes the block's function, so it stays as it is.
+
 Floorplan and power
 -------------------
 
