@@ -21,33 +21,16 @@ The current release is 1.3. The grade signed off in its whole run R34; from a cl
 
 The frozen release is the layout of the installed kit. The ECO release is that layout after the kit update (banned cells replaced, 12% more capacitance on Metal2 to Metal5), taken by ECO on the frozen database and signed off against the updated kit with the same limits. The re-implementation (release 1.1) is the same RTL synthesized and laid out anew against the updated kit on the frozen floorplan, under the same limits and the goals of its own configuration. The 143.75 MHz grade is judged against its own locked limits: `clk_core` at 6.956 ns with 0.209 ns of setup uncertainty, and every crossing bounded to 6.6 ns; its other targets are the block's.
 
-| Target | Specification | Frozen release | ECO release | Re-implementation (1.1) | Spare level (1.2) | 143.75 MHz grade (1.3) |
-|---|---|---|---|---|---|---|
-| Core clock, setup, slow corner (1.08 V, 125 C), `func` | 8.421 ns | +1.134 ns (R12, `212924f`) | +0.223 ns (R15, `b80b4e0`) | +1.216 ns, goal at least +0.223 ns (R21, `6291172`) | +1.392 ns, goal at least +1.0 ns (R26, `764c1d4`) | 6.956 ns: +0.223 ns, goal at least 0 (R34, `8bb2bcd`) |
-| Setup, slow corner, `shift`, as sign-off reports it (its worst recovery check on a reset pin, which is below setup in this mode) | 40 ns | +2.466 ns (R12, `212924f`) | +2.274 ns (R15, `b80b4e0`) | +2.032 ns (R21, `6291172`) | +1.903 ns (R26, `764c1d4`) | +1.002 ns (R34, `8bb2bcd`) |
-| Hold, fast corner, `func` and `shift` | met | +0.033 ns (R12, `212924f`) | +0.038 ns (R15, `b80b4e0`) | +0.047 ns (R21, `6291172`) | +0.037 ns (R26, `764c1d4`) | +0.045 ns (R34, `8bb2bcd`) |
-| Port budgets and port-register skew | locked limits | met, port skew 0.085 ns (R12, `212924f`) | met, port skew 0.096 ns (R15, `b80b4e0`) | met, port skew 0.100 ns (R21, `6291172`) | met, port skew 0.089 ns (R26, `764c1d4`) | met, port skew 0.130 ns (R34, `8bb2bcd`) |
-| Crossings bounded | `set_max_delay` of 8 ns at most | 8 ns on every crossing (R12, `212924f`) | 8 ns on every crossing (R15, `b80b4e0`) | 8 ns on every crossing (R21, `6291172`) | 8 ns on every crossing (R26, `764c1d4`) | 6.6 ns on every crossing, the grade's bound (R34, `8bb2bcd`) |
-| Static IR drop per rail | 3% | 0.19%, 2.23 mV (R12, `212924f`) | 0.20%, 2.46 mV (R15, `b80b4e0`) | 0.20%, 2.42 mV (R21, `6291172`) | 0.19%, 2.30 mV (R26, `764c1d4`) | 0.21%, 2.48 mV (R34, `8bb2bcd`) |
-| Hold buffers | under 10% of cell area | 0.33% (R17, `make signoff-own`) | 0.41% (R17, `make eco-own`) | 0.33% (`make kit2-own` after R21) | 0.52% (`make spare-own` after R26) | 0.47% (`make fast-own` after R34) |
-| Outline | 4:1, 53% starting utilization | 4052.16 x 1013.04 um, 52.99% (R10, `e41b77a`) | unchanged (R15, frozen check) | frozen die, 53.94% starting utilization against its own 54% (R21, `make kit2-own`) | frozen die, 53.94% starting utilization against its own 54% (`make spare-own` after R26) | frozen die, 53.96% starting utilization against 54% (`make fast-own` after R34) |
-| Macros, pins, power grid | unchanged by the ECO | n/a | unchanged (R15, frozen check and `make eco-own`) | as frozen (R21, frozen check and `make kit2-own`) | as frozen (R26, frozen check and `make spare-own`) | as frozen (R34, frozen check and `make fast-own`) |
-| Banned cells | none after the kit update | 7,660 instances, 57 of them delay cells | none (R15, `make eco-own`) | none, never mapped (R21, `make kit2-own`) | none, never mapped (`make spare-own` after R26) | none, never mapped (`make fast-own` after R34) |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | met (R12, `make signoff-own`) | met (R15, `make eco-own`) | met (R21, `make kit2-own`) | met (`make spare-own` after R26) | met (`make fast-own` after R34) |
-| DRC, LVS, antennas | clean | clean, DRC with the extra rules (R12, `212924f`) | clean, DRC with the extra rules (R15, `b80b4e0`) | clean, DRC with the extra rules (R21, `6291172`) | clean, DRC with the extra rules (R26, `764c1d4`) | clean, DRC with the extra rules (R34, `8bb2bcd`) |
-| Line rate, workload with 256-byte packets | 100% | 100% (R12, bench `test=workload`) | 100% (R15, bench `test=workload`) | 100% (R21, bench `test=workload`) | 100% (R26, bench `test=workload`) | 100% at 6.956 ns (R34, bench `test=workload`) |
-| Line rate at `END_FIFO_DEPTH` 16 and 32 | 100% | 100% at both (R13, `make depth-sim`, `07a853f`) | same RTL | same RTL | same RTL | 100% at both, at 6.956 ns (`make fast-depth-sim`, R34) |
-| Coverage, lines and branches | 90% | 99.5%, 99.2% (R12, `212924f`) | 99.5%, 99.2% (R15, `b80b4e0`) | 99.5%, 99.2% (R21, `6291172`) | 99.5%, 99.2% (R26, `764c1d4`) | 99.5%, 99.2% on the patched RTL (R34, `8bb2bcd`) |
-| Cells | about 30,000 planned, corrected to the count | 24,563 after synthesis (R12, `212924f`) | 37,627 after synthesis and the ECO's swaps, 47,804 placed (R15, `b80b4e0`) | 29,422 after synthesis, goal at most 31,095; 39,377 placed (R21, `6291172`) | 29,422 after synthesis, goal at most 31,095; 40,544 placed, 832 of them spares (R26, `764c1d4`) | 29,599 after synthesis; 40,917 placed, 832 of them spares (R34, `8bb2bcd`) |
-| ECO cells added, removed, resized | at most 22,663, 7,602, 1,000 | n/a | 21,032, 7,602, 337 (R15, `b80b4e0`) | n/a | n/a | n/a |
-| Standard-cell area | none stated, goal of the re-implementation | 727,765 um2 (R12) | 809,798 um2 (R15) | 746,330 um2, goal at most 768,780 um2 (R21, `6291172`) | 758,209 um2 with the spares (R26, `764c1d4`); the logic alone 747,409 um2, goal at most 768,780 um2 (`make spare-own` after R26) | 757,991 um2 with the spares (R34); the logic alone 747,192 um2, goal at most 784,780 um2 (`make fast-own` after R34) |
-| Clock relation of the end FIFO, `S + w` | at most 0.6 ns | 0.541 ns (R18 timing, `make clock-skew`) | 0.590 ns (R18 timing) | 0.456 ns (R21, `make kit2-own`) | 0.503 ns (`make spare-own` after R26) | 0.245 ns (`make fast-own` after R34) |
-| Power, workload, typical corner | none stated, goal of the re-implementation from 39.498 mW for the R12 layout under the updated rules (R19) | 38.96 mW (R12, `212924f`) | 40.11 mW (R15, `b80b4e0`) | 39.57 mW, goal at most 39.804 mW (R21, `6291172`) | 38.95 mW, goal at most 39.804 mW (R26, `764c1d4`) | 46.59 mW at 6.956 ns, goal at most 48.050 mW, 3% over the spare layout's 46.651 mW at that period (R31) (R34, `8bb2bcd`) |
-| Spare cells | at least 1% of placed standard cells; every logic cell within 300 um of an island | none | none | none | 512 logic spares in 32 islands, 1.26%; farthest logic cell 286.9 um (`make spare-own` after R26) | 512 logic spares in 32 islands, 1.25%; farthest logic cell 287.4 um (`make fast-own` after R34) |
-| Free loads | within 150 um of every island, a net with fewer than 8 loads of each clock's ungated leaf and reset there, and of `scan_en` | n/a | n/a | n/a | 140 of 140, farthest 119.2 um, 17 tap buffers (`make spare-own` after R26) | 144 of 144, farthest 116.9 um, 28 tap buffers (`make fast-own` after R34) |
-| Decap | at least 50% of the free row area, and 25% in every 200 x 200 um window | none | none | none | 61.3%, worst window 55.3%, 67,543 cells (`make spare-own` after R26) | 61.3%, worst window 55.3%, 67,634 cells (`make fast-own` after R34) |
-| Metal-only fix, `dabke_vcm_metal_trial` on the spare level | SIGNOFF PASS with only metal and vias changed | n/a | n/a | n/a | one register bit from `spare_i04`, 13 nets rerouted, no cell added, removed or moved; setup +1.392 ns, hold +0.022 ns, 38.959 mW (R27, `764c1d4` with the trial of `acaef95`; again in R28, `81ffd4e`) | n/a |
-| SRAM cycle rule: each macro's read access, slow corner, no derate | at most the period less the setup uncertainty | n/a at 8.421 ns | n/a at 8.421 ns | n/a at 8.421 ns | 6.626 ns against 8.168 ns (`checks/sram_cycle.tcl` on the R26 layout) | 6.606 ns against 6.747 ns (`make fast-own` after R34) |
+| Level | Release | Core clock period | Setup, slow corner, `func` | Hold, fast corner | Static IR drop | Power, workload | Cells after synthesis | Standard-cell area | Sign-off run |
+|---|---|---|---|---|---|---|---|---|---|
+| frozen release, `dabke_vcm` | 1.0 | 8.421 ns | +1.134 ns | +0.033 ns | 0.19% | 38.96 mW | 24,563 | 727,765 um2 | R12, `212924f` |
+| ECO release, `dabke_vcm_eco` | 1.0 | 8.421 ns | +0.223 ns | +0.038 ns | 0.20% | 40.11 mW | 37,627 with the ECO's swaps | 809,798 um2 | R15, `b80b4e0` |
+| re-implementation, `dabke_vcm_kit2` | 1.1 | 8.421 ns | +1.216 ns | +0.047 ns | 0.20% | 39.57 mW | 29,422 | 746,330 um2 | R21, `6291172` |
+| spare level, `dabke_vcm_spare` | 1.2 | 8.421 ns | +1.392 ns | +0.037 ns | 0.19% | 38.95 mW | 29,422 | 758,209 um2 with the spares | R26, `764c1d4` |
+| metal-only trial, `dabke_vcm_metal_trial` | 1.2 | 8.421 ns | +1.392 ns | +0.022 ns | 0.19% | 38.959 mW | 29,422 | 758,209 um2 | R27, `764c1d4` with the trial of `acaef95`; again in R28, `81ffd4e` |
+| 143.75 MHz grade, `dabke_vcm_fast` | 1.3 | 6.956 ns | +0.223 ns | +0.045 ns | 0.21% | 46.59 mW | 29,599 | 757,991 um2 with the spares | R34, `8bb2bcd` |
+
+Each row's figures come from the sign-off run in its last column, made on the commit named there. The current release, 1.3 (`5d91666`), rebuilds every level to the DEF of that run (R37). The full table, with each target, every level's result against it and the source of each figure, is in `doc/targets.rst` ("Targets and results by level"), which also holds the port, crossing, function, floorplan and spare-cell figures.
 
 The run records in `runs/` give each figure's source and the reports behind it, and `runs/signoff.csv` holds the figures that sign-off compares each run with.
 
@@ -75,7 +58,7 @@ The ECO set differs in its netlist, parasitics and models: it has no banned cell
 - The end FIFO's newest-entry read needs every `clk_ingress` cycle to be at least 0.6 ns longer than every `clk_core` cycle. The write-pointer skew behind that figure (0.430 ns frozen, 0.480 ns ECO, 0.345 ns re-implementation) is measured from sign-off timing, not constrained in the flow. `make clock-skew` fails when the skew plus the capture window exceeds 0.6 ns, and the re-implementation's own checks run it. Simulation shows only the part without skew (run record R13).
 - The power goal of the re-implementation is met by 0.23 mW, with activity from a simulation without cell delays, so glitch power is left out. Synthesis weighed power with random input activity, not the workload's.
 - The re-implementation repairs setup with a margin of 0.35 ns taken from the flow's offset against sign-off in R06 and R14, but on this level the flow read less slack than sign-off at global route and no path came within the margin, so the margin did not act (run record R20). The specification says why it stays. The spare level's margin of 0.01 ns, from its own offset in R25, did not act either: in R26 the flow read 0.134 ns less setup slack at global route than sign-off.
-- Sign-off's setup figure in `shift` is its worst recovery check on a reset pin, which is below the worst setup check in that mode (run record R17). The table gives the figure as reported.
+- Sign-off's setup figure in `shift` is its worst recovery check on a reset pin, which is below the worst setup check in that mode (run record R17). The full table in `doc/targets.rst` gives the figure as reported.
 - The read-bounds check (`make bounds-sim`, in CI) shows that no end-FIFO or header read passes the end of its array over the bench's runs. It runs in a two-state simulator, so the header's check, which only an unknown channel number could break, cannot fail there, and three reset runs never wrap the head index. The bench's own checks do not see a read past the end of the end FIFO's tail (run record R22).
 - The spare level's hold at the fast corner is +0.037 ns on an ingress input path, and the metal-only trial's +0.022 ns on the scan hop from its new flip-flop on an ungated leaf to a successor behind a clock gate (run record R27). A real fix of that kind should check its scan output's hold and may take a spare buffer there.
 - The spare level's timing views are 0.163 ns optimistic against sign-off at the typical corner on the `clcw_data` input path, 5 ps inside the views QA's 2% of the period, and its port model is 0.414 ns optimistic for setup at `clcw_data` (integration notes, "Port timing"). Its SDC picks the port budgets' reference registers over all three corners, unlike the released sets.
