@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and reported faults they could show, each with its failing case. A second set of cases from a later reading of the plan is entered below from DR-11. A third set, from DR-17, comes from a reading of the plan for the re-implementation on the updated kit (``dabke_vcm_kit2``) with the release 1.0 records as background. A fourth, from DR-21, comes from a reading of the plan for spare cells and decap in that layout (``dabke_vcm_spare`` and ``dabke_vcm_metal_trial``) with the re-implementation's settings and stages as background. A fifth, from DR-24, comes from a reading of the plan for the 143.75 MHz speed grade (``dabke_vcm_fast``) with the grade's limits beside the spare level's and the kit's SRAM and cell Liberty as background. Each row gives the fix that went into the specification and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and reported faults they could show, each with its failing case. A second set of cases from a later reading of the plan is entered below from DR-11. A third set, from DR-17, comes from a reading of the plan for the re-implementation on the updated kit (``dabke_vcm_kit2``) with the release 1.0 records as background. A fourth, from DR-21, comes from a reading of the plan for spare cells and decap in that layout (``dabke_vcm_spare`` and ``dabke_vcm_metal_trial``) with the re-implementation's settings and stages as background. A fifth, from DR-24, comes from a reading of the plan for the 143.75 MHz speed grade (``dabke_vcm_fast``) with the grade's limits beside the spare level's and the kit's SRAM and cell Liberty as background. A sixth, from DR-28, comes from a reading of the plan for the derivative with 8 KB channel buffers (``dabke_vcm_8k``) with the block's limits, the kit's SRAM Liberty and LEF and the release 1.3 records as background. Each row gives the fix that went into the specification and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,23 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - minor
      - None needed: the spare level's 0.19% comes to about 0.23%.
      - sign-off's power-grid check on the grade, 0.21% (R34)
+   * - DR-28
+     - The replay hold-off counted only the replay, from an empty buffer. With the frame in flight, a CLCW one cycle after a strobe makes the other VCs wait 128 + 1,024 + about 7 cycles (9.76 us), and a full-rate source brings about 7,800 bytes. The block's figure at this phase is about 4.6 us, and with 1,006 bytes resting and the fill timer off the derivative holds the source off for about 0.8 us.
+     - serious
+     - The derivation counts the frame in flight and the resting content. The claim is no hold-off for a burst that starts on at most about 380 bytes, with the live VCs' fill timers on and shorter than the gaps between bursts, as the integration notes state. The directed run also found that the block releases no buffer word while a VC goes out in back-to-back frames, so the derivative's released pointer follows the read in progress.
+     - ``make replay-sim`` (R38): no hold-off from empty with 256-byte packets; 0.84 us with 1,006 bytes resting and the timer off; 4.58 us before the first frame and 11.87 us in all on the block; ``make replay-faults``, the no-hold-off bound failing on the block
+   * - DR-29
+     - With short packets the 48-entry end FIFO fills before 8 KB does: 128-byte packets at full rate fill it after 6,144 bytes, so ready falls with 2 KB free.
+     - serious
+     - ``END_FIFO_DEPTH`` stays 48, and the integration notes state that packets must average at least about 170 bytes. The review's figure of 165 bytes (7,800 / 48) left out the 4 free entries that ``srcK_ready`` needs, so 45 ends can wait.
+     - ``make replay-sim`` (R38): no hold-off with 170-byte packets; 0.31 us with 165-byte packets, a miss listed in ``signoff/pending``
+   * - DR-30
+     - A retransmit request that is still set after a replay ends starts another replay, so over a return-link round trip longer than a replay the other VCs wait 2 x 1,024 + 128 cycles (18.3 us), beyond what 8 KB absorbs.
+     - serious
+     - The derivative's claim is for one replay. The block's rule is kept and listed as a weakness of the block and the derivative in the README and the integration notes, since changing it changes the block's function.
+     - ``make replay-sim`` (R38), the stale repeat: 16 frames replayed, VC 1's first frame after 2,176 cycles, the burst held off for 8.20 us
+   * - DR-31
+     - The cell estimate left out part of the growth (about 29,900 cells, not 29,700), and the clock trunks grow by about 400 um to the centre, so about 800 um to the east end.
+     - minor
+     - Both figures corrected in the plan.
+     - the first synthesis, 31,010 cells, and 31,516 with the released pointer's change (R38); clock insertion and ``S + w`` in the derivative's record (R38)
