@@ -63,7 +63,7 @@ Each set holds the views below. The corners are ``slow_1p08V_125C``, ``typ_1p20V
      - extraction of the final database with the set's rules, their capacitance scaled for the corner
    * - timing model
      - ``dabke_vcm_<corner>.lib``
-     - the final database with that corner's SPEF and Liberty, under the ``func`` constraints without driving cell or derates
+     - the final database with that corner's SPEF and Liberty, under the ``func`` constraints with their derates and without the driving cell
    * - constraints
      - ``dabke_vcm_func.sdc``, ``dabke_vcm_shift.sdc``
      - the mode's constraints, read on the routed design and written back with plain references
@@ -79,7 +79,7 @@ Each set holds the views below. The corners are ``slow_1p08V_125C``, ``typ_1p20V
 Notes on the views:
 
 - Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast corner with 0.88 times. We extract each corner's SPEF with rules scaled by the same factor, so the SPEF needs no scaling by its reader. For the sets on the kit update the scale applies on top of its 12%.
-- Each timing model is written in a session that holds its corner alone, because with several corners loaded the fast model takes the slow clock-to-output. The models leave out the input driving cell, which would count into every arc, and the 5% OCV derates, which the chip applies itself.
+- Each timing model is written in a session that holds its corner alone, because with several corners loaded the fast model takes the slow clock-to-output. The models leave out the input driving cell, which would count into every arc. They carry sign-off's 5% OCV in their checks and leave the arcs to the outputs nominal (see "Timing model at the ports" below).
 - Our constraints count each port budget from the mean clock arrival at the block's registers, through a Tcl procedure that the sign-off command provides. The views' SDC name a register close to that mean for each clock as ``-reference_pin`` of the port delays. They therefore read in a plain timer with the netlist and SPEF alone, and stay right at every corner. The reference registers are those nearest the mean at the slow corner.
 
 Checks of the views
@@ -145,7 +145,7 @@ The spare level's set is checked against a slack run of its own layout, the layo
 
 ``make views-qa-spare-cases`` does the same for the spare list. A list with an instance that the layout lacks and one with a flip-flop moved by a row both fail the list's step, and a list that puts one input on another island's tie net fails the QA.
 
-The QA does not check the LEF, GDS or pin order against each other, nor the timing models. The models are compared with sign-off below, under "Port timing".
+The QA does not check the LEF, GDS or pin order against each other, and it does not read the timing models. ``make views-ports`` holds the models against sign-off (see "Timing model at the ports" below).
 
 Differences between the sets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,9 +312,9 @@ What the chip changes to use it:
 - The port budgets in ns are the block's, so at the faster clock the block keeps less of each core cycle for itself. At the slow corner sign-off leaves +0.356 ns of setup at ``clcw_data`` (against +1.908 ns in the spare level), +2.169 ns at ``tx_pull`` and +2.344 ns at ``tx_data``. The ingress and register ports keep their slack.
 - ``srcK_ready`` is an AND of the ingress ready register and the buffer's flush-handshake state, not a register output: it falls in the ingress cycle in which a flush is seen. Its setup slack at the slow corner is +4.010 ns against the 4.0 ns budget.
 - Power is 46.59 mW on the workload at the typical corner with the core at 6.956 ns (R34), against 38.95 mW for the spare set at 8.421 ns and 46.65 mW for the spare layout at 6.956 ns (R31). Of it, 10.73 mW is in the clock network. The block's static IR drop is 0.21% (2.48 mV on ``VSS``) with ideal supplies on its TopMetal1 straps, so the chip's grid down to those straps may take up to 2.79% with this set too.
-- The models carry no OCV. At the slow corner the model's core and ingress inputs are 0.25 to 0.31 ns optimistic for setup and 0.33 to 0.39 ns for hold against sign-off (``make views-ports-dabke_vcm_fast``), which is sign-off's 5% OCV on the block's clock latency of about 2.8 to 3.0 ns. At ``clcw_data`` that is 0.314 ns, nearly all of the 0.356 ns left inside the block. So at the faster clock the chip must apply its own OCV to the block's clock latency at ``clcw_data`` and ``clcw_valid``, and not only to the model's arcs, or give those inputs that much of the 4.6 ns budget back. ``tx_pull`` and the ingress inputs keep over 2 ns.
+- The models carry sign-off's 5% OCV in their input checks (run R39). At the slow corner the model gives ``clcw_data`` +0.333 ns of setup against +0.356 ns in sign-off, and the core and ingress inputs follow sign-off within 0.074 ns for setup and 0.071 ns for hold (``make views-ports-dabke_vcm_fast``). The chip adds only its usual OCV on its own paths and cells, which scales the model's output arcs too. ``tx_pull`` and the ingress inputs keep over 2 ns.
 
-The set's QA (``make views-qa-fast``) passed all 54 figures, each within 2% of the period of sign-off's (0.139 ns for ``clk_core``). The largest differences are -0.127 ns for the setup slack of ``clk_ingress`` in ``func`` at the slow corner (views pessimistic) and -0.064 ns for ``clk_core`` there (+0.159 ns in the views against +0.223 ns in sign-off, on the end-FIFO walker). At the typical and fast corners the worst ``clk_core`` setup path is the ``clcw_data`` input path, as in the spare set, and there the views are +0.029 and +0.026 ns optimistic (+1.107 against +1.078 ns, +1.522 against +1.496 ns), against 0.163 ns in the spare set at the typical corner. Like the spare set's, the grade's SDC takes each port budget's reference register over all three corners. At the typical corner both sets' ``clk_core`` reference registers lie within 5 ps of sign-off's mean latency (``u_vc1.units[5]`` +0.002 ns in the spare set, ``u_seg.centre_prev[41]`` -0.005 ns in the grade's), so the reference register does not explain the spare set's 0.163 ns, and why the grade's set comes so much closer was not worked out. The QA judges each corner alone, and the grade's set is within its bound at all three, by 0.075 ns or more for ``clk_core``. The QA times the set's netlist with its SPEF and SDC, not the Liberty model, so the model's missing OCV above does not show in it; ``make views-ports-dabke_vcm_fast`` measures that. The spare list was held against the netlist in every case.
+The set's QA (``make views-qa-fast``) passed all 54 figures, each within 2% of the period of sign-off's (0.139 ns for ``clk_core``). The largest differences are -0.127 ns for the setup slack of ``clk_ingress`` in ``func`` at the slow corner (views pessimistic) and -0.064 ns for ``clk_core`` there (+0.159 ns in the views against +0.223 ns in sign-off, on the end-FIFO walker). At the typical and fast corners the worst ``clk_core`` setup path is the ``clcw_data`` input path, as in the spare set, and there the views are +0.029 and +0.026 ns optimistic (+1.107 against +1.078 ns, +1.522 against +1.496 ns), against 0.163 ns in the spare set at the typical corner. Like the spare set's, the grade's SDC takes each port budget's reference register over all three corners. At the typical corner both sets' ``clk_core`` reference registers lie within 5 ps of sign-off's mean latency (``u_vc1.units[5]`` +0.002 ns in the spare set, ``u_seg.centre_prev[41]`` -0.005 ns in the grade's), so the reference register does not explain the spare set's 0.163 ns, and why the grade's set comes so much closer was not worked out. The QA judges each corner alone, and the grade's set is within its bound at all three, by 0.075 ns or more for ``clk_core``. The QA times the set's netlist with its SPEF and SDC, not the Liberty model, which ``make views-ports-dabke_vcm_fast`` checks. The spare list was held against the netlist in every case.
 
 Clocks and resets
 -----------------
@@ -542,9 +542,11 @@ In ``shift`` every port has a budget of 16 ns against the 40 ns clock, and each 
 Timing model at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We compared the slow model's port arcs with sign-off's port paths at the slow corner (``make views-ports``). The model stands as one instance under a wrapper with the same ports, and each port delay of the ``func`` SDC is placed at sign-off's latency of its reference register (2.766 ns for ``clk_core``, 2.583 ns for ``clk_ingress``, 0.553 ns for ``clk_reg``). The worst slack of each port group is then:
+The timing models are written under the ``func`` constraints with their derates, 5% early and late on cells and nets, as sign-off times the block. The model writer folds the derates into the checks: setup and hold at each input, which hold the block's own clock tree to the capturing register, the minimum pulse width and the minimum period. It leaves the arcs from the clock pins to the outputs nominal. The chip's own cell and net derates then scale those arcs like any cell's and leave the checks alone. The chip must not also derate the model's checks (``set_timing_derate -cell_check`` on the block's instance), which would count the block's OCV twice.
 
-.. list-table:: Slow corner, ``func``, frozen set (ns)
+``make views-ports`` compares each set's model with sign-off's port paths at each corner. The model stands as one instance under a wrapper with the same ports and is timed with the set's ``func`` SDC, derates included. Each port delay is placed at sign-off's latency of its reference register, at the frozen set's slow corner 2.766 ns for ``clk_core``, 2.583 ns for ``clk_ingress`` and 0.553 ns for ``clk_reg``. Sign-off times that register's clock path late on a max path and early on a min path, at inputs and outputs alike and with no common-path credit, so the wrapper moves the latency by the same 5%. For each port group, the model's worst setup and hold slack may exceed sign-off's by at most 2% of the clock's period, the views QA's bound. A more pessimistic model passes and is marked. ``make views-ports-cases`` writes the frozen set's slow model again without derates and shows the check failing on it at the core and ingress inputs (``clcw_data`` hold 0.193 ns optimistic, over 0.168 ns).
+
+.. list-table:: Slow corner, ``func``, frozen set (ns, run R39)
    :header-rows: 1
 
    * - Ports
@@ -554,50 +556,86 @@ We compared the slow model's port arcs with sign-off's port paths at the slow co
      - Hold, model
    * - ``srcK_data`` in
      - +4.102
-     - +4.343
+     - +4.055
      - +0.245
-     - +0.577
+     - +0.301
    * - ``srcK_valid`` in
      - +4.155
-     - +4.383
+     - +4.089
      - +0.232
-     - +0.561
+     - +0.285
    * - ``srcK_ready`` out
      - +4.755
-     - +4.856
+     - +4.814
      - +0.599
-     - +0.570
+     - +0.539
    * - ``tx_pull`` in
      - +3.593
-     - +3.852
+     - +3.549
      - +0.383
-     - +0.731
+     - +0.430
    * - ``tx_data`` out
      - +3.855
-     - +3.946
+     - +3.905
      - +0.562
-     - +0.550
+     - +0.520
    * - ``clcw_data`` in
      - +1.628
-     - +1.920
+     - +1.591
      - +0.536
-     - +0.868
+     - +0.567
    * - ``reg_wdata`` in
      - +21.473
-     - +21.567
+     - +21.476
      - +0.463
-     - +0.543
+     - +0.475
    * - ``reg_rdata`` out
      - +20.821
-     - +20.930
+     - +20.836
      - +0.715
-     - +0.751
+     - +0.711
 
-At the outputs the model follows sign-off within 0.11 ns. At the core and ingress inputs it is 0.23 to 0.29 ns optimistic for setup and 0.33 to 0.35 ns for hold. That is sign-off's 5% OCV on the two sides of the input path, the reference register's latency and the capturing register's, each about 2.7 ns at this corner. The model carries no derate, so the chip must apply its own OCV to the block's clock latency as well as to the model's arcs, or keep that margin at the block's inputs. At the fast corner the insertion delay is about 1.1 ns, so the same derates come to about 0.1 ns there, against a hold slack of +0.033 ns at ``srcK_data``.
+No port group of the five sets is optimistic beyond the bound at any of the three corners. The table gives the range of the model's slack less sign-off's over the port groups and the three corners of each set, so a positive figure is optimistic.
 
-The same comparison on the re-implementation's set (``make views-ports-dabke_vcm_kit2``) gives the same picture. The model follows sign-off within 0.121 ns at the outputs, and at the core and ingress inputs it is 0.265 to 0.291 ns optimistic for setup and 0.322 to 0.355 ns for hold. Its worst input, ``clcw_data``, has +1.865 ns of setup slack in sign-off and +2.156 ns in the model.
+.. list-table:: Model less sign-off, all corners (ns, run R39)
+   :header-rows: 1
 
-On the spare level's set (``make views-ports-dabke_vcm_spare``) the model follows sign-off within 0.110 ns at the outputs. At the core and ingress inputs it is 0.229 to 0.275 ns optimistic for setup and 0.311 to 0.360 ns for hold, and ``clcw_data`` has +1.908 ns of setup slack in sign-off and +2.322 ns in the model, 0.414 ns optimistic. That is 0.11 ns more than with the slow corner's reference, which this set gave up for the typical corner.
+   * - Set
+     - Inputs, setup
+     - Inputs, hold
+     - Outputs, setup
+     - Outputs, hold
+   * - frozen
+     - -0.070 to +0.003
+     - +0.009 to +0.067
+     - +0.005 to +0.084
+     - -0.069 to -0.004
+   * - ECO
+     - -0.072 to -0.001
+     - +0.007 to +0.070
+     - +0.003 to +0.089
+     - -0.073 to -0.004
+   * - re-implementation
+     - -0.228 to +0.020
+     - +0.009 to +0.053
+     - +0.014 to +0.076
+     - -0.045 to -0.014
+   * - spare level
+     - -0.081 to +0.082
+     - -0.002 to +0.059
+     - -0.003 to +0.070
+     - -0.064 to +0.002
+   * - 143.75 MHz grade
+     - -0.140 to -0.016
+     - +0.018 to +0.071
+     - +0.016 to +0.058
+     - -0.046 to -0.017
+
+Two figures stand apart. The re-implementation's ``srcK_eop`` setup at the fast corner is 0.228 ns pessimistic, beyond the bound, and was 0.161 ns pessimistic before the models carried derates. The spare set's ``clcw_data`` setup is 0.082 ns optimistic at the slow corner (+1.990 ns in the model against +1.908 ns), on the input path that the views QA also finds optimistic on this set at the typical corner.
+
+Until run R39 the models carried no derates. Compared the same way, their core and ingress inputs were 0.10 to 0.25 ns optimistic for setup and 0.18 to 0.24 ns for hold at the slow corner, and every set failed the check there. The grade's ``clcw_data`` setup was 0.159 ns optimistic, against 0.023 ns pessimistic now. The comparison of release 1.3 also left out the derates on the reference latency and on the model's output arcs, and put the inputs at 0.23 to 0.41 ns optimistic. About 0.13 to 0.15 ns of that is 5% of the reference register's latency, which sign-off adds because the budget counts from that register, while in the chip the launching clock path is the chip's own.
+
+The derates raise the minimum period on each model's clock pins, by 0.32 to 0.50 ns for ``clk_core`` at the slow corner. It now stands 0.32 to 0.33 ns above the period that sign-off's worst ``clk_core`` path needs without uncertainty. On the grade's set it matches a derated timing of the views without common-path credit within 0.04 ns, so the writer gives no such credit. The closest is the ECO set's 8.263 ns against the 8.421 ns period, and the grade's is 6.842 ns against 6.956 ns.
 
 Terminal
 --------

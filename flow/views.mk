@@ -18,7 +18,7 @@ VIEW_SETS ?= $(TOP) $(if $(wildcard $(ECO_DIR)/6_final.odb),$(TOP)_eco) $(if $(w
   $(if $(wildcard $(SPARE_DIR)/6_final.odb),$(TOP)_spare) $(if $(wildcard $(FAST_DIR)/6_final.odb),$(TOP)_fast)
 
 .PHONY: views views-frozen views-eco views-kit2 views-spare views-fast views-qa views-qa-frozen views-qa-eco views-qa-kit2 views-qa-spare views-qa-fast \
-  views-qa-cases views-qa-spare-cases views-ports
+  views-qa-cases views-qa-spare-cases views-ports views-ports-cases
 
 # Sign-off scales all capacitance by corner, on top of whichever rules it is given.
 view_scale_slow_1p08V_125C := 1.12
@@ -112,15 +112,17 @@ $(1): $(2) FORCE
 	fi
 endef
 
-# Timing models leave out the driving cell, which would count into every arc,
-# and the derates, which the chip applies to the model's arcs itself. A grade's
-# file that sets its period comes first, through the same filter.
+# Timing models leave out the driving cell, which would count into every arc.
+# They keep the mode's 5% derates, which the model writer folds into the
+# setup, hold and pulse-width checks, the block's own clock tree included. It
+# leaves the delay arcs to the outputs nominal for the chip's own derates to
+# scale. A grade's file that sets its period comes first, through the same filter.
 view_model_sdc = $(call view_work,$(1))/model/$(TOP)_func.sdc
 
 # $(1) folder of the sets' logs and rules, $(2) the grade's file, if any
 define view_model
 $(eval $(call view_step,$(1)/model/$(TOP)_func.sdc,$(2) $(FUNC_SDC) flow/views.mk,\
-  sed -n -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' -e 'w $(1)/model/$(TOP)_func.sdc' $(2) $(FUNC_SDC),\
+  sed -n -e '/^set_driving_cell/d' -e 'w $(1)/model/$(TOP)_func.sdc' $(2) $(FUNC_SDC),\
   $(1)/logs/model/$(TOP)_func))
 endef
 
@@ -235,7 +237,7 @@ views-qa-eco: views-qa-$(TOP)_eco
 views-qa-kit2: views-qa-$(TOP)_kit2
 views-qa-spare: views-qa-$(TOP)_spare
 views-qa-fast: views-qa-$(TOP)_fast
-views-ports: views-ports-$(TOP)
+views-ports: $(foreach set,$(VIEW_SETS),views-ports-$(set))
 
 # A set with spare cells also has its list held against its netlist.
 # $(1) set, $(2) mode, $(3) corner, $(4) SPEF, $(5) spare list in place of the set's
@@ -266,15 +268,27 @@ $(eval $(call view_step,$(view_slack_$(1))/report.json,\
 
 views-qa-$(1): $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),views-qa-$(1)-$(mode)-$(corner)))
 
-# Port arcs of the slow model against sign-off's port paths, for the integration notes
+# Port arcs of each corner's model against sign-off's port paths
 .PHONY: views-ports-$(1)
-views-ports-$(1): $(call view_files,$(1)) $(view_slack_$(1))/report.json
-	VIEWS_PORTS_DIR=$(call view_qa_dir,$(1))/$(1)/ports VIEWS_PORTS_SIGNOFF=$(view_slack_$(1)) \
-	  VIEWS_PORTS_LIBS="$(call view_libs,$(1),slow_1p08V_125C)" VIEWS_PORTS_MODEL=$(VIEWS_DIR)/$(1)/$(TOP)_slow_1p08V_125C.lib \
-	  VIEWS_PORTS_NETLIST=$(VIEWS_DIR)/$(1)/$(TOP).v VIEWS_PORTS_SDC=$(VIEWS_DIR)/$(1)/$(TOP)_func.sdc \
-	  sta -no_init -exit checks/views_ports.tcl | tee $(call view_qa_dir,$(1))/$(1)/ports.txt
+views-ports-$(1): $(foreach corner,$(VIEW_CORNERS),views-ports-$(1)-$(corner))
 
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_qa_case,$(1),$(mode),$(corner)))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_ports_case,$(1),$(corner))))
+endef
+
+# $(1) set, $(2) corner, $(3) model in place of the set's
+view_ports_run = VIEWS_PORTS_DIR=$(call view_qa_dir,$(1))/$(1)/ports VIEWS_PORTS_CORNER=$(2) VIEWS_PORTS_TOLERANCE_PCT=$(VIEWS_QA_TOLERANCE_PCT) \
+  VIEWS_PORTS_SIGNOFF=$(view_slack_$(1)) VIEWS_PORTS_LIBS="$(call view_libs,$(1),$(2))" \
+  VIEWS_PORTS_MODEL=$(or $(3),$(VIEWS_DIR)/$(1)/$(TOP)_$(2).lib) VIEWS_PORTS_NETLIST=$(VIEWS_DIR)/$(1)/$(TOP).v \
+  VIEWS_PORTS_SDC=$(VIEWS_DIR)/$(1)/$(TOP)_func.sdc sta -no_init -exit checks/views_ports.tcl
+
+# $(1) set, $(2) corner
+define view_ports_case
+.PHONY: views-ports-$(1)-$(2)
+views-ports-$(1)-$(2): $(call view_files,$(1)) $(view_slack_$(1))/report.json
+	@$$(call checks_judge,views-ports $(1) $(2),$(call view_qa_dir,$(1))/$(1)/ports_$(2).txt,^PASS views-ports,\
+	  $$(call view_ports_run,$(1),$(2)))
+	@grep -E '^[a-zA-Z_]+ +(input|output) ' $(call view_qa_dir,$(1))/$(1)/ports_$(2).txt
 endef
 
 $(eval $(call view_qa,$(TOP)))
@@ -291,6 +305,18 @@ views-qa-cases: $(call view_files,$(TOP)) $(view_slack_$(TOP))/report.json
 	tclsh tests/cases/views_truncate_spef.tcl $(VIEWS_DIR)/$(TOP)/$(TOP)_slow_1p08V_125C.spef $(VIEWS_QA_CASES)/truncated.spef
 	@$(call checks_expect_fail,views_truncated_spef,$(VIEWS_QA_CASES)/truncated_spef.log,loaded nets have no parasitics,\
 	  $(call view_qa_run,$(TOP),func,slow_1p08V_125C,$(VIEWS_QA_CASES)/truncated.spef))
+
+# A slow model written without the derates, as the sets were up to release
+# 1.3, must fail the port comparison on the hold side of the core inputs.
+VIEWS_PORTS_CASES := $(VIEWS_QA_DIR)/cases/ports
+views-ports-cases: $(call view_files,$(TOP)) $(view_slack_$(TOP))/report.json
+	@mkdir -p $(VIEWS_PORTS_CASES)
+	sed -e '/^set_timing_derate/d' $(call view_model_sdc,$(TOP)) > $(VIEWS_PORTS_CASES)/underated.sdc
+	VIEW_CORNER=slow_1p08V_125C VIEW_DIR=$(VIEWS_PORTS_CASES) VIEW_DB=$(view_layout_$(TOP)).odb VIEW_LIBS="$(call view_libs,$(TOP),slow_1p08V_125C)" \
+	  VIEW_RULES=$(VIEWS_DIR)/rules/$(TOP)_slow_1p08V_125C.rules VIEW_MODEL_SDC=$(VIEWS_PORTS_CASES)/underated.sdc VIEW_THREADS=$(VIEW_THREADS) \
+	  $(PNR_RUN) flow/views.tcl > $(VIEWS_PORTS_CASES)/underated_model.log 2>&1
+	@$(call checks_expect_fail,views_ports_underated,$(VIEWS_PORTS_CASES)/underated.log,^FAIL views-ports slow_1p08V_125C: clcw_data hold is [0-9.]+ ns optimistic,\
+	  $(call view_ports_run,$(TOP),slow_1p08V_125C,$(VIEWS_PORTS_CASES)/$(TOP)_slow_1p08V_125C.lib))
 
 # Bad spare lists: an instance that the layout does not have and one moved by
 # a row must fail the list's step, and a tied pin listed on another island's
