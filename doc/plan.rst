@@ -812,3 +812,151 @@ Goals of the grade
      - the macros' one-cycle read (above)
 
 The synthesis of the grade aims 0.35 ns below the period, on top of its uncertainty (``constraints/fast_synthesis.sdc``), with the re-implementation's power weight. The static IR drop was 0.19% in the spare level; at about 1.2 times the current it comes to about 0.23%, well within 3%, on the frozen grid.
+
+Derivative with 8 KB channel buffers
+------------------------------------
+
+A replay of eight frames on VC 0 holds every other channel off the output, because retransmissions go first. At the worst phase, a CLCW that asks for the replay one cycle after a strobe has latched another frame, the other channels wait 128 + 1,024 + about 7 core cycles, about 9.76 us at 118.75 MHz. A source at its port's full rate (8 bytes every ingress cycle) brings in about 7,800 bytes in that time, so a 4 KB buffer holds it off for about 4.6 us from empty. Release 1.4 adds a derivative for payloads whose instruments burst at full port rate into small FIFOs of their own: ``dabke_vcm_8k``, with 8 KB a channel. A burst that starts on a buffer holding at most about 380 bytes is not held off during one full replay. This holds under two conditions, which the integration notes state: the live channels' fill timers are on and shorter than the gaps between bursts, and packets average at least about 170 bytes. ``srcK_ready`` needs 4 free entries of the 48-entry end FIFO, so 45 packet ends can wait for the VC's next frame, and 7,800 / 45 is about 173. The planned figure of 165 bytes counted all 48 entries, and the directed run with 165-byte packets is held off for 0.31 us (R38). The replay trigger rule stays the block's, so a retransmit request that is still set after a replay ends starts another one, and the derivative covers one replay.
+
+The level's limits are the block's (``signoff/dabke_vcm_8k.limits.toml``) without a die-area goal, because its outline is its own. It is built like the spare level, on the updated kit, with spare islands, free loads and decap, the spare level's own checks and their bounds.
+
+Memories and period
+~~~~~~~~~~~~~~~~~~~
+
+Each VC buffer is two ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` macros (685.49 x 385.37 um), for the low and high halves of the 64-bit word. The go-back-N store stays two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros holding eight frames, so the protocol, its models and ``vcm_retransmit`` do not change. The ten macros cover 2,413,543 um2, against 1,505,406 um2 in the block.
+
+The two-port 1024x32 macro reads in 7.30 to 7.71 ns at the slow corner over the clock slews and loads of its Liberty tables, against 6.45 to 6.86 ns for the 512x32 macro. One-cycle access holds within the 8.168 ns that the 8.421 ns cycle leaves after the setup uncertainty, but not within the grade's 6.747 ns, so the derivative runs at 118.75 MHz only. The SRAM cycle rule of the grade is held on it by its own checks (``make 8k-own``). With sign-off's 5% OCV the access alone is 7.7 to 8.1 ns, so the read path closes only through the SRAM clock lead, derived below from the derivative's layout.
+
+RTL
+~~~
+
+The buffer's word pointer has 1,024 words, so it gains a bit, and the byte offset within a buffer becomes 14 bits. The end-FIFO entries, the Gray-coded write and release pointers across the clocks, the free-word count, the macro addresses, the committed start and the frame start that carries it widen with them. Counts within one frame (data length, head distance, idle lengths) keep their widths, ``END_FIFO_DEPTH`` stays 48 and the register map does not change, because no register field reports a buffer level or pointer. The derivative also takes the grade's ``srcK_ready`` change.
+
+One more change is one of function. In the block, the core moves a VC's released pointer toward the next read's first word only in a cycle in which that VC is not read. While a VC goes out in back-to-back frames there is no such cycle, so no word is released until the VC misses a strobe, and a full-rate source is held off meanwhile. The directed replay run found this (R38): on the widened RTL alone, a burst from an empty 8 KB buffer was held off for 8.19 us after the replay, while its backlog went out. In the derivative the released pointer also follows the read in progress: during a read its goal is the word being read, as long as that lies before the next read's first word. The pointer still steps one word a cycle and never passes a word that a read may still touch. With it the same burst is not held off. The block keeps its rule, which is listed as a weakness in the integration notes. Make applies the grade's patch and then ``8k/rtl.patch`` to a copy of ``rtl/`` in ``build/8k_rtl``, so the released levels keep their RTL and rebuild to their DEFs.
+
+The locked testbench, its coverage and mutants, the depth runs at 16 and 32 and the clock-relation runs all run on the patched RTL (``make 8k-signoff-ci``, ``make 8k-depth-sim``), and the equivalence checker proves the derivative's netlists equal to it.
+
+Synthesis on the updated kit, with the re-implementation's aim and power weight, gave 31,010 standard cells and 571,128 um2 (7,188 registers) on the widened RTL, and 31,516 cells and 577,612 um2 (7,192 registers) with the released pointer's change, against 29,422 cells, 548,392 um2 and 6,906 registers for the re-implementation. Of the 286 more registers, 192 are the end-FIFO entries' new bit (48 entries in each of four channels) and the rest are pointer, offset and synchronizer bits. The plan's estimate of about 29,900 cells counted only those registers and the grade's change. The comparators, adders and read multiplexers that widen with them bring the count to 31,516, within the locked ceiling of 60,000.
+
+Outline
+~~~~~~~
+
+The outline follows the mission's rules: a 4:1 rectangle at 53% starting utilization, with the block's core margins and its pins on the same edges in the same order. The floorplan stage derives it from the synthesized netlist at the RTL freeze of the derivative:
+
+    (577,612 + 104,393 + 2,413,543) um2 / 0.53 = 5,840,657 um2 of core
+
+with 104,393 um2 for the scan flops that replace the registers. Solved for a 4:1 die with the margins and rounded down to whole rows and sites, that gives a core of 4863.84 x 1198.26 um (5,828,145 um2) and a die of 4884.00 x 1220.94 um (5.963 mm2), at 53.11%. The first synthesis, before the released pointer's change, gave the same die at 53.00%. The die is frozen in ``8k/settings.tcl`` and held by a goal on ``die_area_um2`` in the level's configuration. The floorplan check holds the layout to 53% and 4:1.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan keeps the block's topology, from the same data flow. The macros stand in two rows along the long edges, with their pin edges facing the central band (north row ``R0``, south row ``MX``). Each channel's two macros stand together at its end of a row, VC 0 and VC 1 at the west, VC 2 and VC 3 at the east, so each channel's logic lies against its own macros in the band. The store macros stand in the middle of both rows, with the common units between them. The ingress pins lie over the north row's gaps, ``tx_*`` over a south gap, the CLCW at the east edge and the register port, clocks and scan at the west edge. The scripts that place the macros, pins, grid and trunks are the block's, driven by queries of the outline, so only the die and the macro name change.
+
+The 1024x32 macros are 385 um tall, so with the 40 um keep-outs the band between the rows is 347 um tall, against 470 um in the block, while the same 64-bit read buses cross it. That is the derivative's main layout risk. The row gaps are wider (663 um, against 248 um), and the store macros, 191 um tall, leave a band 736 um tall between them.
+
+The first layout was judged at global route (R38). The first routes overflowed by 3,212 tracks on 1,933 gcell edges, and the router's extra iterations cleared them: no overflow remained, the tightest gcell was at 92% of what detailed routing can fill, in the band east of VC 0's macros, and no part of the die was above 100%. Layer use was 23% on Metal2 and Metal3 and 14% on Metal4 and Metal5. Setup was +0.79 ns at the slow corner at global route. Nothing in the floorplan had to change, so the band, keep-outs, gaps and grid stay the block's. The layout of the final RTL routed the same way (3,766 tracks on 1,998 edges at first, one track on one edge after the extra iterations, tightest gcell 92%), and detailed routing ended with no violation.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The derivative's power goal is set before its first layout. It starts from the spare level's routed layout (R26), whose sign-off power check read 38.953 mW with the bench's workload. That check runs at its default corner, the typical one (``typ_1p20V_25C``), with the kit's typical Liberty of the cells and macros. At the same workload two parts of the design change: the eight buffer macros and the two clock trunks. ``make 8k-power-estimate`` derives both from R26's power run (``8k/power_estimate.py``) and prints the estimate.
+
+The access rates come from the activity of that power run. Each 64-bit buffer word is written to a channel's lo and hi macros together on port A from ``clk_ingress``, and read from both on port B from ``clk_core``, so the two macros of a channel see the same rates.
+
+.. list-table:: Access rates of each buffer macro in the workload (R26)
+   :header-rows: 1
+
+   * - Channel
+     - Writes per us
+     - Reads per us
+   * - VC 0
+     - 33.26
+     - 33.93
+   * - VC 1
+     - 16.68
+     - 16.96
+   * - VC 2
+     - 50.06
+     - 50.89
+   * - VC 3
+     - 16.69
+     - 16.96
+
+The channels take in 116.7 million words a second and give out one word each core cycle, the line rate. The energy of an access is given by the internal power tables of the macros' clock pins. These tables are scalar in both Liberty files, so the clock slew and the loads do not enter.
+
+.. list-table:: Macro figures at ``typ_1p20V_25C``
+   :header-rows: 1
+
+   * - Figure
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+   * - write, ``A_CLK`` when ``A_MEN & A_WEN & !A_REN``
+     - 42.317 pJ
+     - 58.918 pJ
+   * - read, ``B_CLK`` when ``B_MEN & !B_WEN & B_REN``
+     - 36.010 pJ
+     - 48.267 pJ
+   * - leakage
+     - 318.9 nW
+     - 637.8 nW
+
+At these rates the access energy of the eight macros rises from 18.427 to 25.213 mW, by 6.785 mW (3.874 mW on writes and 2.911 mW on reads). This agrees with the design review's figure of about 7 mW. Sign-off counts less of it. Its power check weighs each table of a clock pin by the probability of the table's condition, and takes that probability as the product of the pins' duties, as if the pins were independent. ``vcm_sram_2p`` drives ``A_MEN`` and ``A_WEN`` from one enable and ``B_MEN`` and ``B_REN`` from another, so a port that is enabled in a share d of its cycles is counted at d² rather than d. Counted this way, the Liberty and the activity give R26's internal and leakage power of the eight macros (6.608 mW) to within 1 nW. The goal bounds sign-off's figure, so the estimate counts the larger macros as sign-off will, with the same activity. Each port's new address bit is given half the toggle rate of the bit below it, as the next bit of a binary pointer.
+
+Note that sign-off's ``power_mw`` therefore holds the buffer macros about 11.8 mW below their access energy in R26, and about 16.3 mW below it in the derivative. A chip power budget should take the access energy.
+
+The flow builds each clock trunk of ``sg13g2_buf_8``, with at most 600 um of wire between two buffers (``flow/settings.tcl``, ``flow/cts.tcl``). The trunk runs from the west pin to the centre of the band over half the core width, and then halves east and west three times. The derivative's half-width grows by about 400 um from R26's 2,016 um, and every run grows in proportion: 400 um on the centre run and 400 um on each of the three levels of branches. That is 1,600 um more trunk for ``clk_core`` and 1,500 um for ``clk_ingress``, whose two outermost branches were removed in R26 because their taps had too few registers. Above a half-width of 2,400 um the centre run and each run of the first two levels need one buffer more, 7 for each clock. The power of the trunk's wire and of one buffer, with the input load that it adds, is taken from R26's centre run, where each buffer drives the next over 504 um.
+
+.. list-table:: Growth of the clock trunks
+   :header-rows: 1
+
+   * - Clock
+     - Wire
+     - Buffer
+     - Added
+     - Power
+   * - ``clk_core``, 118.75 MHz
+     - 22.5 uW per mm
+     - 10.4 uW
+     - 1,600 um, 7 buffers
+     - 0.109 mW
+   * - ``clk_ingress``, 100 MHz
+     - 17.9 uW per mm
+     - 8.7 uW
+     - 1,500 um, 7 buffers
+     - 0.088 mW
+
+If the half-width stays at 2,400 um or less, no buffer is added and the trunks add 0.060 mW.
+
+.. list-table:: Power estimate of ``dabke_vcm_8k``
+   :header-rows: 1
+
+   * - Part
+     - mW
+     - Basis
+   * - spare level (R26)
+     - 38.953
+     - sign-off's power check with the workload at ``typ_1p20V_25C``, measured
+   * - macro writes, port A
+     - +1.386
+     - Liberty tables at the workload's rates, counted as sign-off counts them
+   * - macro reads, port B
+     - +0.899
+     - Liberty tables at the workload's rates, counted as sign-off counts them
+   * - macro leakage
+     - +0.003
+     - Liberty, eight macros
+   * - clock trunks
+     - +0.197
+     - R26's trunk per um and per buffer, for the longer outline
+   * - estimate
+     - 41.436
+     -
+   * - ``power_mw`` goal
+     - at most 42.679
+     - the estimate plus 3%
+
+Only the baseline is measured. The macro parts rest on the macros' Liberty tables alone, a typical-corner model of the memories, and are estimates. The trunk part is an estimate too, since it scales R26's trunk to an outline that is not yet fixed. The 3% (1.24 mW) covers what the estimate leaves out:
+
+- the 192 more end-FIFO entry flops, which are clock-gated and took about 0.2 uW each in R26 (0.04 mW in all);
+- the bit that about 100 pointer, byte-offset and synchronizer registers gain, at about 3 uW a flop in R26 (about 0.3 mW);
+- the wires of the new address bits and the spread of a new layout.
