@@ -17,8 +17,15 @@ set utilization 0.53
 set frozen_die {4884.00 1220.94}        ;# die width and height in um
 
 # SPARE ISLANDS
-# The block's island pitch of about 288 um across the wider core.
+# The block's island pitch of about 288 um across the wider core. The strips
+# between the store macros and the band are 194 um tall here, and the store's
+# ties and data buffers there lay up to 422 um from the band's islands, so
+# those strips get islands too.
 set spare_columns 17
+set spare_strip_islands 1
+# The channels over the row gaps are 234 um deep, so their islands stand at
+# mid-depth, nearer the port buffers at the die edge.
+set spare_channel_depth 113.4
 
 # FREE LOADS
 set free_load_clock_driver sg13g2_buf_4

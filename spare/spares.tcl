@@ -50,18 +50,45 @@ foreach seg $segments {
 }
 # Only the narrowest runs are channels; a wider run next to the band (the
 # strip beside the middle SRAMs) holds narrower ones and lies within reach of
-# the band's islands.
+# the band's islands, unless the level asks for islands there too
+# (spare_strip_islands).
 set channel_sites {}
+set strip_sites {}
 dict for {key segs} $channels {
   lassign $key x0 x1 side
-  set holds_other 0
+  set held {}
   foreach other [dict keys $channels] {
     lassign $other ox0 ox1 oside
     if {$other ne $key && $oside eq $side && $ox0 >= $x0 && $ox1 <= $x1} {
-      set holds_other 1
+      lappend held [list $ox0 $ox1]
     }
   }
-  if {$holds_other} {
+  if {[llength $held] > 0} {
+    if {[info exists spare_strip_islands] && $spare_strip_islands} {
+      # Mid-height of the strip, at each grid column that lies clear of the
+      # narrower channels it holds.
+      set bottom [tcl::mathfunc::min {*}[lmap seg $segs {lindex $seg 1}]]
+      set top [tcl::mathfunc::max {*}[lmap seg $segs {lindex $seg 3}]]
+      set width [expr {[$core xMax] - [$core xMin]}]
+      for {set column 0} {$column < $spare_columns} {incr column} {
+        set x [expr {[$core xMin] + round(($column + 0.5) * $width / $spare_columns)}]
+        if {$x < $x0 || $x > $x1} {
+          continue
+        }
+        set clear 1
+        foreach run $held {
+          if {$x >= [lindex $run 0] && $x <= [lindex $run 1]} {
+            set clear 0
+          }
+        }
+        if {$clear} {
+          set y [expr {$bottom + (($top - $bottom) / 2 / $row_dbu) * $row_dbu}]
+          lappend strip_sites [list $x $y]
+          puts [format "strip %s %.1f to %.1f um, rows %.1f to %.1f um: island at %.1f, %.1f" \
+            $side [um $x0] [um $x1] [um $bottom] [um $top] [um $x] [um $y]]
+        }
+      }
+    }
     continue
   }
   set bottom [tcl::mathfunc::min {*}[lmap seg $segs {lindex $seg 1}]]
@@ -83,7 +110,7 @@ for {set column 0} {$column < $spare_columns} {incr column} {
     lappend sites [list $x [expr {round($band_bottom + $share * ($band_top - $band_bottom))}]]
   }
 }
-set sites [concat [lsort -integer -index 1 [lsort -integer -index 0 $sites]] $channel_sites]
+set sites [concat [lsort -integer -index 1 [lsort -integer -index 0 $sites]] $channel_sites [lsort -integer -index 1 [lsort -integer -index 0 $strip_sites]]]
 
 # The row segment that holds a box, or an error.
 proc row_at {x0 y0 x1} {
