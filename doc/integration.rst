@@ -8,6 +8,8 @@ Hand-off views
 
 We hand over four sets of views of the same block. The frozen release is the layout that signed off in run R12, built with the IHP SG13G2 kit as installed. The ECO release is that layout after the kit update, taken by ECO on the frozen database. The re-implementation (``dabke_vcm_kit2``, release 1.1) is the frozen RTL synthesized and laid out anew against the kit update, on the frozen floorplan, and signed off in run R21. The spare level (``dabke_vcm_spare``, release 1.2) is the re-implementation's netlist laid out again with spare cells and decap, so that a later logic fix can be taken in metal only (see "Spare cells and metal fixes" below). The frozen set belongs to the installed kit, and the other three sets belong to the kit update.
 
+Two more sets come from later levels on the kit update. The 143.75 MHz grade's set (``dabke_vcm_fast``, release 1.3) is the spare set's drop-in for a faster core clock (see "The 143.75 MHz grade's set" below). The derivative's set (``dabke_vcm_8k``, release 1.4) belongs to the derivative with 8 KB channel buffers, a block of its own with larger macros on a larger outline, and is not a drop-in for any of the others (see "The derivative's set" below).
+
 All four sets have the same cell name, outline, macros, pins, pin order and supply straps, so the chip can take any one of them without other change. In particular, the chip can swap the re-implementation's set in for the ECO's. The re-implementation's sign-off configuration holds its ports, pins, pin order and outline to the frozen final layout, and the level's own checks compare its macro places and grid shapes with the same layout. Its netlist, placement and clock trees are new, and so are its parasitics, timing models and the antenna figures of the pins in the LEF.
 
 .. list-table:: Sets and the kit release that each belongs to
@@ -38,8 +40,18 @@ All four sets have the same cell name, outline, macros, pins, pin order and supp
      - spare level final database
      - the kit update's, without the banned cells
      - the kit's, with 12% more capacitance on Metal2 to Metal5
+   * - 143.75 MHz grade
+     - ``build/views/dabke_vcm_fast/``
+     - grade final database (run R34)
+     - the kit update's, without the banned cells
+     - the kit's, with 12% more capacitance on Metal2 to Metal5
+   * - derivative with 8 KB buffers
+     - ``build/views/dabke_vcm_8k/``
+     - derivative final database
+     - the kit update's, without the banned cells
+     - the kit's, with 12% more capacitance on Metal2 to Metal5
 
-The kit update bans the lowest-drive mux of each kind (``sg13g2_mux2_1``, ``sg13g2_mux4_1``), XOR and XNOR (``sg13g2_xor2_1``, ``sg13g2_xnor2_1``), three- and four-input AOI and OAI (``sg13g2_a21oi_1``, ``sg13g2_a21oi_2``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``) and every delay cell (``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``). We derive the updated Liberty and rules from the installed kit by script (``python3 eco/kit_update.py --out build/kit_update``), and the chip must read the three sets on the kit update with those same derived views. All four sets use the kit's SRAM Liberty unchanged. The kit has no SRAM view at -40 C, so the fast corner takes the -55 C one.
+The kit update bans the lowest-drive mux of each kind (``sg13g2_mux2_1``, ``sg13g2_mux4_1``), XOR and XNOR (``sg13g2_xor2_1``, ``sg13g2_xnor2_1``), three- and four-input AOI and OAI (``sg13g2_a21oi_1``, ``sg13g2_a21oi_2``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``) and every delay cell (``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``). We derive the updated Liberty and rules from the installed kit by script (``python3 eco/kit_update.py --out build/kit_update``), and the chip must read the three sets on the kit update with those same derived views. Every set uses the kit's SRAM Liberty unchanged. The derivative's set takes the Liberty of its buffer macro, ``RM_IHPSG13_2P_1024x32_c2_bm_bist``, in place of the 512x32 macro's. The kit has no SRAM view at -40 C, so the fast corner takes the -55 C one.
 
 Each set holds the views below. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
@@ -70,17 +82,30 @@ Each set holds the views below. The corners are ``slow_1p08V_125C``, ``typ_1p20V
    * - pin order
      - ``dabke_vcm_pins.txt``
      - edge, name, centre and layer of each signal pin, in order along each edge
-   * - spare list (spare level only)
+   * - spare list (sets with spare cells)
      - ``dabke_vcm_spares.tsv``
      - the layout's list of spare cells, each found in the final DEF with its cell and at its place
 
-``make views`` builds the frozen set and, once their databases exist, the ECO, re-implementation and spare level sets. ``make views-frozen``, ``make views-eco``, ``make views-kit2`` and ``make views-spare`` build one set each. Each step runs again only when the hash of its inputs changes.
+``make views`` builds the frozen set and, once their databases exist, the ECO, re-implementation, spare level, grade and derivative sets. ``make views-frozen``, ``make views-eco``, ``make views-kit2``, ``make views-spare``, ``make views-fast`` and ``make views-8k`` build one set each. Each step runs again only when the hash of its inputs changes.
 
 Notes on the views:
 
 - Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast corner with 0.88 times. We extract each corner's SPEF with rules scaled by the same factor, so the SPEF needs no scaling by its reader. For the sets on the kit update the scale applies on top of its 12%.
 - Each timing model is written in a session that holds its corner alone, because with several corners loaded the fast model takes the slow clock-to-output. The models leave out the input driving cell, which would count into every arc. They carry sign-off's 5% OCV in their checks and leave the arcs to the outputs nominal (see "Timing model at the ports" below).
 - Our constraints count each port budget from the mean clock arrival at the block's registers, through a Tcl procedure that the sign-off command provides. The views' SDC name a register close to that mean for each clock as ``-reference_pin`` of the port delays. They therefore read in a plain timer with the netlist and SPEF alone, and stay right at every corner. The reference registers are those nearest the mean at the slow corner.
+
+The derivative's set
+~~~~~~~~~~~~~~~~~~~~
+
+``build/views/dabke_vcm_8k/`` holds the views of ``dabke_vcm_8k``, in which each VC buffer is two ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` macros (the specification, "Derivative with 8 KB channel buffers"). It is built like the spare level's set, from the derivative's final database with the kit update's Liberty and extraction rules. The views and file names are the same as in the other sets. What differs from the block's sets:
+
+- The die is 4884.00 x 1220.94 um, against 4052.16 x 1013.04 um, so the LEF, the GDS and every pin and strap coordinate are the derivative's own. The 479 signal pins keep their names, edges, order and layers, and ``dabke_vcm_pins.txt`` differs from the spare set's in the coordinates only. The TopMetal1 straps keep the block's width, pitch and first centres, which gives 48 ``VDD`` and 49 ``VSS`` straps from y = 11.12 to 1209.82 um, some of them 0.41 um longer at one end.
+- The chip times the netlist and SPEF with the 1024x32 macro's Liberty from the kit. The go-back-N store keeps its two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros.
+- The level has spare islands, free loads and decap like the spare level, and its spare list holds 1,144 spare cells in 44 islands.
+- ``clk_core`` runs at 118.75 MHz (8.421 ns) only. The SDC are the block's ``func`` and ``shift`` constraints, with the block's periods, uncertainties and port budgets, and the grade's period does not apply.
+- With the longer clock trunks, the mean register latency of ``clk_core`` is 3.197, 1.942 and 1.242 ns at the slow, typical and fast corner (2.897, 1.762 and 1.121 ns in the spare set), and the SRAM clock pins lie at 2.142 to 2.320 ns at the slow corner.
+
+Its figures are from the views QA's own slack run of the derivative's final database at commit ``515acc3`` in run R40, not from a whole sign-off. That run gives +0.737 ns of setup slack in ``func`` at the slow corner and +0.031 ns of hold slack at the fast corner. The worst port setup slack at the slow corner is +1.356 ns at ``clcw_data``.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -140,6 +165,10 @@ The ECO set is checked the same way against a slack run of the ECO layout (``mak
 The re-implementation's set is checked against a slack run of its own layout, on the same DEF as R21 (``make views-qa-kit2``). All 51 figures passed. The largest difference is +0.095 ns, for the setup slack of ``clk_core`` in ``func`` at the fast corner (+2.950 ns in the views against +2.855 ns in sign-off, 1.1% of the period). At the slow corner the same figure differs by -0.066 ns (+1.151 ns against +1.216 ns), as on the other two sets. In ``shift`` the worst setup figure at the slow corner (+2.032 ns in sign-off) is really the recovery check from ``rst_ingress_n`` to the ingress registers, against +2.011 ns in the views.
 
 The spare level's set is checked against a slack run of its own layout, the layout of run R26 (``make views-qa-spare``). All 54 figures passed. The largest difference is +0.163 ns, for the setup slack of ``clk_core`` in ``func`` at the typical corner (+2.644 ns in the views against +2.481 ns in sign-off, 1.9% of the period), on the ``clcw_data`` input path. Its SDC takes each port budget's reference register over all three corners at once. With the slow corner alone, as for the other sets, that figure was +0.175 ns, over the QA's 2% of the period. For this set the QA also holds the spare list against the netlist. Each of the 832 listed cells is there as its cell, each listed input is on its tie net and driven by a tie cell, and no spare output or diode pin is on a net. The list itself is written only when every listed instance is found in the final DEF with its cell and at its place.
+
+The derivative's set is checked against a slack run of its own layout (``make views-qa-8k``, run R40). All 54 figures passed, and the spare list was held against the netlist as for the spare set. The largest difference is -0.095 ns, for the setup slack of ``clk_core`` in ``func`` at the slow corner (+0.642 ns in the views against +0.737 ns in sign-off, 1.1% of the period), so the views are pessimistic there as in the block's first three sets. At the typical and fast corners the same figure is +0.031 and +0.056 ns optimistic, and in ``shift`` no figure differs by more than 0.071 ns. Like the spare set's, its SDC takes each port budget's reference register over all three corners.
+
+In the port comparison of the derivative's set (``make views-ports-8k``, run R40) no port group is optimistic beyond the bound at any corner. The model's slack less sign-off's is -0.278 to +0.010 ns for setup and +0.026 to +0.074 ns for hold at the inputs, and +0.033 to +0.074 ns for setup and -0.067 to -0.004 ns for hold at the outputs. The most optimistic core figures are ``tx_data`` setup and ``tx_pull`` hold at the fast corner, both +0.074 ns against a bound of 0.168 ns. ``srcK_eop`` setup stands apart again, as in the re-implementation's set. At the typical corner it is 0.278 ns pessimistic, beyond the bound on the safe side.
 
 ``make views-qa-cases`` shows the check failing on a bad input. It cuts the slow SPEF to half its nets at a net boundary, which reads without an error, and the QA then reports 17,558 loaded nets without parasitics.
 
@@ -595,7 +624,7 @@ The timing models are written under the ``func`` constraints with their derates,
      - +0.715
      - +0.711
 
-No port group of the five sets is optimistic beyond the bound at any of the three corners. The table gives the range of the model's slack less sign-off's over the port groups and the three corners of each set, so a positive figure is optimistic.
+No port group of the five released sets is optimistic beyond the bound at any of the three corners (R39), nor of the derivative's set (R40). The table gives the range of the model's slack less sign-off's over the port groups and the three corners of each set, so a positive figure is optimistic.
 
 .. list-table:: Model less sign-off, all corners (ns, run R39)
    :header-rows: 1

@@ -1,9 +1,10 @@
 # HAND-OFF VIEWS
-# Five sets: the frozen release from the frozen layout and the installed kit,
+# Six sets: the frozen release from the frozen layout and the installed kit,
 # the ECO from the ECO layout and the updated kit, the re-implementation from
 # its own layout and the updated kit, the spare level from its layout and the
-# updated kit, with its spare-cell list, and the 143.75 MHz grade likewise at
-# its own period. The later sets are built by make views once their databases
+# updated kit, with its spare-cell list, the 143.75 MHz grade likewise at its
+# own period, and the derivative with 8 KB buffers likewise on its own outline
+# and macros. The later sets are built by make views once their databases
 # exist; make views-frozen leaves them out.
 VIEWS_DIR := build/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -14,11 +15,14 @@ KIT_UPDATE_DIR ?= build/kit_update
 KIT2_DIR ?= build/kit2
 SPARE_DIR ?= build/spare
 FAST_DIR ?= build/fast
+K8_DIR ?= build/8k
 VIEW_SETS ?= $(TOP) $(if $(wildcard $(ECO_DIR)/6_final.odb),$(TOP)_eco) $(if $(wildcard $(KIT2_DIR)/6_final.odb),$(TOP)_kit2) \
-  $(if $(wildcard $(SPARE_DIR)/6_final.odb),$(TOP)_spare) $(if $(wildcard $(FAST_DIR)/6_final.odb),$(TOP)_fast)
+  $(if $(wildcard $(SPARE_DIR)/6_final.odb),$(TOP)_spare) $(if $(wildcard $(FAST_DIR)/6_final.odb),$(TOP)_fast) \
+  $(if $(wildcard $(K8_DIR)/6_final.odb),$(TOP)_8k)
 
-.PHONY: views views-frozen views-eco views-kit2 views-spare views-fast views-qa views-qa-frozen views-qa-eco views-qa-kit2 views-qa-spare views-qa-fast \
-  views-qa-cases views-qa-spare-cases views-ports views-ports-cases
+.PHONY: views views-frozen views-eco views-kit2 views-spare views-fast views-8k \
+  views-qa views-qa-frozen views-qa-eco views-qa-kit2 views-qa-spare views-qa-fast views-qa-8k \
+  views-qa-cases views-qa-spare-cases views-ports views-ports-8k views-ports-cases
 
 # Sign-off scales all capacitance by corner, on top of whichever rules it is given.
 view_scale_slow_1p08V_125C := 1.12
@@ -64,13 +68,28 @@ view_grade_$(TOP)_fast := constraints/fast_grade.sdc
 view_mode_prefix_$(TOP)_fast := fast_
 view_design_$(TOP)_fast := build/fast_design/design.json
 
-# The spare set and the grade's set keep their logs, rules and QA in folders
-# of their own, so that building them leaves the folders of the released sets
-# as they were released.
+# The derivative's set: its layout at the block's period, with its own buffer
+# macro in the SRAM Liberty, and its sign-off configuration and design
+# description. Its views step reads the derivative's settings (view_settings,
+# with the files that they source in turn).
+view_layout_$(TOP)_8k := $(K8_DIR)/6_final
+view_cells_$(TOP)_8k := $(KIT_UPDATE_DIR)/lib
+view_rules_$(TOP)_8k := $(KIT_UPDATE_DIR)/rcx/IHP_rcx_patterns.rules
+view_config_$(TOP)_8k := signoff/$(TOP)_8k.toml
+view_spares_$(TOP)_8k := $(K8_DIR)/spares.tsv
+view_macros_$(TOP)_8k := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+view_settings_$(TOP)_8k := 8k/settings.tcl spare/settings.tcl kit2/settings.tcl eco/settings.tcl
+view_design_$(TOP)_8k := build/8k_design/design.json
+
+# The spare set, the grade's set and the derivative's set keep their logs,
+# rules and QA in folders of their own, so that building them leaves the
+# folders of the released sets as they were released.
 VIEWS_SPARE_WORK := build/viewsqa-spare
 VIEWS_FAST_WORK := build/viewsqa-fast
+VIEWS_8K_WORK := build/viewsqa-8k
 view_work_$(TOP)_spare := $(VIEWS_SPARE_WORK)
 view_work_$(TOP)_fast := $(VIEWS_FAST_WORK)
+view_work_$(TOP)_8k := $(VIEWS_8K_WORK)
 view_work = $(or $(view_work_$(1)),$(VIEWS_DIR))
 # $(1) set, $(2) mode: the mode's constraints, and the files that they read in turn
 view_mode_sdc = constraints/$(view_mode_prefix_$(1))$(2).sdc
@@ -83,7 +102,7 @@ $(foreach corner,$(VIEW_CORNERS),$(KIT_UPDATE_DIR)/lib/sg13g2_stdcell_$(corner).
   $(KIT_UPDATE_DIR)/banned_cells.txt ;
 
 # $(1) set, $(2) corner
-view_libs = $(view_cells_$(1))/sg13g2_stdcell_$(2).lib $(foreach macro,$(KIT_MACROS),$(KIT_SRAM)/lib/$(macro)_$(view_sram_$(2)).lib)
+view_libs = $(view_cells_$(1))/sg13g2_stdcell_$(2).lib $(foreach macro,$(or $(view_macros_$(1)),$(KIT_MACROS)),$(KIT_SRAM)/lib/$(macro)_$(view_sram_$(2)).lib)
 view_files = $(addprefix $(VIEWS_DIR)/$(1)/$(TOP),.gds .lef .v _pins.txt \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
   $(if $(view_spares_$(1)),_spares.tsv))
@@ -94,6 +113,7 @@ views-eco: $(call view_files,$(TOP)_eco)
 views-kit2: $(call view_files,$(TOP)_kit2)
 views-spare: $(call view_files,$(TOP)_spare)
 views-fast: $(call view_files,$(TOP)_fast)
+views-8k: $(call view_files,$(TOP)_8k)
 
 # STEPS
 # As the layout's hashed steps, but with the stamp and log kept apart from the
@@ -129,6 +149,7 @@ endef
 $(eval $(call view_model,$(VIEWS_DIR)))
 $(eval $(call view_model,$(VIEWS_SPARE_WORK)))
 $(eval $(call view_model,$(VIEWS_FAST_WORK),$(view_grade_$(TOP)_fast)))
+$(eval $(call view_model,$(VIEWS_8K_WORK)))
 
 # $(1) set, $(2) corner
 define view_corner
@@ -137,7 +158,8 @@ $(eval $(call view_step,$(call view_work,$(1))/rules/$(1)_$(2).rules,eco/kit_upd
   $(call view_work,$(1))/logs/rules/$(1)_$(2)))
 
 $(eval $(call view_step,$(VIEWS_DIR)/$(1)/$(TOP)_$(2).lib,\
-  flow/views.tcl flow/views.mk $(view_layout_$(1)).odb $(call view_libs,$(1),$(2)) $(call view_work,$(1))/rules/$(1)_$(2).rules $(call view_model_sdc,$(1)) $(LAYOUT_SHARED),\
+  flow/views.tcl flow/views.mk $(view_layout_$(1)).odb $(call view_libs,$(1),$(2)) $(call view_work,$(1))/rules/$(1)_$(2).rules $(call view_model_sdc,$(1)) $(LAYOUT_SHARED) $(view_settings_$(1)),\
+  $(if $(view_settings_$(1)),LEVEL_SETTINGS=$(firstword $(view_settings_$(1)))) \
   VIEW_CORNER=$(2) VIEW_DIR=$(VIEWS_DIR)/$(1) VIEW_DB=$(view_layout_$(1)).odb VIEW_LIBS="$(call view_libs,$(1),$(2))" \
   VIEW_RULES=$(call view_work,$(1))/rules/$(1)_$(2).rules VIEW_MODEL_SDC=$(call view_model_sdc,$(1)) VIEW_THREADS=$(VIEW_THREADS) $(PNR_RUN) flow/views.tcl,\
   $(call view_work,$(1))/logs/$(1)/$(TOP)_$(2)))
@@ -152,6 +174,7 @@ endef
 # corner and 0.146 ns at the fast one.
 view_sdc_corners_$(TOP)_spare := $(VIEW_CORNERS)
 view_sdc_corners_$(TOP)_fast := $(VIEW_CORNERS)
+view_sdc_corners_$(TOP)_8k := $(VIEW_CORNERS)
 # $(1) set: corner, libraries and parasitics, one after another
 view_sdc_corner_files = $(foreach corner,$(view_sdc_corners_$(1)),$(corner) {$(call view_libs,$(1),$(corner))} $(VIEWS_DIR)/$(1)/$(TOP)_$(corner).spef)
 
@@ -216,6 +239,7 @@ $(eval $(call view_set,$(TOP)_eco))
 $(eval $(call view_set,$(TOP)_kit2))
 $(eval $(call view_set,$(TOP)_spare))
 $(eval $(call view_set,$(TOP)_fast))
+$(eval $(call view_set,$(TOP)_8k))
 
 # VIEWS QA
 # Each set is timed in a plain timer from its own netlist, SPEF, SDC and
@@ -229,6 +253,7 @@ view_slack_$(TOP)_eco := $(VIEWS_QA_DIR)/so-slack-eco
 view_slack_$(TOP)_kit2 := $(VIEWS_QA_DIR)/so-slack-kit2
 view_slack_$(TOP)_spare := $(VIEWS_SPARE_WORK)/so-slack
 view_slack_$(TOP)_fast := $(VIEWS_FAST_WORK)/so-slack
+view_slack_$(TOP)_8k := $(VIEWS_8K_WORK)/so-slack
 view_qa_dir = $(or $(view_work_$(1)),$(VIEWS_QA_DIR))
 
 views-qa: $(foreach set,$(VIEW_SETS),views-qa-$(set))
@@ -237,7 +262,9 @@ views-qa-eco: views-qa-$(TOP)_eco
 views-qa-kit2: views-qa-$(TOP)_kit2
 views-qa-spare: views-qa-$(TOP)_spare
 views-qa-fast: views-qa-$(TOP)_fast
+views-qa-8k: views-qa-$(TOP)_8k
 views-ports: $(foreach set,$(VIEW_SETS),views-ports-$(set))
+views-ports-8k: views-ports-$(TOP)_8k
 
 # A set with spare cells also has its list held against its netlist.
 # $(1) set, $(2) mode, $(3) corner, $(4) SPEF, $(5) spare list in place of the set's
@@ -296,6 +323,7 @@ $(eval $(call view_qa,$(TOP)_eco))
 $(eval $(call view_qa,$(TOP)_kit2))
 $(eval $(call view_qa,$(TOP)_spare))
 $(eval $(call view_qa,$(TOP)_fast))
+$(eval $(call view_qa,$(TOP)_8k))
 
 # A SPEF cut short at a net boundary reads without an error, so the QA must
 # find the nets that it leaves without parasitics.
