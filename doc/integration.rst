@@ -103,9 +103,9 @@ The derivative's set
 - The chip times the netlist and SPEF with the 1024x32 macro's Liberty from the kit. The go-back-N store keeps its two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros.
 - The level has spare islands, free loads and decap like the spare level, and its spare list holds 1,144 spare cells in 44 islands.
 - ``clk_core`` runs at 118.75 MHz (8.421 ns) only. The SDC are the block's ``func`` and ``shift`` constraints, with the block's periods, uncertainties and port budgets, and the grade's period does not apply.
-- With the longer clock trunks, the mean register latency of ``clk_core`` is 3.197, 1.942 and 1.242 ns at the slow, typical and fast corner (2.897, 1.762 and 1.121 ns in the spare set), and the SRAM clock pins lie at 2.142 to 2.320 ns at the slow corner.
+- With the longer clock trunks, the mean register latency of ``clk_core`` is 3.186 ns at the slow corner and 1.351 ns at the fast corner without derate (2.897 and 1.121 ns in the spare set), and its SRAM clock pins lie at 2.235 to 2.297 ns at the slow corner (``make 8k-own``, R38).
 
-Its figures are from the views QA's own slack run of the derivative's final database at commit ``515acc3`` in run R40, not from a whole sign-off. That run gives +0.737 ns of setup slack in ``func`` at the slow corner and +0.031 ns of hold slack at the fast corner. The worst port setup slack at the slow corner is +1.356 ns at ``clcw_data``.
+Its figures are from the views QA's own slack run of the derivative's final database (R38's layout), rerun in run R40 after the last layout change. That run gives +0.737 ns of setup slack in ``func`` at the slow corner and +0.036 ns of hold slack at the fast corner. The worst port setup slack at the slow corner is +1.441 ns at ``clcw_data``.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -166,9 +166,9 @@ The re-implementation's set is checked against a slack run of its own layout, on
 
 The spare level's set is checked against a slack run of its own layout, the layout of run R26 (``make views-qa-spare``). All 54 figures passed. The largest difference is +0.163 ns, for the setup slack of ``clk_core`` in ``func`` at the typical corner (+2.644 ns in the views against +2.481 ns in sign-off, 1.9% of the period), on the ``clcw_data`` input path. Its SDC takes each port budget's reference register over all three corners at once. With the slow corner alone, as for the other sets, that figure was +0.175 ns, over the QA's 2% of the period. For this set the QA also holds the spare list against the netlist. Each of the 832 listed cells is there as its cell, each listed input is on its tie net and driven by a tie cell, and no spare output or diode pin is on a net. The list itself is written only when every listed instance is found in the final DEF with its cell and at its place.
 
-The derivative's set is checked against a slack run of its own layout (``make views-qa-8k``, run R40). All 54 figures passed, and the spare list was held against the netlist as for the spare set. The largest difference is -0.095 ns, for the setup slack of ``clk_core`` in ``func`` at the slow corner (+0.642 ns in the views against +0.737 ns in sign-off, 1.1% of the period), so the views are pessimistic there as in the block's first three sets. At the typical and fast corners the same figure is +0.031 and +0.056 ns optimistic, and in ``shift`` no figure differs by more than 0.071 ns. Like the spare set's, its SDC takes each port budget's reference register over all three corners.
+The derivative's set is checked against a slack run of its own layout (``make views-qa-8k``, run R40). All 54 figures passed, and the spare list was held against the netlist as for the spare set. The largest difference is -0.111 ns, for the setup slack of ``clk_core`` in ``func`` at the slow corner (+0.626 ns in the views against +0.737 ns in sign-off, 1.3% of the period), so the views are pessimistic there as in the block's first three sets. At the typical and fast corners the same figure is +0.039 and +0.050 ns optimistic, and in ``shift`` no figure differs by more than 0.065 ns. Like the spare set's, its SDC takes each port budget's reference register over all three corners.
 
-In the port comparison of the derivative's set (``make views-ports-8k``, run R40) no port group is optimistic beyond the bound at any corner. The model's slack less sign-off's is -0.278 to +0.010 ns for setup and +0.026 to +0.074 ns for hold at the inputs, and +0.033 to +0.074 ns for setup and -0.067 to -0.004 ns for hold at the outputs. The most optimistic core figures are ``tx_data`` setup and ``tx_pull`` hold at the fast corner, both +0.074 ns against a bound of 0.168 ns. ``srcK_eop`` setup stands apart again, as in the re-implementation's set. At the typical corner it is 0.278 ns pessimistic, beyond the bound on the safe side.
+In the port comparison of the derivative's set (``make views-ports-8k``, run R40) no port group is optimistic beyond the bound at any corner. The model's slack less sign-off's is -0.067 to +0.008 ns for setup and +0.002 to +0.070 ns for hold at the inputs, and +0.018 to +0.074 ns for setup and -0.062 to -0.019 ns for hold at the outputs, all within the bound of 2% of the clock's period. On the layout before the last one, ``srcK_eop`` setup had stood 0.278 ns pessimistic at the typical corner; on the final layout it is within 0.04 ns.
 
 ``make views-qa-cases`` shows the check failing on a bad input. It cuts the slow SPEF to half its nets at a net boundary, which reads without an error, and the QA then reports 17,558 loaded nets without parasitics.
 

@@ -856,6 +856,53 @@ The 1024x32 macros are 385 um tall, so with the 40 um keep-outs the band between
 
 The first layout was judged at global route (R38). The first routes overflowed by 3,212 tracks on 1,933 gcell edges, and the router's extra iterations cleared them: no overflow remained, the tightest gcell was at 92% of what detailed routing can fill, in the band east of VC 0's macros, and no part of the die was above 100%. Layer use was 23% on Metal2 and Metal3 and 14% on Metal4 and Metal5. Setup was +0.79 ns at the slow corner at global route. Nothing in the floorplan had to change, so the band, keep-outs, gaps and grid stay the block's. The layout of the final RTL routed the same way (3,766 tracks on 1,998 edges at first, one track on one edge after the extra iterations, tightest gcell 92%), and detailed routing ended with no violation.
 
+Layout settings
+~~~~~~~~~~~~~~~
+
+The level takes the spare level's settings (``8k/settings.tcl``), with these changes:
+
+- The island grid has 17 columns, for the block's pitch of about 288 um across the wider core. The strips between the store macros and the band are 194 um tall here, so they get islands at mid-height, at the grid columns clear of the row gaps, and the islands of the channels over the gaps stand at mid-depth (113.4 um in from the band end). Without them the store's ties and data buffers lay up to 422 um from an island (R38).
+- The leaf clock trees are built without ``sg13g2_inv_1``, ``sg13g2_inv_2`` and ``sg13g2_buf_1``. With them, an ``sg13g2_inv_1`` ahead of VC 2's end-FIFO clock gates set those entries 0.55 ns after the earliest ``clk_ingress`` flops at the slow corner (R38).
+- A free-load tap on a weak leaf takes the four-drive buffer as the leaf's driver, as in the grade.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The SRAM clock pins hang on the trunks, as in the block, so the macros are clocked ahead of the registers. The lead is derived again from the derivative's routed layout (R38), timed with sign-off's parasitics and constraints:
+
+.. list-table:: SRAM timing of the derivative, R38
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - read access, no derate (cycle rule), slowest port
+     - 7.465 ns at ``u_vc0.u_ram_hi`` port B, 0.703 ns inside 8.168 ns
+     - not judged
+   * - ``clk_core`` at the macro pins, no derate
+     - 2.235 to 2.297 ns
+     - 0.949 to 0.994 ns
+   * - mean ``clk_core`` register latency, no derate
+     - 3.186 ns
+     - 1.351 ns
+   * - lead, register latency less macro clock
+     - 0.89 to 0.95 ns
+     - 0.36 to 0.40 ns
+   * - read path, macro to capture register, setup (with OCV)
+     - +0.741 ns (``u_vc0.u_ram_hi`` to ``u_vc0.capture[63]``)
+     - +5.443 ns
+   * - read path, hold
+     - +6.08 ns
+     - +2.15 ns
+   * - macro address and data inputs, setup
+     - +4.61 ns (``u_vc0.u_ram_lo`` ``B_ADDR[0]``), +5.96 ns on the ``clk_ingress`` write port
+     - +6.86 ns
+   * - macro address and data inputs, hold
+     - +0.56 ns
+     - +0.21 ns (``u_vc2.u_ram_lo`` ``B_ADDR[3]``)
+
+With the 5% late derate the slowest access is 7.838 ns, and with the capture register's setup time of 0.324 ns the read path needs 8.162 ns against the 8.168 ns left in the cycle, before any OCV on the two clock paths. The layout gives a lead of about 0.9 ns, of which OCV takes about 0.15 ns, and the read path keeps +0.741 ns, against +1.664 ns in the spare level. The review estimated about +0.77 ns. The register-to-macro paths lose the lead and keep more than 4.6 ns, and the macros' hold on address and data is met at both corners without hold buffers.
+
 Power estimate
 ~~~~~~~~~~~~~~
 

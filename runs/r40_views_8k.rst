@@ -124,3 +124,8 @@ Not checked
 - No make target feeds a bad input to the derivative's set itself. The 512x32 Liberty case was run by hand, and the spare-list cases run on the spare set only.
 - ``flow/views.tcl`` writes the same whatever ``LEVEL_SETTINGS`` is today, because the step reads the database and gets its libraries from make. The file is passed so that the script reads the derivative's settings if it ever uses them.
 - Why the slow ``func`` setup difference grew on the second layout was not worked out.
+
+Rerun on the final layout
+-------------------------
+
+The derivative's layout changed once more after this run (leaf clock trees without the one- and two-drive cells, commit ``7b56b8d``; DEF ``dd560169``, the layout that R38 signs off). ``make views-8k views-qa-8k views-ports-8k`` rebuilt the set and its slack run in 6 minutes. The QA passed 54 of 54 figures, the largest difference -0.111 ns for ``clk_core`` setup in ``func`` at the slow corner (+0.626 ns in the views against +0.737 ns), and the port comparison passed at all three corners, with the model's slack less sign-off's from -0.067 to +0.008 ns for input setup, +0.002 to +0.070 ns for input hold, +0.018 to +0.074 ns for output setup and -0.062 to -0.019 ns for output hold. The integration notes carry these figures.
