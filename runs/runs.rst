@@ -386,3 +386,33 @@ One row per run that decided something. Timing is setup at the slow corner (1.08
      - 0
      - 34,374, 47,804, 39,377, 40,544, 40,544 and 40,917 placed
      - 757,991 standard cells with spares (grade)
+   * - `R38 <r38_derivative.rst>`_
+     - ``7b56b8d``
+     - the derivative ``dabke_vcm_8k``: four layouts (first judged at global route, then the released pointer, spare strips and leaf clock cells), whole sign-off of the fourth with the extra DRC rules, 103 min: SIGNOFF FAIL on the power goal alone, 42.971 against 42.679 mW
+     - +0.737
+     - 0
+     - +0.036
+     - 0 after the extra iterations (3,212 tracks at first on the first layout)
+     - 0
+     - 31,516 synthesized, 43,450 placed with spares
+     - 798,205 standard cells (sign-off)
+   * - `R39 <r39_views_ocv.rst>`_
+     - ``cff543d``
+     - timing models of the five released sets written with sign-off's OCV; port comparison at all corners, every arc within the views QA bound or pessimistic; views QA 30 of 30
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `R40 <r40_views_8k.rst>`_
+     - ``e9627b9``, rerun on ``7b56b8d``
+     - the sixth view set ``dabke_vcm_8k``: views QA 54 of 54, port comparison at all three corners
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

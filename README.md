@@ -1,10 +1,10 @@
 # Dabke-VCM
 
-Dabke-VCM is the USLP virtual-channel multiplexer and transfer-frame generator of a payload data-handling SoC. It takes space packets from four sources on 64-bit valid/ready ports, buffers them by virtual channel in two-port SRAM, and sends fixed 1,024-byte USLP frames to an optical terminal at one 64-bit word per core cycle, with go-back-N retransmission on VC 0. It is closed flat as one level on IHP SG13G2 with ten SRAM macros, and signed off as six levels of the same floorplan: the frozen design at 118.75 MHz, its kit-update ECO, the re-implementation on the updated kit, a layout with spare cells and decap, a metal-only fix on that layout, and a 143.75 MHz speed grade.
+Dabke-VCM is the USLP virtual-channel multiplexer and transfer-frame generator of a payload data-handling SoC. It takes space packets from four sources on 64-bit valid/ready ports, buffers them by virtual channel in two-port SRAM, and sends fixed 1,024-byte USLP frames to an optical terminal at one 64-bit word per core cycle, with go-back-N retransmission on VC 0. It is closed flat as one level on IHP SG13G2 with ten SRAM macros, and signed off as seven levels. Six share one floorplan: the frozen design at 118.75 MHz, its kit-update ECO, the re-implementation on the updated kit, a layout with spare cells and decap, a metal-only fix on that layout, and a 143.75 MHz speed grade. The seventh is a derivative with 8 KB channel buffers on an outline of its own.
 
 ![Routed layout of dabke_vcm_fast, the 143.75 MHz grade, with its 32 islands of spare cells highlighted in green](doc/layout_fast.png)
 
-The picture is the grade's routed layout (`make doc/layout_fast.png`, layout of R34). The other levels' pictures are `doc/layout_routed.png`, `doc/layout_eco.png`, `doc/layout_kit2.png` and `doc/layout_spare.png`.
+The picture is the grade's routed layout (`make doc/layout_fast.png`, layout of R34). The other levels' pictures are `doc/layout_routed.png`, `doc/layout_eco.png`, `doc/layout_kit2.png`, `doc/layout_spare.png` and, for the derivative with 8 KB buffers and its 44 islands, `doc/layout_8k.png` (layout of R38).
 
 ## Releases
 
@@ -15,7 +15,7 @@ The picture is the grade's routed layout (`make doc/layout_fast.png`, layout of 
 | 1.2 | `dc28793` | adds `dabke_vcm_spare` and `dabke_vcm_metal_trial` | whole runs R26 and R27; `make signoff` R28, `make release` R29 |
 | 1.3 | `5d91666` | adds `dabke_vcm_fast` | whole run R34; `make signoff` R36, `make release` R37 (all six) |
 
-The current release is 1.3. The grade signed off in its whole run R34; from a clean checkout of the release commit, `make release` rebuilt and signed off all six levels with the release bars in 103 minutes (R37), and `make signoff` from a clean checkout of `322f82a`, which differs from it only in documents and run records, did so with the kit's extra DRC rules in 176 minutes (R36). Each release's levels rebuild from main to the DEFs that signed them off. The records in `runs/` give the details of each run. Nothing is open: `signoff/pending` is empty. What is known to be weak is listed below.
+The current release is 1.3. The grade signed off in its whole run R34; from a clean checkout of the release commit, `make release` rebuilt and signed off all six levels with the release bars in 103 minutes (R37), and `make signoff` from a clean checkout of `322f82a`, which differs from it only in documents and run records, did so with the kit's extra DRC rules in 176 minutes (R36). Each release's levels rebuild from main to the DEFs that signed them off. The records in `runs/` give the details of each run. The derivative `dabke_vcm_8k`, meant for release 1.4, is not signed off yet: its whole sign-off (R38) passed every check but its power goal, 42.971 mW against 42.679 mW. That miss and the directed replay run's 165-byte case stand in `signoff/pending` with their figures, and `make signoff` and `make release` have not yet been run with seven levels. What is known to be weak is listed below.
 
 ## Targets and results
 
@@ -29,14 +29,15 @@ The frozen release is the layout of the installed kit. The ECO release is that l
 | spare level, `dabke_vcm_spare` | 1.2 | 8.421 ns | +1.392 ns | +0.037 ns | 0.19% | 38.95 mW | 29,422 | 758,209 um2 with the spares | R26, `764c1d4` |
 | metal-only trial, `dabke_vcm_metal_trial` | 1.2 | 8.421 ns | +1.392 ns | +0.022 ns | 0.19% | 38.959 mW | 29,422 | 758,209 um2 | R27, `764c1d4` with the trial of `acaef95`; again in R28, `81ffd4e` |
 | 143.75 MHz grade, `dabke_vcm_fast` | 1.3 | 6.956 ns | +0.223 ns | +0.045 ns | 0.21% | 46.59 mW | 29,599 | 757,991 um2 with the spares | R34, `8bb2bcd` |
+| derivative with 8 KB buffers, `dabke_vcm_8k` (not signed off) | 1.4, not released | 8.421 ns | +0.737 ns | +0.036 ns | 0.11% | 42.971 mW, goal at most 42.679 mW, missed | 31,516 | 783,356 um2 of logic, goal at most 784,780 um2 | R38, `7b56b8d`, SIGNOFF FAIL on the power goal |
 
-Each row's figures come from the sign-off run in its last column, made on the commit named there. The current release, 1.3 (`5d91666`), rebuilds every level to the DEF of that run (R37). The full table, with each target, every level's result against it and the source of each figure, is in `doc/targets.rst` ("Targets and results by level"), which also holds the port, crossing, function, floorplan and spare-cell figures.
+Each row's figures come from the sign-off run in its last column, made on the commit named there. The current release, 1.3 (`5d91666`), rebuilds each of its six levels to the DEF of that run (R37). The full table, with each target, every level's result against it and the source of each figure, is in `doc/targets.rst` ("Targets and results by level"), which also holds the port, crossing, function, floorplan and spare-cell figures.
 
 The run records in `runs/` give each figure's source and the reports behind it, and `runs/signoff.csv` holds the figures that sign-off compares each run with.
 
 ## Hand-off views
 
-`make views` writes five sets with the same file names: `build/views/dabke_vcm/` for the frozen release (installed kit), `build/views/dabke_vcm_eco/` for the ECO release, `build/views/dabke_vcm_kit2/` for the re-implementation, `build/views/dabke_vcm_spare/` for the spare level and `build/views/dabke_vcm_fast/` for the 143.75 MHz grade (the last four for the kit update, each built once its database exists). The spare and grade sets add the spare-cell list `dabke_vcm_spares.tsv` (instance, cell, island, place, orientation and tied pins). The integration notes give the details and the differences between the sets.
+`make views` writes six sets with the same file names: `build/views/dabke_vcm/` for the frozen release (installed kit), `build/views/dabke_vcm_eco/` for the ECO release, `build/views/dabke_vcm_kit2/` for the re-implementation, `build/views/dabke_vcm_spare/` for the spare level, `build/views/dabke_vcm_fast/` for the 143.75 MHz grade and `build/views/dabke_vcm_8k/` for the derivative with 8 KB buffers (the last five for the kit update, each built once its database exists). The spare, grade and derivative sets add the spare-cell list `dabke_vcm_spares.tsv` (instance, cell, island, place, orientation and tied pins). The integration notes give the details and the differences between the sets.
 
 | View | File | Made from |
 |---|---|---|
@@ -47,13 +48,13 @@ The run records in `runs/` give each figure's source and the reports behind it, 
 | timing model | `dabke_vcm_<corner>.lib` | the final database with that corner's SPEF and Liberty, one corner per session |
 | constraints | `dabke_vcm_func.sdc`, `dabke_vcm_shift.sdc` | each mode's constraints, written back with plain reference pins |
 | pin order | `dabke_vcm_pins.txt` | edge, name, centre and layer of each signal pin |
-| spare cells (spare and grade sets only) | `dabke_vcm_spares.tsv` | the layout's spare list, each instance found in the final DEF at its place |
+| spare cells (spare, grade and derivative sets only) | `dabke_vcm_spares.tsv` | the layout's spare list, each instance found in the final DEF at its place |
 
-The ECO set differs in its netlist, parasitics and models: it has no banned cell, 47,814 instances against 34,384, +0.223 ns of setup at the slow corner against +1.134 ns, and 40.11 mW against 38.96 mW. Outline, pins, pin order, macros, supply straps and clock trees are the same, so the chip can take either set. The re-implementation's set has the same outline, pins, pin order, macros and supply straps on a new netlist, placement and clock trees, with 39,387 instances, +1.216 ns of setup and 39.57 mW, so the chip can take it in place of the ECO's set on the updated kit. The spare level's set keeps the same outline, pins, pin order, macros and supply straps again, with 832 spare cells in 32 islands, 17 free-load tap buffers and 67,543 decap cells in the rows, +1.392 ns of setup and 38.95 mW (R26), so it is a drop-in for the ECO's and the re-implementation's sets on the updated kit, and a later logic fix can be taken on it in metal only. The grade's set is the spare set's drop-in for a chip that runs `clk_core` at 143.75 MHz: same outline, pins, pin order, macros and supply straps, a new netlist from the grade's synthesis with its one RTL change, +0.223 ns of setup at 6.956 ns, 46.59 mW and 0.21% IR drop (R34). At its faster clock the block keeps only +0.356 ns of setup at `clcw_data`, and the timing models are about 0.3 ns optimistic there for want of OCV, so the chip must apply its own OCV to the block's clock latency at the CLCW inputs (integration notes, "The 143.75 MHz grade's set").
+The ECO set differs in its netlist, parasitics and models: it has no banned cell, 47,814 instances against 34,384, +0.223 ns of setup at the slow corner against +1.134 ns, and 40.11 mW against 38.96 mW. Outline, pins, pin order, macros, supply straps and clock trees are the same, so the chip can take either set. The re-implementation's set has the same outline, pins, pin order, macros and supply straps on a new netlist, placement and clock trees, with 39,387 instances, +1.216 ns of setup and 39.57 mW, so the chip can take it in place of the ECO's set on the updated kit. The spare level's set keeps the same outline, pins, pin order, macros and supply straps again, with 832 spare cells in 32 islands, 17 free-load tap buffers and 67,543 decap cells in the rows, +1.392 ns of setup and 38.95 mW (R26), so it is a drop-in for the ECO's and the re-implementation's sets on the updated kit, and a later logic fix can be taken on it in metal only. The grade's set is the spare set's drop-in for a chip that runs `clk_core` at 143.75 MHz: same outline, pins, pin order, macros and supply straps, a new netlist from the grade's synthesis with its one RTL change, +0.223 ns of setup at 6.956 ns, 46.59 mW and 0.21% IR drop (R34). At its faster clock the block keeps only +0.356 ns of setup at `clcw_data`, and since R39 its timing model gives +0.333 ns there, with sign-off's OCV (integration notes, "The 143.75 MHz grade's set"). The derivative's set is not a drop-in for any other: its outline (4884.00 x 1220.94 um), pin coordinates, LEF, spare list and two-port macro (`RM_IHPSG13_2P_1024x32_c2_bm_bist`) are its own, on the same pin names, edges, order and layers, at 118.75 MHz only (integration notes, "The derivative's set"; views QA and port comparison R40).
 
 ## Known weaknesses
 
-- Hold at the fast corner has +0.033 ns of margin in the frozen release, +0.038 ns in the ECO and +0.047 ns in the re-implementation, on input-port paths. The timing models carry no OCV, so the chip must apply its own at the block's inputs (integration notes, "Port timing").
+- Hold at the fast corner has +0.033 ns of margin in the frozen release, +0.038 ns in the ECO and +0.047 ns in the re-implementation, on input-port paths. Since R39 the timing models carry sign-off's 5% OCV in their input checks, and the port comparison finds every set's input hold within 0.071 ns of sign-off (integration notes, "Port timing").
 - The ECO's setup margin at the slow corner is +0.223 ns, against +1.134 ns before the kit update.
 - The end FIFO's newest-entry read needs every `clk_ingress` cycle to be at least 0.6 ns longer than every `clk_core` cycle. The write-pointer skew behind that figure (0.430 ns frozen, 0.480 ns ECO, 0.345 ns re-implementation) is measured from sign-off timing, not constrained in the flow. `make clock-skew` fails when the skew plus the capture window exceeds 0.6 ns, and the re-implementation's own checks run it. Simulation shows only the part without skew (run record R13).
 - The power goal of the re-implementation is met by 0.23 mW, with activity from a simulation without cell delays, so glitch power is left out. Synthesis weighed power with random input activity, not the workload's.
@@ -61,14 +62,14 @@ The ECO set differs in its netlist, parasitics and models: it has no banned cell
 - Sign-off's setup figure in `shift` is its worst recovery check on a reset pin, which is below the worst setup check in that mode (run record R17). The full table in `doc/targets.rst` gives the figure as reported.
 - The read-bounds check (`make bounds-sim`, in CI) shows that no end-FIFO or header read passes the end of its array over the bench's runs. It runs in a two-state simulator, so the header's check, which only an unknown channel number could break, cannot fail there, and three reset runs never wrap the head index. The bench's own checks do not see a read past the end of the end FIFO's tail (run record R22).
 - The spare level's hold at the fast corner is +0.037 ns on an ingress input path, and the metal-only trial's +0.022 ns on the scan hop from its new flip-flop on an ungated leaf to a successor behind a clock gate (run record R27). A real fix of that kind should check its scan output's hold and may take a spare buffer there.
-- The spare level's timing views are 0.163 ns optimistic against sign-off at the typical corner on the `clcw_data` input path, 5 ps inside the views QA's 2% of the period, and its port model is 0.414 ns optimistic for setup at `clcw_data` (integration notes, "Port timing"). Its SDC picks the port budgets' reference registers over all three corners, unlike the released sets.
+- The spare level's timing views are 0.163 ns optimistic against sign-off at the typical corner on the `clcw_data` input path, 5 ps inside the views QA's 2% of the period, and its port model, with OCV since R39, is still 0.082 ns optimistic for setup at `clcw_data` at the slow corner (integration notes, "Port timing"). Its SDC picks the port budgets' reference registers over all three corners, unlike the released sets.
 - Some free-load taps hang on nets far from their island (up to 488 um for the `clk_ingress` reset at `spare_i06`), since no net of that kind with room lay nearer. The tap's output is at the island, but its input wire is long.
 - The spare flip-flops are held in reset with their clock tied low, so a fix must cut their ties before use, and the 300 um reach and free-load distances are measured from island centres to cell centres, not along routes.
 - The decap window check tiles the core on a fixed 200 um grid, so a window that straddles two tiles is not judged as one, and the tiles at the core's edges are smaller.
 - The SRAMs are clocked about 1 ns early from the clock trunks on purpose (see the specification, "Floorplan and clocking").
 - The 143.75 MHz grade has +0.223 ns of setup at the slow corner, on the end-FIFO walker, and its SRAM read path +0.296 ns. Its macros' slowest read access is 6.606 ns without derate, 0.141 ns inside the cycle less its uncertainty; 150 MHz is out of reach of these macros (specification, "143.75 MHz speed grade").
 - The grade's `srcK_ready` is an AND of three ingress registers rather than one register, a change made in its RTL copy only (`fast/rtl.patch`) so that ready falls within four core cycles of a core reset at 6.956 ns. The change alters a port's function, so it is not proved equal to the released RTL; the locked bench, coverage and mutants cover it at the grade's period (in CI and R34). The released levels keep the old port, which meets the bench at 8.421 ns only.
-- At 6.956 ns the `clcw_data` input keeps +0.356 ns of setup inside the block at the slow corner, and the grade's timing models are 0.314 ns optimistic there, since they carry no OCV. The chip must add its own OCV on the block's clock latency at the CLCW inputs (integration notes).
+- At 6.956 ns the `clcw_data` input keeps +0.356 ns of setup inside the block at the slow corner. The grade's timing model gives +0.333 ns there since R39, when the models took sign-off's OCV; before, it gave +0.670 ns. A chip that also sets check derates on the block's instance would count the block's OCV twice (integration notes).
 - The grade's views are within the QA's 2% of the period at every corner, but why its `clcw_data` figure at the typical corner is 0.029 ns optimistic where the spare set's was 0.163 ns was not worked out; both sets' reference registers lie within 5 ps of the mean latency there.
 - The free-load stage took a net that leads back to a reset pin for a synchronized reset and could hang two clock taps on one weak leaf; both showed only in the grade (R33) and were corrected there without changing the spare level's layout. The grade sizes a tapped leaf's driver up; the spare level keeps its layout as released.
 - Sign-off's RTL check on the grade rests 24 of 23,885 compare points (the FECF's CRC registers) on 20,000 random cycles rather than a proof (R34 note).
@@ -76,7 +77,13 @@ The ECO set differs in its netlist, parasitics and models: it has no banned cell
 - Static IR drop is judged with ideal supplies on the block's TopMetal1 straps.
 - The message model of go-back-N runs at a window of 2 and modulus 4 only, and the retransmit RTL was written alongside the models rather than after them.
 - Two surviving mutants cannot be seen at the ports (run record R11 gives the reasons).
-- The views QA compares slack, not the LEF, GDS or pin order, and the timing models are compared with sign-off at the slow corner only.
+- The block gives buffer words back to a source only between reads of its VC, so while a VC goes out in back-to-back frames a full-rate source is held off until the VC misses a strobe: up to 1.45 us at a time without a replay, and 11.87 us in all around an eight-frame replay (`make replay-sim`, R38). The released levels keep this; the derivative's released pointer follows the read in progress.
+- A retransmit request that is still set after a replay ends starts another replay (the specification, "Retransmission"), so over a return-link round trip longer than one replay the other VCs are held off again. The derivative's 8 KB covers one replay only: with a second replay a full-rate burst is held off for 8.20 us (R38). The directed run holds the flag for 2,048 core cycles; a real round trip of milliseconds would give replays back to back until the acknowledgement arrives.
+- The derivative's claim needs packets averaging at least about 170 bytes. With 165-byte packets the directed run is held off for 0.31 us, against the review's no hold-off, because `srcK_ready` keeps 4 of the 48 end-FIFO entries free; the miss is listed in `signoff/pending`.
+- The derivative's logic area is 783,356 um2 against its goal of 784,780 um2, 0.2% inside it (`make 8k-own` after R38).
+- Sign-off's power check counts a macro port's access at the square of its enable's duty, since it takes the port's enable pins as independent, so `power_mw` holds the buffer macros about 11.8 mW below their access energy in the spare level and about 16.3 mW below it in the derivative. A chip power budget should take the access energy (the specification, "Power estimate").
+- The `ID` register reads the same in the derivative and the block, so software cannot tell them apart.
+- The views QA compares slack, not the LEF, GDS or pin order. The port comparison (`make views-ports`) compares the timing models with sign-off at all three corners, but no chip-level timing was run with them. The models' minimum period lies 0.32 to 0.33 ns above what sign-off's worst path needs, since the model writer gives no common-path credit (R39).
 - The bench's copy of `END_FIFO_DEPTH` is checked against the design's default by `make depth-check`, which every bench build of make and CI runs, but not by the sign-off command's own build of the bench.
 
 ## Layout of the repository
@@ -84,7 +91,7 @@ The ECO set differs in its netlist, parasitics and models: it has no banned cell
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `dabke_vcm.sv` is the top |
-| `tb/` | self-checking testbench, reference model, and the depth and clock-relation simulations |
+| `tb/` | self-checking testbench, reference model, the depth and clock-relation simulations and the directed replay run |
 | `model/` | Murphi models of the go-back-N protocol (`make model`) |
 | `constraints/` | SDC for the modes `func` and `shift`, and the grade's, which set its period, uncertainty and crossing bound and then read the block's |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS and view stages |
@@ -93,9 +100,10 @@ The ECO set differs in its netlist, parasitics and models: it has no banned cell
 | `spare/` | the spare level: its settings, the stages that place the spare islands, the free-load taps and the decap, its make targets and own checks |
 | `trial/` | the metal-only trial on the spare level's routed database: the change script, its settings and make targets |
 | `fast/` | the 143.75 MHz grade: its RTL patch, settings, design-description writer, make targets and own checks; it runs the `flow/` and `spare/` stages in its own folders |
+| `8k/` | the derivative with 8 KB channel buffers: its RTL patch, settings, design-description writer, power estimate, bench targets, make targets and own checks; it runs the `flow/` and `spare/` stages in its own folders |
 | `checks/` | the project's own checks that the sign-off command does not make |
-| `signoff/` | sign-off configurations of the six levels, locked limits and the open items |
-| `doc/` | specification, interface, integration notes and design review |
+| `signoff/` | sign-off configurations of the seven levels, locked limits and the open items |
+| `doc/` | specification, interface, integration notes, design review, the full targets table and the layout pictures |
 | `runs/` | run table and records, and the recorded sign-off figures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `tests/cases/` | test inputs and bad inputs written for the checks |
@@ -110,6 +118,6 @@ The project needs the `signoff` command (the sign-off judge), the synthesis, lay
 make ci
 ```
 
-This is the test command. It runs, in five lanes side by side: the lock, design, bench, mutant and coverage checks of the sign-off command for the block and, on its patched RTL at 6.956 ns, for the grade; the bench at `END_FIFO_DEPTH` 16 and 32 with the clock-relation runs, at both core periods, and with the read-bounds checker; the kit-update generator's bad inputs; and for the frozen design, the re-implementation, the spare level and the grade, the flow through placement with the placed-design check, the equivalence check of the placed netlist (not for the spare level, whose netlist is the re-implementation's), the early sign-off run on the placed layout and the floorplan check. The kit update and the grade's RTL copy come first. It took 12 minutes (742 s, 28 of 28 steps passed) on a fresh clone of `765dffb` with the grade's whole sign-off running beside it (R35), against 15 minutes for 18 steps one after another before.
+This is the test command. It runs, in seven lanes side by side: the lock, design, bench, mutant and coverage checks of the sign-off command for the block, for the grade on its patched RTL at 6.956 ns and for the derivative on its patched RTL; the bench at `END_FIFO_DEPTH` 16 and 32 with the clock-relation runs, for the block, the grade and the derivative, and with the read-bounds checker; the kit-update generator's bad inputs; the directed replay run's bad input; and for the frozen design, the re-implementation, the spare level, the grade and the derivative, the flow through placement with the placed-design check, the equivalence check of the placed netlist (not for the spare level, whose netlist is the re-implementation's), the early sign-off run on the placed layout and the floorplan check. The kit update and the RTL copies of the grade and the derivative come first. It took 14 minutes (868 s, 38 of 38 steps passed) on a fresh clone of `e9627b9` with the derivative's whole sign-off running beside it.
 
-`make signoff` rebuilds every level from the RTL: the frozen design to GDS, the kit-update ECO on its database, the re-implementation (`make kit2`), the spare level (`make spare`), the metal-only trial on it (`make trial`) and the 143.75 MHz grade (`make fast`), and the five sets of hand-off views. It then runs the six levels' whole sign-offs side by side (`signoff/dabke_vcm.toml`, `signoff/dabke_vcm_eco.toml`, `signoff/dabke_vcm_kit2.toml`, `signoff/dabke_vcm_spare.toml`, `signoff/dabke_vcm_metal_trial.toml` and `signoff/dabke_vcm_fast.toml`), three checks at a time each (`SIGNOFF_THREADS`), each followed by its own checks (`make signoff-own`, `eco-own`, `kit2-own`, `spare-own`, `trial-own` and `fast-own`), with a log of each in `build/signoff-logs/` and a verdict line each at the end, and the views QA (`make views-qa`) last. The own checks' bad inputs are `make signoff-own-faults`, `make eco-own-faults`, `make kit2-own-faults`, `make spare-own-faults` and `make fast-own-faults`. `make fast-retime-spare` and `make fast-power-baseline` time and measure the spare layout at the grade's period, `make fast-depth-sim` runs the bench at the grade's period, and `make kit2-power-frozen` measures the frozen layout's power under the updated extraction rules that the re-implementation's power goal starts from. For five levels it took 149 minutes from a fresh clone (R28): 5 for the builds and views, 136 for the sign-offs and own checks, and 8 for the views QA; with six levels it took 176 minutes (R36): 8 for the builds and views, 148 for the sign-offs and own checks, and 25 for the views QA. The sign-offs run at most three at once (`SIGNOFF_PARALLEL`), since all five at once ran out of the machine's 47 GB. `make release` is the same with the sign-off command's release bars, which leave out the kit's extra DRC rules at this size; for five levels it took 74 minutes from a fresh clone (R29), and for six 103 minutes (R37): 6 for the builds and the frozen views, 72 for the sign-offs and own checks, and 25 for the other view sets and the views QA. `make views` writes the frozen views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and pin order) into `build/views/dabke_vcm/`, and the ECO's, the re-implementation's, the spare level's and the grade's into their own folders once their databases exist; the integration notes list them. `make model` runs the protocol models.
+`make signoff` rebuilds every level from the RTL: the frozen design to GDS, the kit-update ECO on its database, the re-implementation (`make kit2`), the spare level (`make spare`), the metal-only trial on it (`make trial`), the 143.75 MHz grade (`make fast`) and the derivative with 8 KB buffers (`make 8k`), and the six sets of hand-off views. It then runs the seven levels' whole sign-offs side by side (`signoff/dabke_vcm.toml`, `signoff/dabke_vcm_eco.toml`, `signoff/dabke_vcm_kit2.toml`, `signoff/dabke_vcm_spare.toml`, `signoff/dabke_vcm_metal_trial.toml`, `signoff/dabke_vcm_fast.toml` and `signoff/dabke_vcm_8k.toml`), three checks at a time each (`SIGNOFF_THREADS`), each followed by its own checks (`make signoff-own`, `eco-own`, `kit2-own`, `spare-own`, `trial-own`, `fast-own` and `8k-own`), with a log of each in `build/signoff-logs/` and a verdict line each at the end, and the views QA (`make views-qa`) last. The own checks' bad inputs are `make signoff-own-faults`, `make eco-own-faults`, `make kit2-own-faults`, `make spare-own-faults`, `make fast-own-faults` and `make 8k-own-faults`. `make replay-sim` runs the directed replay run on the derivative and the block, `make 8k-depth-sim` the bench on the derivative at depths 16 and 32, and `make 8k-power-estimate` derives the derivative's power goal from the spare level's sign-off. `make fast-retime-spare` and `make fast-power-baseline` time and measure the spare layout at the grade's period, `make fast-depth-sim` runs the bench at the grade's period, and `make kit2-power-frozen` measures the frozen layout's power under the updated extraction rules that the re-implementation's power goal starts from. For five levels it took 149 minutes from a fresh clone (R28): 5 for the builds and views, 136 for the sign-offs and own checks, and 8 for the views QA; with six levels it took 176 minutes (R36): 8 for the builds and views, 148 for the sign-offs and own checks, and 25 for the views QA. The sign-offs run at most three at once (`SIGNOFF_PARALLEL`), since all five at once ran out of the machine's 47 GB. `make release` is the same with the sign-off command's release bars, which leave out the kit's extra DRC rules at this size; for five levels it took 74 minutes from a fresh clone (R29), and for six 103 minutes (R37): 6 for the builds and the frozen views, 72 for the sign-offs and own checks, and 25 for the other view sets and the views QA. `make views` writes the frozen views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and pin order) into `build/views/dabke_vcm/`, and the ECO's, the re-implementation's, the spare level's and the grade's into their own folders once their databases exist; the integration notes list them. `make model` runs the protocol models.
