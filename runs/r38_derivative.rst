@@ -220,6 +220,11 @@ Spare level against the derivative
      - 0.19%
      - 0.11%
 
+Power trials after the run
+--------------------------
+
+Two trials on a copy of the fourth layout's flow (``make 8k K8_DIR=build/8k-try K8_SYNTH_DIR=build/synth_8k_try``) were measured with ``signoff run signoff/dabke_vcm_8k.toml --only power`` and not committed. With a synthesis power weight of 3 in place of 1 the workload read 42.906 mW (setup +0.606 ns in the flow), and with no power weight 43.178 mW. Synthesis weighting moves the figure by less than a tenth of the miss, so the next attempts go to the flip-flops' clock power and the leaf clock cells.
+
 Not run
 -------
 
