@@ -35,4 +35,4 @@ set free_load_clock_driver sg13g2_buf_4
 # ahead of the end-FIFO clock gates (0.34 ns of slew at one inv_1), and the
 # gated entries came 0.55 ns after the earliest flops, over the own check's
 # 300 ps. The leaf trees are built without them.
-set clock_tree_dont_use {sg13g2_inv_16 sg13g2_buf_16 sg13g2_buf_8 sg13g2_inv_1 sg13g2_buf_1 sg13g2_inv_2}
+lappend clock_tree_dont_use sg13g2_inv_1 sg13g2_buf_1 sg13g2_inv_2

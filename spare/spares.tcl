@@ -48,6 +48,13 @@ foreach seg $segments {
   set side [expr {$y0 >= $band_top ? "north" : "south"}]
   dict lappend channels [list $x0 $x1 $side] $seg
 }
+# Grid columns across the core, for the band's islands and any strip's.
+set width [expr {[$core xMax] - [$core xMin]}]
+set columns {}
+for {set column 0} {$column < $spare_columns} {incr column} {
+  lappend columns [expr {[$core xMin] + round(($column + 0.5) * $width / $spare_columns)}]
+}
+
 # Only the narrowest runs are channels; a wider run next to the band (the
 # strip beside the middle SRAMs) holds narrower ones and lies within reach of
 # the band's islands, unless the level asks for islands there too
@@ -63,15 +70,13 @@ dict for {key segs} $channels {
       lappend held [list $ox0 $ox1]
     }
   }
+  set bottom [tcl::mathfunc::min {*}[lmap seg $segs {lindex $seg 1}]]
+  set top [tcl::mathfunc::max {*}[lmap seg $segs {lindex $seg 3}]]
   if {[llength $held] > 0} {
     if {[info exists spare_strip_islands] && $spare_strip_islands} {
       # Mid-height of the strip, at each grid column that lies clear of the
       # narrower channels it holds.
-      set bottom [tcl::mathfunc::min {*}[lmap seg $segs {lindex $seg 1}]]
-      set top [tcl::mathfunc::max {*}[lmap seg $segs {lindex $seg 3}]]
-      set width [expr {[$core xMax] - [$core xMin]}]
-      for {set column 0} {$column < $spare_columns} {incr column} {
-        set x [expr {[$core xMin] + round(($column + 0.5) * $width / $spare_columns)}]
+      foreach x $columns {
         if {$x < $x0 || $x > $x1} {
           continue
         }
@@ -91,8 +96,6 @@ dict for {key segs} $channels {
     }
     continue
   }
-  set bottom [tcl::mathfunc::min {*}[lmap seg $segs {lindex $seg 1}]]
-  set top [tcl::mathfunc::max {*}[lmap seg $segs {lindex $seg 3}]]
   set x [expr {($x0 + $x1) / 2}]
   set depth [expr {round($spare_channel_depth * $dbu)}]
   set y [expr {$side eq "north" ? $bottom + $depth : $top - $depth}]
@@ -103,9 +106,7 @@ dict for {key segs} $channels {
 
 # GRID
 set sites {}
-set width [expr {[$core xMax] - [$core xMin]}]
-for {set column 0} {$column < $spare_columns} {incr column} {
-  set x [expr {[$core xMin] + round(($column + 0.5) * $width / $spare_columns)}]
+foreach x $columns {
   foreach share $spare_band_rows {
     lappend sites [list $x [expr {round($band_bottom + $share * ($band_top - $band_bottom))}]]
   }
