@@ -503,6 +503,12 @@ free_test_controls
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 hold_test_controls
 repair_timing -setup -setup_margin $setup_margin
+# A level may give the setup slack left over back for power and area
+# (power_recovery: the percent of paths with slack that may give it).
+if {[info exists power_recovery] && $power_recovery > 0} {
+  repair_timing -recover_power $power_recovery
+  repair_timing -setup -setup_margin $setup_margin
+}
 set area_before_hold [cell_area]
 repair_timing -hold -hold_margin $hold_margin
 set hold_area [expr {[cell_area] - $area_before_hold}]

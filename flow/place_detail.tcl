@@ -75,6 +75,42 @@ foreach port [get_ports $scan_in_port*] {
     -buffer_name "[string map {[ _ ] {}} $name]_buffer" -net_name "[string map {[ _ ] {}} $name]_buffered"
 }
 
+# CLOCK GATES
+# Global placement weighs a gate's clock output, a net of many pins, no more
+# than its two-pin enable, so a gate whose registers stand far from the logic
+# that enables it can settle a millimetre from them and stretch its leaf tree.
+# Where a level asks for it (clock_gates_to_sinks), each gate moves to the
+# median of its registers, and its enable takes the distance instead.
+if {[info exists clock_gates_to_sinks] && $clock_gates_to_sinks} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    set gclk [$inst findITerm GCLK]
+    if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[$gclk getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set middle [expr {[llength $xs] / 2}]
+    set x [lindex [lsort -integer $xs] $middle]
+    set y [lindex [lsort -integer $ys] $middle]
+    set box [$inst getBBox]
+    $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    incr moved
+  }
+  puts "clock gates: $moved moved to the median of their registers"
+}
+
 # REPAIR AND LEGALIZE
 # The test controls are freed of their case analysis for the repair, which
 # else leaves their nets as global placement buffered them.

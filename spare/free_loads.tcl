@@ -177,8 +177,12 @@ proc nearest {kind x y spare_loads} {
     return ""
   }
   foreach net [dict get $nets_of $kind] {
-    # The clock trunks are kept as built, and a leaf of them is no trunk.
+    # The clock trunks are kept as built, and a leaf of them is no trunk; nor
+    # is a clock port's own net, which only feeds its trunk's root.
     if {[$net isDoNotTouch] || [llength [loads_of $net]] > $fanout_limit - 1 - $spare_loads} {
+      continue
+    }
+    if {[string match clk:* $kind] && [llength [$net getBTerms]] > 0} {
       continue
     }
     if {$spare_loads > 0 && [string match clk:* $kind] && [dict exists $tapped [$net getName]]} {
