@@ -30,6 +30,18 @@ set spare_channel_depth 113.4
 # FREE LOADS
 set free_load_clock_driver sg13g2_buf_4
 
+# CLOCK GATES
+# The read capture's gate is enabled from the VC's read logic in the band,
+# while its 64 registers stand beside the read-data pins along the macro row;
+# global placement left it over a millimetre from them. Every gate goes to
+# the median of its registers before the repair.
+set clock_gates_to_sinks 1
+
+# POWER RECOVERY
+# Setup repair sizes cells up on paths that the extracted wires later leave
+# with slack to spare; after the clock tree, that slack is given back.
+set power_recovery 100
+
 # CLOCK TREE
 # The tree builder put one- and two-drive cells into the clk_ingress tree
 # ahead of the end-FIFO clock gates (0.34 ns of slew at one inv_1), and the
