@@ -31,7 +31,8 @@ replay_build_empty_256 := 8k
 replay_args_empty_256 := +packet_bytes=256 +fill_timer=4 +control +bound=no_holdoff
 replay_build_empty_165 := 8k
 replay_args_empty_165 := +packet_bytes=165 +fill_timer=4 +control +bound=no_holdoff
-# Ready needs 4 free entries of the 48-entry end FIFO, so 45 packet ends can wait: about 170 bytes a packet.
+# With 4 end-FIFO entries always kept free, 45 packet ends could wait, about 170 bytes a packet; the
+# derivative keeps only those of the ends in flight, and both lengths stay as cases.
 replay_build_empty_170 := 8k
 replay_args_empty_170 := +packet_bytes=170 +fill_timer=4 +control +bound=no_holdoff
 replay_build_resting_1006 := 8k
