@@ -25,7 +25,7 @@ $(REPLAY_DIR)/8k/Vreplay_tb: $(REPLAY_SOURCES_8k) $(K8_RTL_DIR)/rtl.ok
 # CASES
 # The clock phases are fixed, so every run meets the same edges. FILL_TIMER1 is in units of 128 core cycles.
 REPLAY_PHASES := +core_phase_ns=0.7 +ingress_phase_ns=2.3
-REPLAY_CASES := empty_256 empty_165 empty_170 resting_1006 released stale_repeat
+REPLAY_CASES := empty_256 empty_165 empty_170 empty_160 resting_1006 released stale_repeat
 
 replay_build_empty_256 := 8k
 replay_args_empty_256 := +packet_bytes=256 +fill_timer=4 +control +bound=no_holdoff
@@ -35,6 +35,9 @@ replay_args_empty_165 := +packet_bytes=165 +fill_timer=4 +control +bound=no_hold
 # derivative keeps only those of the ends in flight, and both lengths stay as cases.
 replay_build_empty_170 := 8k
 replay_args_empty_170 := +packet_bytes=170 +fill_timer=4 +control +bound=no_holdoff
+# Below the condition: the hold-off is a figure, with no bound.
+replay_build_empty_160 := 8k
+replay_args_empty_160 := +packet_bytes=160 +fill_timer=4 +control
 replay_build_resting_1006 := 8k
 replay_args_resting_1006 := +packet_bytes=256 +fill_timer=0 +resting_bytes=1006
 replay_build_released := released
@@ -49,6 +52,7 @@ REPLAY_CONTROL_FIGURES := control_holdoff_total_ns control_holdoff_longest_ns co
 replay_figures_empty_256 := $(REPLAY_FIGURES) $(REPLAY_CONTROL_FIGURES)
 replay_figures_empty_165 := $(REPLAY_FIGURES) $(REPLAY_CONTROL_FIGURES)
 replay_figures_empty_170 := $(REPLAY_FIGURES) $(REPLAY_CONTROL_FIGURES)
+replay_figures_empty_160 := $(REPLAY_FIGURES) $(REPLAY_CONTROL_FIGURES)
 replay_figures_resting_1006 := $(REPLAY_FIGURES)
 replay_figures_released := $(REPLAY_FIGURES) $(REPLAY_CONTROL_FIGURES)
 replay_figures_stale_repeat := $(REPLAY_FIGURES) $(REPLAY_CONTROL_FIGURES) second_replay_cycles
