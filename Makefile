@@ -134,7 +134,7 @@ CI_FIRST := kit-update fast-design 8k-design
 CI_LANES := checks grade-checks 8k-checks frozen kit2 fast 8k
 CI_LANE_checks := signoff-ci depth-sim bounds-sim
 CI_LANE_grade-checks := fast-signoff-ci kit-update-cases fast-depth-sim
-CI_LANE_8k-checks := 8k-signoff-ci 8k-depth-sim replay-faults
+CI_LANE_8k-checks := 8k-signoff-ci 8k-depth-sim depth-miss-cases replay-faults
 CI_LANE_frozen := $(PLACE_TARGET) place-check eq signoff-early floorplan-check
 CI_LANE_kit2 := kit2-place kit2-place-check kit2-eq kit2-signoff-early kit2-floorplan-check \
   spare-place spare-place-check spare-signoff-early spare-floorplan-check

@@ -26,4 +26,5 @@ K8_SRAM_MODELS = $(patsubst %/RM_IHPSG13_2P_512x32_c2_bm_bist.v,%/$(K8_SRAM_2P).
 	  *) echo "FAIL 8k-depth-sim: no $(K8_SRAM_2P) model among the bench's SRAM models"; exit 1;; esac
 	@echo "core period $(K8_PERIOD) ns, buffer macro $(K8_SRAM_2P)"
 	$(MAKE) --no-print-directory depth-sim clock-sim BENCH_PERIOD=$(K8_PERIOD) DEPTH_DIR=$(K8_DEPTH_DIR) \
-	  RTL_FILES="$(K8_RTL_FILES)" DEPTH_DESIGN=$(K8_RTL_DIR)/rtl/dabke_vcm.sv SRAM_MODELS="$(K8_SRAM_MODELS)"
+	  RTL_FILES="$(K8_RTL_FILES)" DEPTH_DESIGN=$(K8_RTL_DIR)/rtl/dabke_vcm.sv SRAM_MODELS="$(K8_SRAM_MODELS)" \
+	  DEPTH_MISSES=8k/depth_misses.txt

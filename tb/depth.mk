@@ -31,8 +31,22 @@ $(DEPTH_DIR)/d%/Vtb_dabke_vcm: $(BENCH_SOURCES) $(DEPTH_STAMP)
 	  > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
 
 # Every bench run at each depth, judged as in the bench, and the workload's line rate on top.
+# A level may list runs that fail for a reason that signoff/pending gives (DEPTH_MISSES, a file of
+# lines "RUN DEPTH TEXT"): such a run must fail with exactly one mismatch, whose line holds TEXT,
+# and it fails the target if it passes or fails otherwise.
+DEPTH_MISSES ?=
 depth_run = status=0; timeout 300 $(1)/Vtb_dabke_vcm +test=$(2) $(BENCH_ARGS_$(2)) +period_ns=$(BENCH_PERIOD) \
-  > $(1)/$(2).log 2>&1 || status=$$?; ( $(call bench_verdict,$(1)/$(2).log,$(2) at depth $(3)) ) || failed=1;
+  > $(1)/$(2).log 2>&1 || status=$$?; \
+  miss=$$(test -n "$(DEPTH_MISSES)" && awk -v run=$(2) -v depth=$(3) '$$1 == run && $$2 == depth { $$1 = ""; $$2 = ""; sub(/^ +/, ""); print }' $(DEPTH_MISSES)); \
+  if [ -n "$$miss" ]; then ( $(call depth_miss_verdict,$(1)/$(2).log,$(2) at depth $(3),$$miss) ) || failed=1; \
+  else ( $(call bench_verdict,$(1)/$(2).log,$(2) at depth $(3)) ) || failed=1; fi;
+
+# $(1) log, $(2) run name, $(3) the text of the listed mismatch.
+depth_miss_verdict = first=$$(grep -m 1 'BENCH FAIL' $(1)); \
+  if grep -q 'BENCH PASS' $(1) || ! grep -q '^BENCH FAIL: 1 mismatches$$' $(1) || [ $$(grep -c 'BENCH FAIL' $(1)) -ne 2 ] \
+    || [ "$${first\#*"$(3)"}" = "$$first" ]; then \
+    echo "FAIL $(2): listed as a miss on \"$(3)\", but $${first:-it passes}"; exit 1; \
+  else echo "MISS $(2), listed in signoff/pending: $$first"; fi
 
 line_rate_verdict = rate=$$(sed -n 's/^FIGURE line_rate_pct //p' $(1)); echo "END_FIFO_DEPTH $(2): line rate $${rate:-missing} %"; \
   awk -v rate="$$rate" 'BEGIN { exit !(rate ~ /^[0-9.]+$$/ && rate + 0 >= 100) }' || { echo "FAIL depth $(2): line rate short of 100 % or missing"; exit 1; }
@@ -87,6 +101,16 @@ CLOCK_SKEW := python3 tb/end_fifo_skew.py --limit $(CLOCK_RELATION_NS)
 
 clock-skew:
 	$(CLOCK_SKEW) $(CLOCK_STA) $(CLOCK_LIB)
+
+# A listed miss that fails on another mismatch, on a second one too, or passes must fail its verdict.
+.PHONY: depth-miss-cases
+DEPTH_MISS_TEXT := FILL_COUNT after traffic
+depth-miss-cases:
+	@mkdir -p build/cases
+	@for name in depth_miss_other depth_miss_two depth_miss_pass; do \
+	  if ! ( $(call depth_miss_verdict,tests/cases/$$name.log,registers at depth 32,$(DEPTH_MISS_TEXT)) ) > build/cases/$$name.log 2>&1 \
+	    && grep -q '^FAIL registers at depth 32: listed as a miss' build/cases/$$name.log; then echo "$$name: caught"; \
+	  else echo "MISSED $$name"; exit 1; fi; done
 
 # BAD INPUTS
 # A wrong bench copy, a default that is not a plain literal, a workload short of line rate, a timing report
