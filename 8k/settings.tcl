@@ -37,6 +37,13 @@ set free_load_clock_driver sg13g2_buf_4
 # the median of its registers before the repair.
 set clock_gates_to_sinks 1
 
+# SCAN CHAIN ENDS
+# A chain's last flop drives the wire to its scan_out pin at the west edge. On
+# a flop that launches a crossing code that wire slows one bit alone: VC 1's
+# end-FIFO write code ended a chain and its bit 5 came 0.45 ns after the
+# others, which left S + w at the 0.6 ns of the clock relation.
+set scan_ends_off_crossings 1
+
 # POWER RECOVERY
 # Setup repair sizes cells up on paths that the extracted wires later leave
 # with slack to spare; after the clock tree, that slack is given back.

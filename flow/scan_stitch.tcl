@@ -71,6 +71,7 @@ proc sync_instance {name} {
 }
 
 set first_stage {}
+set crossing_source {}
 dict for {name clock} $domain_of {
   set inst [$block findInst $name]
   lassign [source_of [[$inst findITerm D] getNet]] kind feed
@@ -88,8 +89,15 @@ dict for {name clock} $domain_of {
   }
   if {$first} {
     dict set first_stage $name 1
+    if {$feeder ne "" && [dict exists $domain_of [$feeder getName]] && [dict get $domain_of [$feeder getName]] ne $clock} {
+      dict set crossing_source [$feeder getName] 1
+    }
   }
 }
+# A level may also keep the flops that launch a crossing off the chain ends
+# (scan_ends_off_crossings): the wire from a chain's last flop to its scan_out
+# pin loads that bit alone and widens the spread of its crossing code.
+set ends_off_crossings [expr {[info exists scan_ends_off_crossings] && $scan_ends_off_crossings}]
 
 # CHAINS PER DOMAIN
 # Each chain in turn goes to the domain whose chains are longest now.
@@ -173,7 +181,8 @@ foreach chain $chains {
   # may feed only the next one: move the last other flop to the end.
   for {set end [expr {[llength $order] - 1}]} {$end >= 0} {incr end -1} {
     set name [[lindex $order $end] getName]
-    if {![dict exists $first_stage $name] && [sync_instance $name] eq ""} {
+    if {![dict exists $first_stage $name] && [sync_instance $name] eq ""
+        && !($ends_off_crossings && [dict exists $crossing_source $name])} {
       break
     }
   }
@@ -235,6 +244,9 @@ foreach chain $chains {
   incr index
 }
 puts $report "[dict size $first_stage] first stages kept off the chain ends"
+if {$ends_off_crossings} {
+  puts $report "[dict size $crossing_source] crossing sources kept off the chain ends"
+}
 close $report
 puts [exec cat $layout_dir/scan_chains.rpt]
 
