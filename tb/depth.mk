@@ -37,7 +37,7 @@ $(DEPTH_DIR)/d%/Vtb_dabke_vcm: $(BENCH_SOURCES) $(DEPTH_STAMP)
 DEPTH_MISSES ?=
 depth_run = status=0; timeout 300 $(1)/Vtb_dabke_vcm +test=$(2) $(BENCH_ARGS_$(2)) +period_ns=$(BENCH_PERIOD) \
   > $(1)/$(2).log 2>&1 || status=$$?; \
-  miss=$$(test -n "$(DEPTH_MISSES)" && awk -v run=$(2) -v depth=$(3) '$$1 == run && $$2 == depth { $$1 = ""; $$2 = ""; sub(/^ +/, ""); print }' $(DEPTH_MISSES)); \
+  miss=$$(if [ -n "$(DEPTH_MISSES)" ]; then awk -v run=$(2) -v depth=$(3) '$$1 == run && $$2 == depth { $$1 = ""; $$2 = ""; sub(/^ +/, ""); print }' $(DEPTH_MISSES); fi); \
   if [ -n "$$miss" ]; then ( $(call depth_miss_verdict,$(1)/$(2).log,$(2) at depth $(3),$$miss) ) || failed=1; \
   else ( $(call bench_verdict,$(1)/$(2).log,$(2) at depth $(3)) ) || failed=1; fi;
 
