@@ -151,17 +151,17 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - The replay hold-off counted only the replay, from an empty buffer. With the frame in flight, a CLCW one cycle after a strobe makes the other VCs wait 128 + 1,024 + about 7 cycles (9.76 us), and a full-rate source brings about 7,800 bytes. The block's figure at this phase is about 4.6 us, and with 1,006 bytes resting and the fill timer off the derivative holds the source off for about 0.8 us.
      - serious
      - The derivation counts the frame in flight and the resting content. The claim is no hold-off for a burst that starts on at most about 380 bytes, with the live VCs' fill timers on and shorter than the gaps between bursts, as the integration notes state. The directed run also found that the block releases no buffer word while a VC goes out in back-to-back frames, so the derivative's released pointer follows the read in progress.
-     - ``make replay-sim`` (R38): no hold-off from empty with 256-byte packets; 0.84 us with 1,006 bytes resting and the timer off; 4.58 us before the first frame and 11.87 us in all on the block; ``make replay-faults``, the no-hold-off bound failing on the block
+     - ``make replay-sim`` (R38, repeated in R41 with the same figures): no hold-off from empty with 256-byte packets; 0.84 us with 1,006 bytes resting and the timer off; 4.58 us before the first frame and 11.87 us in all on the block; ``make replay-faults``, the no-hold-off bound failing on the block
    * - DR-29
      - With short packets the 48-entry end FIFO fills before 8 KB does: 128-byte packets at full rate fill it after 6,144 bytes, so ready falls with 2 KB free.
      - serious
-     - ``END_FIFO_DEPTH`` stays 48, and the integration notes state that packets must average at least about 170 bytes. The review's figure of 165 bytes (7,800 / 48) left out the 4 free entries that ``srcK_ready`` needs, so 45 ends can wait.
-     - ``make replay-sim`` (R38): no hold-off with 170-byte packets; 0.31 us with 165-byte packets, a miss listed in ``signoff/pending``
+     - ``END_FIFO_DEPTH`` stays 48, and the integration notes state that packets must average at least about 165 bytes. The review's figure (7,800 / 48) left out the free entries that ``srcK_ready`` needs: the block keeps 4 free at all times, so 45 ends could wait and 165-byte packets were held off for 0.31 us (R38). The derivative's ``srcK_ready`` keeps 2, and 1 more for each packet end in flight, so with long packets 46 ends can wait.
+     - ``make replay-sim`` (R41): no hold-off with 165- and 170-byte packets; 0.38 us with 160-byte packets, below the condition
    * - DR-30
      - A retransmit request that is still set after a replay ends starts another replay, so over a return-link round trip longer than a replay the other VCs wait 2 x 1,024 + 128 cycles (18.3 us), beyond what 8 KB absorbs.
      - serious
      - The derivative's claim is for one replay. The block's rule is kept and listed as a weakness of the block and the derivative in the README and the integration notes, since changing it changes the block's function.
-     - ``make replay-sim`` (R38), the stale repeat: 16 frames replayed, VC 1's first frame after 2,176 cycles, the burst held off for 8.20 us
+     - ``make replay-sim`` (R38, R41), the stale repeat: 16 frames replayed, VC 1's first frame after 2,176 cycles, the burst held off for 8.20 us
    * - DR-31
      - The cell estimate left out part of the growth (about 29,900 cells, not 29,700), and the clock trunks grow by about 400 um to the centre, so about 800 um to the east end.
      - minor

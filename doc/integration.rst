@@ -103,9 +103,9 @@ The derivative's set
 - The chip times the netlist and SPEF with the 1024x32 macro's Liberty from the kit. The go-back-N store keeps its two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros.
 - The level has spare islands, free loads and decap like the spare level, and its spare list holds 1,144 spare cells in 44 islands.
 - ``clk_core`` runs at 118.75 MHz (8.421 ns) only. The SDC are the block's ``func`` and ``shift`` constraints, with the block's periods, uncertainties and port budgets, and the grade's period does not apply.
-- With the longer clock trunks, the mean register latency of ``clk_core`` is 3.186 ns at the slow corner and 1.351 ns at the fast corner without derate (2.897 and 1.121 ns in the spare set), and its SRAM clock pins lie at 2.235 to 2.297 ns at the slow corner (``make 8k-own``, R38).
+- With the longer clock trunks, the mean register latency of ``clk_core`` is 3.189 ns at the slow corner and 1.276 ns at the fast corner without derate (2.897 and 1.121 ns in the spare set), and the buffer macros' ``B_CLK`` pins lie at 2.274 to 2.331 ns at the slow corner (R41).
 
-Its figures are from the views QA's own slack run of the derivative's final database (R38's layout), rerun in run R40 after the last layout change. That run gives +0.737 ns of setup slack in ``func`` at the slow corner and +0.036 ns of hold slack at the fast corner. The worst port setup slack at the slow corner is +1.441 ns at ``clcw_data``.
+Its figures are from the views QA's own slack run of the derivative's final database (R41's layout). That run gives +0.376 ns of setup slack in ``func`` at the slow corner and +0.028 ns of hold slack at the fast corner. The worst port setup slack at the slow corner is +1.297 ns at ``clcw_data``.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -166,9 +166,9 @@ The re-implementation's set is checked against a slack run of its own layout, on
 
 The spare level's set is checked against a slack run of its own layout, the layout of run R26 (``make views-qa-spare``). All 54 figures passed. The largest difference is +0.163 ns, for the setup slack of ``clk_core`` in ``func`` at the typical corner (+2.644 ns in the views against +2.481 ns in sign-off, 1.9% of the period), on the ``clcw_data`` input path. Its SDC takes each port budget's reference register over all three corners at once. With the slow corner alone, as for the other sets, that figure was +0.175 ns, over the QA's 2% of the period. For this set the QA also holds the spare list against the netlist. Each of the 832 listed cells is there as its cell, each listed input is on its tie net and driven by a tie cell, and no spare output or diode pin is on a net. The list itself is written only when every listed instance is found in the final DEF with its cell and at its place.
 
-The derivative's set is checked against a slack run of its own layout (``make views-qa-8k``, run R40). All 54 figures passed, and the spare list was held against the netlist as for the spare set. The largest difference is -0.111 ns, for the setup slack of ``clk_core`` in ``func`` at the slow corner (+0.626 ns in the views against +0.737 ns in sign-off, 1.3% of the period), so the views are pessimistic there as in the block's first three sets. At the typical and fast corners the same figure is +0.039 and +0.050 ns optimistic, and in ``shift`` no figure differs by more than 0.065 ns. Like the spare set's, its SDC takes each port budget's reference register over all three corners.
+The derivative's set is checked against a slack run of its own layout (``make views-qa-8k``, run R41). All 54 figures passed, and the spare list was held against the netlist as for the spare set. The largest difference is -0.095 ns, for the setup slack of ``clk_core`` in ``func`` at the slow corner (+0.281 ns in the views against +0.376 ns in sign-off, 1.1% of the period), so the views are pessimistic there as in the block's first three sets. At the typical and fast corners the same figure is +0.066 and +0.071 ns optimistic, and in ``shift`` no figure differs by more than 0.071 ns. Like the spare set's, its SDC takes each port budget's reference register over all three corners.
 
-In the port comparison of the derivative's set (``make views-ports-8k``, run R40) no port group is optimistic beyond the bound at any corner. The model's slack less sign-off's is -0.067 to +0.008 ns for setup and +0.002 to +0.070 ns for hold at the inputs, and +0.018 to +0.074 ns for setup and -0.062 to -0.019 ns for hold at the outputs, all within the bound of 2% of the clock's period. On the layout before the last one, ``srcK_eop`` setup had stood 0.278 ns pessimistic at the typical corner; on the final layout it is within 0.04 ns.
+In the port comparison of the derivative's set (``make views-ports-8k``, run R41) no port group is optimistic beyond the bound at any corner. The model's slack less sign-off's is -0.552 to +0.014 ns for setup and +0.039 to +0.111 ns for hold at the inputs, and +0.021 to +0.068 ns for setup and -0.062 to -0.021 ns for hold at the outputs. The optimistic figures are within the bound of 2% of the clock's period. ``srcK_eop`` setup stands 0.24 to 0.55 ns pessimistic, most at the slow corner, as it stood 0.278 ns pessimistic at the typical corner on an earlier layout (R40).
 
 ``make views-qa-cases`` shows the check failing on a bad input. It cuts the slow SPEF to half its nets at a net boundary, which reads without an error, and the QA then reports 17,558 loaded nets without parasitics.
 
@@ -624,7 +624,7 @@ The timing models are written under the ``func`` constraints with their derates,
      - +0.715
      - +0.711
 
-No port group of the five released sets is optimistic beyond the bound at any of the three corners (R39), nor of the derivative's set (R40). The table gives the range of the model's slack less sign-off's over the port groups and the three corners of each set, so a positive figure is optimistic.
+No port group of the five released sets is optimistic beyond the bound at any of the three corners (R39), nor of the derivative's set (R41). The table gives the range of the model's slack less sign-off's over the port groups and the three corners of each set, so a positive figure is optimistic.
 
 .. list-table:: Model less sign-off, all corners (ns, run R39)
    :header-rows: 1
@@ -693,11 +693,11 @@ Replayed frames of VC 0 go out ahead of every other frame, so while a replay run
 ``dabke_vcm_8k`` buffers 8 KB per VC for payloads whose live instruments burst at full rate into small FIFOs of their own and cannot be held off. Its ingress takes 8,184 bytes into an empty buffer before ``srcK_ready`` falls, which leaves room for about 380 bytes resting when a burst starts. The derivative takes such a burst through one whole replay on two conditions:
 
 - The fill timers of the live VCs (``FILL_TIMER1`` to ``FILL_TIMER3``) are on and shorter than the gaps between an instrument's bursts, so that each burst starts on a nearly empty buffer.
-- Packets average at least about 170 bytes (22 beats). ``srcK_ready`` needs 4 free entries of the 48-entry end FIFO, so 45 packet ends can wait for the VC's first frame, and packets of 21 beats (161 to 168 bytes) reach that count within the wait.
+- Packets average at least about 165 bytes. The derivative's ``srcK_ready`` keeps two entries of the 48-entry end FIFO free, and one more for each packet end in flight, so with long packets 46 packet ends can wait for the VC's first frame. 165-byte packets come through the wait, and 160-byte ones are held off for 0.38 us. The block's ``srcK_ready`` keeps four entries free at all times (interface specification).
 
 We measure this with ``make replay-sim``, a directed testbench of its own (``tb/replay_tb.sv``). VC 0 first fills the store with eight unacknowledged frames, then VC 1's source starts a burst at full rate on a strobe edge, and the report asking for the replay is sampled one cycle later. The run counts the ``clk_ingress`` cycles in which the source offers a beat and ``srcK_ready`` is low, from the burst's first beat to its last. No hold-off means no more such cycles, in total or in one stretch, than the same burst gives with the report's retransmit flag clear. ``make replay-faults`` shows that this bound fails on the block.
 
-.. list-table:: Hold-off of a full-rate source on VC 1 (``make replay-sim``, R38)
+.. list-table:: Hold-off of a full-rate source on VC 1 (``make replay-sim``, R41)
    :header-rows: 1
 
    * - Case
@@ -714,16 +714,22 @@ We measure this with ``make replay-sim``, a directed testbench of its own (``tb/
      - pass
    * - empty buffer, 165-byte packets
      - ``dabke_vcm_8k``
-     - 0.21 us
-     - 0.31 us (0.31 us)
      - 0
-     - fail, listed in ``signoff/pending``
+     - 0
+     - 0
+     - pass
    * - empty buffer, 170-byte packets
      - ``dabke_vcm_8k``
      - 0
      - 0
      - 0
      - pass
+   * - empty buffer, 160-byte packets
+     - ``dabke_vcm_8k``
+     - 0.28 us
+     - 0.38 us (0.38 us)
+     - 0
+     - figure, below the condition
    * - 1,006 bytes resting, fill timer off
      - ``dabke_vcm_8k``
      - 0.72 us
@@ -743,7 +749,7 @@ We measure this with ``make replay-sim``, a directed testbench of its own (``tb/
      - 0
      - figure
 
-With 256-byte and 170-byte packets the derivative takes the burst through the whole replay without a hold-off. With 165-byte packets the end FIFO's entries run out 0.21 us before VC 1's first frame, which is why the condition above is 170 bytes.
+With 256-, 170- and 165-byte packets the derivative takes the burst through the whole replay without a hold-off. With 160-byte packets the end FIFO's entries run out 0.28 us before VC 1's first frame. Under the block's readiness rule of four free entries, which the derivative had in R38, 165-byte packets were held off for 0.31 us.
 
 The block moves a VC's released pointer only between reads of that VC. While a VC goes out in back-to-back frames, as VC 1 does after a replay until its backlog is gone, no word is released and the ingress sees a full buffer until the VC misses a strobe. That is most of the block's 11.87 us above, and even without a replay a full-rate source whose VC is sent in back-to-back frames is held off for up to 1.45 us at a time once its 4 KB is full. On the widened RTL alone the derivative showed the same: 8.19 us with 256-byte packets. The derivative's released pointer therefore also follows the read in progress (the specification, "Derivative with 8 KB channel buffers"). The block keeps its rule, and this remains a weakness of the block.
 

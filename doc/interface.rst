@@ -367,5 +367,8 @@ Derivative with 8 KB channel buffers
    * - buffer words released while a VC goes out in back-to-back frames
      - none until the VC misses a strobe
      - behind the read in progress
+   * - free end-FIFO entries that ``srcK_ready`` needs
+     - 4
+     - 2, and 1 more for each packet end in flight (at most 4)
 
-The end FIFO keeps its 48 entries, and ``srcK_ready`` still needs 4 free words and 4 free entries. With short packets the end FIFO fills first, and ``srcK_ready`` falls with buffer space left (the integration notes give the packet lengths for which the 8 KB holds). No register reports a buffer level or pointer, and the register map is unchanged. ``ID`` reads 0x4456_4D01 in both, so software cannot tell the two apart.
+The end FIFO keeps its 48 entries, and ``srcK_ready`` still needs 4 free words. The derivative counts the packet ends in flight, so one-beat packets still find 4 free entries, while long packets may fill 46 of the 48. With short packets the end FIFO fills first, and ``srcK_ready`` falls with buffer space left (the integration notes give the packet lengths for which the 8 KB holds). No register reports a buffer level or pointer, and the register map is unchanged. ``ID`` reads 0x4456_4D01 in both, so software cannot tell the two apart.

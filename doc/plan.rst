@@ -816,7 +816,7 @@ The synthesis of the grade aims 0.35 ns below the period, on top of its uncertai
 Derivative with 8 KB channel buffers
 ------------------------------------
 
-A replay of eight frames on VC 0 holds every other channel off the output, because retransmissions go first. At the worst phase, a CLCW that asks for the replay one cycle after a strobe has latched another frame, the other channels wait 128 + 1,024 + about 7 core cycles, about 9.76 us at 118.75 MHz. A source at its port's full rate (8 bytes every ingress cycle) brings in about 7,800 bytes in that time, so a 4 KB buffer holds it off for about 4.6 us from empty. Release 1.4 adds a derivative for payloads whose instruments burst at full port rate into small FIFOs of their own: ``dabke_vcm_8k``, with 8 KB a channel. A burst that starts on a buffer holding at most about 380 bytes is not held off during one full replay. This holds under two conditions, which the integration notes state: the live channels' fill timers are on and shorter than the gaps between bursts, and packets average at least about 170 bytes. ``srcK_ready`` needs 4 free entries of the 48-entry end FIFO, so 45 packet ends can wait for the VC's next frame, and 7,800 / 45 is about 173. The planned figure of 165 bytes counted all 48 entries, and the directed run with 165-byte packets is held off for 0.31 us (R38). The replay trigger rule stays the block's, so a retransmit request that is still set after a replay ends starts another one, and the derivative covers one replay.
+A replay of eight frames on VC 0 holds every other channel off the output, because retransmissions go first. At the worst phase, a CLCW that asks for the replay one cycle after a strobe has latched another frame, the other channels wait 128 + 1,024 + about 7 core cycles, about 9.76 us at 118.75 MHz. A source at its port's full rate (8 bytes every ingress cycle) brings in about 7,800 bytes in that time, so a 4 KB buffer holds it off for about 4.6 us from empty. Release 1.4 adds a derivative for payloads whose instruments burst at full port rate into small FIFOs of their own: ``dabke_vcm_8k``, with 8 KB a channel. A burst that starts on a buffer holding at most about 380 bytes is not held off during one full replay. This holds under two conditions, which the integration notes state: the live channels' fill timers are on and shorter than the gaps between bursts, and packets average at least about 165 bytes. The derivative's ``srcK_ready`` keeps two of the 48 end-FIFO entries free, and one more for each packet end in flight, so with long packets 46 packet ends can wait for the VC's next frame. The directed run is not held off with 165-byte packets and is held off for 0.38 us with 160-byte ones (R41). Under the block's rule, which keeps four entries free at all times, 165-byte packets were held off for 0.31 us (R38). The replay trigger rule stays the block's, so a retransmit request that is still set after a replay ends starts another one, and the derivative covers one replay.
 
 The level's limits are the block's (``signoff/dabke_vcm_8k.limits.toml``) without a die-area goal, because its outline is its own. It is built like the spare level, on the updated kit, with spare islands, free loads and decap, the spare level's own checks and their bounds.
 
@@ -832,11 +832,15 @@ RTL
 
 The buffer's word pointer has 1,024 words, so it gains a bit, and the byte offset within a buffer becomes 14 bits. The end-FIFO entries, the Gray-coded write and release pointers across the clocks, the free-word count, the macro addresses, the committed start and the frame start that carries it widen with them. Counts within one frame (data length, head distance, idle lengths) keep their widths, ``END_FIFO_DEPTH`` stays 48 and the register map does not change, because no register field reports a buffer level or pointer. The derivative also takes the grade's ``srcK_ready`` change.
 
-One more change is one of function. In the block, the core moves a VC's released pointer toward the next read's first word only in a cycle in which that VC is not read. While a VC goes out in back-to-back frames there is no such cycle, so no word is released until the VC misses a strobe, and a full-rate source is held off meanwhile. The directed replay run found this (R38): on the widened RTL alone, a burst from an empty 8 KB buffer was held off for 8.19 us after the replay, while its backlog went out. In the derivative the released pointer also follows the read in progress: during a read its goal is the word being read, as long as that lies before the next read's first word. The pointer still steps one word a cycle and never passes a word that a read may still touch. With it the same burst is not held off. The block keeps its rule, which is listed as a weakness in the integration notes. Make applies the grade's patch and then ``8k/rtl.patch`` to a copy of ``rtl/`` in ``build/8k_rtl``, so the released levels keep their RTL and rebuild to their DEFs.
+One more change is one of function. In the block, the core moves a VC's released pointer toward the next read's first word only in a cycle in which that VC is not read. While a VC goes out in back-to-back frames there is no such cycle, so no word is released until the VC misses a strobe, and a full-rate source is held off meanwhile. The directed replay run found this (R38): on the widened RTL alone, a burst from an empty 8 KB buffer was held off for 8.19 us after the replay, while its backlog went out. In the derivative the released pointer also follows the read in progress: during a read its goal is the word being read, as long as that lies before the next read's first word. The pointer still steps one word a cycle and never passes a word that a read may still touch. With it the same burst is not held off. The block keeps its rule, which is listed as a weakness in the integration notes.
+
+Source readiness counts the packet ends in flight. The block's ``srcK_ready`` needs four free end-FIFO entries at all times, for the four beats that may still end packets after ready falls: the two that the registered readiness lets through, the beat being packed and the write register. Only runs of one-beat packets fill all four, so with long packets two entries stay unused, and with 165-byte packets the directed run was held off for 0.31 us (R38). The derivative keeps two entries for the beats that it lets through, and one more for each of the beat being packed and the write register that holds a packet end. One-beat packets still find four entries, and long packets may fill 46 of the 48.
+
+The derivative also clocks its widest registers only when they take data. Each VC's 64-bit read capture loads every cycle in the block, while it carries data only during a frame's read, and its 64-bit output word loads every cycle to hold read data or zeros. The capture is now clocked only in a cycle that takes read data, and the output word only while read data passes and once more to return to zero. Each ingress's 64-bit write data register loads every cycle in the block, while the macros take it only with the write enable, and is now clocked only in a cycle that sets the write enable. All three go through ``vcm_clock_gate``, like the block's other gated registers, with ``scan_en`` as the test enable. What the ports and the macros' writes see does not change. These registers drew 4.38 mW of the 18.15 mW of the flip-flops in R38, which missed the power goal by 0.29 mW (see "Power, measured" below). Make applies the grade's patch and then ``8k/rtl.patch`` to a copy of ``rtl/`` in ``build/8k_rtl``, so the released levels keep their RTL and rebuild to their DEFs.
 
 The locked testbench, its coverage and mutants, the depth runs at 16 and 32 and the clock-relation runs all run on the patched RTL (``make 8k-signoff-ci``, ``make 8k-depth-sim``), and the equivalence checker proves the derivative's netlists equal to it.
 
-Synthesis on the updated kit, with the re-implementation's aim and power weight, gave 31,010 standard cells and 571,128 um2 (7,188 registers) on the widened RTL, and 31,516 cells and 577,612 um2 (7,192 registers) with the released pointer's change, against 29,422 cells, 548,392 um2 and 6,906 registers for the re-implementation. Of the 286 more registers, 192 are the end-FIFO entries' new bit (48 entries in each of four channels) and the rest are pointer, offset and synchronizer bits. The plan's estimate of about 29,900 cells counted only those registers and the grade's change. The comparators, adders and read multiplexers that widen with them bring the count to 31,516, within the locked ceiling of 60,000.
+Synthesis on the updated kit, with the re-implementation's aim and power weight, gave 31,010 standard cells and 571,128 um2 (7,188 registers) on the widened RTL, 31,516 cells and 577,612 um2 (7,192 registers) with the released pointer's change, and 31,504 cells and 578,306 um2 (7,196 registers) with the clock gates and the readiness change, against 29,422 cells, 548,392 um2 and 6,906 registers for the re-implementation. Of the 286 more registers, 192 are the end-FIFO entries' new bit (48 entries in each of four channels) and the rest are pointer, offset and synchronizer bits. The plan's estimate of about 29,900 cells counted only those registers and the grade's change. The comparators, adders and read multiplexers that widen with them bring the count to 31,516, within the locked ceiling of 60,000.
 
 Outline
 ~~~~~~~
@@ -845,7 +849,7 @@ The outline follows the mission's rules: a 4:1 rectangle at 53% starting utiliza
 
     (577,612 + 104,393 + 2,413,543) um2 / 0.53 = 5,840,657 um2 of core
 
-with 104,393 um2 for the scan flops that replace the registers. Solved for a 4:1 die with the margins and rounded down to whole rows and sites, that gives a core of 4863.84 x 1198.26 um (5,828,145 um2) and a die of 4884.00 x 1220.94 um (5.963 mm2), at 53.11%. The first synthesis, before the released pointer's change, gave the same die at 53.00%. The die is frozen in ``8k/settings.tcl`` and held by a goal on ``die_area_um2`` in the level's configuration. The floorplan check holds the layout to 53% and 4:1.
+with 104,393 um2 for the scan flops that replace the registers. Solved for a 4:1 die with the margins and rounded down to whole rows and sites, that gives a core of 4863.84 x 1198.26 um (5,828,145 um2) and a die of 4884.00 x 1220.94 um (5.963 mm2), at 53.11%. The first synthesis, before the released pointer's change, gave the same die at 53.00%, and the final RTL at 53.13%. The die is frozen in ``8k/settings.tcl`` and held by a goal on ``die_area_um2`` in the level's configuration. The floorplan check holds the layout to 53% and 4:1.
 
 Floorplan
 ~~~~~~~~~
@@ -864,44 +868,46 @@ The level takes the spare level's settings (``8k/settings.tcl``), with these cha
 - The island grid has 17 columns, for the block's pitch of about 288 um across the wider core. The strips between the store macros and the band are 194 um tall here, so they get islands at mid-height, at the grid columns clear of the row gaps, and the islands of the channels over the gaps stand at mid-depth (113.4 um in from the band end). Without them the store's ties and data buffers lay up to 422 um from an island (R38).
 - The leaf clock trees are built without ``sg13g2_inv_1``, ``sg13g2_inv_2`` and ``sg13g2_buf_1``. With them, an ``sg13g2_inv_1`` ahead of VC 2's end-FIFO clock gates set those entries 0.55 ns after the earliest ``clk_ingress`` flops at the slow corner (R38).
 - A free-load tap on a weak leaf takes the four-drive buffer as the leaf's driver, as in the grade.
+- Each clock gate moves to the median of its registers before the placement repair (``clock_gates_to_sinks``). Global placement weighs a gate's clock output, a net of many pins, no more than its two-pin enable, and it left VC 0's capture gate 1.0 mm east of its 64 registers, which stand beside the read-data pins along the macro row, so the leaf tree under it ran back over that distance.
+- After the clock tree and its setup repair, the slack left over is given back for power and area (``power_recovery``, OpenROAD's ``repair_timing -recover_power``), and setup is repaired once more. Without it the gated layouts' repairs left 790,810 to 791,142 um2 of logic against the goal of 784,780 um2: the repair had sized up and buffered paths that kept their slack, and the scan-enable tree came out 195 buffers larger than in R38. With it the logic takes 782,594 um2.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
 
-The SRAM clock pins hang on the trunks, as in the block, so the macros are clocked ahead of the registers. The lead is derived again from the derivative's routed layout (R38), timed with sign-off's parasitics and constraints:
+The SRAM clock pins hang on the trunks, as in the block, so the macros are clocked ahead of the registers. The lead is derived again from the derivative's final layout (R41), timed with sign-off's parasitics and constraints:
 
-.. list-table:: SRAM timing of the derivative, R38
+.. list-table:: SRAM timing of the derivative, R41
    :header-rows: 1
 
    * - Figure
      - Slow corner
      - Fast corner
    * - read access, no derate (cycle rule), slowest port
-     - 7.465 ns at ``u_vc0.u_ram_hi`` port B, 0.703 ns inside 8.168 ns
+     - 7.467 ns at ``u_vc1.u_ram_hi`` port B, 0.701 ns inside 8.168 ns
      - not judged
-   * - ``clk_core`` at the macro pins, no derate
-     - 2.235 to 2.297 ns
-     - 0.949 to 0.994 ns
+   * - ``clk_core`` at the buffer macros' ``B_CLK``, no derate
+     - 2.274 to 2.331 ns
+     - 0.904 to 0.937 ns
    * - mean ``clk_core`` register latency, no derate
-     - 3.186 ns
-     - 1.351 ns
+     - 3.189 ns
+     - 1.276 ns
    * - lead, register latency less macro clock
-     - 0.89 to 0.95 ns
-     - 0.36 to 0.40 ns
+     - 0.86 to 0.92 ns
+     - 0.34 to 0.37 ns
    * - read path, macro to capture register, setup (with OCV)
-     - +0.741 ns (``u_vc0.u_ram_hi`` to ``u_vc0.capture[63]``)
-     - +5.443 ns
+     - +0.799 ns (``u_vc0.u_ram_hi`` to ``u_vc0.capture[44]``)
+     - +5.486 ns
    * - read path, hold
-     - +6.08 ns
-     - +2.15 ns
-   * - macro address and data inputs, setup
-     - +4.61 ns (``u_vc0.u_ram_lo`` ``B_ADDR[0]``), +5.96 ns on the ``clk_ingress`` write port
-     - +6.86 ns
-   * - macro address and data inputs, hold
-     - +0.56 ns
-     - +0.21 ns (``u_vc2.u_ram_lo`` ``B_ADDR[3]``)
+     - +6.18 ns
+     - +2.20 ns
+   * - macro address, data and enable inputs, setup
+     - +3.41 ns (``u_vc0.u_ram_lo`` ``B_MEN``), +4.60 ns on ``B_ADDR``, +5.08 ns on the ``clk_ingress`` write port
+     - +6.39 ns
+   * - macro address, data and enable inputs, hold
+     - +0.27 ns
+     - +0.10 ns (``u_vc0.u_ram_hi`` ``A_DIN[1]``)
 
-With the 5% late derate the slowest access is 7.838 ns, and with the capture register's setup time of 0.324 ns the read path needs 8.162 ns against the 8.168 ns left in the cycle, before any OCV on the two clock paths. The layout gives a lead of about 0.9 ns, of which OCV takes about 0.15 ns, and the read path keeps +0.741 ns, against +1.664 ns in the spare level. The review estimated about +0.77 ns. The register-to-macro paths lose the lead and keep more than 4.6 ns, and the macros' hold on address and data is met at both corners without hold buffers.
+With the 5% late derate the slowest access is about 7.84 ns, and with the capture register's setup time of 0.324 ns the read path needs about 8.16 ns against the 8.168 ns left in the cycle, before any OCV on the two clock paths. The layout gives a lead of about 0.9 ns, of which OCV takes about 0.15 ns, and the read path keeps +0.799 ns, against +1.664 ns in the spare level; the review estimated about +0.77 ns. The capture registers stand behind their clock gates, which sets them about 0.05 ns later than in R38 (+0.741 ns there). The register-to-macro paths lose the lead and keep more than 3.4 ns, and the macros' hold on address and data is met at both corners, at the fast corner with the flow's hold margin of 0.1 ns.
 
 Power estimate
 ~~~~~~~~~~~~~~
@@ -1007,3 +1013,49 @@ Only the baseline is measured. The macro parts rest on the macros' Liberty table
 - the 192 more end-FIFO entry flops, which are clock-gated and took about 0.2 uW each in R26 (0.04 mW in all);
 - the bit that about 100 pointer, byte-offset and synchronizer registers gain, at about 3 uW a flop in R26 (about 0.3 mW);
 - the wires of the new address bits and the spread of a new layout.
+
+Power, measured
+~~~~~~~~~~~~~~~
+
+The first layout that went through a whole sign-off (R38) read 42.971 mW, 0.292 mW over the goal. Against the spare level the buffer macros drew 2.670 mW more (estimated 2.288 mW), the flip-flops 0.546 mW, the other logic 0.455 mW and the clock trees 0.341 mW (trunks estimated at 0.197 mW): the estimate had left out the logic that widens with the pointers and the released pointer's change, and the stronger leaf clock cells came after it. Two remedies were tried, each measured by sign-off's power check on a full layout:
+
+- A synthesis weight on power of 3 in place of 1 read 42.906 mW, and no weight 43.178 mW (R38). Synthesis weighting moves the figure by less than a tenth of the miss, so the remedy had to reach the flip-flops, which drew 18.15 mW.
+- In R38 the three 64-bit registers that load every cycle while they carry data only part of the time (each VC's read capture and output word, each ingress's write data) drew 4.38 mW. The derivative clocks them only when they take data (RTL, above), each clock gate stands at its registers, and the slack left after the clock tree is given back for power and area (layout settings, above). The layout of R41 reads 40.181 mW, 2.498 mW inside the goal, in its whole sign-off.
+
+.. list-table:: Workload power at ``typ_1p20V_25C`` (mW), sign-off's power check
+   :header-rows: 1
+
+   * - Part
+     - Spare level (R26)
+     - Derivative, R38
+     - Derivative, R41
+   * - two-port buffer macros
+     - 6.633
+     - 9.304
+     - 9.302
+   * - clock trees, trunks and leaves
+     - 9.063
+     - 9.404
+     - 8.655
+   * - flip-flops
+     - 17.602
+     - 18.149
+     - 16.038
+   * - of these, read capture, output word and write data
+     -
+     - 4.376
+     - 2.257
+   * - other logic
+     - 3.461
+     - 3.917
+     - 3.967
+   * - clock gates, hold buffers, store, decap and fill
+     - 2.193
+     - 2.198
+     - 2.219
+   * - total
+     - 38.953
+     - 42.971
+     - 40.181
+
+The estimate of 41.436 mW still stands as the basis of the goal: it was fixed before the first layout, and the gating is a change made after it, which takes the derivative below its own estimate.

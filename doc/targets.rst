@@ -517,10 +517,10 @@ The grade is synthesized from its patched RTL (``fast/rtl.patch``), laid out wit
      - 61.3%, worst window 55.3%, 67,634 cells
      - ``make fast-own`` after R34
 
-Derivative with 8 KB buffers (``dabke_vcm_8k``, not signed off)
----------------------------------------------------------------
+Derivative with 8 KB buffers (``dabke_vcm_8k``)
+-----------------------------------------------
 
-The derivative is synthesized from its patched RTL (``fast/rtl.patch``, then ``8k/rtl.patch``) and laid out with the spare level's stages on an outline of its own. Its whole sign-off (R38) passed every check but the power goal, so it is not signed off. Its limits are the block's, without a die-area limit.
+The derivative is synthesized from its patched RTL (``fast/rtl.patch``, then ``8k/rtl.patch``) and laid out with the spare level's stages on an outline of its own. Its whole sign-off R41 gave SIGNOFF PASS; the earlier run R38 had missed the power goal. Its limits are the block's, without a die-area limit.
 
 .. list-table::
    :header-rows: 1
@@ -530,53 +530,53 @@ The derivative is synthesized from its patched RTL (``fast/rtl.patch``, then ``8
      - Result
      - Source
    * - Setup, slow corner, ``func``
-     - +0.737 ns, goal at least 0
-     - R38, ``7b56b8d``
+     - +0.376 ns, goal at least 0
+     - R41, ``6b330d1``
    * - Hold, fast corner, ``func`` and ``shift``
-     - +0.036 ns, goal at least 0
-     - R38, ``7b56b8d``
+     - +0.028 ns, goal at least 0
+     - R41, ``6b330d1``
    * - Port budgets, crossings bounded to 8 ns
      - met
-     - R38, ``7b56b8d``
+     - R41, ``6b330d1``
    * - Static IR drop per rail
-     - 0.11%
-     - R38, ``7b56b8d``
+     - 0.08%
+     - R41, ``6b330d1``
    * - Power, workload, typical corner
-     - 42.971 mW, goal at most 42.679 mW, missed
-     - R38, ``7b56b8d``; listed in ``signoff/pending``
+     - 40.181 mW, goal at most 42.679 mW (42.971 mW in R38)
+     - R41, ``6b330d1``
    * - Outline
-     - 4884.00 x 1220.94 um, 4:1, 53.11% starting utilization against 53%
-     - ``make 8k-own`` after R38
+     - 4884.00 x 1220.94 um, 4:1, 53.13% starting utilization against 53%
+     - ``make 8k-own`` after R41
    * - Cells
-     - 31,516 after synthesis; 43,450 placed with the spare islands
-     - R38
+     - 31,504 after synthesis; 43,297 placed with the spare islands
+     - R41
    * - Standard-cell area, logic alone
-     - 783,356 um2, goal at most 784,780 um2
-     - ``make 8k-own`` after R38
+     - 779,639 um2, goal at most 784,780 um2
+     - ``make 8k-own`` after R41
    * - Hold buffers
-     - 0.34%
-     - ``make 8k-own`` after R38
+     - 0.23%
+     - ``make 8k-own`` after R41
    * - DRC, LVS, antennas
      - clean, DRC with the extra rules
-     - R38, ``7b56b8d``
+     - R41, ``6b330d1``
    * - Line rate, workload and ``END_FIFO_DEPTH`` 16 and 32
-     - 100%
-     - R38 bench; ``make 8k-depth-sim``
+     - 100%; at depth 32 the registers run is a listed miss of the bench's model (``signoff/pending``)
+     - R41 bench; ``make 8k-depth-sim``
    * - SRAM cycle rule
-     - 7.465 ns against 8.168 ns
-     - ``make 8k-own`` after R38
+     - 7.467 ns against 8.168 ns
+     - ``make 8k-own`` after R41
    * - Spare cells
-     - 704 logic spares in 44 islands, 1.62%; farthest logic cell 283.4 um
-     - ``make 8k-own`` after R38
+     - 704 logic spares in 44 islands, 1.63%; farthest logic cell 283.4 um
+     - ``make 8k-own`` after R41
    * - Free loads
-     - 182 of 182, farthest 117.8 um
-     - ``make 8k-own`` after R38
+     - 186 of 186, farthest 117.0 um
+     - ``make 8k-own`` after R41
    * - Decap
-     - 60.8%, worst window 57.2%
-     - ``make 8k-own`` after R38
+     - 60.9%, worst window 57.3%
+     - ``make 8k-own`` after R41
    * - Clock relation of the end FIFO, ``S + w``
-     - 0.172 ns
-     - ``make 8k-own`` after R38
+     - 0.221 ns
+     - ``make 8k-own`` after R41
    * - Hold-off of a full-rate source during one replay
-     - none with 256- and 170-byte packets; 0.31 us with 165-byte packets, listed in ``signoff/pending``
-     - ``make replay-sim``, R38
+     - none with 256-, 170- and 165-byte packets; 0.38 us with 160-byte packets, below the condition
+     - ``make replay-sim``, R41

@@ -1,6 +1,8 @@
 R38: the derivative with 8 KB channel buffers
 =============================================
 
+R41 follows this record: with its widest registers clock-gated the derivative signed off at 40.181 mW, so the layout and figures below are superseded there.
+
 ``dabke_vcm_8k`` is the block with two ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` macros a channel, on an outline of its own, at 118.75 MHz on the updated kit and built like the spare level (the specification, "Derivative with 8 KB channel buffers"). Its layout runs from the synthesized netlist to GDS in under two minutes at 8 threads, so each layout was judged whole, first at global route and then by sign-off and the level's own checks. The sign-off that signs it off ran on the fourth layout.
 
 First synthesis and outline

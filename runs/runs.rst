@@ -416,3 +416,13 @@ One row per run that decided something. Timing is setup at the slow corner (1.08
      - n/a
      - n/a
      - n/a
+   * - `R41 <r41_derivative_signoff.rst>`_
+     - ``6b330d1``
+     - the derivative ``dabke_vcm_8k`` with its widest registers clock-gated, the readiness change and crossing codes off the scan-chain ends: whole sign-off with the extra DRC rules, 101 min, SIGNOFF PASS (40.181 mW against 42.679 mW); own checks 16 of 16; replay run 7 cases; depth 32 registers run a listed miss of the bench's model; sixth view set rebuilt, views QA 54 of 54
+     - +0.376
+     - 0
+     - +0.028
+     - 1 track on one Metal3 edge at global route; detailed routing clean
+     - 0
+     - 31,504 synthesized, 43,297 placed with spares
+     - 794,488 standard cells (sign-off)

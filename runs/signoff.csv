@@ -20,19 +20,19 @@ dabke_vcm_8k,bench_cycles,23040
 dabke_vcm_8k,bench_line_rate_pct,100
 dabke_vcm_8k,bench_steady_from_ns,19489.2
 dabke_vcm_8k,bench_steady_to_ns,200596
-dabke_vcm_8k,cell_area_um2,798205
+dabke_vcm_8k,cell_area_um2,794488
 dabke_vcm_8k,core_area_um2,5.82814e+06
 dabke_vcm_8k,die_area_um2,5.96307e+06
-dabke_vcm_8k,excepted_endpoints,11066
+dabke_vcm_8k,excepted_endpoints,11094
 dabke_vcm_8k,exceptions,27
-dabke_vcm_8k,hold_slack_ns,0.035688
+dabke_vcm_8k,hold_slack_ns,0.028368
 dabke_vcm_8k,max_delays_ns,8
 dabke_vcm_8k,period_ns,8.421
-dabke_vcm_8k,power_mw,42.9714
-dabke_vcm_8k,setup_slack_ns,0.736836
-dabke_vcm_8k,synth_cells,31516
-dabke_vcm_8k,timed_endpoints,39580
-dabke_vcm_8k,wire_length_um,3.49932e+06
+dabke_vcm_8k,power_mw,40.1812
+dabke_vcm_8k,setup_slack_ns,0.376316
+dabke_vcm_8k,synth_cells,31504
+dabke_vcm_8k,timed_endpoints,39626
+dabke_vcm_8k,wire_length_um,3.56705e+06
 dabke_vcm_eco,bench_cycles,23040
 dabke_vcm_eco,bench_line_rate_pct,100
 dabke_vcm_eco,bench_steady_from_ns,19489.2

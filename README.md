@@ -4,7 +4,7 @@ Dabke-VCM is the USLP virtual-channel multiplexer and transfer-frame generator o
 
 ![Routed layout of dabke_vcm_fast, the 143.75 MHz grade, with its 32 islands of spare cells highlighted in green](doc/layout_fast.png)
 
-The picture is the grade's routed layout (`make doc/layout_fast.png`, layout of R34). The other levels' pictures are `doc/layout_routed.png`, `doc/layout_eco.png`, `doc/layout_kit2.png`, `doc/layout_spare.png` and, for the derivative with 8 KB buffers and its 44 islands, `doc/layout_8k.png` (layout of R38).
+The picture is the grade's routed layout (`make doc/layout_fast.png`, layout of R34). The other levels' pictures are `doc/layout_routed.png`, `doc/layout_eco.png`, `doc/layout_kit2.png`, `doc/layout_spare.png` and, for the derivative with 8 KB buffers and its 44 islands, `doc/layout_8k.png` (layout of R41).
 
 ## Releases
 
@@ -15,7 +15,7 @@ The picture is the grade's routed layout (`make doc/layout_fast.png`, layout of 
 | 1.2 | `dc28793` | adds `dabke_vcm_spare` and `dabke_vcm_metal_trial` | whole runs R26 and R27; `make signoff` R28, `make release` R29 |
 | 1.3 | `5d91666` | adds `dabke_vcm_fast` | whole run R34; `make signoff` R36, `make release` R37 (all six) |
 
-The current release is 1.3. The grade signed off in its whole run R34; from a clean checkout of the release commit, `make release` rebuilt and signed off all six levels with the release bars in 103 minutes (R37), and `make signoff` from a clean checkout of `322f82a`, which differs from it only in documents and run records, did so with the kit's extra DRC rules in 176 minutes (R36). Each release's levels rebuild from main to the DEFs that signed them off. The records in `runs/` give the details of each run. The derivative `dabke_vcm_8k`, meant for release 1.4, is not signed off yet: its whole sign-off (R38) passed every check but its power goal, 42.971 mW against 42.679 mW. That miss and the directed replay run's 165-byte case stand in `signoff/pending` with their figures, and `make signoff` and `make release` have not yet been run with seven levels. What is known to be weak is listed below.
+The current release is 1.3. The grade signed off in its whole run R34; from a clean checkout of the release commit, `make release` rebuilt and signed off all six levels with the release bars in 103 minutes (R37), and `make signoff` from a clean checkout of `322f82a`, which differs from it only in documents and run records, did so with the kit's extra DRC rules in 176 minutes (R36). Each release's levels rebuild from main to the DEFs that signed them off. The records in `runs/` give the details of each run. The derivative `dabke_vcm_8k`, meant for release 1.4, signed off in its whole run R41 (SIGNOFF PASS with the kit's extra DRC rules). Its first whole run (R38) had missed the power goal, 42.971 mW against 42.679 mW; with its widest registers clock-gated it reads 40.181 mW. Release 1.4 is not made: the locked bench's registers run at `END_FIFO_DEPTH` 32 fails on the derivative for a limit of the bench's model, it stands in `signoff/pending`, and `make release` admits no open item. `make signoff` has not yet been run with seven levels. What is known to be weak is listed below.
 
 ## Targets and results
 
@@ -29,7 +29,7 @@ The frozen release is the layout of the installed kit. The ECO release is that l
 | spare level, `dabke_vcm_spare` | 1.2 | 8.421 ns | +1.392 ns | +0.037 ns | 0.19% | 38.95 mW | 29,422 | 758,209 um2 with the spares | R26, `764c1d4` |
 | metal-only trial, `dabke_vcm_metal_trial` | 1.2 | 8.421 ns | +1.392 ns | +0.022 ns | 0.19% | 38.959 mW | 29,422 | 758,209 um2 | R27, `764c1d4` with the trial of `acaef95`; again in R28, `81ffd4e` |
 | 143.75 MHz grade, `dabke_vcm_fast` | 1.3 | 6.956 ns | +0.223 ns | +0.045 ns | 0.21% | 46.59 mW | 29,599 | 757,991 um2 with the spares | R34, `8bb2bcd` |
-| derivative with 8 KB buffers, `dabke_vcm_8k` (not signed off) | 1.4, not released | 8.421 ns | +0.737 ns | +0.036 ns | 0.11% | 42.971 mW, goal at most 42.679 mW, missed | 31,516 | 783,356 um2 of logic, goal at most 784,780 um2 | R38, `7b56b8d`, SIGNOFF FAIL on the power goal |
+| derivative with 8 KB buffers, `dabke_vcm_8k` | 1.4, not released | 8.421 ns | +0.376 ns | +0.028 ns | 0.08% | 40.181 mW, goal at most 42.679 mW | 31,504 | 779,639 um2 of logic, goal at most 784,780 um2 | R41, `6b330d1` |
 
 Each row's figures come from the sign-off run in its last column, made on the commit named there. The current release, 1.3 (`5d91666`), rebuilds each of its six levels to the DEF of that run (R37). The full table, with each target, every level's result against it and the source of each figure, is in `doc/targets.rst` ("Targets and results by level"), which also holds the port, crossing, function, floorplan and spare-cell figures.
 
@@ -50,7 +50,7 @@ The run records in `runs/` give each figure's source and the reports behind it, 
 | pin order | `dabke_vcm_pins.txt` | edge, name, centre and layer of each signal pin |
 | spare cells (spare, grade and derivative sets only) | `dabke_vcm_spares.tsv` | the layout's spare list, each instance found in the final DEF at its place |
 
-The ECO set differs in its netlist, parasitics and models: it has no banned cell, 47,814 instances against 34,384, +0.223 ns of setup at the slow corner against +1.134 ns, and 40.11 mW against 38.96 mW. Outline, pins, pin order, macros, supply straps and clock trees are the same, so the chip can take either set. The re-implementation's set has the same outline, pins, pin order, macros and supply straps on a new netlist, placement and clock trees, with 39,387 instances, +1.216 ns of setup and 39.57 mW, so the chip can take it in place of the ECO's set on the updated kit. The spare level's set keeps the same outline, pins, pin order, macros and supply straps again, with 832 spare cells in 32 islands, 17 free-load tap buffers and 67,543 decap cells in the rows, +1.392 ns of setup and 38.95 mW (R26), so it is a drop-in for the ECO's and the re-implementation's sets on the updated kit, and a later logic fix can be taken on it in metal only. The grade's set is the spare set's drop-in for a chip that runs `clk_core` at 143.75 MHz: same outline, pins, pin order, macros and supply straps, a new netlist from the grade's synthesis with its one RTL change, +0.223 ns of setup at 6.956 ns, 46.59 mW and 0.21% IR drop (R34). At its faster clock the block keeps only +0.356 ns of setup at `clcw_data`, and since R39 its timing model gives +0.333 ns there, with sign-off's OCV (integration notes, "The 143.75 MHz grade's set"). The derivative's set is not a drop-in for any other: its outline (4884.00 x 1220.94 um), pin coordinates, LEF, spare list and two-port macro (`RM_IHPSG13_2P_1024x32_c2_bm_bist`) are its own, on the same pin names, edges, order and layers, at 118.75 MHz only (integration notes, "The derivative's set"; views QA and port comparison R40).
+The ECO set differs in its netlist, parasitics and models: it has no banned cell, 47,814 instances against 34,384, +0.223 ns of setup at the slow corner against +1.134 ns, and 40.11 mW against 38.96 mW. Outline, pins, pin order, macros, supply straps and clock trees are the same, so the chip can take either set. The re-implementation's set has the same outline, pins, pin order, macros and supply straps on a new netlist, placement and clock trees, with 39,387 instances, +1.216 ns of setup and 39.57 mW, so the chip can take it in place of the ECO's set on the updated kit. The spare level's set keeps the same outline, pins, pin order, macros and supply straps again, with 832 spare cells in 32 islands, 17 free-load tap buffers and 67,543 decap cells in the rows, +1.392 ns of setup and 38.95 mW (R26), so it is a drop-in for the ECO's and the re-implementation's sets on the updated kit, and a later logic fix can be taken on it in metal only. The grade's set is the spare set's drop-in for a chip that runs `clk_core` at 143.75 MHz: same outline, pins, pin order, macros and supply straps, a new netlist from the grade's synthesis with its one RTL change, +0.223 ns of setup at 6.956 ns, 46.59 mW and 0.21% IR drop (R34). At its faster clock the block keeps only +0.356 ns of setup at `clcw_data`, and since R39 its timing model gives +0.333 ns there, with sign-off's OCV (integration notes, "The 143.75 MHz grade's set"). The derivative's set is not a drop-in for any other: its outline (4884.00 x 1220.94 um), pin coordinates, LEF, spare list and two-port macro (`RM_IHPSG13_2P_1024x32_c2_bm_bist`) are its own, on the same pin names, edges, order and layers, at 118.75 MHz only (integration notes, "The derivative's set"; views QA and port comparison R41).
 
 ## Known weaknesses
 
@@ -79,8 +79,11 @@ The ECO set differs in its netlist, parasitics and models: it has no banned cell
 - Two surviving mutants cannot be seen at the ports (run record R11 gives the reasons).
 - The block gives buffer words back to a source only between reads of its VC, so while a VC goes out in back-to-back frames a full-rate source is held off until the VC misses a strobe: up to 1.45 us at a time without a replay, and 11.87 us in all around an eight-frame replay (`make replay-sim`, R38). The released levels keep this; the derivative's released pointer follows the read in progress.
 - A retransmit request that is still set after a replay ends starts another replay (the specification, "Retransmission"), so over a return-link round trip longer than one replay the other VCs are held off again. The derivative's 8 KB covers one replay only: with a second replay a full-rate burst is held off for 8.20 us (R38). The directed run holds the flag for 2,048 core cycles; a real round trip of milliseconds would give replays back to back until the acknowledgement arrives.
-- The derivative's claim needs packets averaging at least about 170 bytes. With 165-byte packets the directed run is held off for 0.31 us, against the review's no hold-off, because `srcK_ready` keeps 4 of the 48 end-FIFO entries free; the miss is listed in `signoff/pending`.
-- The derivative's logic area is 783,356 um2 against its goal of 784,780 um2, 0.2% inside it (`make 8k-own` after R38).
+- The derivative's claim needs packets averaging at least about 165 bytes: with 160-byte packets the directed run is held off for 0.38 us (R41). Its `srcK_ready` keeps two end-FIFO entries free plus one for each packet end in flight, where the block keeps four at all times.
+- The locked bench's registers run fails on the derivative at `END_FIFO_DEPTH` 32, reading `FILL_COUNT` 6 where the bench's model expects 5 to 5. The bench's model cannot count a fill frame whose closing idle packet is cut after its first byte when the traffic ends before that VC's next frame; the derivative's readiness change moved the traffic onto this case. The run stays in as a listed miss in `signoff/pending`, held to that one mismatch (`8k/depth_misses.txt`); the shipped depth, 48, passes (R41).
+- The derivative's logic area is 779,639 um2 against its goal of 784,780 um2, 0.7% inside it. The layout's repairs move the area by several thousand um2 between close netlists: the first gated layouts needed 790,810 to 791,142 um2 until the slack left after the clock tree was given back to power and area (R41).
+- The derivative's setup at the slow corner is +0.376 ns, on the end-FIFO walker, after that recovery, and its hold at the fast corner +0.028 ns on an ingress input path, limited by the port budget as in every level (R41).
+- Global routing of the derivative's final layout ended with one track of overflow on one Metal3 gcell edge beside the north store macro; detailed routing finished with no violation (R41).
 - Sign-off's power check counts a macro port's access at the square of its enable's duty, since it takes the port's enable pins as independent, so `power_mw` holds the buffer macros about 11.8 mW below their access energy in the spare level and about 16.3 mW below it in the derivative. A chip power budget should take the access energy (the specification, "Power estimate").
 - The `ID` register reads the same in the derivative and the block, so software cannot tell them apart.
 - The views QA compares slack, not the LEF, GDS or pin order. The port comparison (`make views-ports`) compares the timing models with sign-off at all three corners, but no chip-level timing was run with them. The models' minimum period lies 0.32 to 0.33 ns above what sign-off's worst path needs, since the model writer gives no common-path credit (R39).
