@@ -858,7 +858,7 @@ The floorplan keeps the block's topology, from the same data flow. The macros st
 
 The 1024x32 macros are 385 um tall, so with the 40 um keep-outs the band between the rows is 347 um tall, against 470 um in the block, while the same 64-bit read buses cross it. That is the derivative's main layout risk. The row gaps are wider (663 um, against 248 um), and the store macros, 191 um tall, leave a band 736 um tall between them.
 
-The first layout was judged at global route (R38). The first routes overflowed by 3,212 tracks on 1,933 gcell edges, and the router's extra iterations cleared them: no overflow remained, the tightest gcell was at 92% of what detailed routing can fill, in the band east of VC 0's macros, and no part of the die was above 100%. Layer use was 23% on Metal2 and Metal3 and 14% on Metal4 and Metal5. Setup was +0.79 ns at the slow corner at global route. Nothing in the floorplan had to change, so the band, keep-outs, gaps and grid stay the block's. The layout of the final RTL routed the same way (3,766 tracks on 1,998 edges at first, one track on one edge after the extra iterations, tightest gcell 92%), and detailed routing ended with no violation.
+The first layout was judged at global route (R38). The first routes overflowed by 3,212 tracks on 1,933 gcell edges, and the router's extra iterations cleared them: no overflow remained, the tightest gcell was at 92% of what detailed routing can fill, in the band east of VC 0's macros, and no part of the die was above 100%. Layer use was 23% on Metal2 and Metal3 and 14% on Metal4 and Metal5. Setup was +0.79 ns at the slow corner at global route. Nothing in the floorplan had to change, so the band, keep-outs, gaps and grid stay the block's. The layout of R38's RTL routed the same way (3,766 tracks on 1,998 edges at first, one track on one edge after the extra iterations, tightest gcell 92%), and detailed routing ended with no violation. The final layout (R41) started at 4,704 tracks on 2,445 edges and ended with one track on one Metal3 edge, in a gcell at 101% beside the north store macro's keep-out, and detailed routing again ended with no violation.
 
 Layout settings
 ~~~~~~~~~~~~~~~
@@ -869,7 +869,8 @@ The level takes the spare level's settings (``8k/settings.tcl``), with these cha
 - The leaf clock trees are built without ``sg13g2_inv_1``, ``sg13g2_inv_2`` and ``sg13g2_buf_1``. With them, an ``sg13g2_inv_1`` ahead of VC 2's end-FIFO clock gates set those entries 0.55 ns after the earliest ``clk_ingress`` flops at the slow corner (R38).
 - A free-load tap on a weak leaf takes the four-drive buffer as the leaf's driver, as in the grade.
 - Each clock gate moves to the median of its registers before the placement repair (``clock_gates_to_sinks``). Global placement weighs a gate's clock output, a net of many pins, no more than its two-pin enable, and it left VC 0's capture gate 1.0 mm east of its 64 registers, which stand beside the read-data pins along the macro row, so the leaf tree under it ran back over that distance.
-- After the clock tree and its setup repair, the slack left over is given back for power and area (``power_recovery``, OpenROAD's ``repair_timing -recover_power``), and setup is repaired once more. Without it the gated layouts' repairs left 790,810 to 791,142 um2 of logic against the goal of 784,780 um2: the repair had sized up and buffered paths that kept their slack, and the scan-enable tree came out 195 buffers larger than in R38. With it the logic takes 782,594 um2.
+- After the clock tree and its setup repair, the slack left over is given back for power and area (``power_recovery``, OpenROAD's ``repair_timing -recover_power``), and setup is repaired once more. Without it the gated layouts' repairs left 790,810 to 791,142 um2 of logic against the goal of 784,780 um2: the repair had sized up and buffered paths that kept their slack, and the scan-enable tree came out 195 buffers larger than in R38. With it the logic takes 779,639 um2 in the final layout (R41).
+- The flops that launch a crossing code stay off the scan chain ends (``scan_ends_off_crossings``). A chain's last flop also drives the wire to its ``scan_out`` pin at the west edge: with VC 1's end-FIFO write code at a chain's end, that wire delayed one bit of the code by 0.45 ns and ``S + w`` reached the 0.6 ns of the clock relation. Without such ends it is 0.221 ns (R41).
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
