@@ -82,7 +82,7 @@ The ECO set differs in its netlist, parasitics and models: it has no banned cell
 - The derivative's claim needs packets averaging at least about 165 bytes: with 160-byte packets the directed run is held off for 0.38 us (R41). Its `srcK_ready` keeps two end-FIFO entries free plus one for each packet end in flight, where the block keeps four at all times.
 - The locked bench's registers run fails on the derivative at `END_FIFO_DEPTH` 32, reading `FILL_COUNT` 6 where the bench's model expects 5 to 5. The bench's model cannot count a fill frame whose closing idle packet is cut after its first byte when the traffic ends before that VC's next frame; the derivative's readiness change moved the traffic onto this case. The run stays in as a listed miss in `signoff/pending`, held to that one mismatch (`8k/depth_misses.txt`); the shipped depth, 48, passes (R41).
 - The derivative's logic area is 779,639 um2 against its goal of 784,780 um2, 0.7% inside it. The layout's repairs move the area by several thousand um2 between close netlists: the first gated layouts needed 790,810 to 791,142 um2 until the slack left after the clock tree was given back to power and area (R41).
-- The derivative's setup at the slow corner is +0.376 ns, on the end-FIFO walker, after that recovery, and its hold at the fast corner +0.028 ns on an ingress input path, limited by the port budget as in every level (R41).
+- The derivative's setup at the slow corner is +0.376 ns, on the end-FIFO walker, after that recovery, and its hold at the fast corner +0.028 ns on an ingress input path, limited by the port budget as in every level. Its `clk_ingress` register skew at the slow corner is 277 ps against the own check's 300 ps, 49 ps wider than in R38 with the gated leaves added (R41).
 - Global routing of the derivative's final layout ended with one track of overflow on one Metal3 gcell edge beside the north store macro; detailed routing finished with no violation (R41).
 - Sign-off's power check counts a macro port's access at the square of its enable's duty, since it takes the port's enable pins as independent, so `power_mw` holds the buffer macros about 11.8 mW below their access energy in the spare level and about 16.3 mW below it in the derivative. A chip power budget should take the access energy (the specification, "Power estimate").
 - The `ID` register reads the same in the derivative and the block, so software cannot tell them apart.
@@ -121,6 +121,6 @@ The project needs the `signoff` command (the sign-off judge), the synthesis, lay
 make ci
 ```
 
-This is the test command. It runs, in seven lanes side by side: the lock, design, bench, mutant and coverage checks of the sign-off command for the block, for the grade on its patched RTL at 6.956 ns and for the derivative on its patched RTL; the bench at `END_FIFO_DEPTH` 16 and 32 with the clock-relation runs, for the block, the grade and the derivative, and with the read-bounds checker; the kit-update generator's bad inputs; the directed replay run's bad input; and for the frozen design, the re-implementation, the spare level, the grade and the derivative, the flow through placement with the placed-design check, the equivalence check of the placed netlist (not for the spare level, whose netlist is the re-implementation's), the early sign-off run on the placed layout and the floorplan check. The kit update and the RTL copies of the grade and the derivative come first. It took 14 minutes (868 s, 38 of 38 steps passed) on a fresh clone of `e9627b9` with the derivative's whole sign-off running beside it.
+This is the test command. It runs, in seven lanes side by side: the lock, design, bench, mutant and coverage checks of the sign-off command for the block, for the grade on its patched RTL at 6.956 ns and for the derivative on its patched RTL; the bench at `END_FIFO_DEPTH` 16 and 32 with the clock-relation runs, for the block, the grade and the derivative, and with the read-bounds checker; the kit-update generator's bad inputs; the directed replay run's bad input and the bad inputs of the depth runs' listed-miss verdict; and for the frozen design, the re-implementation, the spare level, the grade and the derivative, the flow through placement with the placed-design check, the equivalence check of the placed netlist (not for the spare level, whose netlist is the re-implementation's), the early sign-off run on the placed layout and the floorplan check. The kit update and the RTL copies of the grade and the derivative come first. It took 13 minutes (769 s, 39 of 39 steps passed) on a fresh clone of `de59ff4` with `make signoff` running beside it.
 
 `make signoff` rebuilds every level from the RTL: the frozen design to GDS, the kit-update ECO on its database, the re-implementation (`make kit2`), the spare level (`make spare`), the metal-only trial on it (`make trial`), the 143.75 MHz grade (`make fast`) and the derivative with 8 KB buffers (`make 8k`), and the six sets of hand-off views. It then runs the seven levels' whole sign-offs side by side (`signoff/dabke_vcm.toml`, `signoff/dabke_vcm_eco.toml`, `signoff/dabke_vcm_kit2.toml`, `signoff/dabke_vcm_spare.toml`, `signoff/dabke_vcm_metal_trial.toml`, `signoff/dabke_vcm_fast.toml` and `signoff/dabke_vcm_8k.toml`), three checks at a time each (`SIGNOFF_THREADS`), each followed by its own checks (`make signoff-own`, `eco-own`, `kit2-own`, `spare-own`, `trial-own`, `fast-own` and `8k-own`), with a log of each in `build/signoff-logs/` and a verdict line each at the end, and the views QA (`make views-qa`) last. The own checks' bad inputs are `make signoff-own-faults`, `make eco-own-faults`, `make kit2-own-faults`, `make spare-own-faults`, `make fast-own-faults` and `make 8k-own-faults`. `make replay-sim` runs the directed replay run on the derivative and the block, `make 8k-depth-sim` the bench on the derivative at depths 16 and 32, and `make 8k-power-estimate` derives the derivative's power goal from the spare level's sign-off. `make fast-retime-spare` and `make fast-power-baseline` time and measure the spare layout at the grade's period, `make fast-depth-sim` runs the bench at the grade's period, and `make kit2-power-frozen` measures the frozen layout's power under the updated extraction rules that the re-implementation's power goal starts from. For five levels it took 149 minutes from a fresh clone (R28): 5 for the builds and views, 136 for the sign-offs and own checks, and 8 for the views QA; with six levels it took 176 minutes (R36): 8 for the builds and views, 148 for the sign-offs and own checks, and 25 for the views QA. The sign-offs run at most three at once (`SIGNOFF_PARALLEL`), since all five at once ran out of the machine's 47 GB. `make release` is the same with the sign-off command's release bars, which leave out the kit's extra DRC rules at this size; for five levels it took 74 minutes from a fresh clone (R29), and for six 103 minutes (R37): 6 for the builds and the frozen views, 72 for the sign-offs and own checks, and 25 for the other view sets and the views QA. `make views` writes the frozen views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and pin order) into `build/views/dabke_vcm/`, and the ECO's, the re-implementation's, the spare level's and the grade's into their own folders once their databases exist; the integration notes list them. `make model` runs the protocol models.
