@@ -426,3 +426,13 @@ One row per run that decided something. Timing is setup at the slow corner (1.08
      - 0
      - 31,504 synthesized, 43,297 placed with spares
      - 794,488 standard cells (sign-off)
+   * - `R42 <r42_signoff.rst>`_
+     - ``de59ff4``
+     - ``make signoff`` of the seven levels from a fresh clone: all seven SIGNOFF PASS with their own checks, every DEF that of its signing run; views QA running at the time of the record
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a

@@ -15,7 +15,7 @@ The picture is the grade's routed layout (`make doc/layout_fast.png`, layout of 
 | 1.2 | `dc28793` | adds `dabke_vcm_spare` and `dabke_vcm_metal_trial` | whole runs R26 and R27; `make signoff` R28, `make release` R29 |
 | 1.3 | `5d91666` | adds `dabke_vcm_fast` | whole run R34; `make signoff` R36, `make release` R37 (all six) |
 
-The current release is 1.3. The grade signed off in its whole run R34; from a clean checkout of the release commit, `make release` rebuilt and signed off all six levels with the release bars in 103 minutes (R37), and `make signoff` from a clean checkout of `322f82a`, which differs from it only in documents and run records, did so with the kit's extra DRC rules in 176 minutes (R36). Each release's levels rebuild from main to the DEFs that signed them off. The records in `runs/` give the details of each run. The derivative `dabke_vcm_8k`, meant for release 1.4, signed off in its whole run R41 (SIGNOFF PASS with the kit's extra DRC rules). Its first whole run (R38) had missed the power goal, 42.971 mW against 42.679 mW; with its widest registers clock-gated it reads 40.181 mW. Release 1.4 is not made: the locked bench's registers run at `END_FIFO_DEPTH` 32 fails on the derivative for a limit of the bench's model, it stands in `signoff/pending`, and `make release` admits no open item. `make signoff` has not yet been run with seven levels. What is known to be weak is listed below.
+The current release is 1.3. The grade signed off in its whole run R34; from a clean checkout of the release commit, `make release` rebuilt and signed off all six levels with the release bars in 103 minutes (R37), and `make signoff` from a clean checkout of `322f82a`, which differs from it only in documents and run records, did so with the kit's extra DRC rules in 176 minutes (R36). Each release's levels rebuild from main to the DEFs that signed them off. The records in `runs/` give the details of each run. The derivative `dabke_vcm_8k`, meant for release 1.4, signed off in its whole run R41 (SIGNOFF PASS with the kit's extra DRC rules). Its first whole run (R38) had missed the power goal, 42.971 mW against 42.679 mW; with its widest registers clock-gated it reads 40.181 mW. Release 1.4 is not made: the locked bench's registers run at `END_FIFO_DEPTH` 32 fails on the derivative for a limit of the bench's model, it stands in `signoff/pending`, and `make release` admits no open item. `make signoff` from a fresh clone of `de59ff4` signed off all seven levels, each DEF that of its signing run (R42). What is known to be weak is listed below.
 
 ## Targets and results
 
