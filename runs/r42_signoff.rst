@@ -1,12 +1,11 @@
 R42: make signoff of the seven levels
 =====================================
 
-``make signoff`` ran from a fresh clone of ``de59ff4`` with an empty build folder (``/usr/bin/time -v make signoff``), which differs from main's head only in documents and run records.
-At the time of this record the seven sign-offs had ended and the views QA was still running; the total time and the peak memory follow when it ends.
+``make signoff`` ran from a fresh clone of ``de59ff4`` with an empty build folder (``/usr/bin/time -v make signoff``), which differs from main's head only in documents and run records. It exited 0 after 16,314 s (272 minutes), with a peak resident size of one process of 5,838,380 kB (5.6 GiB):
 
 - about 12 minutes for synthesis, the seven layouts and the six view sets, from 09:12, with the clone's CI run (39 of 39 steps, 769 s) beside it;
 - about 230 minutes, from 09:24 to 13:14, for the seven whole sign-offs with DRC including the kit's extra rules, at most three at once with three checks each (``SIGNOFF_PARALLEL`` 3, ``SIGNOFF_THREADS`` 3), longest first, each followed by its own checks: the derivative, the grade and the trial first, then the frozen design, the spare level, the ECO and the re-implementation as places came free;
-- then the views QA of the six sets.
+- about 37 minutes for the views QA, whose slack runs the clone made afresh for all six sets.
 
 The verdict lines, as ``make signoff`` prints them:
 
@@ -20,7 +19,7 @@ The verdict lines, as ``make signoff`` prints them:
    eco: SIGNOFF PASS dabke_vcm_eco: 30 passed; not applicable: lock, rebuilt, levels, faults; own checks: 8 passed, 0 failed; 70 min
    kit2: SIGNOFF PASS dabke_vcm_kit2: 30 passed; not applicable: lock, rebuilt, levels, faults; own checks: 12 passed, 0 failed; 69 min
 
-The record check passed on every level, so each level's figures are those of its row in ``runs/signoff.csv``. The lock check is not applicable in a clone folder, which has no locked copy beside it; it passed in the project tree.
+The record check passed on every level, so each level's figures are those of its row in ``runs/signoff.csv``. The lock check is not applicable in a clone folder, which has no locked copy beside it; it passed in the project tree. The views QA passed 36 of 36 cases, six for each of the six sets.
 
 Every DEF is byte for byte that of the run that signed its level off:
 

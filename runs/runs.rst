@@ -428,7 +428,7 @@ One row per run that decided something. Timing is setup at the slow corner (1.08
      - 794,488 standard cells (sign-off)
    * - `R42 <r42_signoff.rst>`_
      - ``de59ff4``
-     - ``make signoff`` of the seven levels from a fresh clone: all seven SIGNOFF PASS with their own checks, every DEF that of its signing run; views QA running at the time of the record
+     - ``make signoff`` of the seven levels from a fresh clone: all seven SIGNOFF PASS with their own checks, every DEF that of its signing run; views QA 36 of 36; 272 min
      - n/a
      - n/a
      - n/a
