@@ -133,7 +133,7 @@ Ports
      - out
      - 32
      - ``clk_reg``
-     - read data, valid while ``reg_ack`` is high after a read
+     - read data, valid while ``reg_ack`` is high after a read; a write leaves it unchanged
 
 Every output is driven by a register, except ``scan_out`` in functional mode (held at 0).
 
@@ -334,7 +334,7 @@ Collisions
    * - ``rst_reg_n`` during a handshake
      - The access is performed once with its true address and data, or not at all. No other register changes.
    * - ``rst_core_n`` during a register handshake
-     - An access not yet acknowledged when the reset ends is performed after it, in the reset bank. An access acknowledged before the reset may be cleared by it, so the controller must write the configuration again after every core reset.
+     - An access not yet acknowledged when the reset ends is performed after it, in the reset bank. An access acknowledged before the reset ends was performed before the reset, returns that access's word, is not performed again and may be cleared by the reset, so the controller must write the configuration again after every core reset.
    * - ``rst_core_n`` during a frame
      - ``tx_valid`` falls at once and the frame is cut. The next accepted strobe starts a new frame.
    * - ``rst_ingress_n`` during a frame

@@ -190,7 +190,7 @@ Ingress packing
 
 Each ``vcm_ingress`` registers its source's beat at the north edge and packs the valid bytes contiguously into its VC buffer, so each buffer word carries eight data bytes. ``srcK_bytes`` is the number of valid bytes minus one, valid bytes are the leading bytes of the word, and only the end-of-packet beat may carry fewer than eight. A packet is at least 7 bytes long. Bytes of a short end beat that do not fill a word (the residue, 1 to 7 bytes) wait in a holding register and are completed by the next packet.
 
-Each packet pushes one entry into the VC's end FIFO when its end-of-packet beat is accepted. The entry is the byte offset just past the packet's last byte, 12 bits plus a wrap bit. The buffer's write pointer that the core sees counts whole words only.
+Each packet pushes one entry into the VC's end FIFO when its end-of-packet beat is accepted. The entry is the byte offset just past the packet's last byte, modulo 8,192 (12 bits plus a wrap bit). The buffer's write pointer that the core sees counts whole words only.
 
 A packet is complete when its end entry is published and the written words cover its last byte. If a residue has waited ``RESIDUE_WAIT`` (64) ingress cycles in which the source offered no beat, the ingress appends an idle packet of 7 to 14 bytes that ends on a word boundary, and pushes its end entry. The last packet of a burst then becomes complete. The pad length is 7 for a residue of 1 byte and 16 minus the residue for 2 to 7 bytes.
 
@@ -204,6 +204,8 @@ VC buffers and crossings
 Each ``vcm_vc_buffer`` holds 4 KB as two 512x32 two-port macros (``u_ram_lo`` for bits [31:0], ``u_ram_hi`` for [63:32]). Port A writes in ``clk_ingress``, port B reads in ``clk_core``. The end FIFO ``u_end_fifo`` has ``END_FIFO_DEPTH`` entries of 13 bits in flip-flops written in ``clk_ingress`` and read in ``clk_core``.
 
 Pointers cross as Gray codes through four-stage synchronizers. The flush handshake flags and the reset states cross through two-stage synchronizers, so a mask always arrives at least one cycle before a cleared pointer. FIFO entries cross as qualified data under the synchronized write pointer.
+
+The macros' write-port inputs (enable, address and data) are registers without an asynchronous clear, so an ingress reset changes them only at a ``clk_ingress`` edge, and a reset at any moment writes a word at its own address or nothing. The write pointer clears one cycle after the flush, from a registered copy of it, so that the reset's own edge never reaches the address bits.
 
 The ingress publishes an end entry at least two ingress cycles before the word pointer that covers the next packet's first byte. The buffer does this by delaying the published word pointer by two ingress cycles. The core therefore never sees data past a packet end before it sees that end.
 
@@ -226,11 +228,11 @@ Readiness and the committed start
 
 The core side of each buffer keeps the VC's committed start: the byte offset ``S`` of the next frame's first data byte, the idle bytes ``O`` still owed to an idle packet (0 to 6), a flag telling whether ``S`` is a packet start, and the end-FIFO head. When a frame of the VC is latched, the next start is computed and committed at once, so back-to-back frames of one VC never load state that the previous frame has not finished with.
 
-An end-FIFO walker pops, one entry per cycle, every entry at or before ``S``. An entry equal to ``S`` marks ``S`` as a packet start. The head is then the first packet end after ``S``. The VC is not ready while the walker has entries to pop.
+An end-FIFO walker pops, one entry per cycle, every entry at or before ``S``. An end can lie up to 4,100 bytes past ``S``: the next read starts up to ``O + 10`` bytes before ``S``, the buffer holds 4,096 bytes from there, and a residue of up to 7 bytes waits beyond them. The walker runs only while the VC is not ready, so no entry lies more than one zone behind ``S``. It therefore takes an entry as at or before ``S`` when ``(S - entry) mod 8,192`` is below 2,048. An entry equal to ``S`` marks ``S`` as a packet start. The head is then the first packet end after ``S``. The VC is not ready while the walker has entries to pop.
 
 A VC is ready for a new frame when its written words cover a whole data zone from its committed start, that is ``W*8 - S >= 1007 - O`` with ``W`` the synchronized word pointer. The frame then carries ``O`` owed idle bytes and ``D = 1007 - O`` data bytes.
 
-A VC is ready for a fill frame when it is not ready for a new frame, it holds at least one complete packet past ``S``, and either its end FIFO holds ``END_FIFO_DEPTH - 4`` entries or more, or its fill timer has expired. The frame carries the owed bytes, the complete packets buffered (``D`` bytes, up to the last complete packet end), and an idle packet to the end of the zone. If fewer than 7 bytes remain after the last complete packet, that idle packet is 7 bytes long and continues into the VC's next frame, which starts with the ``7 - I`` bytes still owed. Without fill frames, a run of short packets fills the end FIFO below one zone, and the VC and its source stall for good.
+A VC is ready for a fill frame when it is not ready for a new frame, it holds at least one complete packet past ``S``, and either its end FIFO holds ``END_FIFO_DEPTH - 4`` entries or more, or its fill timer has expired. The frame carries the owed bytes, the complete packets buffered (``D`` bytes, up to the last complete packet end), and an idle packet to the end of the zone. The core side compares the two newest ends with ``S`` and the published words, and keeps the newest end that it has found complete until ``S`` moves or the VC is flushed. A new end makes the previous one the second-newest before the delayed word pointer covers it, so without the kept end a VC whose packets arrive faster than its ``FILL_TIMER`` would never count as holding a complete packet for long enough. If fewer than 7 bytes remain after the last complete packet, that idle packet is 7 bytes long and continues into the VC's next frame, which starts with the ``7 - I`` bytes still owed. Without fill frames, a run of short packets fills the end FIFO below one zone, and the VC and its source stall for good.
 
 The fill timer of each VC counts in units of 128 core cycles while the VC holds a complete packet past ``S`` but is not ready for a new frame. It restarts when a frame of the VC is latched. It expires when it reaches the ``FILL_TIMER`` register of the VC, and 0 turns it off.
 
@@ -287,7 +289,7 @@ The terminal pulls each frame with a one-cycle strobe on ``tx_pull``. Edge 0 bel
    * - 8 + k
      - OCF and FECF inserted into the output register; store write of word k for VC 0
 
-The first word that the buffer reads is ``A = (S - O - 3) >> 3`` (in bytes modulo 8,192), and word k of the zone takes bytes ``r`` to ``r + 7`` of reads k-1 and k, with ``r = (S - O - 3) mod 8``. A frame's reads end (edge 129) before the next frame's reads begin (edge 130 at the earliest).
+The first word that the buffer reads is ``A = (S - O - 3) >> 3`` (in bytes modulo 8,192), and word k of the zone takes bytes ``r`` to ``r + 7`` of reads k-1 and k, with ``r = (S - O - 3) mod 8``. Of the 128 read cycles, only those of words below the published word pointer, as the core sees it when the frame's reads start, enable the macros. Port A may be writing any word above that pointer, and the macros have no collision handling. The other cycles leave the macros idle, and their bytes lie past the frame's data, where the segmenter puts idle bytes. A frame's reads end (edge 129) before the next frame's reads begin (edge 130 at the earliest).
 
 A replay reads store word k at edge 5 + k and captures it beside the store macro at edge 6 + k, so it joins at edge 7 + k like every other frame.
 
@@ -315,7 +317,9 @@ Writes of word k of a new VC 0 frame fall at edge 8 + k, and replay reads of wor
 Register port and crossings
 ---------------------------
 
-``vcm_reg_port`` registers the port in ``clk_reg`` and runs a four-phase handshake into the core. The address, write enable and data are captured into holding registers when a request starts and are held while the request to the core is high, so they cross as qualified data. ``vcm_regs`` performs the access in the core domain, captures read data into a holding register and raises the acknowledge, and the register port loads ``reg_rdata`` from it under the synchronized acknowledge.
+``vcm_reg_port`` registers the port in ``clk_reg`` and runs a four-phase handshake into the core. The address, write enable and data are captured into holding registers when a request starts and are held while the request to the core is high, so they cross as qualified data. ``vcm_regs`` performs the access in the core domain, captures read data into a holding register and raises the acknowledge, and the register port loads ``reg_rdata`` from it under the synchronized acknowledge and drops the request to the core in the same cycle.
+
+A core reset clears the core's acknowledge at once, while the register port's synchronizer may still show it for two ``clk_reg`` edges. An access that the core performed before the reset may therefore be answered while the core is in reset. The read holding register has no reset, so such an answer carries the word of that access, and since the request has already fallen, the core does not perform it again after the reset. An access that the core had not performed stays requested through the reset and is performed after it, in the reset bank.
 
 Every crossing in the block is one of:
 

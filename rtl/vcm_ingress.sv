@@ -209,26 +209,31 @@ module vcm_ingress (
     end
   end
 
-  // BUFFER WRITE AND END ENTRY
+  // BUFFER WRITE
+  // The macro's write pins take no asynchronous clear, so a reset reaches them
+  // only at a clock edge. The pointer clears from a registered copy of flush,
+  // which keeps the reset's own edge off its bits.
+  logic write_clear;
+
+  always_ff @(posedge clk) begin
+    write_clear <= flush;
+    wr_en <= beat_valid && full && !flush;
+    wr_data <= merged;
+    if (write_clear) begin
+      wr_ptr <= '0;
+    end else begin
+      wr_ptr <= wr_ptr + 10'(wr_en);
+    end
+  end
+
+  // END ENTRY
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_en <= 1'b0;
-      wr_data <= '0;
-      wr_ptr <= '0;
       end_push <= 1'b0;
       end_value <= '0;
     end else begin
-      wr_data <= merged;
       end_value <= {wr_ptr + 10'(wr_en), 3'b000} + 13'(total);
-      if (flush) begin
-        wr_en <= 1'b0;
-        wr_ptr <= '0;
-        end_push <= 1'b0;
-      end else begin
-        wr_en <= beat_valid && full;
-        wr_ptr <= wr_ptr + 10'(wr_en);
-        end_push <= beat_valid && beat_eop;
-      end
+      end_push <= beat_valid && beat_eop && !flush;
     end
   end
 

@@ -49,7 +49,9 @@ module vcm_reg_port (
   );
 
   // HANDSHAKE
-  // The state is {req_xs, reg_ack}: idle, requested, acknowledged, releasing.
+  // The state is {req_xs, reg_ack}: idle, requested, acknowledged.
+  // The request to the core falls with the answer. An access answered while a
+  // core reset clears the acknowledge is then not performed again after it.
   logic start;
   logic answer;
 
@@ -63,13 +65,13 @@ module vcm_reg_port (
     end else begin
       if (start) begin
         req_xs <= 1'b1;
-      end else if (reg_ack && !pin_req) begin
+      end else if (answer) begin
         req_xs <= 1'b0;
       end
 
       if (answer) begin
         reg_ack <= 1'b1;
-      end else if (!req_xs && !ack_seen) begin
+      end else if (!pin_req && !ack_seen) begin
         reg_ack <= 1'b0;
       end
     end
@@ -90,7 +92,7 @@ module vcm_reg_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_rdata <= '0;
-    end else if (answer) begin
+    end else if (answer && !we_xs) begin
       reg_rdata <= rdata_xs;
     end
   end

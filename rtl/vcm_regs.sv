@@ -269,18 +269,16 @@ module vcm_regs (
 
   vcm_clock_gate u_read_gate (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .enable  (perform && !we_xs),
     .scan_en (scan_en),
     .gclk    (read_clk)
   );
 
-  always_ff @(posedge read_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rdata_xs <= '0;
-    end else begin
-      rdata_xs <= read_value;
-    end
+  // A core reset leaves the read data alone. The register side may still take
+  // an acknowledge from before the reset, and it must then read that access's word.
+  always_ff @(posedge read_clk) begin
+    rdata_xs <= read_value;
   end
 
 endmodule

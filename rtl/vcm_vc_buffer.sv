@@ -80,7 +80,7 @@ module vcm_vc_buffer #(
     .wr_addr (wr_ptr[8:0]),
     .wr_data (wr_data[31:0]),
     .rd_clk  (clk_core),
-    .rd_en   (read_active),
+    .rd_en   (read_enable),
     .rd_addr (read_addr),
     .rd_data (read_data[31:0])
   );
@@ -91,7 +91,7 @@ module vcm_vc_buffer #(
     .wr_addr (wr_ptr[8:0]),
     .wr_data (wr_data[63:32]),
     .rd_clk  (clk_core),
-    .rd_en   (read_active),
+    .rd_en   (read_enable),
     .rd_addr (read_addr),
     .rd_data (read_data[63:32])
   );
@@ -232,7 +232,11 @@ module vcm_vc_buffer #(
   assign flushing = flush_xs;
 
   // READ PORT
+  // Only words below the published word pointer are read, since port A may be
+  // writing any word above it and the macro has no collision handling.
   logic [6:0]  read_count;
+  word_ptr_t   read_limit;    // published words from the frame's first word
+  logic        read_enable;
   logic        read_sampled;
   logic [63:0] capture;
   logic        capture_valid;
@@ -245,14 +249,19 @@ module vcm_vc_buffer #(
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_active <= 1'b0;
+      read_enable <= 1'b0;
       read_addr <= '0;
       read_count <= '0;
+      read_limit <= '0;
     end else if (rd_go) begin
       read_active <= 1'b1;
+      read_enable <= (words != first_word);
       read_addr <= first_word[8:0];
       read_count <= '0;
+      read_limit <= words - first_word;
     end else if (read_active) begin
       read_active <= (read_count != 7'(FRAME_WORDS - 1));
+      read_enable <= (read_count != 7'(FRAME_WORDS - 1)) && (word_ptr_t'(read_count) + 1'b1 < read_limit);
       read_addr <= read_addr + 1'b1;
       read_count <= read_count + 1'b1;
     end
@@ -325,14 +334,15 @@ module vcm_vc_buffer #(
   end
 
   // COMMITTED START AND END WALKER
-  // The walker pops every end at or before the start, that is less than 4096 bytes behind it.
+  // An end can lie up to 4,100 bytes past the start, while the walker never finds
+  // one more than a zone behind it, so it pops the ends less than 2,048 bytes behind.
   logic        at_start;
   logic [12:0] head_behind;
   logic [12:0] head_ahead;
 
   assign head_behind = start - fifo_head;
   assign head_ahead = fifo_head - start;
-  assign fifo_pop = run && !commit && !fifo_empty && !head_behind[12];
+  assign fifo_pop = run && !commit && !fifo_empty && (head_behind[12:11] == 2'd0);
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -360,6 +370,10 @@ module vcm_vc_buffer #(
   logic [12:0] tail2_ahead;
   logic        tail_complete;
   logic        tail2_complete;
+  logic        known_valid;
+  logic [9:0]  known_ahead;   // newest end seen complete, from the start
+  logic        newest_valid;
+  logic [9:0]  newest_ahead;
   logic        packet_ready;
   logic        timer_expired;
   logic        plan_open;
@@ -374,7 +388,38 @@ module vcm_vc_buffer #(
                          && (available >= tail_ahead);
   assign tail2_complete = (fifo_count >= 6'd2) && (tail2_ahead != 13'd0) && (tail2_ahead <= 13'(zone_need))
                           && (available >= tail2_ahead);
-  assign packet_ready = tail_complete || tail2_complete;
+
+  // NEWEST COMPLETE END
+  // A new end makes the one before it the second tail, which the delayed word
+  // pointer covers only some cycles later. The newest end seen complete is kept
+  // until the start moves, so readiness and the fill timer hold across new ends.
+  always_comb begin
+    if (tail_complete) begin
+      newest_valid = 1'b1;
+      newest_ahead = tail_ahead[9:0];
+    end else if (tail2_complete && (!known_valid || (tail2_ahead[9:0] > known_ahead))) begin
+      newest_valid = 1'b1;
+      newest_ahead = tail2_ahead[9:0];
+    end else begin
+      newest_valid = known_valid;
+      newest_ahead = known_ahead;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      known_valid <= 1'b0;
+      known_ahead <= '0;
+    end else if (hold || commit) begin
+      known_valid <= 1'b0;
+      known_ahead <= '0;
+    end else begin
+      known_valid <= newest_valid;
+      known_ahead <= newest_ahead;
+    end
+  end
+
+  assign packet_ready = newest_valid;
 
   // A pending frame of this VC or a pop in progress makes the plan stale for a cycle.
   assign plan_open = run && ingress_run_c && !rd_go && !commit && !fifo_pop;
@@ -393,10 +438,8 @@ module vcm_vc_buffer #(
       // Zeros when nothing is planned keep unwritten entries out of the scheduler's descriptor.
       if (zone_full) begin
         plan_data <= zone_need;
-      end else if (tail_complete) begin
-        plan_data <= tail_ahead[9:0];
-      end else if (tail2_complete) begin
-        plan_data <= tail2_ahead[9:0];
+      end else if (newest_valid) begin
+        plan_data <= newest_ahead;
       end else begin
         plan_data <= '0;
       end
