@@ -140,7 +140,7 @@ Every output is driven by a register, except ``scan_out`` in functional mode (he
 Ingress
 -------
 
-A beat transfers at a rising edge of ``clk_ingress`` where ``srcK_valid`` and ``srcK_ready`` are both high. ``srcK_ready`` may fall with no regard to ``srcK_valid``, and the source keeps its beat until it transfers. A packet is one or more beats, the last with ``srcK_eop``, and is 7 to 65,542 bytes long. Only the last beat may carry fewer than eight bytes. ``srcK_ready`` is low during a reset of either the core or the ingress domain and until the buffer's flush handshake has finished. After ``rst_ingress_n`` the source must start with a packet's first beat. After ``rst_core_n`` alone, beats of a packet that was cut are taken and discarded up to and including its end-of-packet beat.
+A beat transfers at a rising edge of ``clk_ingress`` where ``srcK_valid`` and ``srcK_ready`` are both high. ``srcK_ready`` may fall with no regard to ``srcK_valid``, and the source keeps its beat until it transfers. A packet is one or more beats, the last with ``srcK_eop``, and is 7 to 65,542 bytes long. Only the last beat may carry fewer than eight bytes. ``srcK_ready`` is low during a reset of either the core or the ingress domain and until the buffer's flush handshake has finished. At the rated clocks it rises at most 0.14 us after a core reset ends. After an ingress reset it rises within 0.16 us, or up to 1.12 us when the reset falls just after a frame of the VC is latched, since the flush waits for that frame's reads before its eight cycles of hold. After ``rst_ingress_n`` the source must start with a packet's first beat. After ``rst_core_n`` alone, beats of a packet that was cut are taken and discarded up to and including its end-of-packet beat.
 
 Frame output
 ------------
@@ -208,7 +208,7 @@ CLCWs may arrive in consecutive cycles. Each is processed in order. The rules ar
 Register port
 -------------
 
-The controller raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds all four until ``reg_ack`` is high. It then drops ``reg_req`` and waits for ``reg_ack`` to fall before it raises the next request. For a read, ``reg_rdata`` is valid from the edge at which ``reg_ack`` rises until ``reg_ack`` falls. An access is performed exactly once per handshake, in ``clk_core``, between the rise of ``reg_req`` and the rise of ``reg_ack``. A handshake takes about 4 ``clk_reg`` cycles and 4 ``clk_core`` cycles.
+The controller raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds all four until ``reg_ack`` is high. It then drops ``reg_req`` and waits for ``reg_ack`` to fall before it raises the next request. For a read, ``reg_rdata`` is valid from the edge at which ``reg_ack`` rises until ``reg_ack`` falls. An access is performed exactly once per handshake, in ``clk_core``, between the rise of ``reg_req`` and the rise of ``reg_ack``. With ``clk_core`` at its rated frequency, ``reg_ack`` rises at the fifth rising ``clk_reg`` edge after ``reg_req`` rises and falls at the third after ``reg_req`` falls, so a controller that samples ``reg_ack`` at its own edges sees each change one edge later. A controller sets its time-out from these.
 
 Registers
 ---------
@@ -232,7 +232,7 @@ Registers
      - ``CTRL``
      - RW
      - 0x0000_000F
-     - [3:0] VC enable; a disabled VC keeps buffering and is never scheduled
+     - [3:0] VC enable; a disabled VC keeps buffering. CTRL holds back new and fill frames; a replay of VC 0 goes out while VC 0 is disabled
    * - 0x02
      - ``SCID``
      - RW
@@ -272,7 +272,7 @@ Registers
      - ``VC_COUNT1``-``VC_COUNT3``
      - RO
      - 0
-     - [7:0] frame count of VC 1 to 3
+     - [7:0] frame count of VC 1 to 3, the count that the VC's next frame will carry
    * - 0x15
      - ``IDLE_COUNT``
      - RO
@@ -292,7 +292,7 @@ Registers
      - ``RTX_STATUS``
      - RO
      - 0
-     - [7:0] V(S), [15:8] V(A), [23:16] replay pointer, [24] replay running, [25] lockout, [26] wait, [27] store full
+     - [7:0] V(S), [15:8] V(A), [23:16] replay pointer, [24] replay running, [25] lockout, [26] wait, [27] store full; [23:16] is free while [24] is 0
    * - 0x19
      - ``VC_STATUS``
      - RO
@@ -309,7 +309,7 @@ Registers
      - 0
      - [15:0] fill frames sent
 
-Counters wrap. ``MASTER_COUNT`` counts a frame when it is latched.
+Bits outside a register's fields read 0 and are ignored on write. Counters wrap. ``MASTER_COUNT`` counts a frame when it is latched, and so does every other frame counter (``VC_COUNT``, ``IDLE_COUNT``, ``REPLAY_COUNT``, ``FILL_COUNT``).
 
 Collisions
 ----------
@@ -323,8 +323,10 @@ Collisions
      - The new value is used from the core cycle after the write is performed. A frame already latched keeps the ``SCID`` and ``OCF`` it latched.
    * - counter read in a cycle in which it counts
      - The read returns the value before that cycle's increment.
-   * - CLCW sampled in the cycle a frame is latched
-     - It acts on the next frame. The latched frame is sent as chosen.
+   * - CLCW sampled at the edge at which a strobe is sampled
+     - It is processed before that strobe's frame is latched, so a report of V(S) + 1 is outside the window, and a retransmit request sampled at the strobe of a replay's last frame is a repeat.
+   * - CLCW sampled at the edge after the strobe, in the cycle the frame is latched
+     - It is processed after the latch and acts on the next frame. The latched frame is sent as chosen.
    * - CLCW that moves the replay pointer in the cycle a replay frame is latched
      - The latched replay is sent. The pointer then moves to the later of the next frame and N(R).
    * - strobe during a frame

@@ -171,7 +171,7 @@ Primary header fields, most significant bit first:
      - 8
      - see below
 
-The VC frame count of VC 0 is its sequence number N(S). VCs 1 to 3 each count their own frames modulo 256. An idle frame carries the low byte of the idle-frame count. A replayed frame repeats its stored header unchanged.
+The VC frame count of VC 0 is its sequence number N(S). VCs 1 to 3 each count their own frames modulo 256. An idle frame carries the low byte of the idle-frame count. Each count is the number of earlier frames of its VC (for an idle frame, of earlier idle frames) modulo 256, so the first frame carries 0. A replayed frame repeats its stored header unchanged.
 
 The TFDF header of a packet frame is construction rule 000 and UPID 00000 (byte 8 = 0x00), then the 16-bit first-header pointer (FHP). The FHP is the offset within the data zone of the first packet header that starts in this frame, or 0xFFFF if none starts. An idle frame has byte 8 = 0xFF, FHP = 0xFFFF and a data zone of the idle byte 0x55.
 
@@ -192,7 +192,7 @@ Each ``vcm_ingress`` registers its source's beat at the north edge and packs the
 
 Each packet pushes one entry into the VC's end FIFO when its end-of-packet beat is accepted. The entry is the byte offset just past the packet's last byte, modulo 8,192 (12 bits plus a wrap bit). The buffer's write pointer that the core sees counts whole words only.
 
-A packet is complete when its end entry is published and the written words cover its last byte. If a residue has waited ``RESIDUE_WAIT`` (64) ingress cycles in which the source offered no beat, the ingress appends an idle packet of 7 to 14 bytes that ends on a word boundary, and pushes its end entry. The last packet of a burst then becomes complete. The pad length is 7 for a residue of 1 byte and 16 minus the residue for 2 to 7 bytes.
+A packet is complete when its end entry is published and the written words cover its last byte. If a residue has waited ``RESIDUE_WAIT`` (64) ingress cycles in which the source offered no beat, the ingress appends an idle packet of 7 to 14 bytes that ends on a word boundary, and pushes its end entry. The ingress appends the pad when the source has offered no beat at any of the 65 ingress edges after the end-of-packet beat. A pad that finds no room waits for it, and is not written if the source offers a beat first; the next packet then completes the residue. The last packet of a burst then becomes complete. The pad length is 7 for a residue of 1 byte and 16 minus the residue for 2 to 7 bytes.
 
 ``srcK_ready`` is registered. It is high only when the buffer has at least 4 free words and the end FIFO at least 4 free entries, no pad is being written, and the buffer's flush handshake is in the run state. Four beats can be in flight between the ready register and the packer, and each can end a packet, which sets the entry margin.
 
@@ -234,6 +234,8 @@ A VC is ready for a new frame when its written words cover a whole data zone fro
 
 A VC is ready for a fill frame when it is not ready for a new frame, it holds at least one complete packet past ``S``, and either its end FIFO holds ``END_FIFO_DEPTH - 4`` entries or more, or its fill timer has expired. The frame carries the owed bytes, the complete packets buffered (``D`` bytes, up to the last complete packet end), and an idle packet to the end of the zone. The core side compares the two newest ends with ``S`` and the published words, and keeps the newest end that it has found complete until ``S`` moves or the VC is flushed. A new end makes the previous one the second-newest before the delayed word pointer covers it, so without the kept end a VC whose packets arrive faster than its ``FILL_TIMER`` would never count as holding a complete packet for long enough. If fewer than 7 bytes remain after the last complete packet, that idle packet is 7 bytes long and continues into the VC's next frame, which starts with the ``7 - I`` bytes still owed. Without fill frames, a run of short packets fills the end FIFO below one zone, and the VC and its source stall for good.
 
+At the rated clocks, the first strobe that gets a frame is sampled 10 to 12 core cycles after the ingress edge that writes the word completing a zone, and at most 12 core cycles after the edge that takes the end of the VC's last complete packet. The time covers two ingress cycles of the delayed word pointer, the four synchronizer stages and their decode, and the readiness and choice registers.
+
 The fill timer of each VC counts in units of 128 core cycles while the VC holds a complete packet past ``S`` but is not ready for a new frame. It restarts when a frame of the VC is latched. It expires when it reaches the ``FILL_TIMER`` register of the VC, and 0 turns it off.
 
 The committed start after a frame of the VC is ``S + D``. The owed bytes after it are ``7 - I`` when the frame ended with an idle packet shorter than 7 bytes (``I`` bytes sent), and 0 otherwise.
@@ -256,8 +258,8 @@ Scheduling
 
 The scheduler registers its choice every core cycle, and a strobe latches the registered choice. In order of priority:
 
-1. A replay of VC 0, when the retransmit unit has one pending and VC 0 is not held by lockout or wait.
-2. A frame of a VC that is ready for a new or fill frame, enabled in ``CTRL``, and, for VC 0, not held by a full store, lockout or wait. The VCs are served by weighted round robin: the current VC keeps the turn for ``WEIGHT`` frames (0 counts as 1) while it stays ready, and then the turn passes to the next ready VC in the order 0, 1, 2, 3, 0.
+1. A replay of VC 0, when the retransmit unit has one pending and VC 0 is not held by lockout or wait. ``CTRL`` holds back new and fill frames; a replay of VC 0 goes out while VC 0 is disabled.
+2. A frame of a VC that is ready for a new or fill frame, enabled in ``CTRL``, and, for VC 0, not held by a full store, lockout or wait. The VCs are served by weighted round robin: the current VC keeps the turn for ``WEIGHT`` frames (0 counts as 1) while it stays ready, and then the turn passes to the next ready VC in the order 0, 1, 2, 3, 0. A turn lasts the ``WEIGHT`` that stands when its first frame is latched. Replayed and idle frames neither count toward a turn nor end it.
 3. An idle frame otherwise.
 
 Output pipeline
@@ -303,7 +305,7 @@ VC 0 is the sequence-controlled channel. Go-back-N is run by ``vcm_retransmit``.
 - A CLCW is a report for VC 0 when its control word type is 0, its COP in effect is 01 and its VCID is 0. Its report value N(R) is accepted when ``(N(R) - V(A)) mod 256 <= (V(S) - V(A)) mod 256``, and then V(A) becomes N(R), which releases every frame before it. Any other CLCW is ignored and counted.
 - An accepted report with the retransmit flag set and N(R) not equal to V(S) starts a replay from N(R) when none is running. While a replay is running a repeat request does not restart it. Every accepted report, with or without the retransmit flag, moves the replay pointer forward to N(R) when N(R) is ahead of it (measured from V(A) before the report), so a released frame is never replayed from its freed slot. A replay sends every outstanding frame from its pointer to V(S) - 1 in order, ahead of any new frame, and ends when the pointer reaches V(S).
 - Lockout and wait of the last accepted report hold back new and replayed VC 0 frames.
-- When frames are outstanding and no VC 0 frame has been sent for ``RTX_TIMEOUT`` latched frames (0 turns this off), a replay from V(A) starts. The count restarts when a VC 0 frame is sent or V(A) moves. Without it, a fade that loses all outstanding frames leaves the receiver reporting N(R) = V(A) with the retransmit flag clear for good, and VC 0 stops although every CLCW arrives.
+- When frames are outstanding and no VC 0 frame has been sent for ``RTX_TIMEOUT`` latched frames (0 turns this off), a replay from V(A) starts. The count restarts when a VC 0 frame is sent or V(A) moves. A timeout replay starts at edge 3 of the strobe whose frame completes the count. A report sampled at edge 1 or earlier that moves V(A) restarts the count instead; one sampled at edge 2 or later acts on the started replay. Without it, a fade that loses all outstanding frames leaves the receiver reporting N(R) = V(A) with the retransmit flag clear for good, and VC 0 stops although every CLCW arrives.
 - A CLCW sampled at edge c affects the choice registered at edge c + 2, so a strobe sampled at edge c + 2 or later sees it. A report that arrives while a frame is latched acts on the next frame.
 - Slots are freed between frames. A new VC 0 frame whose strobe follows a replay by 128 cycles or more writes its first word at edge 8, after the replay's last read at edge 132 of the previous frame, so a slot is never reused while it is being read.
 

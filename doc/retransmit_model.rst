@@ -31,7 +31,7 @@ Pipeline model
 - Strobes come F cycles apart or more, and a sooner strobe is ignored, so it is left out. The strobe takes the scheduler choice registered from the state before that edge, and the frame controller latches it at edge 1.
 - A new VC 0 frame writes store word k at edge 8 + k, and a replay reads store word k at edge 5 + k. Word k is stored in macro k mod 2 at row ``slot*F/2 + k/2``, with slot = N(S) mod W.
 - When a write would meet a read on one macro, that write and every later write of the frame pass through the one-word delay register.
-- A CLCW can take effect at any edge. It acts after a frame latched at the same edge. The latched replay steps the pointer only if the pointer still names that frame's slot.
+- A CLCW can take effect at any edge. A CLCW sampled at the edge at which a strobe is sampled is processed before that strobe's frame is latched, and one sampled at the next edge is processed after the latch. The latched replay steps the pointer only if the pointer still names that frame's slot.
 - Reports are free. Any N(R) from V(A) to V(S) may come, with or without the retransmit flag. That takes in the timeout's replay from V(A). Lockout, wait and other VCs show only as a strobe whose choice is not VC 0.
 
 The checks are that no macro is read and written in one cycle, and that every replay read returns the word written at that row for that frame and word. A slot is never rewritten while its frame is unacknowledged or while a replay of it is in flight, and the delay register never has to hold two words.
