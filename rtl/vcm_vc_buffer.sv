@@ -231,6 +231,25 @@ module vcm_vc_buffer #(
 
   assign flushing = flush_xs;
 
+  // WORD POINTER SEEN BY THE CORE
+  word_ptr_t wptr_gray_c;
+  word_ptr_t words;
+
+  vcm_sync #(.WIDTH(WPTR_BITS), .STAGES(4)) u_wptr_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (wptr_gray_xs),
+    .q     (wptr_gray_c)
+  );
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      words <= '0;
+    end else begin
+      words <= from_gray(wptr_gray_c);
+    end
+  end
+
   // READ PORT
   // Only words below the published word pointer are read, since port A may be
   // writing any word above it and the macro has no collision handling.
@@ -311,25 +330,6 @@ module vcm_vc_buffer #(
       end
       rel_word <= rel_word_next;
       rel_gray_xs <= to_gray(rel_word_next + 1'b1);
-    end
-  end
-
-  // WORD POINTER SEEN BY THE CORE
-  word_ptr_t wptr_gray_c;
-  word_ptr_t words;
-
-  vcm_sync #(.WIDTH(WPTR_BITS), .STAGES(4)) u_wptr_sync (
-    .clk   (clk_core),
-    .rst_n (core_rst_n),
-    .d     (wptr_gray_xs),
-    .q     (wptr_gray_c)
-  );
-
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      words <= '0;
-    end else begin
-      words <= from_gray(wptr_gray_c);
     end
   end
 
