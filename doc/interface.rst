@@ -208,7 +208,7 @@ CLCWs may arrive in consecutive cycles. Each is processed in order. The rules ar
 Register port
 -------------
 
-The controller raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds all four until ``reg_ack`` is high. It then drops ``reg_req`` and waits for ``reg_ack`` to fall before it raises the next request. For a read, ``reg_rdata`` is valid from the edge at which ``reg_ack`` rises until ``reg_ack`` falls. An access is performed exactly once per handshake, in ``clk_core``, between the rise of ``reg_req`` and the rise of ``reg_ack``. With ``clk_core`` at its rated frequency, ``reg_ack`` rises at the fifth rising ``clk_reg`` edge after ``reg_req`` rises and falls at the second or third after ``reg_req`` falls (the third when ``reg_req`` falls at the first edge that sees ``reg_ack``), so a controller that samples ``reg_ack`` at its own edges sees each change one edge later. A controller sets its time-out from these.
+The controller raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds all four until ``reg_ack`` is high. It then drops ``reg_req`` and waits for ``reg_ack`` to fall before it raises the next request. For a read, ``reg_rdata`` is valid from the edge at which ``reg_ack`` rises until ``reg_ack`` falls. An access is performed exactly once per handshake, in ``clk_core``, between the rise of ``reg_req`` and the rise of ``reg_ack``. With ``clk_core`` at its rated frequency, ``reg_ack`` rises at the fifth rising ``clk_reg`` edge after ``reg_req`` rises and falls at the fifth after ``reg_req`` falls, so a controller that samples ``reg_ack`` at its own edges sees each change one edge later. A controller sets its time-out from these.
 
 Registers
 ---------

@@ -319,13 +319,13 @@ Writes of word k of a new VC 0 frame fall at edge 8 + k, and replay reads of wor
 Register port and crossings
 ---------------------------
 
-``vcm_reg_port`` registers the port in ``clk_reg`` and runs a four-phase handshake into the core. The address, write enable and data are captured into holding registers when a request starts and are held while the request to the core is high, so they cross as qualified data. ``vcm_regs`` performs the access in the core domain, captures read data into a holding register and raises the acknowledge, and the register port loads ``reg_rdata`` from it under the synchronized acknowledge and drops the request to the core in the same cycle.
+``vcm_reg_port`` registers the port in ``clk_reg`` and runs a four-phase handshake into the core. The address, write enable and data are captured into holding registers when a request starts and are held while the request to the core is high, so they cross as qualified data. ``vcm_regs`` performs the access in the core domain, captures read data into a holding register and raises the acknowledge, and the register port loads ``reg_rdata`` from it under the synchronized acknowledge. When it answers, the register port also raises a done flag to the core, which falls with the request.
 
-A core reset clears the core's acknowledge at once, while the register port's synchronizer may still show it for two ``clk_reg`` edges. An access that the core performed before the reset may therefore be answered while the core is in reset. The read holding register has no reset, so such an answer carries the word of that access, and since the request has already fallen, the core does not perform it again after the reset. An access that the core had not performed stays requested through the reset and is performed after it, in the reset bank.
+A core reset clears the core's acknowledge at once, while the register port's synchronizer may still show it for two ``clk_reg`` edges. An access that the core performed before the reset may therefore be answered while the core is in reset. The read holding register has no reset, so such an answer carries the word of that access. The core performs a request only while its synchronized done flag is low, so it does not perform the answered access again after the reset. An access that the core had not performed is not answered, stays requested through the reset and is performed after it, in the reset bank.
 
 Every crossing in the block is one of:
 
-- a two-stage synchronizer (reset states, handshake flags, register-port request and acknowledge);
+- a two-stage synchronizer (reset states, handshake flags, register-port request, done flag and acknowledge);
 - a four-stage synchronizer on a Gray-coded pointer (buffer word pointers and end-FIFO pointers);
 - a qualified word under one of these (end-FIFO entries, register-port address, data and read data).
 

@@ -201,6 +201,7 @@ module dabke_vcm #(
 
   // REGISTER PORT CROSSING
   logic             req_xs;
+  logic             done_xs;
   logic             we_xs;
   logic [7:0]       addr_xs;
   logic [31:0]      wdata_xs;
@@ -577,6 +578,7 @@ module dabke_vcm #(
     .reg_ack   (reg_ack),
     .reg_rdata (reg_rdata),
     .req_xs    (req_xs),
+    .done_xs   (done_xs),
     .we_xs     (we_xs),
     .addr_xs   (addr_xs),
     .wdata_xs  (wdata_xs),
@@ -589,6 +591,7 @@ module dabke_vcm #(
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .req_xs         (req_xs),
+    .done_xs        (done_xs),
     .we_xs          (we_xs),
     .addr_xs        (addr_xs),
     .wdata_xs       (wdata_xs),

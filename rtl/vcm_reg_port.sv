@@ -9,6 +9,7 @@ module vcm_reg_port (
   output logic        reg_ack,
   output logic [31:0] reg_rdata,
   output logic        req_xs,
+  output logic        done_xs,
   output logic        we_xs,
   output logic [7:0]  addr_xs,
   output logic [31:0] wdata_xs,
@@ -49,9 +50,11 @@ module vcm_reg_port (
   );
 
   // HANDSHAKE
-  // The state is {req_xs, reg_ack}: idle, requested, acknowledged.
-  // The request to the core falls with the answer. An access answered while a
-  // core reset clears the acknowledge is then not performed again after it.
+  // The state is {req_xs, reg_ack}: idle, requested, acknowledged, releasing.
+  // done_xs tells the core that the request has been answered. A core reset
+  // clears the core's acknowledge while the synchronizer may still show it, so
+  // an access can be answered during the reset; the core then sees the request
+  // with done_xs and does not perform it again.
   logic start;
   logic answer;
 
@@ -61,17 +64,24 @@ module vcm_reg_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_xs  <= 1'b0;
+      done_xs <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
       if (start) begin
         req_xs <= 1'b1;
-      end else if (answer) begin
+      end else if (reg_ack && !pin_req) begin
         req_xs <= 1'b0;
       end
 
       if (answer) begin
+        done_xs <= 1'b1;
+      end else if (reg_ack && !pin_req) begin
+        done_xs <= 1'b0;
+      end
+
+      if (answer) begin
         reg_ack <= 1'b1;
-      end else if (!pin_req && !ack_seen) begin
+      end else if (!req_xs && !ack_seen) begin
         reg_ack <= 1'b0;
       end
     end

@@ -4,6 +4,7 @@ module vcm_regs (
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             req_xs,
+  input  logic             done_xs,
   input  logic             we_xs,
   input  logic [7:0]       addr_xs,
   input  logic [31:0]      wdata_xs,
@@ -61,9 +62,11 @@ module vcm_regs (
 
   // REQUEST FROM THE REGISTER PORT
   // The access is performed in the one cycle where the synchronized request
-  // is high and the acknowledge is not yet raised. A request still high
-  // after a core reset is therefore performed again, on the reset bank.
+  // is high and the acknowledge is not yet raised. A request still high and
+  // not yet answered after a core reset is therefore performed again, on the
+  // reset bank.
   logic req_seen;
+  logic done_seen;
   logic perform;
   logic write;
 
@@ -74,7 +77,14 @@ module vcm_regs (
     .q     (req_seen)
   );
 
-  assign perform = req_seen && !ack_xs;
+  vcm_sync #(.STAGES(2), .RESET_VALUE(1'b0)) u_done_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (done_xs),
+    .q     (done_seen)
+  );
+
+  assign perform = req_seen && !done_seen && !ack_xs;
   assign write   = perform && we_xs;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -87,7 +87,7 @@ reason = "Gray-coded buffer and end-FIFO pointers through four-stage vcm_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_vc*.flush_xs", "u_vc*.ack_xs", "u_reg_port.req_xs", "u_regs.ack_xs"]
+from = ["u_vc*.flush_xs", "u_vc*.ack_xs", "u_reg_port.req_xs", "u_reg_port.done_xs", "u_regs.ack_xs"]
 reason = "flush and register-port handshake flags through two-stage vcm_sync"
 
 [[crossing]]
