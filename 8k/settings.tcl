@@ -27,6 +27,11 @@ set spare_strip_islands 1
 # mid-depth, nearer the port buffers at the die edge.
 set spare_channel_depth 113.4
 
+# REPAIR
+# The level's setup goal is 0, so setup repair keeps 0.01 ns in hand rather
+# than the spare level's 1.0 ns.
+set setup_margin 0.01
+
 # FREE LOADS
 set free_load_clock_driver sg13g2_buf_4
 

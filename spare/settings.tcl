@@ -47,10 +47,11 @@ set free_load_cell sg13g2_buf_2
 set free_load_clock_cell sg13g2_buf_2
 
 # REPAIR
-# Sign-off read 0.001 ns less setup slack on the routed layout than the flow
-# at global route (1.247 against 1.248 ns at the slow corner), so setup repair
-# keeps that offset, rounded up, in hand.
-set setup_margin 0.01
+# The level's goal is 1.0 ns of setup slack at the slow corner, and on this
+# level sign-off reads about what the flow reads at global route, so setup
+# repair works up to the goal. The layout of R43's RTL came to +0.903 ns on
+# the end-FIFO walker with a margin of 0.01 ns.
+set setup_margin 1.0
 
 # DECAP
 # After global routing, each free gap in a row takes decap cells over this
