@@ -24,6 +24,7 @@ include tools/tools.mk
 -include 8k/8k.mk
 -include tb/bench.mk
 -include tb/replay.mk
+include tb/directed.mk
 
 # The layout flow names its placed database and netlist; without it the checks below fail for want of them.
 PLACE_TARGET ?= place
@@ -126,15 +127,16 @@ release:
 # layout flows to placement with their checks, one lane for the frozen
 # design, one for the re-implementation and the spare level, which share a
 # netlist, one for the grade and one for the derivative, whose benches have a
-# lane of their own. The kit update and the RTL copies and design
-# descriptions of the grade and the derivative come first, since the lanes
-# share them. Every step runs,
+# lane of their own, and the directed runs with their bad inputs. The kit
+# update and the RTL copies and design descriptions of the grade and the
+# derivative come first, since the lanes share them. Every step runs,
 # past a failure, and CI fails at the end if any step failed.
 CI_FIRST := kit-update fast-design 8k-design
-CI_LANES := checks grade-checks 8k-checks frozen kit2 fast 8k
+CI_LANES := checks grade-checks 8k-checks directed frozen kit2 fast 8k
 CI_LANE_checks := signoff-ci depth-sim bounds-sim
 CI_LANE_grade-checks := fast-signoff-ci kit-update-cases fast-depth-sim
 CI_LANE_8k-checks := 8k-signoff-ci 8k-depth-sim depth-miss-cases replay-faults
+CI_LANE_directed := directed-sim directed-faults
 CI_LANE_frozen := $(PLACE_TARGET) place-check eq signoff-early floorplan-check
 CI_LANE_kit2 := kit2-place kit2-place-check kit2-eq kit2-signoff-early kit2-floorplan-check \
   spare-place spare-place-check spare-signoff-early spare-floorplan-check
