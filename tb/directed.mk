@@ -16,9 +16,10 @@ directed-sim: $(READINESS_BINARIES) $(FAST_RTL_DIR)/rtl.ok $(K8_RTL_DIR)/rtl.ok
 
 # BAD INPUTS
 # Each patch takes one mend back out of a copy of rtl/, and the case beside it must then fail
-# with the message given.
+# with the message given. The last is a mutant that the locked bench leaves alive: the second
+# tail's completeness stuck at 0.
 DIRECTED_FAULTS_DIR := build/directed/faults
-DIRECTED_FAULTS := fill_ready walker read_data_reset done_flag read_limit write_port
+DIRECTED_FAULTS := fill_ready walker read_data_reset done_flag read_limit write_port tail2_complete
 directed_fault_case_fill_ready := readiness fill_timer_3
 directed_fault_text_fill_ready := first frame of VC 1 1407 core cycles
 directed_fault_case_walker := readiness far_end_fill
@@ -30,6 +31,9 @@ directed_fault_text_done_flag := expected 00000000 or c3e10078 throughout
 directed_fault_case_read_limit := collision new_frame_word_126
 directed_fault_text_read_limit := PORT COLLISION FAIL
 directed_fault_case_write_port := reset ingress_reset_write_port
+directed_fault_patch_tail2_complete := mutant
+directed_fault_case_tail2_complete := readiness fill_timer_3
+directed_fault_text_tail2_complete := while complete packets wait
 directed_fault_text_write_port := times away from a clk_ingress edge
 
 # $(1) family, $(2) case, $(3) RTL files, $(4) folder.
@@ -40,7 +44,7 @@ directed_fault_run_collision = $(call collision_case,$(2),$(3),$(4),$(BENCH_PERI
 
 # $(1) fault. The case's own verdict line must be a FAIL that carries the expected message.
 directed_fault = dir=$(DIRECTED_FAULTS_DIR)/$(1); rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
-  patch -s -p1 -d $$dir < tests/cases/unmend_$(1).patch || { echo "MISSED $(1): patch does not apply"; exit 1; }; \
+  patch -s -p1 -d $$dir < tests/cases/$(or $(directed_fault_patch_$(1)),unmend)_$(1).patch || { echo "MISSED $(1): patch does not apply"; exit 1; }; \
   verdict=$$( ( $(call directed_fault_run_$(word 1,$(directed_fault_case_$(1))),$(word 1,$(directed_fault_case_$(1))),$(word 2,$(directed_fault_case_$(1))),$(patsubst rtl/%,$$dir/rtl/%,$(RTL_FILES)),$$dir) ) 2>&1 | grep -E '^(pass|FAIL) ' | tail -n 1 ); \
   case "$$verdict" in \
     "FAIL "*"$(directed_fault_text_$(1))"*) echo "$(1): caught, $$verdict";; \
