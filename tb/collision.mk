@@ -35,9 +35,10 @@ collision_period_8k = $(K8_PERIOD)
 collision_stamp_8k = $(K8_RTL_DIR)/rtl.ok
 
 # BUILD
-# $(1) build folder, $(2) top module, $(3) sources. Builds again only when a source is newer than the binary.
+# $(1) build folder, $(2) top module, $(3) sources, $(5) files that they include. Builds again only when one
+# of them is newer than the binary.
 collision_build = bin=$(1)/V$(2); \
-  if [ ! -x $$bin ] || [ -n "$$(find $(3) -newer $$bin 2>/dev/null | head -n 1)" ]; then \
+  if [ ! -x $$bin ] || [ -n "$$(find $(3) $(5) -newer $$bin 2>/dev/null | head -n 1)" ]; then \
     mkdir -p $(1) && verilator --binary --timing --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
       -DFUNCTIONAL --top-module $(2) -j $(COLLISION_THREADS) --Mdir $(1) -o V$(2) $(3) > $(1)/build.log 2>&1 \
       || { echo "FAIL $(4): build of $(2) in $(1), see $(1)/build.log"; exit 1; }; \
@@ -54,7 +55,7 @@ collision_case = name="$(1)/$(5)"; \
   test -n "$$macro" || { echo "FAIL $$name: no two-port macro in the buffer wrapper"; exit 1; }; \
   models="$(COLLISION_SRAM_DIR)/$$macro.v $(COLLISION_MODELS)"; \
   if [ -n "$(filter $(1),$(COLLISION_DIRECTED))" ]; then \
-    $(call collision_build,$(3)/directed,port_collision_tb,$$models $(2) $(COLLISION_MONITOR) $(COLLISION_BENCH),$$name); \
+    $(call collision_build,$(3)/directed,port_collision_tb,$$models $(2) $(COLLISION_MONITOR) $(COLLISION_BENCH),$$name,$(DIRECTED_HARNESS)); \
     run="$(3)/directed/Vport_collision_tb +case=$(1)"; pass="DIRECTED PASS"; fail="DIRECTED FAIL"; \
   else \
     $(DEPTH_TOOL) check $(filter %/dabke_vcm.sv,$(2)) $(DEPTH_BENCH) > /dev/null || { echo "FAIL $$name: end-FIFO depth"; exit 1; }; \

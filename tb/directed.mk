@@ -2,9 +2,13 @@
 # Fill readiness and the end walker, register access and the write port over resets, and buffer
 # port collisions, each on the block, the grade and the derivative. Read after tb/bench.mk,
 # fast/fast.mk and 8k/8k.mk.
+DIRECTED_HARNESS := tb/directed_harness.svh
 include tb/readiness.mk
 include tb/reset_cases.mk
 include tb/collision.mk
+
+# The replay bench includes the harness too.
+$(REPLAY_DIR)/released/Vreplay_tb $(REPLAY_DIR)/8k/Vreplay_tb: $(DIRECTED_HARNESS)
 
 .PHONY: directed-sim directed-faults
 directed-sim: $(READINESS_BINARIES) $(FAST_RTL_DIR)/rtl.ok $(K8_RTL_DIR)/rtl.ok

@@ -2,14 +2,9 @@
 // Directed runs that time a source's buffer writes against the reads of a new or fill frame of its VC.
 module port_collision_tb;
 
-  // FRAME AND REGISTERS
-  localparam int FRAME_WORDS = 128;
-  localparam int ZONE_FIRST = 11;
-  localparam int ZONE_BYTES = 1007;
-  localparam int STROBE_SPACING = 128;
-  localparam int IDLE_VCID = 63;
-  localparam int REG_FILL_TIMER0 = 'h08;
+`include "tb/directed_harness.svh"
 
+  // READS AND WRITES
   // Edges after the strobe at which the buffer macro samples read j (j = 0 to 127). From S = 0 with
   // nothing owed, read j is of word j - 1, so the last read is of word 126.
   localparam int FIRST_READ_EDGE = 2;
@@ -19,110 +14,6 @@ module port_collision_tb;
   // A beat accepted at an ingress edge is written into the macro two edges later.
   localparam int WRITE_EDGES = 2;
 
-  // CLOCKS AND RESETS
-  realtime core_period = 8.421;
-  realtime ingress_period = 10.0;
-  realtime reg_period = 40.0;
-  logic clk_core = 0;
-  logic clk_ingress = 0;
-  logic clk_reg = 0;
-  logic rst_core_n = 0;
-  logic rst_ingress_n = 0;
-  logic rst_reg_n = 0;
-
-  initial begin
-    #0.7;
-    forever begin
-      clk_core = 1;
-      #(core_period / 2);
-      clk_core = 0;
-      #(core_period / 2);
-    end
-  end
-
-  initial begin
-    #2.3;
-    forever begin
-      clk_ingress = 1;
-      #(ingress_period / 2);
-      clk_ingress = 0;
-      #(ingress_period / 2);
-    end
-  end
-
-  initial begin
-    #5.1;
-    forever begin
-      clk_reg = 1;
-      #(reg_period / 2);
-      clk_reg = 0;
-      #(reg_period / 2);
-    end
-  end
-
-  // DEVICE UNDER TEST
-  logic [3:0] src_valid = 0;
-  wire [3:0] src_ready;
-  logic [63:0] src_data [4];
-  logic [2:0] src_bytes [4];
-  logic [3:0] src_eop = 0;
-  logic tx_pull = 0;
-  wire [63:0] tx_data;
-  wire tx_valid;
-  wire tx_sof;
-  logic reg_req = 0;
-  logic reg_we = 0;
-  logic [7:0] reg_addr = 0;
-  logic [31:0] reg_wdata = 0;
-  wire reg_ack;
-  wire [31:0] reg_rdata;
-  wire [7:0] scan_out;
-
-  dabke_vcm dut (
-    .clk_core(clk_core),
-    .clk_ingress(clk_ingress),
-    .clk_reg(clk_reg),
-    .rst_core_n(rst_core_n),
-    .rst_ingress_n(rst_ingress_n),
-    .rst_reg_n(rst_reg_n),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
-    .scan_in(8'h00),
-    .scan_out(scan_out),
-    .src0_valid(src_valid[0]),
-    .src0_ready(src_ready[0]),
-    .src0_data(src_data[0]),
-    .src0_bytes(src_bytes[0]),
-    .src0_eop(src_eop[0]),
-    .src1_valid(src_valid[1]),
-    .src1_ready(src_ready[1]),
-    .src1_data(src_data[1]),
-    .src1_bytes(src_bytes[1]),
-    .src1_eop(src_eop[1]),
-    .src2_valid(src_valid[2]),
-    .src2_ready(src_ready[2]),
-    .src2_data(src_data[2]),
-    .src2_bytes(src_bytes[2]),
-    .src2_eop(src_eop[2]),
-    .src3_valid(src_valid[3]),
-    .src3_ready(src_ready[3]),
-    .src3_data(src_data[3]),
-    .src3_bytes(src_bytes[3]),
-    .src3_eop(src_eop[3]),
-    .tx_pull(tx_pull),
-    .tx_data(tx_data),
-    .tx_valid(tx_valid),
-    .tx_sof(tx_sof),
-    .clcw_valid(1'b0),
-    .clcw_data(32'd0),
-    .reg_req(reg_req),
-    .reg_we(reg_we),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
-    .reg_ack(reg_ack),
-    .reg_rdata(reg_rdata)
-  );
-
   int errors;
 
   function automatic void fail(string message);
@@ -131,7 +22,6 @@ module port_collision_tb;
   endfunction
 
   // EDGE COUNTS AND TIMES
-  longint core_cycle;
   realtime core_rise;
   realtime core_step;
   longint ingress_cycle;
@@ -198,26 +88,16 @@ module port_collision_tb;
   end
 
   // FRAME MONITOR
-  logic [63:0] frame [FRAME_WORDS];
-  int word_index = -1;
   int trial_vc;
   int fill_data;                        // complete packet bytes that a fill frame carries
   int vc_frames;
   string frame_kinds [$];
 
-  function automatic logic [7:0] frame_byte(int index);
-    return frame[index / 8][63 - 8 * (index % 8) -: 8];
-  endfunction
-
   // A fill frame carries the complete packets and an idle packet to the end of the zone.
   function automatic logic [7:0] fill_byte(int k, int offset);
-    int idle_length = ZONE_BYTES - fill_data;
-    logic [7:0] idle_header [6] = '{8'h07, 8'hFF, 8'hC0, 8'h00, 8'((idle_length - 7) >> 8), 8'(idle_length - 7)};
     if (offset < fill_data)
       return stream_byte(k, offset);
-    if (offset - fill_data < 6)
-      return idle_header[offset - fill_data];
-    return 8'h55;
+    return idle_byte(ZONE_BYTES - fill_data, offset - fill_data);
   endfunction
 
   // The first frame of the VC from S = 0 holds stream bytes 0 to 1,006, or, in the fill case, may be
@@ -258,52 +138,13 @@ module port_collision_tb;
   endfunction
 
   always @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_core_n)
       word_index = -1;
-    end else if (tx_valid === 1'b1) begin
-      if (tx_sof === 1'b1)
-        word_index = 0;
-      if (word_index >= 0) begin
-        frame[word_index] = tx_data;
-        word_index++;
-        if (word_index == FRAME_WORDS) begin
-          frame_done();
-          word_index = -1;
-        end
-      end
-    end
+    else if (capture_word())
+      frame_done();
   end
 
-  // REGISTER PORT
-  // Four-phase handshake, driven and sampled at falling edges of clk_reg.
-  task automatic reg_write(int index, bit [31:0] value);
-    int waited = 0;
-    @(negedge clk_reg);
-    reg_we = 1;
-    reg_addr = 8'(index);
-    reg_wdata = value;
-    reg_req = 1;
-    do begin
-      @(negedge clk_reg);
-      waited++;
-    end while (reg_ack !== 1'b1 && waited < 400);
-    reg_req = 0;
-    if (waited >= 400)
-      fail($sformatf("register %02x: no acknowledge", index));
-    waited = 0;
-    do begin
-      @(negedge clk_reg);
-      waited++;
-    end while (reg_ack !== 1'b0 && waited < 400);
-    if (waited >= 400)
-      fail($sformatf("register %02x: acknowledge stays high", index));
-  endtask
-
   // COMMON STEPS
-  task automatic core_cycles(int count);
-    repeat (count) @(negedge clk_core);
-  endtask
-
   // Both domains are reset for longer than their minimum, which empties every buffer and puts each
   // committed start back to 0. Registers return to their reset values.
   task automatic restart(int k);
@@ -455,22 +296,8 @@ module port_collision_tb;
     if ($value$plusargs("period_ns=%f", period))
       core_period = period;
     $display("case %s, clk_core period %0.3f ns, clk_ingress period %0.3f ns", case_name, core_period, ingress_period);
-    fork
-      begin
-        #1000000;
-        fail("watchdog: the run did not finish");
-        $finish;
-      end
-    join_none
-
-    // power on
-    #200;
-    rst_ingress_n = 1;
-    #13;
-    rst_core_n = 1;
-    #29;
-    rst_reg_n = 1;
-    core_cycles(40);
+    start_watchdog(1000000);
+    power_on();
 
     // Each VC in turn, with writes from 7 ns before to 7 ns after the read, or with the writer
     // from 20 to 65 ns ahead of the reads.

@@ -7,6 +7,7 @@ READINESS_MODELS := \
   $(READINESS_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   tb/models/sg13g2_slgcp_1.v
 READINESS_BENCHES := fill_timer far_end
+READINESS_INCLUDES := $(DIRECTED_HARNESS) tb/vc_stream.svh
 
 # VARIANTS
 READINESS_VARIANTS := block fast 8k
@@ -57,7 +58,7 @@ readiness_run = log=$(3)/$(1).log; status=0; \
   else echo "pass $(1)/$(2)"; fi
 
 define readiness_binary
-$(READINESS_DIR)/$(2)/$(1)/V$(1)_tb: tb/$(1)_tb.sv $(readiness_rtl_$(2)) $(readiness_made_$(2)) $(readiness_macro_$(2)) $(READINESS_MODELS)
+$(READINESS_DIR)/$(2)/$(1)/V$(1)_tb: tb/$(1)_tb.sv $(READINESS_INCLUDES) $(readiness_rtl_$(2)) $(readiness_made_$(2)) $(readiness_macro_$(2)) $(READINESS_MODELS)
 	@$$(call readiness_build,$(1),$(2),$(readiness_rtl_$(2)),$(READINESS_DIR)/$(2))
 endef
 $(foreach variant,$(READINESS_VARIANTS),$(foreach bench,$(READINESS_BENCHES),$(eval $(call readiness_binary,$(bench),$(variant)))))

@@ -2,14 +2,13 @@
 // Directed run of register handshakes cut by a core reset at offsets swept across clk_reg and clk_core.
 module reg_reset_tb;
 
+`include "tb/directed_harness.svh"
+
   // REGISTERS
-  localparam int REG_ID = 'h00;
-  localparam int REG_OCF = 'h03;
   localparam int REG_WEIGHT2 = 'h06;
   localparam bit [31:0] BLOCK_ID = 32'h4456_4D01;
   localparam bit [31:0] WEIGHT_RESET = 32'd1;
   localparam bit [31:0] OCF_RESET = 32'd0;
-  localparam int FRAME_WORDS = 128;
 
   // SWEEP
   localparam realtime RESET_LENGTH = 80.0;     // minimum length of a core reset
@@ -22,126 +21,10 @@ module reg_reset_tb;
   // falls in the time step of a clk_reg edge and the outcome does not hang on event order.
   localparam realtime OFFSET_SKEW = 0.25;
 
-  // CLOCKS AND RESETS
-  realtime core_period = 8.421;
-  realtime core_phase = 0.7;
-  realtime ingress_period = 10.0;
-  realtime reg_period = 40.0;
   int offset_steps = 48;                       // offsets per clk_reg cycle
-  logic clk_core = 0;
-  logic clk_ingress = 0;
-  logic clk_reg = 0;
-  logic rst_core_n = 0;
-  logic rst_ingress_n = 0;
-  logic rst_reg_n = 0;
-
-  initial begin
-    void'($value$plusargs("core_period_ns=%f", core_period));
-    void'($value$plusargs("core_phase_ns=%f", core_phase));
-    #(core_phase);
-    forever begin
-      clk_core = 1;
-      #(core_period / 2);
-      clk_core = 0;
-      #(core_period / 2);
-    end
-  end
-
-  initial begin
-    #2.3;
-    forever begin
-      clk_ingress = 1;
-      #(ingress_period / 2);
-      clk_ingress = 0;
-      #(ingress_period / 2);
-    end
-  end
-
-  initial begin
-    #5.1;
-    forever begin
-      clk_reg = 1;
-      #(reg_period / 2);
-      clk_reg = 0;
-      #(reg_period / 2);
-    end
-  end
-
-  // DEVICE UNDER TEST
-  logic [3:0] src_valid = 0;
-  wire [3:0] src_ready;
-  logic [63:0] src_data [4];
-  logic [2:0] src_bytes [4];
-  logic [3:0] src_eop = 0;
-  logic tx_pull = 0;
-  wire [63:0] tx_data;
-  wire tx_valid;
-  wire tx_sof;
-  logic reg_req = 0;
-  logic reg_we = 0;
-  logic [7:0] reg_addr = 0;
-  logic [31:0] reg_wdata = 0;
-  wire reg_ack;
-  wire [31:0] reg_rdata;
-  wire [7:0] scan_out;
-
-  initial
-    for (int k = 0; k < 4; k++) begin
-      src_data[k] = 0;
-      src_bytes[k] = 0;
-    end
-
-  dabke_vcm dut (
-    .clk_core(clk_core),
-    .clk_ingress(clk_ingress),
-    .clk_reg(clk_reg),
-    .rst_core_n(rst_core_n),
-    .rst_ingress_n(rst_ingress_n),
-    .rst_reg_n(rst_reg_n),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
-    .scan_in(8'h00),
-    .scan_out(scan_out),
-    .src0_valid(src_valid[0]),
-    .src0_ready(src_ready[0]),
-    .src0_data(src_data[0]),
-    .src0_bytes(src_bytes[0]),
-    .src0_eop(src_eop[0]),
-    .src1_valid(src_valid[1]),
-    .src1_ready(src_ready[1]),
-    .src1_data(src_data[1]),
-    .src1_bytes(src_bytes[1]),
-    .src1_eop(src_eop[1]),
-    .src2_valid(src_valid[2]),
-    .src2_ready(src_ready[2]),
-    .src2_data(src_data[2]),
-    .src2_bytes(src_bytes[2]),
-    .src2_eop(src_eop[2]),
-    .src3_valid(src_valid[3]),
-    .src3_ready(src_ready[3]),
-    .src3_data(src_data[3]),
-    .src3_bytes(src_bytes[3]),
-    .src3_eop(src_eop[3]),
-    .tx_pull(tx_pull),
-    .tx_data(tx_data),
-    .tx_valid(tx_valid),
-    .tx_sof(tx_sof),
-    .clcw_valid(1'b0),
-    .clcw_data(32'h0),
-    .reg_req(reg_req),
-    .reg_we(reg_we),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
-    .reg_ack(reg_ack),
-    .reg_rdata(reg_rdata)
-  );
 
   int errors;
   int reported;
-
-  function automatic string plural(int count, string noun);
-    return count == 1 ? noun : {noun, "s"};
-  endfunction
 
   function automatic void fail(string message);
     errors++;
@@ -200,7 +83,6 @@ module reg_reset_tb;
   // The OCF is bytes 1018 to 1021, in word 127.
   bit pull_at_ack;
   int frames_done;
-  int word_index = -1;
   bit [31:0] frame_ocf;
 
   always @(negedge clk_core) begin
@@ -261,22 +143,18 @@ module reg_reset_tb;
     in_handshake = 0;
   endtask
 
-  task automatic reg_write(int index, bit [31:0] value);
+  task automatic checked_write(int index, bit [31:0] value);
     bit [31:0] data;
     @(negedge clk_reg);
     handshake(1, index, value, data);
   endtask
 
-  task automatic reg_read(input int index, output bit [31:0] data);
+  task automatic checked_read(input int index, output bit [31:0] data);
     @(negedge clk_reg);
     handshake(0, index, 0, data);
   endtask
 
   // COMMON STEPS
-  task automatic core_cycles(int count);
-    repeat (count) @(negedge clk_core);
-  endtask
-
   task automatic wait_frame(int count, string what);
     int waited = 0;
     while (frames_done < count && waited < FRAME_LIMIT) begin
@@ -398,17 +276,17 @@ module reg_reset_tb;
     bit passed;
     int count;
 
-    reg_write(REG_OCF, prior);
+    checked_write(REG_OCF, prior);
     count = frames_done + 1;
     ack_rises = 0;
     pull_at_ack = 1;
     access_across_reset(1, REG_OCF, value, offset, data, timing);
     wait_frame(count, "write OCF");
     first_frame = frame_ocf;
-    reg_read(REG_OCF, first_read);
+    checked_read(REG_OCF, first_read);
     pull_frame("write OCF");
     second_frame = frame_ocf;
-    reg_read(REG_OCF, second_read);
+    checked_read(REG_OCF, second_read);
 
     if (timing == NO_RESET || timing == AFTER_RESET)
       passed = first_frame == value && first_read == value && second_frame == value && second_read == value;
@@ -464,14 +342,7 @@ module reg_reset_tb;
       end
     join_none
 
-    // power on
-    #200;
-    rst_ingress_n = 1;
-    #13;
-    rst_core_n = 1;
-    #29;
-    rst_reg_n = 1;
-    core_cycles(40);
+    power_on();
 
     for (int i = 0; i <= OFFSET_CYCLES * offset_steps; i++) begin
       offset = i * step + OFFSET_SKEW;
@@ -480,12 +351,12 @@ module reg_reset_tb;
           read_trial("ID", REG_ID, BLOCK_ID, BLOCK_ID, offset);
         "read_weight": begin
           bit [31:0] weight = 32'(2 + i % 250);
-          reg_write(REG_WEIGHT2, weight);
+          checked_write(REG_WEIGHT2, weight);
           read_trial("WEIGHT2", REG_WEIGHT2, weight, WEIGHT_RESET, offset);
         end
         "read_ocf": begin
           bit [31:0] ocf = 32'hA5C3_0000 | 32'(i);
-          reg_write(REG_OCF, ocf);
+          checked_write(REG_OCF, ocf);
           read_trial("OCF", REG_OCF, ocf, OCF_RESET, offset);
         end
         "write_ocf":

@@ -2,133 +2,11 @@
 // Directed run of one full-rate source on VC 1 against an eight-frame replay of VC 0.
 module replay_tb;
 
-  // FRAME AND REGISTERS
-  localparam int FRAME_WORDS = 128;
-  localparam int ZONE_FIRST = 11;
-  localparam int ZONE_BYTES = 1007;
-  localparam int FIRST_WORD_EDGE = 9;
-  localparam int STROBE_SPACING = 128;
+`include "tb/directed_harness.svh"
+
+  // SOURCE AND STORE
   localparam int STORE_FRAMES = 8;
-  localparam int IDLE_APID = 'h7FF;
   localparam int SOURCE = 1;
-
-  localparam int REG_SCID = 'h02;
-  localparam int REG_OCF = 'h03;
-  localparam int REG_FILL_TIMER0 = 'h08;
-  localparam int REG_RTX_TIMEOUT = 'h0C;
-  localparam int REG_RTX_STATUS = 'h18;
-  localparam int REG_VC_STATUS = 'h19;
-  localparam int REG_REPLAY_COUNT = 'h1A;
-
-  // CLOCKS AND RESETS
-  realtime core_period = 8.421;
-  realtime ingress_period = 10.0;
-  realtime reg_period = 40.0;
-  realtime core_phase = 0.7;
-  realtime ingress_phase = 2.3;
-  logic clk_core = 0;
-  logic clk_ingress = 0;
-  logic clk_reg = 0;
-  logic rst_core_n = 0;
-  logic rst_ingress_n = 0;
-  logic rst_reg_n = 0;
-
-  initial begin
-    void'($value$plusargs("core_phase_ns=%f", core_phase));
-    #(core_phase);
-    forever begin
-      clk_core = 1;
-      #(core_period / 2);
-      clk_core = 0;
-      #(core_period / 2);
-    end
-  end
-
-  initial begin
-    void'($value$plusargs("ingress_phase_ns=%f", ingress_phase));
-    #(ingress_phase);
-    forever begin
-      clk_ingress = 1;
-      #(ingress_period / 2);
-      clk_ingress = 0;
-      #(ingress_period / 2);
-    end
-  end
-
-  initial begin
-    #5.1;
-    forever begin
-      clk_reg = 1;
-      #(reg_period / 2);
-      clk_reg = 0;
-      #(reg_period / 2);
-    end
-  end
-
-  // DEVICE UNDER TEST
-  logic [3:0] src_valid = 0;
-  wire [3:0] src_ready;
-  logic [63:0] src_data [4];
-  logic [2:0] src_bytes [4];
-  logic [3:0] src_eop = 0;
-  logic tx_pull = 0;
-  wire [63:0] tx_data;
-  wire tx_valid;
-  wire tx_sof;
-  logic clcw_valid = 0;
-  logic [31:0] clcw_data = 0;
-  logic reg_req = 0;
-  logic reg_we = 0;
-  logic [7:0] reg_addr = 0;
-  logic [31:0] reg_wdata = 0;
-  wire reg_ack;
-  wire [31:0] reg_rdata;
-  wire [7:0] scan_out;
-
-  dabke_vcm dut (
-    .clk_core(clk_core),
-    .clk_ingress(clk_ingress),
-    .clk_reg(clk_reg),
-    .rst_core_n(rst_core_n),
-    .rst_ingress_n(rst_ingress_n),
-    .rst_reg_n(rst_reg_n),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
-    .scan_in(8'h00),
-    .scan_out(scan_out),
-    .src0_valid(src_valid[0]),
-    .src0_ready(src_ready[0]),
-    .src0_data(src_data[0]),
-    .src0_bytes(src_bytes[0]),
-    .src0_eop(src_eop[0]),
-    .src1_valid(src_valid[1]),
-    .src1_ready(src_ready[1]),
-    .src1_data(src_data[1]),
-    .src1_bytes(src_bytes[1]),
-    .src1_eop(src_eop[1]),
-    .src2_valid(src_valid[2]),
-    .src2_ready(src_ready[2]),
-    .src2_data(src_data[2]),
-    .src2_bytes(src_bytes[2]),
-    .src2_eop(src_eop[2]),
-    .src3_valid(src_valid[3]),
-    .src3_ready(src_ready[3]),
-    .src3_data(src_data[3]),
-    .src3_bytes(src_bytes[3]),
-    .src3_eop(src_eop[3]),
-    .tx_pull(tx_pull),
-    .tx_data(tx_data),
-    .tx_valid(tx_valid),
-    .tx_sof(tx_sof),
-    .clcw_valid(clcw_valid),
-    .clcw_data(clcw_data),
-    .reg_req(reg_req),
-    .reg_we(reg_we),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
-    .reg_ack(reg_ack),
-    .reg_rdata(reg_rdata)
-  );
 
   int errors;
   bit trace;                            // prints frames and ready edges
@@ -237,16 +115,8 @@ module replay_tb;
   end
 
   // STROBES AND REPORTS
-  // The terminal pulls a frame every 128 cycles. Strobes and reports are driven at falling edges
-  // for the rising edge that follows.
-  longint core_cycle;
-  bit strobes_on;
-  longint strobe_base;
+  // The terminal pulls a frame every 128 cycles.
   bit [31:0] clcw_at [longint];
-
-  function automatic bit [31:0] clcw(int number, bit retransmit);
-    return {1'b0, 2'b00, 3'b000, 2'b01, 6'd0, 2'b00, 1'b0, 1'b0, 1'b0, 1'b0, retransmit, 2'b00, 1'b0, 8'(number)};
-  endfunction
 
   function automatic longint next_strobe(longint cycle);
     longint wait_cycles = (STROBE_SPACING - (cycle - strobe_base) % STROBE_SPACING) % STROBE_SPACING;
@@ -254,7 +124,7 @@ module replay_tb;
   endfunction
 
   always @(negedge clk_core) begin
-    tx_pull = strobes_on && core_cycle + 1 >= strobe_base && (core_cycle + 1 - strobe_base) % STROBE_SPACING == 0;
+    tx_pull = strobe_due();
     if (clcw_at.exists(core_cycle + 1)) begin
       clcw_valid = 1;
       clcw_data = clcw_at[core_cycle + 1];
@@ -266,9 +136,6 @@ module replay_tb;
 
   // FRAME MONITOR
   // Frames are decoded at the port. A VC 0 frame whose N(S) has been sent before is a replay.
-  logic [63:0] frame [FRAME_WORDS];
-  int word_index = -1;
-  longint frame_strobe;
   bit vc0_sent [256];
   int replays;
   longint replay_strobes [$];
@@ -339,73 +206,17 @@ module replay_tb;
     if (vcid == SOURCE) begin
       vc1_strobes.push_back(frame_strobe);
       for (int b = ZONE_FIRST; b < ZONE_FIRST + ZONE_BYTES; b++)
-        zone_byte(frame[b / 8][63 - 8 * (b % 8) -: 8]);
+        zone_byte(frame_byte(b));
     end
   endfunction
 
   always @(posedge clk_core) begin
     core_cycle++;
-    if (tx_valid === 1'b1) begin
-      if (tx_sof === 1'b1) begin
-        word_index = 0;
-        frame_strobe = core_cycle - FIRST_WORD_EDGE;
-      end
-      if (word_index >= 0) begin
-        frame[word_index] = tx_data;
-        word_index++;
-        if (word_index == FRAME_WORDS) begin
-          frame_done();
-          word_index = -1;
-        end
-      end
-    end
+    if (capture_word())
+      frame_done();
   end
 
-  // REGISTER PORT
-  // Four-phase handshake, driven and sampled at falling edges of clk_reg.
-  task automatic reg_access(input bit write, input int index, input bit [31:0] value, output bit [31:0] data);
-    int waited = 0;
-    @(negedge clk_reg);
-    reg_we = write;
-    reg_addr = 8'(index);
-    reg_wdata = value;
-    reg_req = 1;
-    do begin
-      @(negedge clk_reg);
-      waited++;
-    end while (reg_ack !== 1'b1 && waited < 400);
-    data = reg_rdata;
-    reg_req = 0;
-    if (waited >= 400)
-      fail($sformatf("register %02x: no acknowledge", index));
-    waited = 0;
-    do begin
-      @(negedge clk_reg);
-      waited++;
-    end while (reg_ack !== 1'b0 && waited < 400);
-    if (waited >= 400)
-      fail($sformatf("register %02x: acknowledge stays high", index));
-  endtask
-
-  task automatic reg_write(int index, bit [31:0] value);
-    bit [31:0] data;
-    reg_access(1, index, value, data);
-  endtask
-
-  task automatic reg_read(input int index, output bit [31:0] data);
-    reg_access(0, index, 0, data);
-  endtask
-
   // COMMON STEPS
-  task automatic core_cycles(int count);
-    repeat (count) @(negedge clk_core);
-  endtask
-
-  task automatic wait_until_cycle(longint cycle);
-    while (core_cycle < cycle)
-      @(negedge clk_core);
-  endtask
-
   // VC 0 sends eight frames that are never acknowledged, so the store is full and VC 0 is held.
   task automatic fill_store(output int vs);
     bit [31:0] status;
@@ -510,29 +321,16 @@ module replay_tb;
     trace = $test$plusargs("trace");
     $display("packets of %0d bytes, burst of %0d bytes, FILL_TIMER1 %0d, %0d bytes resting, clk_core %0.3f ns from %0.2f ns, clk_ingress %0.3f ns from %0.2f ns",
              packet_bytes, burst_bytes, fill_timer, resting, core_period, core_phase, ingress_period, ingress_phase);
-    fork
-      begin
-        #1000000;
-        fail("watchdog: the run did not finish");
-        $finish;
-      end
-    join_none
+    start_watchdog(1000000);
 
     // power on and registers
-    #200;
-    rst_ingress_n = 1;
-    #13;
-    rst_core_n = 1;
-    #29;
-    rst_reg_n = 1;
-    core_cycles(40);
+    power_on();
     reg_write(REG_SCID, 16'h05A3);
     reg_write(REG_OCF, 32'h0100_2C00);
     // The timeout is off, so that only the reports start replays.
     reg_write(REG_RTX_TIMEOUT, 0);
     reg_write(REG_FILL_TIMER0 + SOURCE, fill_timer);
-    strobe_base = core_cycle + 2;
-    strobes_on = 1;
+    start_strobes();
     fill_store(vs);
 
     // Bytes resting on VC 1 are what whole frames leave of a word-aligned total, so that no residue

@@ -35,12 +35,12 @@ reset_period_8k := 8.421
 
 # $(1) case, $(2) variant, $(3) RTL files, $(4) build folder.
 # The case's bench is built in the folder when it is missing, its source list has changed or a
-# source is newer, and the run's log is $(4)/$(1).log. A case passes when the run ends on DIRECTED
-# PASS with no DIRECTED FAIL line; a crash or a time-out fails.
+# source or the harness is newer, and the run's log is $(4)/$(1).log. A case passes when the run
+# ends on DIRECTED PASS with no DIRECTED FAIL line; a crash or a time-out fails.
 reset_case = bench=$(reset_bench_$(1)); binary=$(4)/$$bench/V$$bench; \
   sources="$(strip $(reset_buffer_$(2)) $(RESET_MODELS) $(3)) tb/$$bench.sv"; \
   if [ ! -x $$binary ] || [ "$$(cat $(4)/$$bench/sources 2>/dev/null)" != "$$sources" ] \
-    || [ -n "$$(find $$sources -newer $$binary 2>/dev/null)" ]; then \
+    || [ -n "$$(find $$sources $(DIRECTED_HARNESS) -newer $$binary 2>/dev/null)" ]; then \
     mkdir -p $(4)/$$bench; rm -f $$binary; \
     verilator --binary --timing --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
       --top-module $$bench -j 4 --Mdir $(4)/$$bench -o V$$bench $$sources > $(4)/$$bench/build.log 2>&1 \

@@ -94,18 +94,10 @@ bind RM_IHPSG13_2P_1024x32_c2_bm_bist write_port_monitor #(.ADDR_BITS(10)) write
 
 module write_port_tb;
 
-  // FRAME AND REGISTERS
-  localparam int FRAME_WORDS = 128;
-  localparam int ZONE_FIRST = 11;
-  localparam int ZONE_BYTES = 1007;
-  localparam int STROBE_SPACING = 128;
-  localparam int IDLE_APID = 'h7FF;
-  localparam int NO_HEADER = 'hFFFF;
+`include "tb/directed_harness.svh"
 
-  localparam int REG_SCID = 'h02;
-  localparam int REG_OCF = 'h03;
-  localparam int REG_FILL_TIMER0 = 'h08;
-  localparam int REG_RTX_TIMEOUT = 'h0C;
+  // FRAME
+  localparam int NO_HEADER = 'hFFFF;
 
   // RESETS
   localparam realtime RESET_LENGTH = 80.0;     // minimum length of an ingress reset
@@ -116,127 +108,8 @@ module write_port_tb;
   localparam int FRAME_WAIT = 40;              // frame periods to wait for a frame of one VC
   localparam int REPORT_LIMIT = 12;
 
-  // CLOCKS AND RESETS
-  realtime core_period = 8.421;
-  realtime core_phase = 0.7;
-  realtime ingress_period = 10.0;
-  realtime reg_period = 40.0;
-  logic clk_core = 0;
-  logic clk_ingress = 0;
-  logic clk_reg = 0;
-  logic rst_core_n = 0;
-  logic rst_ingress_n = 0;
-  logic rst_reg_n = 0;
-
-  initial begin
-    void'($value$plusargs("core_period_ns=%f", core_period));
-    void'($value$plusargs("core_phase_ns=%f", core_phase));
-    #(core_phase);
-    forever begin
-      clk_core = 1;
-      #(core_period / 2);
-      clk_core = 0;
-      #(core_period / 2);
-    end
-  end
-
-  initial begin
-    #2.3;
-    forever begin
-      clk_ingress = 1;
-      #(ingress_period / 2);
-      clk_ingress = 0;
-      #(ingress_period / 2);
-    end
-  end
-
-  initial begin
-    #5.1;
-    forever begin
-      clk_reg = 1;
-      #(reg_period / 2);
-      clk_reg = 0;
-      #(reg_period / 2);
-    end
-  end
-
-  // DEVICE UNDER TEST
-  logic [3:0] src_valid = 0;
-  wire [3:0] src_ready;
-  logic [63:0] src_data [4];
-  logic [2:0] src_bytes [4];
-  logic [3:0] src_eop = 0;
-  logic tx_pull = 0;
-  wire [63:0] tx_data;
-  wire tx_valid;
-  wire tx_sof;
-  logic clcw_valid = 0;
-  logic [31:0] clcw_data = 0;
-  logic reg_req = 0;
-  logic reg_we = 0;
-  logic [7:0] reg_addr = 0;
-  logic [31:0] reg_wdata = 0;
-  wire reg_ack;
-  wire [31:0] reg_rdata;
-  wire [7:0] scan_out;
-
-  initial
-    for (int k = 0; k < 4; k++) begin
-      src_data[k] = 0;
-      src_bytes[k] = 0;
-    end
-
-  dabke_vcm dut (
-    .clk_core(clk_core),
-    .clk_ingress(clk_ingress),
-    .clk_reg(clk_reg),
-    .rst_core_n(rst_core_n),
-    .rst_ingress_n(rst_ingress_n),
-    .rst_reg_n(rst_reg_n),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
-    .scan_in(8'h00),
-    .scan_out(scan_out),
-    .src0_valid(src_valid[0]),
-    .src0_ready(src_ready[0]),
-    .src0_data(src_data[0]),
-    .src0_bytes(src_bytes[0]),
-    .src0_eop(src_eop[0]),
-    .src1_valid(src_valid[1]),
-    .src1_ready(src_ready[1]),
-    .src1_data(src_data[1]),
-    .src1_bytes(src_bytes[1]),
-    .src1_eop(src_eop[1]),
-    .src2_valid(src_valid[2]),
-    .src2_ready(src_ready[2]),
-    .src2_data(src_data[2]),
-    .src2_bytes(src_bytes[2]),
-    .src2_eop(src_eop[2]),
-    .src3_valid(src_valid[3]),
-    .src3_ready(src_ready[3]),
-    .src3_data(src_data[3]),
-    .src3_bytes(src_bytes[3]),
-    .src3_eop(src_eop[3]),
-    .tx_pull(tx_pull),
-    .tx_data(tx_data),
-    .tx_valid(tx_valid),
-    .tx_sof(tx_sof),
-    .clcw_valid(clcw_valid),
-    .clcw_data(clcw_data),
-    .reg_req(reg_req),
-    .reg_we(reg_we),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
-    .reg_ack(reg_ack),
-    .reg_rdata(reg_rdata)
-  );
-
   int errors;
   int reported;
-
-  function automatic string plural(int count, string noun);
-    return count == 1 ? noun : {noun, "s"};
-  endfunction
 
   function automatic void fail(string message);
     errors++;
@@ -332,20 +205,13 @@ module write_port_tb;
   // STROBES AND REPORTS
   // A frame is pulled every 128 core cycles, and every VC 0 frame is acknowledged by a report, so
   // the store never fills. Both are driven at falling edges for the rising edge that follows.
-  longint core_cycle;
-  bit strobes_on;
-  longint strobe_base;
   int report_queue [$];
 
-  function automatic bit [31:0] clcw(int number);
-    return {1'b0, 2'b00, 3'b000, 2'b01, 6'd0, 2'b00, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 2'b00, 1'b0, 8'(number)};
-  endfunction
-
   always @(negedge clk_core) begin
-    tx_pull = strobes_on && core_cycle + 1 >= strobe_base && (core_cycle + 1 - strobe_base) % STROBE_SPACING == 0;
+    tx_pull = strobe_due();
     if (report_queue.size() > 0) begin
       clcw_valid = 1;
-      clcw_data = clcw(report_queue.pop_front());
+      clcw_data = clcw(report_queue.pop_front(), 0);
     end else begin
       clcw_valid = 0;
       clcw_data = 0;
@@ -434,8 +300,6 @@ module write_port_tb;
   endfunction
 
   // FRAME MONITOR
-  logic [63:0] frame [FRAME_WORDS];
-  int word_index = -1;
   int frames_seen;
   int frames_started;
   int frame_vc = -1;                    // VC of the frame in progress, -1 for an idle frame
@@ -478,7 +342,7 @@ module write_port_tb;
     end
     checked = parser[vcid].synced;
     for (int b = first; b < ZONE_FIRST + ZONE_BYTES; b++)
-      zone_byte(vcid, frame[b / 8][63 - 8 * (b % 8) -: 8], b - ZONE_FIRST);
+      zone_byte(vcid, frame_byte(b), b - ZONE_FIRST);
 
     if (frames_started == frame_in_reset) begin
       if (!checked)
@@ -518,7 +382,7 @@ module write_port_tb;
   end
 
   // REGISTER PORT
-  task automatic reg_write(int index, bit [31:0] value);
+  task automatic setup_write(int index, bit [31:0] value);
     int waited = 0;
     @(negedge clk_reg);
     reg_we = 1;
@@ -539,10 +403,6 @@ module write_port_tb;
   endtask
 
   // COMMON STEPS
-  task automatic core_cycles(int count);
-    repeat (count) @(negedge clk_core);
-  endtask
-
   task automatic wait_frames(int count);
     int target = frames_seen + count;
     while (frames_seen < target)
@@ -613,20 +473,13 @@ module write_port_tb;
     join_none
 
     // power on and registers
-    #200;
-    rst_ingress_n = 1;
-    #13;
-    rst_core_n = 1;
-    #29;
-    rst_reg_n = 1;
-    core_cycles(40);
-    reg_write(REG_SCID, 16'h05A3);
-    reg_write(REG_OCF, 32'h0100_2C00);
-    reg_write(REG_RTX_TIMEOUT, 0);
+    power_on();
+    setup_write(REG_SCID, 16'h05A3);
+    setup_write(REG_OCF, 32'h0100_2C00);
+    setup_write(REG_RTX_TIMEOUT, 0);
     for (int k = 0; k < 4; k++)
-      reg_write(REG_FILL_TIMER0 + k, 4);
-    strobe_base = core_cycle + 2;
-    strobes_on = 1;
+      setup_write(REG_FILL_TIMER0 + k, 4);
+    start_strobes();
     traffic = 1;
     wait_frames(2 * SETTLE_FRAMES);
 
