@@ -45,6 +45,11 @@ set free_load_reach 150.0
 set free_load_margin 30.0
 set free_load_cell sg13g2_buf_2
 set free_load_clock_cell sg13g2_buf_2
+# A clock tap hung on a leaf driven by a two-drive buffer slowed that leaf:
+# the tap of spare_i05 on a clk_ingress leaf 143 um away left that leaf's
+# flops 0.319 ns after the earliest, over the own check's 300 ps (R43). Such
+# a driver takes the four-drive buffer.
+set free_load_clock_driver sg13g2_buf_4
 
 # REPAIR
 # The level's goal is 1.0 ns of setup slack at the slow corner, and on this
