@@ -27,11 +27,15 @@ K8_INPUTS := 8k/settings.tcl $(SPARE_INPUTS)
 K8_DIE_AREA := 5962900.0 5963200.0
 K8_CHECKS_MODELS := $(subst RM_IHPSG13_2P_512x32_c2_bm_bist,$(K8_SRAM_2P),$(CHECKS_MODELS))
 
+# Synthesis weighs area alone: with R43's mends the layout read 792,648 um2 of
+# logic against the goal of 784,780 um2, and 40.873 mW against 42.679 mW.
+K8_POWER_WEIGHT := 0
+
 # The frozen targets run again with the derivative's RTL, macros, folders and
 # settings, and the spare level's own stages between them.
 K8_MAKE = $(MAKE) --no-print-directory RTL_FILES="$(K8_RTL_FILES)" SYNTH_DIR=$(K8_SYNTH_DIR) LAYOUT_DIR=$(K8_DIR) LAYOUT_NETLIST=$(K8_SYNTH_DIR)/$(TOP).v \
   KIT_MACROS="$(K8_MACROS)" CHECKS_MODELS="$(K8_CHECKS_MODELS)" CHECK_DIE_AREA="$(K8_DIE_AREA)" \
-  SYNTH_CELLS=$(KIT2_CELLS) SYNTH_AIM=constraints/kit2_synthesis.sdc SYNTH_POWER=$(KIT2_POWER_WEIGHT) \
+  SYNTH_CELLS=$(KIT2_CELLS) SYNTH_AIM=constraints/kit2_synthesis.sdc SYNTH_POWER=$(K8_POWER_WEIGHT) \
   LEVEL_SETTINGS=8k/settings.tcl LEVEL_INPUTS="$(K8_INPUTS)" PLACE_FROM=2_3_spares GROUTE_FROM=4_2_free_loads ROUTE_FROM=5_1_decap \
   PLACED_DEF=$(K8_DIR)/3_place.def PLACED_NETLIST=$(K8_DIR)/3_place.v EQ_DIR=build/eq-8k
 
