@@ -17,3 +17,9 @@ set clock_tree_dont_use {sg13g2_inv_16 sg13g2_buf_16}
 # The flow reads more setup slack at global route than sign-off does at the
 # slow corner, so setup repair keeps that offset in hand.
 set setup_margin 0.35
+
+# POWER RECOVERY
+# Setup repair sizes cells up on paths that the extracted wires later leave
+# with slack to spare; after the clock tree, that slack is given back. The
+# layout of R43's RTL read 40.906 mW against the level's 39.804 mW without it.
+set power_recovery 100

@@ -51,6 +51,11 @@ set free_load_clock_cell sg13g2_buf_2
 # a driver takes the four-drive buffer.
 set free_load_clock_driver sg13g2_buf_4
 
+# POWER RECOVERY
+# The spare level met its power goal without it (R43), and its setup goal is
+# 1.0 ns, so it gives no slack back.
+set power_recovery 0
+
 # REPAIR
 # The level's goal is 1.0 ns of setup slack at the slow corner, and on this
 # level sign-off reads about what the flow reads at global route, so setup
