@@ -19,7 +19,6 @@ include tools/tools.mk
 -include eco/eco.mk
 -include kit2/kit2.mk
 -include spare/spare.mk
--include trial/trial.mk
 -include fast/fast.mk
 -include 8k/8k.mk
 -include tb/bench.mk
@@ -64,8 +63,8 @@ signoff-early:
 	signoff run $(CONFIG) -j 4 --early $(PLACED_DEF) --out build/signoff-early
 
 # The whole sign-off builds every level first (the frozen database, the ECO
-# on it, the re-implementation, the spare level, the metal-only trial on that,
-# the 143.75 MHz grade and the derivative with 8 KB buffers), and the views. The levels' sign-offs then run side by side, at most
+# on it, the re-implementation, the spare level, the 143.75 MHz grade and the
+# derivative with 8 KB buffers), and the views. The levels' sign-offs then run side by side, at most
 # SIGNOFF_PARALLEL at once, longest first, each with SIGNOFF_THREADS checks at
 # a time and its log in build/signoff-logs, each followed by the level's own
 # checks; the views' QA comes last. It goes on past a failure, so every
@@ -76,26 +75,23 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_THREADS ?= 3
 SIGNOFF_LOGS := build/signoff-logs
-SIGNOFF_LEVELS := 8k trial fast spare frozen eco kit2
+SIGNOFF_LEVELS := 8k fast spare frozen eco kit2
 signoff_config_frozen := $(CONFIG)
 signoff_config_eco := $(ECO_CONFIG)
 signoff_config_kit2 := $(KIT2_CONFIG)
 signoff_config_spare := $(SPARE_CONFIG)
-signoff_config_trial := $(TRIAL_CONFIG)
 signoff_config_fast := $(FAST_CONFIG)
 signoff_config_8k := $(K8_CONFIG)
 signoff_out_frozen := build/signoff-full
 signoff_out_eco := build/signoff-eco
 signoff_out_kit2 := $(KIT2_SIGNOFF_DIR)
 signoff_out_spare := $(SPARE_SIGNOFF_DIR)
-signoff_out_trial := $(TRIAL_SIGNOFF_DIR)
 signoff_out_fast := $(FAST_SIGNOFF_DIR)
 signoff_out_8k := $(K8_SIGNOFF_DIR)
 signoff_own_frozen := signoff-own
 signoff_own_eco := eco-own
 signoff_own_kit2 := kit2-own
 signoff_own_spare := spare-own
-signoff_own_trial := trial-own
 signoff_own_fast := fast-own
 signoff_own_8k := 8k-own
 
@@ -109,7 +105,7 @@ $(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
 	echo "$*: $$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$*.log || echo 'no verdict'); own checks: $$(tail -n 1 $(SIGNOFF_LOGS)/$*-own.log); $$(( ($$(date +%s) - start) / 60 )) min"; \
 	test $$failed -eq 0
 
-signoff: gds eco kit2 spare trial fast fast-design 8k 8k-design views
+signoff: gds eco kit2 spare fast fast-design 8k 8k-design views
 	@failed=0; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) || failed=1; \
 	$(MAKE) --no-print-directory views-qa || failed=1; \
