@@ -328,7 +328,7 @@ A fix net cannot get a new diode cell in metal alone. The kit allows a cumulativ
 Metal-only trial
 ~~~~~~~~~~~~~~~~
 
-``dabke_vcm_metal_trial`` makes one such fix by script on the routed spare database. It rebuilds one clock-gated bit of the register bank, with its write decode and hold mux, from one island's spare cells, and signs off with the spare database as its frozen base. It is a test of the spare layout, not a hand-off database, and has no view set. In run R27 it rebuilt bit 11 of ``FILL_TIMER3`` from the flip-flop, hold mux and AND gate of ``spare_i04``, with the island's free ``clk_core`` leaf, core reset and ``scan_en`` nets, and gave SIGNOFF PASS with no cell added, removed or moved and only the 13 touched nets rerouted. Its worst hold path, +0.022 ns, is the scan hop from the new flip-flop on the ungated leaf to its successor behind the clock gate, so a fix that puts a bit on an ungated leaf should check the hold of its scan output and may take a spare buffer there.
+``dabke_vcm_metal_trial`` makes one such fix by script on the routed spare database. It rebuilds one clock-gated bit of the register bank, with its write decode and hold mux, from one island's spare cells, and signs off with the spare database as its frozen base. It is a test of the spare layout of release 1.2, not a hand-off database, and has no view set; it runs at ``701fa1d``, outside the build of the mended RTL (R43). In run R27 it rebuilt bit 11 of ``FILL_TIMER3`` from the flip-flop, hold mux and AND gate of ``spare_i04``, with the island's free ``clk_core`` leaf, core reset and ``scan_en`` nets, and gave SIGNOFF PASS with no cell added, removed or moved and only the 13 touched nets rerouted. Its worst hold path, +0.022 ns, is the scan hop from the new flip-flop on the ungated leaf to its successor behind the clock gate, so a fix that puts a bit on an ungated leaf should check the hold of its scan output and may take a spare buffer there.
 
 The 143.75 MHz grade's set
 --------------------------

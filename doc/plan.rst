@@ -717,7 +717,7 @@ The goals stand in the level's sign-off configuration, and every other limit is 
 Setup margin of the re-implementation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``dabke_vcm_kit2`` keeps its setup margin of 0.35 ns although the margin did not act. Its flow read 0.056 ns less slack than sign-off at global route (+1.160 against +1.216 ns in R21), so no path came within the margin. Setting the margin to 0 would change the hash of the level's settings and rebuild release 1.1's database, which must stay as released. A margin that no path reaches changes nothing, so it stays.
+``dabke_vcm_kit2`` keeps its setup margin of 0.35 ns, which did not act in R21: its flow read 0.056 ns less slack than sign-off at global route (+1.160 against +1.216 ns), so no path came within the margin. With the mended RTL (R43) the level read 40.906 mW against its power goal of 39.804 mW. After the clock tree it now gives leftover setup slack back to power, as the derivative does, and it keeps 8-drive buffers out of its clock leaves, as the spare level does. Together they bring it to 39.313 mW in the flow's check (clock power 10.94 to 9.39 mW).
 
 Metal-only trial
 ~~~~~~~~~~~~~~~~
@@ -725,6 +725,8 @@ Metal-only trial
 ``dabke_vcm_metal_trial`` is a scripted metal-only change on the routed ``dabke_vcm_spare`` database that keeps the function. One clock-gated register bit of the register bank is rebuilt, with its write decode and hold mux, from one island's spare cells. The new bit takes the old bit's place on its scan chain, its clock from a free ungated leaf load, and its reset and ``scan_en`` from the free loads. The cells that it replaces are left unconnected.
 
 The trial's ``[frozen]`` table starts from the ``dabke_vcm_spare`` database and keeps the base layers (the same cells in the same places, fill included), the ports, pins, pin order and outline. The equivalence check compares it with the same synthesized netlist. The level is a test of the spare layout and hands off no database. Its SIGNOFF PASS, with routing, antenna, DRC, LVS and timing clean, is what shows that a fix can be taken in metal only.
+
+The trial runs on the spare layout of release 1.2 and signs off at ``701fa1d`` (R27, R42). On the spare layout of the mended RTL (R43) its decode, which takes the write and address terms from the two AND inputs of the old bit's clock-gate enable cell, no longer matched that cell, and the rebuilt bit failed the RTL check. The new layout needs no metal change, so the trial stays in the tree outside the build.
 
 143.75 MHz speed grade
 ----------------------
