@@ -489,7 +489,7 @@ delay cells         ``buf_1``, same pins
 
 Each replacement has two levels and at most three transistor stages. Repair then sizes and buffers under the new Liberty and RC, and hold repair uses buffers only. Every cell that the ECO does not add or resize is held in place during legalization, the registers, clock tree and macros among them. A net is routed again only when one of its pins belongs to a new, resized or moved cell. Outline, pins, macros and the power grid are not touched. No RTL or test change is needed, so ``eco/`` holds no patch.
 
-The ECO's own targets are in its sign-off configuration: at most the 7,602 banned instances that are replaced are removed, at most their 20,663 replacement cells and 2,000 repair and hold buffers are added, and at most 1,000 cells are resized.
+The ECO's own targets are in its sign-off configuration: at most the banned instances that are replaced are removed, at most their replacement cells and 2,000 repair and hold buffers are added, and at most 1,000 cells are resized. On the frozen netlist of the mended RTL that is 8,204 removed and 24,242 added (R43); on that of R12 it was 7,602 and 22,663.
 
 Re-implementation on the updated kit
 ------------------------------------

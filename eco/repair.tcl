@@ -34,7 +34,9 @@ global_route -start_incremental
 free_test_controls
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 hold_test_controls
-repair_timing -setup
+# The ECO removes only the banned cells it replaces, so setup repair keeps
+# every buffer of the frozen design.
+repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
 # LEGALIZATION

@@ -117,16 +117,20 @@ reason = "read data is held while the synchronized acknowledge is high"
 
 # ECO TARGETS
 # Removed: at most the banned instances that are not resized in place.
-# Added: their replacements (two or three cells each, 20,663 in all) and at
-# most 2,000 repair and hold buffers. Resized: the 58 banned cells that keep
-# their pins, and at most 1,000 in all with the repair's sizing.
+# Added: their replacements (two or three cells each) and at most 2,000
+# repair and hold buffers. Resized: the banned cells that keep their pins,
+# and at most 1,000 in all with the repair's sizing. The frozen netlist of
+# the mended RTL holds 8,350 banned instances, of which 146 are resized in
+# place and 8,204 replaced by 22,242 cells (eco/kit_update.py and
+# eco/swap.tcl, R43); the frozen netlist of R12 held 7,660, of which 58 were
+# resized and 7,602 replaced by 20,663 cells.
 [[goal]]
 figure = "cells_removed"
-max = 7602
+max = 8204
 
 [[goal]]
 figure = "cells_added"
-max = 22663
+max = 24242
 
 [[goal]]
 figure = "cells_resized"
