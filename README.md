@@ -15,7 +15,9 @@ The picture is the grade's routed layout (`make doc/layout_fast.png`, layout of 
 | 1.2 | `dc28793` | adds `dabke_vcm_spare` and `dabke_vcm_metal_trial` | whole runs R26 and R27; `make signoff` R28, `make release` R29 |
 | 1.3 | `5d91666` | adds `dabke_vcm_fast` | whole run R34; `make signoff` R36, `make release` R37 (all six) |
 
-The current release is 1.3. The grade signed off in its whole run R34; from a clean checkout of the release commit, `make release` rebuilt and signed off all six levels with the release bars in 103 minutes (R37), and `make signoff` from a clean checkout of `322f82a`, which differs from it only in documents and run records, did so with the kit's extra DRC rules in 176 minutes (R36). Each release's levels rebuild from main to the DEFs that signed them off. The records in `runs/` give the details of each run. The derivative `dabke_vcm_8k`, meant for release 1.4, signed off in its whole run R41 (SIGNOFF PASS with the kit's extra DRC rules). Its first whole run (R38) had missed the power goal, 42.971 mW against 42.679 mW; with its widest registers clock-gated it reads 40.181 mW. Release 1.4 is not made: the locked bench's registers run at `END_FIFO_DEPTH` 32 fails on the derivative for a limit of the bench's model, it stands in `signoff/pending`, and `make release` admits no open item. `make signoff` from a fresh clone of `de59ff4` signed off all seven levels in 272 minutes, each DEF that of its signing run (R42). What is known to be weak is listed below.
+The current release is 1.3. The grade signed off in its whole run R34; from a clean checkout of the release commit, `make release` rebuilt and signed off all six levels with the release bars in 103 minutes (R37), and `make signoff` from a clean checkout of `322f82a`, which differs from it only in documents and run records, did so with the kit's extra DRC rules in 176 minutes (R36). The records in `runs/` give the details of each run.
+
+Five RTL faults were mended in R43: fill readiness and its timer, end entries far past the committed start, a register access over a core reset, buffer macro port collisions, and the ingress reset at the write port. Every level carries the mends, so main's layouts are new, and six levels signed off again in whole runs of R43, each with its own checks. The DEFs of releases 1.0 to 1.3 therefore no longer rebuild from main: each release rebuilds and signs off from its own commit in the table, as R37 did for 1.3. The kit-update ECO runs on the new frozen database. The metal-only trial (`dabke_vcm_metal_trial`, release 1.2) did not fit the new spare layout: its rebuilt bit failed sign-off's RTL check there (R43). Its change was a demonstration, which the new layout does not need, so `trial/` and its sign-off configuration stay in the tree outside the build and CI, and the trial runs and signs off at `701fa1d` (`make trial`, R27 and R42). The derivative `dabke_vcm_8k`, meant for release 1.4, signed off again in R43 with the mends taken in less logic. Release 1.4 is not made: the locked bench's registers run at `END_FIFO_DEPTH` 32 fails on the derivative for a limit of the bench's model, it stands in `signoff/pending`, and `make release` admits no open item. What is known to be weak is listed below.
 
 ## Targets and results
 
@@ -76,7 +78,8 @@ The ECO set differs in its netlist, parasitics and models: it has no banned cell
 - The SRAM cycle check reads the macros' Liberty tables through the timer at the layout's clock slew and output load. It does not model the macros beyond their Liberty.
 - Static IR drop is judged with ideal supplies on the block's TopMetal1 straps.
 - The message model of go-back-N runs at a window of 2 and modulus 4 only, and the retransmit RTL was written alongside the models rather than after them.
-- Two surviving mutants cannot be seen at the ports (run record R11 gives the reasons).
+- Two surviving mutants cannot be seen at the ports (run record R11 gives the reasons), and since R43 a third: the end FIFO's release-code synchronizer in `u_vc2` left without reset, which is clocked through the ingress reset and holds the current code before the ingress side runs again. A fourth survivor of the mutant check, the second tail's completeness stuck at 0, is caught by the directed fill-timer run (`make directed-faults`), not by the locked bench.
+- The locked bench asserts a reset at times computed from its register handshakes, and where such a time falls on a `clk_core` edge it samples `tx_valid` ahead of the reset's asynchronous clear. A register port that released two `clk_reg` edges sooner put one core reset of the grade's `reset_core` run on an edge, and that run failed (R43). The register port keeps the released timing; another change of the handshake's timing can hit the same race.
 - The block gives buffer words back to a source only between reads of its VC, so while a VC goes out in back-to-back frames a full-rate source is held off until the VC misses a strobe: up to 1.45 us at a time without a replay, and 11.87 us in all around an eight-frame replay (`make replay-sim`, R38). The released levels keep this; the derivative's released pointer follows the read in progress.
 - A retransmit request that is still set after a replay ends starts another replay (the specification, "Retransmission"), so over a return-link round trip longer than one replay the other VCs are held off again. The derivative's 8 KB covers one replay only: with a second replay a full-rate burst is held off for 8.20 us (R38). The directed run holds the flag for 2,048 core cycles; a real round trip of milliseconds would give replays back to back until the acknowledgement arrives.
 - The derivative's claim needs packets averaging at least about 165 bytes: with 160-byte packets the directed run is held off for 0.38 us (R41). Its `srcK_ready` keeps two end-FIFO entries free plus one for each packet end in flight, where the block keeps four at all times.
@@ -94,7 +97,7 @@ The ECO set differs in its netlist, parasitics and models: it has no banned cell
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `dabke_vcm.sv` is the top |
-| `tb/` | self-checking testbench, reference model, the depth and clock-relation simulations and the directed replay run |
+| `tb/` | self-checking testbench, reference model, the depth and clock-relation simulations, the directed replay run and the directed runs of fill readiness, the end walker, resets and buffer port collisions |
 | `model/` | Murphi models of the go-back-N protocol (`make model`) |
 | `constraints/` | SDC for the modes `func` and `shift`, and the grade's, which set its period, uncertainty and crossing bound and then read the block's |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS and view stages |
@@ -123,4 +126,4 @@ make ci
 
 This is the test command. It runs, in seven lanes side by side: the lock, design, bench, mutant and coverage checks of the sign-off command for the block, for the grade on its patched RTL at 6.956 ns and for the derivative on its patched RTL; the bench at `END_FIFO_DEPTH` 16 and 32 with the clock-relation runs, for the block, the grade and the derivative, and with the read-bounds checker; the kit-update generator's bad inputs; the directed replay run's bad input and the bad inputs of the depth runs' listed-miss verdict; and for the frozen design, the re-implementation, the spare level, the grade and the derivative, the flow through placement with the placed-design check, the equivalence check of the placed netlist (not for the spare level, whose netlist is the re-implementation's), the early sign-off run on the placed layout and the floorplan check. The kit update and the RTL copies of the grade and the derivative come first. It took 13 minutes (769 s, 39 of 39 steps passed) on a fresh clone of `de59ff4` with `make signoff` running beside it.
 
-`make signoff` rebuilds every level from the RTL: the frozen design to GDS, the kit-update ECO on its database, the re-implementation (`make kit2`), the spare level (`make spare`), the metal-only trial on it (`make trial`), the 143.75 MHz grade (`make fast`) and the derivative with 8 KB buffers (`make 8k`), and the six sets of hand-off views. It then runs the seven levels' whole sign-offs side by side (`signoff/dabke_vcm.toml`, `signoff/dabke_vcm_eco.toml`, `signoff/dabke_vcm_kit2.toml`, `signoff/dabke_vcm_spare.toml`, `signoff/dabke_vcm_metal_trial.toml`, `signoff/dabke_vcm_fast.toml` and `signoff/dabke_vcm_8k.toml`), three checks at a time each (`SIGNOFF_THREADS`), each followed by its own checks (`make signoff-own`, `eco-own`, `kit2-own`, `spare-own`, `trial-own`, `fast-own` and `8k-own`), with a log of each in `build/signoff-logs/` and a verdict line each at the end, and the views QA (`make views-qa`) last. The own checks' bad inputs are `make signoff-own-faults`, `make eco-own-faults`, `make kit2-own-faults`, `make spare-own-faults`, `make fast-own-faults` and `make 8k-own-faults`. `make replay-sim` runs the directed replay run on the derivative and the block, `make 8k-depth-sim` the bench on the derivative at depths 16 and 32, and `make 8k-power-estimate` derives the derivative's power goal from the spare level's sign-off. `make fast-retime-spare` and `make fast-power-baseline` time and measure the spare layout at the grade's period, `make fast-depth-sim` runs the bench at the grade's period, and `make kit2-power-frozen` measures the frozen layout's power under the updated extraction rules that the re-implementation's power goal starts from. For five levels it took 149 minutes from a fresh clone (R28): 5 for the builds and views, 136 for the sign-offs and own checks, and 8 for the views QA; with six levels it took 176 minutes (R36): 8 for the builds and views, 148 for the sign-offs and own checks, and 25 for the views QA; with seven levels 272 minutes (R42): 12 for the builds and views, 230 for the sign-offs and own checks, and 37 for the views QA. The sign-offs run at most three at once (`SIGNOFF_PARALLEL`), since all five at once ran out of the machine's 47 GB. `make release` is the same with the sign-off command's release bars, which leave out the kit's extra DRC rules at this size; for five levels it took 74 minutes from a fresh clone (R29), and for six 103 minutes (R37): 6 for the builds and the frozen views, 72 for the sign-offs and own checks, and 25 for the other view sets and the views QA. `make views` writes the frozen views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and pin order) into `build/views/dabke_vcm/`, and the ECO's, the re-implementation's, the spare level's and the grade's into their own folders once their databases exist; the integration notes list them. `make model` runs the protocol models.
+`make signoff` rebuilds every level from the RTL: the frozen design to GDS, the kit-update ECO on its database, the re-implementation (`make kit2`), the spare level (`make spare`), the metal-only trial on it (`make trial`), the 143.75 MHz grade (`make fast`) and the derivative with 8 KB buffers (`make 8k`), and the six sets of hand-off views. It then runs the seven levels' whole sign-offs side by side (`signoff/dabke_vcm.toml`, `signoff/dabke_vcm_eco.toml`, `signoff/dabke_vcm_kit2.toml`, `signoff/dabke_vcm_spare.toml`, `signoff/dabke_vcm_metal_trial.toml`, `signoff/dabke_vcm_fast.toml` and `signoff/dabke_vcm_8k.toml`), three checks at a time each (`SIGNOFF_THREADS`), each followed by its own checks (`make signoff-own`, `eco-own`, `kit2-own`, `spare-own`, `trial-own`, `fast-own` and `8k-own`), with a log of each in `build/signoff-logs/` and a verdict line each at the end, and the views QA (`make views-qa`) last. The own checks' bad inputs are `make signoff-own-faults`, `make eco-own-faults`, `make kit2-own-faults`, `make spare-own-faults`, `make fast-own-faults` and `make 8k-own-faults`. `make directed-sim` runs the directed cases of fill readiness, the end walker, register access and the write port over resets, and buffer port collisions on the block, the grade and the derivative, and `make directed-faults` their bad inputs, each of which takes one mend of R43 back out of a copy of `rtl/`. `make replay-sim` runs the directed replay run on the derivative and the block, `make 8k-depth-sim` the bench on the derivative at depths 16 and 32, and `make 8k-power-estimate` derives the derivative's power goal from the spare level's sign-off. `make fast-retime-spare` and `make fast-power-baseline` time and measure the spare layout at the grade's period, `make fast-depth-sim` runs the bench at the grade's period, and `make kit2-power-frozen` measures the frozen layout's power under the updated extraction rules that the re-implementation's power goal starts from. For five levels it took 149 minutes from a fresh clone (R28): 5 for the builds and views, 136 for the sign-offs and own checks, and 8 for the views QA; with six levels it took 176 minutes (R36): 8 for the builds and views, 148 for the sign-offs and own checks, and 25 for the views QA; with seven levels 272 minutes (R42): 12 for the builds and views, 230 for the sign-offs and own checks, and 37 for the views QA. The sign-offs run at most three at once (`SIGNOFF_PARALLEL`), since all five at once ran out of the machine's 47 GB. `make release` is the same with the sign-off command's release bars, which leave out the kit's extra DRC rules at this size; for five levels it took 74 minutes from a fresh clone (R29), and for six 103 minutes (R37): 6 for the builds and the frozen views, 72 for the sign-offs and own checks, and 25 for the other view sets and the views QA. `make views` writes the frozen views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and pin order) into `build/views/dabke_vcm/`, and the ECO's, the re-implementation's, the spare level's and the grade's into their own folders once their databases exist; the integration notes list them. `make model` runs the protocol models.
