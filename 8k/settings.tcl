@@ -33,7 +33,11 @@ set spare_channel_depth 113.4
 set setup_margin 0.01
 
 # FREE LOADS
-set free_load_clock_driver sg13g2_buf_4
+# Taps hang on clk_core leaves up to 484 um from their island (spare_i00),
+# and with a four-drive leaf driver those flops came 0.32 ns after the
+# earliest at the slow corner (R43), over the own check's 300 ps. A tapped
+# leaf's driver takes the eight-drive buffer here.
+set free_load_clock_driver sg13g2_buf_8
 
 # CLOCK GATES
 # The read capture's gate is enabled from the VC's read logic in the band,
