@@ -47,7 +47,7 @@ The block's targets are the same for every level unless a level's section says o
    * - Banned cells
      - none after the kit update
    * - ECO cells added, removed, resized
-     - at most 22,663, 7,602, 1,000
+     - at most 24,242, 8,204, 1,000 on the frozen netlist of the mended RTL (22,663, 7,602, 1,000 on that of R12)
    * - Outline
      - 4:1, 53% starting utilization
    * - Macros, pins, power grid
@@ -79,7 +79,7 @@ The re-implementation, the spare level and the grade also have goals in their ow
 Frozen release (``dabke_vcm``, 1.0)
 -----------------------------------
 
-The frozen design is laid out on the kit as installed and signed off in R12.
+The frozen design is laid out on the kit as installed and signed off in R43 (R12 for release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -89,68 +89,68 @@ The frozen design is laid out on the kit as installed and signed off in R12.
      - Result
      - Source
    * - Setup, slow corner, ``func``
-     - +1.134 ns
-     - R12, ``212924f``
+     - +0.891 ns
+     - R43, ``a255771``
    * - Setup, slow corner, ``shift``
-     - +2.466 ns
-     - R12, ``212924f``
+     - +2.596 ns
+     - R43, ``a255771``
    * - Hold, fast corner
-     - +0.033 ns
-     - R12, ``212924f``
+     - +0.060 ns
+     - R43, ``a255771``
    * - Port budgets and skew
-     - met, port skew 0.085 ns
-     - R12, ``212924f``
+     - met, port skew 0.112 ns
+     - R43, ``a255771``
    * - Crossings bounded
      - 8 ns on every crossing
-     - R12, ``212924f``
+     - R43, ``a255771``
    * - Clock relation, ``S + w``
-     - 0.541 ns
-     - R18 timing, ``make clock-skew``
+     - 0.147 ns
+     - ``make clock-skew`` on the R43 timing
    * - SRAM cycle rule
      - n/a at 8.421 ns
-     -
+     - -
    * - Static IR drop
-     - 0.19%, 2.23 mV
-     - R12, ``212924f``
+     - 0.35%, 4.15 mV
+     - R43, ``a255771``
    * - Power
-     - 38.96 mW
-     - R12, ``212924f``
+     - 39.428 mW
+     - R43, ``a255771``
    * - Line rate, workload
      - 100%
-     - R12, bench ``test=workload``
+     - R43, bench ``test=workload``
    * - Line rate at depth 16 and 32
      - 100% at both
-     - R13, ``make depth-sim``, ``07a853f``
+     - R43, ``make depth-sim``
    * - Coverage
      - 99.5%, 99.2%
-     - R12, ``212924f``
+     - R43, ``a255771``
    * - Cells
-     - 24,563 after synthesis
-     - R12, ``212924f``
+     - 25,120 after synthesis
+     - R43, ``a255771``
    * - Standard-cell area
-     - 727,765 um2
-     - R12
+     - 742,456 um2
+     - R43, ``a255771``
    * - Hold buffers
-     - 0.33%
-     - R17, ``make signoff-own``
+     - 0.44%
+     - ``make signoff-own`` after R43
    * - Banned cells
-     - 7,660 instances, 57 of them delay cells
-     -
+     - the kit as installed bans none; the ECO replaces those that the update bans
+     - -
    * - Outline
-     - 4052.16 x 1013.04 um, 52.99%
-     - R10, ``e41b77a``
+     - 4052.16 x 1013.04 um, 53.27% at the floorplan
+     - ``make signoff-own`` after R43
    * - Layers
      - met
-     - R12, ``make signoff-own``
+     - ``make signoff-own`` after R43
    * - DRC, LVS, antennas
      - clean, DRC with the extra rules
-     - R12, ``212924f``
+     - R43, ``a255771``
    * - Spare cells
      - none
-     -
+     - -
    * - Decap
      - none
-     -
+     - -
 
 ECO release (``dabke_vcm_eco``, 1.0)
 ------------------------------------
@@ -237,7 +237,7 @@ The ECO release is the frozen database after the kit update, taken by ECO and si
 Re-implementation (``dabke_vcm_kit2``, 1.1)
 -------------------------------------------
 
-The re-implementation is the frozen RTL synthesized and laid out anew on the updated kit in the frozen die, and signed off in R21.
+The re-implementation is the frozen RTL synthesized and laid out anew on the updated kit in the frozen die, and signed off in R43 (R21 for release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -247,76 +247,76 @@ The re-implementation is the frozen RTL synthesized and laid out anew on the upd
      - Result
      - Source
    * - Setup, slow corner, ``func``
-     - +1.216 ns, goal at least +0.223 ns
-     - R21, ``6291172``
+     - +0.551 ns, goal at least +0.223 ns
+     - R43, ``a255771``
    * - Setup, slow corner, ``shift``
-     - +2.032 ns
-     - R21, ``6291172``
+     - +1.387 ns
+     - R43, ``a255771``
    * - Hold, fast corner
-     - +0.047 ns
-     - R21, ``6291172``
+     - +0.050 ns
+     - R43, ``a255771``
    * - Port budgets and skew
-     - met, port skew 0.100 ns
-     - R21, ``6291172``
+     - met, port skew 0.097 ns
+     - R43, ``a255771``
    * - Crossings bounded
      - 8 ns on every crossing
-     - R21, ``6291172``
+     - R43, ``a255771``
    * - Clock relation, ``S + w``
-     - 0.456 ns
-     - R21, ``make kit2-own``
+     - 0.191 ns
+     - ``make kit2-own`` after R43
    * - SRAM cycle rule
-     - n/a at 8.421 ns
-     -
+     - not rerun on the R43 layout
+     - -
    * - Static IR drop
-     - 0.20%, 2.42 mV
-     - R21, ``6291172``
+     - 0.20%, 2.40 mV
+     - R43, ``a255771``
    * - Power
-     - 39.57 mW, goal at most 39.804 mW
-     - R21, ``6291172``
+     - 39.313 mW, goal at most 39.804 mW
+     - R43, ``a255771``
    * - Line rate, workload
      - 100%
-     - R21, bench ``test=workload``
+     - R43, bench ``test=workload``
    * - Line rate at depth 16 and 32
-     - same RTL
-     -
+     - same RTL as the frozen design
+     - -
    * - Coverage
      - 99.5%, 99.2%
-     - R21, ``6291172``
+     - R43, ``a255771``
    * - Cells
-     - 29,422 after synthesis, goal at most 31,095; 39,377 placed
-     - R21, ``6291172``
+     - 30,436 after synthesis, goal at most 31,095
+     - R43, ``a255771``
    * - Standard-cell area
-     - 746,330 um2, goal at most 768,780 um2
-     - R21, ``6291172``
+     - 757,410 um2, goal at most 768,780 um2
+     - R43, ``a255771``
    * - Hold buffers
-     - 0.33%
-     - ``make kit2-own`` after R21
+     - 0.56%
+     - ``make kit2-own`` after R43
    * - Banned cells
      - none, never mapped
-     - R21, ``make kit2-own``
+     - ``make kit2-own`` after R43
    * - Outline
-     - frozen die, 53.94% starting utilization against its own 54%
-     - R21, ``make kit2-own``
+     - frozen die, 54.27% at the floorplan
+     - ``make kit2-own`` after R43
    * - Macros, pins, power grid
      - as frozen
-     - R21, frozen check and ``make kit2-own``
+     - R43, frozen check and ``make kit2-own``
    * - Layers
      - met
-     - R21, ``make kit2-own``
+     - ``make kit2-own`` after R43
    * - DRC, LVS, antennas
      - clean, DRC with the extra rules
-     - R21, ``6291172``
+     - R43, ``a255771``
    * - Spare cells
      - none
-     -
+     - -
    * - Decap
      - none
-     -
+     - -
 
 Spare level (``dabke_vcm_spare``, 1.2)
 --------------------------------------
 
-The spare level is the re-implementation's netlist laid out again with spare islands, free-load taps and decap, and signed off in R26.
+The spare level is the re-implementation's netlist laid out again with spare islands, free-load taps and decap, and signed off in R43 (R26 for release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -326,116 +326,87 @@ The spare level is the re-implementation's netlist laid out again with spare isl
      - Result
      - Source
    * - Setup, slow corner, ``func``
-     - +1.392 ns, goal at least +1.0 ns
-     - R26, ``764c1d4``
+     - +1.420 ns, goal at least +1.0 ns
+     - R43, ``a255771``
    * - Setup, slow corner, ``shift``
-     - +1.903 ns
-     - R26, ``764c1d4``
+     - +1.991 ns
+     - R43, ``a255771``
    * - Hold, fast corner
-     - +0.037 ns
-     - R26, ``764c1d4``
+     - +0.034 ns
+     - R43, ``a255771``
    * - Port budgets and skew
-     - met, port skew 0.089 ns
-     - R26, ``764c1d4``
+     - met, port skew 0.073 ns
+     - R43, ``a255771``
    * - Crossings bounded
      - 8 ns on every crossing
-     - R26, ``764c1d4``
+     - R43, ``a255771``
    * - Clock relation, ``S + w``
-     - 0.503 ns
-     - ``make spare-own`` after R26
+     - 0.216 ns
+     - ``make spare-own`` after R43
    * - SRAM cycle rule
-     - 6.626 ns against 8.168 ns
-     - ``checks/sram_cycle.tcl`` on the R26 layout
+     - not rerun on the R43 layout
+     - -
    * - Static IR drop
-     - 0.19%, 2.30 mV
-     - R26, ``764c1d4``
+     - 0.18%, 2.20 mV
+     - R43, ``a255771``
    * - Power
-     - 38.95 mW, goal at most 39.804 mW
-     - R26, ``764c1d4``
+     - 39.784 mW, goal at most 39.804 mW
+     - R43, ``a255771``
    * - Line rate, workload
      - 100%
-     - R26, bench ``test=workload``
+     - R43, bench ``test=workload``
    * - Line rate at depth 16 and 32
-     - same RTL
-     -
+     - same RTL as the frozen design
+     - -
    * - Coverage
      - 99.5%, 99.2%
-     - R26, ``764c1d4``
+     - R43, ``a255771``
    * - Cells
-     - 29,422 after synthesis, goal at most 31,095; 40,544 placed, 832 of them spares
-     - R26, ``764c1d4``
+     - 30,436 after synthesis, goal at most 31,095; 41,822 placed, 832 of them spares
+     - R43, ``a255771``
    * - Standard-cell area
-     - 758,209 um2 with the spares
-     - R26, ``764c1d4``
+     - 772,069 um2 with the spares
+     - R43, ``a255771``
    * - Standard-cell area, logic alone
-     - 747,409 um2, goal at most 768,780 um2
-     - ``make spare-own`` after R26
+     - 761,270 um2, goal at most 768,780 um2
+     - ``make spare-own`` after R43
    * - Hold buffers
-     - 0.52%
-     - ``make spare-own`` after R26
+     - 0.35%
+     - ``make spare-own`` after R43
    * - Banned cells
      - none, never mapped
-     - ``make spare-own`` after R26
+     - ``make spare-own`` after R43
    * - Outline
-     - frozen die, 53.94% starting utilization against its own 54%
-     - ``make spare-own`` after R26
+     - frozen die, 54.27% at the floorplan
+     - ``make spare-own`` after R43
    * - Macros, pins, power grid
      - as frozen
-     - R26, frozen check and ``make spare-own``
+     - R43, frozen check and ``make spare-own``
    * - Layers
      - met
-     - ``make spare-own`` after R26
+     - ``make spare-own`` after R43
    * - DRC, LVS, antennas
      - clean, DRC with the extra rules
-     - R26, ``764c1d4``
+     - R43, ``a255771``
    * - Spare cells
-     - 512 logic spares in 32 islands, 1.26%; farthest logic cell 286.9 um
-     - ``make spare-own`` after R26
+     - 832 spares in 32 islands, logic spares 1.22%; farthest logic cell 287.4 um
+     - ``make spare-own`` after R43
    * - Free loads
-     - 140 of 140, farthest 119.2 um, 17 tap buffers
-     - ``make spare-own`` after R26
+     - 146 of 146, farthest 119.2 um
+     - ``make spare-own`` after R43
    * - Decap
-     - 61.3%, worst window 55.3%, 67,543 cells
-     - ``make spare-own`` after R26
+     - 61.4%, worst window 55.4%, 66,998 cells
+     - ``make spare-own`` after R43
 
 Metal-only trial (``dabke_vcm_metal_trial``, 1.2)
 -------------------------------------------------
 
-The trial rebuilds one register bit of the spare level from the spare cells of one island on its routed database, in metal and vias only. It passed sign-off in R27, and ``make signoff`` passed it again in R28. The table gives the change and the figures that sign-off records for the level.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 45 25
-
-   * - Target
-     - Result
-     - Source
-   * - Metal-only fix
-     - one register bit from ``spare_i04``, 13 nets rerouted, no cell added, removed or moved
-     - R27, ``764c1d4`` with the trial of ``acaef95``; again in R28, ``81ffd4e``
-   * - Setup, slow corner, ``func``
-     - +1.392 ns
-     - R27, ``764c1d4`` with the trial of ``acaef95``; again in R28, ``81ffd4e``
-   * - Hold, fast corner
-     - +0.022 ns
-     - R27, ``764c1d4`` with the trial of ``acaef95``; again in R28, ``81ffd4e``
-   * - Static IR drop
-     - 0.19%, 2.3 mV
-     - R27
-   * - Power
-     - 38.959 mW
-     - R27, ``764c1d4`` with the trial of ``acaef95``; again in R28, ``81ffd4e``
-   * - Cells
-     - 29,422 after synthesis
-     - R27
-   * - Standard-cell area
-     - 758,209 um2
-     - R27
+The trial rebuilt one register bit of the spare level from the spare cells of one island on its routed database, in metal and vias only, and passed sign-off in R27 and again in R42. It runs on the spare layout of release 1.2, at ``701fa1d``. On the spare layout of the mended RTL its rebuilt bit failed the RTL check (R43), and it stays outside the build.
 
 143.75 MHz grade (``dabke_vcm_fast``, 1.3)
 ------------------------------------------
 
-The grade is synthesized from its patched RTL (``fast/rtl.patch``), laid out with the spare level's stages and signed off in R34. It is judged against its own locked limits: ``clk_core`` at 6.956 ns with 0.209 ns of setup uncertainty, and every crossing bounded to 6.6 ns. Its other targets are the block's.
+The grade is synthesized from its patched RTL (``fast/rtl.patch``), laid out with the spare level's stages and signed off in R43 (R34 for release 1.3). It is judged against its own locked limits: ``clk_core`` at 6.956 ns with 0.209 ns of setup uncertainty, and every crossing bounded to 6.6 ns. Its other targets are the block's.
 
 .. list-table::
    :header-rows: 1
@@ -445,77 +416,77 @@ The grade is synthesized from its patched RTL (``fast/rtl.patch``), laid out wit
      - Result
      - Source
    * - Setup, slow corner, ``func``
-     - 6.956 ns: +0.223 ns, goal at least 0
-     - R34, ``8bb2bcd``
+     - 6.956 ns: +0.201 ns, goal at least 0
+     - R43, ``a255771``
    * - Setup, slow corner, ``shift``
-     - +1.002 ns
-     - R34, ``8bb2bcd``
+     - +1.076 ns
+     - R43, ``a255771``
    * - Hold, fast corner
-     - +0.045 ns
-     - R34, ``8bb2bcd``
+     - +0.041 ns, goal at least 0
+     - R43, ``a255771``
    * - Port budgets and skew
-     - met, port skew 0.130 ns
-     - R34, ``8bb2bcd``
+     - met, port skew 0.163 ns
+     - R43, ``a255771``
    * - Crossings bounded
      - 6.6 ns on every crossing, the grade's bound
-     - R34, ``8bb2bcd``
+     - R43, ``a255771``
    * - Clock relation, ``S + w``
-     - 0.245 ns
-     - ``make fast-own`` after R34
+     - 0.222 ns
+     - ``make fast-own`` after R43
    * - SRAM cycle rule
-     - 6.606 ns against 6.747 ns
-     - ``make fast-own`` after R34
+     - 6.607 ns against 6.747 ns
+     - ``make fast-own`` after R43
    * - Static IR drop
-     - 0.21%, 2.48 mV
-     - R34, ``8bb2bcd``
+     - 0.20%, 2.46 mV
+     - R43, ``a255771``
    * - Power
-     - 46.59 mW at 6.956 ns, goal at most 48.050 mW, 3% over the spare layout's 46.651 mW at that period (R31)
-     - R34, ``8bb2bcd``
+     - 47.504 mW at 6.956 ns, goal at most 48.050 mW, 3% over the spare layout's 46.651 mW at that period (R31)
+     - R43, ``a255771``
    * - Line rate, workload
      - 100% at 6.956 ns
-     - R34, bench ``test=workload``
+     - R43, bench ``test=workload``
    * - Line rate at depth 16 and 32
      - 100% at both, at 6.956 ns
-     - ``make fast-depth-sim``, R34
+     - R43, ``make fast-depth-sim``
    * - Coverage
      - 99.5%, 99.2% on the patched RTL
-     - R34, ``8bb2bcd``
+     - R43, ``a255771``
    * - Cells
-     - 29,599 after synthesis; 40,917 placed, 832 of them spares
-     - R34, ``8bb2bcd``
+     - 30,883 after synthesis; 42,309 placed, 832 of them spares
+     - R43, ``a255771``
    * - Standard-cell area
-     - 757,991 um2 with the spares
-     - R34
+     - 775,095 um2 with the spares
+     - R43, ``a255771``
    * - Standard-cell area, logic alone
-     - 747,192 um2, goal at most 784,780 um2
-     - ``make fast-own`` after R34
+     - 764,296 um2, goal at most 784,780 um2
+     - ``make fast-own`` after R43
    * - Hold buffers
-     - 0.47%
-     - ``make fast-own`` after R34
+     - 0.27%
+     - ``make fast-own`` after R43
    * - Banned cells
      - none, never mapped
-     - ``make fast-own`` after R34
+     - ``make fast-own`` after R43
    * - Outline
-     - frozen die, 53.96% starting utilization against 54%
-     - ``make fast-own`` after R34
+     - frozen die, 54.32% at the floorplan
+     - ``make fast-own`` after R43
    * - Macros, pins, power grid
      - as frozen
-     - R34, frozen check and ``make fast-own``
+     - R43, frozen check and ``make fast-own``
    * - Layers
      - met
-     - ``make fast-own`` after R34
+     - ``make fast-own`` after R43
    * - DRC, LVS, antennas
      - clean, DRC with the extra rules
-     - R34, ``8bb2bcd``
+     - R43, ``a255771``
    * - Spare cells
-     - 512 logic spares in 32 islands, 1.25%; farthest logic cell 287.4 um
-     - ``make fast-own`` after R34
+     - 832 spares in 32 islands, logic spares 1.21%; farthest logic cell 287.4 um
+     - ``make fast-own`` after R43
    * - Free loads
-     - 144 of 144, farthest 116.9 um, 28 tap buffers
-     - ``make fast-own`` after R34
+     - 146 of 146, farthest 119.6 um
+     - ``make fast-own`` after R43
    * - Decap
-     - 61.3%, worst window 55.3%, 67,634 cells
-     - ``make fast-own`` after R34
+     - 61.4%, worst window 55.3%, 67,036 cells
+     - ``make fast-own`` after R43
 
 Derivative with 8 KB buffers (``dabke_vcm_8k``)
 -----------------------------------------------
