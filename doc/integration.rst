@@ -8,6 +8,8 @@ Hand-off views
 
 We hand over four sets of views of the same block. The frozen release is the layout that signed off in run R12, built with the IHP SG13G2 kit as installed. The ECO release is that layout after the kit update, taken by ECO on the frozen database. The re-implementation (``dabke_vcm_kit2``, release 1.1) is the frozen RTL synthesized and laid out anew against the kit update, on the frozen floorplan, and signed off in run R21. The spare level (``dabke_vcm_spare``, release 1.2) is the re-implementation's netlist laid out again with spare cells and decap, so that a later logic fix can be taken in metal only (see "Spare cells and metal fixes" below). The frozen set belongs to the installed kit, and the other three sets belong to the kit update.
 
+Every set of ``make views`` is now built from the layouts of the mended RTL (R43): the same outlines, pins, pin order, macros and supply straps on new netlists, placements and clock trees, with each level's figures in ``doc/targets.rst``. The views QA passed on all six sets of R43. The figures in the sections below name the runs that gave them; where a run before R43 is named, the figure is that of the released layout and has not been measured again on the new one.
+
 Two more sets come from later levels on the kit update. The 143.75 MHz grade's set (``dabke_vcm_fast``, release 1.3) is the spare set's drop-in for a faster core clock (see "The 143.75 MHz grade's set" below). The derivative's set (``dabke_vcm_8k``, release 1.4) belongs to the derivative with 8 KB channel buffers, a block of its own with larger macros on a larger outline, and is not a drop-in for any of the others (see "The derivative's set" below).
 
 All four sets have the same cell name, outline, macros, pins, pin order and supply straps, so the chip can take any one of them without other change. In particular, the chip can swap the re-implementation's set in for the ECO's. The re-implementation's sign-off configuration holds its ports, pins, pin order and outline to the frozen final layout, and the level's own checks compare its macro places and grid shapes with the same layout. Its netlist, placement and clock trees are new, and so are its parasitics, timing models and the antenna figures of the pins in the LEF.

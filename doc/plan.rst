@@ -846,6 +846,8 @@ Source readiness counts the packet ends in flight. The block's ``srcK_ready`` ne
 
 The derivative also clocks its widest registers only when they take data. Each VC's 64-bit read capture loads every cycle in the block, while it carries data only during a frame's read, and its 64-bit output word loads every cycle to hold read data or zeros. The capture is now clocked only in a cycle that takes read data, and the output word only while read data passes and once more to return to zero. Each ingress's 64-bit write data register loads every cycle in the block, while the macros take it only with the write enable, and is now clocked only in a cycle that sets the write enable. All three go through ``vcm_clock_gate``, like the block's other gated registers, with ``scan_en`` as the test enable. What the ports and the macros' writes see does not change. These registers drew 4.38 mW of the 18.15 mW of the flip-flops in R38, which missed the power goal by 0.29 mW (see "Power, measured" below). Make applies the grade's patch and then ``8k/rtl.patch`` to a copy of ``rtl/`` in ``build/8k_rtl``, so the released levels keep their RTL and rebuild to their DEFs.
 
+The derivative takes the mends of R43 with less logic than the block, since its logic area had 0.7% left under its goal (R41). The kept complete end takes its distance from the plan's data length, which holds it until the zone is full, so only a valid flag is added. A frame's reads stop at the word past its last data byte, ``S + D`` from the commit, which readiness has found written, rather than at a snapshot of the published word pointer; this keeps port B off every word that port A may write as well. Its synthesis gives power no weight. With the block's form of the mends and power weighed, its layout read 792,648 um2 of logic against 784,780 um2; as it stands it reads 783,001 um2 (R43).
+
 The locked testbench, its coverage and mutants, the depth runs at 16 and 32 and the clock-relation runs all run on the patched RTL (``make 8k-signoff-ci``, ``make 8k-depth-sim``), and the equivalence checker proves the derivative's netlists equal to it.
 
 Synthesis on the updated kit, with the re-implementation's aim and power weight, gave 31,010 standard cells and 571,128 um2 (7,188 registers) on the widened RTL, 31,516 cells and 577,612 um2 (7,192 registers) with the released pointer's change, and 31,504 cells and 578,306 um2 (7,196 registers) with the clock gates and the readiness change, against 29,422 cells, 548,392 um2 and 6,906 registers for the re-implementation. Of the 286 more registers, 192 are the end-FIFO entries' new bit (48 entries in each of four channels) and the rest are pointer, offset and synchronizer bits. The plan's estimate of about 29,900 cells counted only those registers and the grade's change. The comparators, adders and read multiplexers that widen with them bring the count to 31,516, within the locked ceiling of 60,000.
