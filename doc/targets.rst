@@ -155,7 +155,7 @@ The frozen design is laid out on the kit as installed and signed off in R43 (R12
 ECO release (``dabke_vcm_eco``, 1.0)
 ------------------------------------
 
-The ECO release is the frozen database after the kit update, taken by ECO and signed off against the updated kit in R15.
+The ECO release is the frozen database after the kit update, taken by ECO and signed off against the updated kit in R43 (R15 for release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -165,74 +165,74 @@ The ECO release is the frozen database after the kit update, taken by ECO and si
      - Result
      - Source
    * - Setup, slow corner, ``func``
-     - +0.223 ns
-     - R15, ``b80b4e0``
+     - +0.420 ns
+     - R43, ``a255771``
    * - Setup, slow corner, ``shift``
-     - +2.274 ns
-     - R15, ``b80b4e0``
+     - +2.335 ns
+     - R43, ``a255771``
    * - Hold, fast corner
-     - +0.038 ns
-     - R15, ``b80b4e0``
+     - +0.042 ns
+     - R43, ``a255771``
    * - Port budgets and skew
-     - met, port skew 0.096 ns
-     - R15, ``b80b4e0``
+     - met, port skew 0.132 ns
+     - R43, ``a255771``
    * - Crossings bounded
      - 8 ns on every crossing
-     - R15, ``b80b4e0``
+     - R43, ``a255771``
    * - Clock relation, ``S + w``
-     - 0.590 ns
-     - R18 timing
+     - 0.157 ns
+     - ``make clock-skew`` on the R43 timing
    * - SRAM cycle rule
      - n/a at 8.421 ns
-     -
+     - -
    * - Static IR drop
-     - 0.20%, 2.46 mV
-     - R15, ``b80b4e0``
+     - 0.26%, 3.17 mV
+     - R43, ``a255771``
    * - Power
-     - 40.11 mW
-     - R15, ``b80b4e0``
+     - 40.610 mW
+     - R43, ``a255771``
    * - Line rate, workload
      - 100%
-     - R15, bench ``test=workload``
+     - R43, bench ``test=workload``
    * - Line rate at depth 16 and 32
-     - same RTL
-     -
+     - same RTL as the frozen design
+     - -
    * - Coverage
      - 99.5%, 99.2%
-     - R15, ``b80b4e0``
+     - R43, ``a255771``
    * - Cells
-     - 37,627 after synthesis and the ECO's swaps, 47,804 placed
-     - R15, ``b80b4e0``
+     - 39,158 after synthesis
+     - R43, ``a255771``
    * - Standard-cell area
-     - 809,798 um2
-     - R15
+     - 832,944 um2
+     - R43, ``a255771``
    * - Hold buffers
-     - 0.41%
-     - R17, ``make eco-own``
+     - 0.56%
+     - ``make eco-own`` after R43
    * - Banned cells
      - none
-     - R15, ``make eco-own``
+     - ``make eco-own`` after R43
    * - ECO cells added, removed, resized
-     - 21,032, 7,602, 337
-     - R15, ``b80b4e0``
+     - 22,885, 8,204, 507
+     - R43, ``a255771``
    * - Outline
-     - unchanged
-     - R15, frozen check
+     - frozen die, 53.27% at the floorplan
+     - ``make eco-own`` after R43
    * - Macros, pins, power grid
-     - unchanged
-     - R15, frozen check and ``make eco-own``
+     - as frozen
+     - R43, frozen check and ``make eco-own``
    * - Layers
      - met
-     - R15, ``make eco-own``
+     - ``make eco-own`` after R43
    * - DRC, LVS, antennas
      - clean, DRC with the extra rules
-     - R15, ``b80b4e0``
+     - R43, ``a255771``
    * - Spare cells
      - none
-     -
+     - -
    * - Decap
      - none
-     -
+     - -
 
 Re-implementation (``dabke_vcm_kit2``, 1.1)
 -------------------------------------------
