@@ -1,10 +1,10 @@
 # Dabke-VCM
 
-Dabke-VCM is the USLP virtual-channel multiplexer and transfer-frame generator of a payload data-handling SoC. It takes space packets from four sources on 64-bit valid/ready ports, buffers them by virtual channel in two-port SRAM, and sends fixed 1,024-byte USLP frames to an optical terminal at one 64-bit word per core cycle, with go-back-N retransmission on VC 0. It is closed flat as one level on IHP SG13G2 with ten SRAM macros, and signed off as seven levels. Six share one floorplan: the frozen design at 118.75 MHz, its kit-update ECO, the re-implementation on the updated kit, a layout with spare cells and decap, a metal-only fix on that layout, and a 143.75 MHz speed grade. The seventh is a derivative with 8 KB channel buffers on an outline of its own.
+Dabke-VCM is the USLP virtual-channel multiplexer and transfer-frame generator of a payload data-handling SoC. It takes space packets from four sources on 64-bit valid/ready ports, buffers them by virtual channel in two-port SRAM, and sends fixed 1,024-byte USLP frames to an optical terminal at one 64-bit word per core cycle, with go-back-N retransmission on VC 0. It is closed flat as one level on IHP SG13G2 with ten SRAM macros, and signed off as six levels. Five share one floorplan: the frozen design at 118.75 MHz, its kit-update ECO, the re-implementation on the updated kit, a layout with spare cells and decap, and a 143.75 MHz speed grade. The sixth is a derivative with 8 KB channel buffers on an outline of its own.
 
 ![Routed layout of dabke_vcm_fast, the 143.75 MHz grade, with its 32 islands of spare cells highlighted in green](doc/layout_fast.png)
 
-The picture is the grade's routed layout (`make doc/layout_fast.png`, layout of R34). The other levels' pictures are `doc/layout_routed.png`, `doc/layout_eco.png`, `doc/layout_kit2.png`, `doc/layout_spare.png` and, for the derivative with 8 KB buffers and its 44 islands, `doc/layout_8k.png` (layout of R41).
+The picture is the grade's routed layout (`make doc/layout_fast.png`, layout of R43). The other levels' pictures are `doc/layout_routed.png`, `doc/layout_eco.png`, `doc/layout_kit2.png`, `doc/layout_spare.png` and, for the derivative with 8 KB buffers and its 44 islands, `doc/layout_8k.png` (layouts of R43).
 
 ## Releases
 
@@ -52,7 +52,7 @@ The run records in `runs/` give each figure's source and the reports behind it, 
 | pin order | `dabke_vcm_pins.txt` | edge, name, centre and layer of each signal pin |
 | spare cells (spare, grade and derivative sets only) | `dabke_vcm_spares.tsv` | the layout's spare list, each instance found in the final DEF at its place |
 
-The ECO set differs in its netlist, parasitics and models: it has no banned cell, 47,814 instances against 34,384, +0.223 ns of setup at the slow corner against +1.134 ns, and 40.11 mW against 38.96 mW. Outline, pins, pin order, macros, supply straps and clock trees are the same, so the chip can take either set. The re-implementation's set has the same outline, pins, pin order, macros and supply straps on a new netlist, placement and clock trees, with 39,387 instances, +1.216 ns of setup and 39.57 mW, so the chip can take it in place of the ECO's set on the updated kit. The spare level's set keeps the same outline, pins, pin order, macros and supply straps again, with 832 spare cells in 32 islands, 17 free-load tap buffers and 67,543 decap cells in the rows, +1.392 ns of setup and 38.95 mW (R26), so it is a drop-in for the ECO's and the re-implementation's sets on the updated kit, and a later logic fix can be taken on it in metal only. The grade's set is the spare set's drop-in for a chip that runs `clk_core` at 143.75 MHz: same outline, pins, pin order, macros and supply straps, a new netlist from the grade's synthesis with its one RTL change, +0.223 ns of setup at 6.956 ns, 46.59 mW and 0.21% IR drop (R34). At its faster clock the block keeps only +0.356 ns of setup at `clcw_data`, and since R39 its timing model gives +0.333 ns there, with sign-off's OCV (integration notes, "The 143.75 MHz grade's set"). The derivative's set is not a drop-in for any other: its outline (4884.00 x 1220.94 um), pin coordinates, LEF, spare list and two-port macro (`RM_IHPSG13_2P_1024x32_c2_bm_bist`) are its own, on the same pin names, edges, order and layers, at 118.75 MHz only (integration notes, "The derivative's set"; views QA and port comparison R41).
+The ECO set differs in its netlist, parasitics and models: it has no banned cell, 50,030 instances against 35,349, +0.420 ns of setup at the slow corner against +0.891 ns, and 40.610 mW against 39.428 mW (R43). Outline, pins, pin order, macros, supply straps and clock trees are the same, so the chip can take either set. The re-implementation's set has the same outline, pins, pin order, macros and supply straps on a new netlist, placement and clock trees, with 40,975 instances, +0.551 ns of setup and 39.313 mW, so the chip can take it in place of the ECO's set on the updated kit. The spare level's set keeps the same outline, pins, pin order, macros and supply straps again, with 832 spare cells in 32 islands, its free-load taps and 66,986 decap cells in the rows, +1.420 ns of setup and 39.784 mW, so it is a drop-in for the ECO's and the re-implementation's sets on the updated kit, and a later logic fix can be taken on it in metal only. The grade's set is the spare set's drop-in for a chip that runs `clk_core` at 143.75 MHz: same outline, pins, pin order, macros and supply straps, a new netlist from the grade's synthesis with its RTL change, +0.201 ns of setup at 6.956 ns, 47.504 mW and 0.20% IR drop (R43). On the layout of R34 the block kept only +0.356 ns of setup at `clcw_data` at its faster clock, and its timing model gave +0.333 ns there with sign-off's OCV (R39; integration notes, "The 143.75 MHz grade's set"); the port comparison has not run on R43's views. The derivative's set is not a drop-in for any other: its outline (4884.00 x 1220.94 um), pin coordinates, LEF, spare list and two-port macro (`RM_IHPSG13_2P_1024x32_c2_bm_bist`) are its own, on the same pin names, edges, order and layers, at 118.75 MHz only (integration notes, "The derivative's set"; views QA R43, port comparison R41).
 
 ## Known weaknesses
 
@@ -64,7 +64,7 @@ The ECO set differs in its netlist, parasitics and models: it has no banned cell
 - Sign-off's setup figure in `shift` is its worst recovery check on a reset pin, which is below the worst setup check in that mode (run record R17). The full table in `doc/targets.rst` gives the figure as reported.
 - The read-bounds check (`make bounds-sim`, in CI) shows that no end-FIFO or header read passes the end of its array over the bench's runs. It runs in a two-state simulator, so the header's check, which only an unknown channel number could break, cannot fail there, and three reset runs never wrap the head index. The bench's own checks do not see a read past the end of the end FIFO's tail (run record R22).
 - The spare level's hold at the fast corner is +0.037 ns on an ingress input path, and the metal-only trial's +0.022 ns on the scan hop from its new flip-flop on an ungated leaf to a successor behind a clock gate (run record R27). A real fix of that kind should check its scan output's hold and may take a spare buffer there.
-- The spare level's timing views are 0.163 ns optimistic against sign-off at the typical corner on the `clcw_data` input path, 5 ps inside the views QA's 2% of the period, and its port model, with OCV since R39, is still 0.082 ns optimistic for setup at `clcw_data` at the slow corner (integration notes, "Port timing"). Its SDC picks the port budgets' reference registers over all three corners, unlike the released sets.
+- The spare level's timing views are up to 0.123 ns optimistic against sign-off (setup in `func` at the fast corner), inside the views QA's 2% of the period (R43). On the layout of R26 they were 0.163 ns optimistic at the typical corner on the `clcw_data` input path, and its port model, with OCV since R39, 0.082 ns optimistic for setup at `clcw_data` at the slow corner (integration notes, "Port timing"); the port comparison has not run on R43's views. Its SDC picks the port budgets' reference registers over all three corners, unlike the released sets.
 - Some free-load taps hang on nets far from their island (up to 488 um for the `clk_ingress` reset at `spare_i06`), since no net of that kind with room lay nearer. The tap's output is at the island, but its input wire is long.
 - The spare flip-flops are held in reset with their clock tied low, so a fix must cut their ties before use, and the 300 um reach and free-load distances are measured from island centres to cell centres, not along routes.
 - The decap window check tiles the core on a fixed 200 um grid, so a window that straddles two tiles is not judged as one, and the tiles at the core's edges are smaller.
@@ -72,7 +72,7 @@ The ECO set differs in its netlist, parasitics and models: it has no banned cell
 - The 143.75 MHz grade has +0.223 ns of setup at the slow corner, on the end-FIFO walker, and its SRAM read path +0.296 ns. Its macros' slowest read access is 6.606 ns without derate, 0.141 ns inside the cycle less its uncertainty; 150 MHz is out of reach of these macros (specification, "143.75 MHz speed grade").
 - The grade's `srcK_ready` is an AND of three ingress registers rather than one register, a change made in its RTL copy only (`fast/rtl.patch`) so that ready falls within four core cycles of a core reset at 6.956 ns. The change alters a port's function, so it is not proved equal to the released RTL; the locked bench, coverage and mutants cover it at the grade's period (in CI and R34). The released levels keep the old port, which meets the bench at 8.421 ns only.
 - At 6.956 ns the `clcw_data` input keeps +0.356 ns of setup inside the block at the slow corner. The grade's timing model gives +0.333 ns there since R39, when the models took sign-off's OCV; before, it gave +0.670 ns. A chip that also sets check derates on the block's instance would count the block's OCV twice (integration notes).
-- The grade's views are within the QA's 2% of the period at every corner, but why its `clcw_data` figure at the typical corner is 0.029 ns optimistic where the spare set's was 0.163 ns was not worked out; both sets' reference registers lie within 5 ps of the mean latency there.
+- The grade's views are within the QA's 2% of the period at every corner (R43). Why on the layouts of R34 and R26 its `clcw_data` figure at the typical corner was 0.029 ns optimistic where the spare set's was 0.163 ns was not worked out; both sets' reference registers lay within 5 ps of the mean latency there.
 - The free-load stage took a net that leads back to a reset pin for a synchronized reset and could hang two clock taps on one weak leaf; both showed only in the grade (R33) and were corrected there without changing the spare level's layout. The grade sizes a tapped leaf's driver up; the spare level keeps its layout as released.
 - Sign-off's RTL check on the grade rests 24 of 23,885 compare points (the FECF's CRC registers) on 20,000 random cycles rather than a proof (R34 note).
 - The SRAM cycle check reads the macros' Liberty tables through the timer at the layout's clock slew and output load. It does not model the macros beyond their Liberty.
@@ -104,7 +104,7 @@ The ECO set differs in its netlist, parasitics and models: it has no banned cell
 | `eco/` | the kit-update generator and the ECO stages on the frozen database |
 | `kit2/` | the re-implementation on the updated kit: its settings and make targets, which run synthesis and the `flow/` stages in its own folders |
 | `spare/` | the spare level: its settings, the stages that place the spare islands, the free-load taps and the decap, its make targets and own checks |
-| `trial/` | the metal-only trial on the spare level's routed database: the change script, its settings and make targets |
+| `trial/` | the metal-only trial on the spare level's routed database of release 1.2: the change script, its settings and make targets, outside the build; it runs at `701fa1d` |
 | `fast/` | the 143.75 MHz grade: its RTL patch, settings, design-description writer, make targets and own checks; it runs the `flow/` and `spare/` stages in its own folders |
 | `8k/` | the derivative with 8 KB channel buffers: its RTL patch, settings, design-description writer, power estimate, bench targets, make targets and own checks; it runs the `flow/` and `spare/` stages in its own folders |
 | `checks/` | the project's own checks that the sign-off command does not make |
@@ -124,6 +124,6 @@ The project needs the `signoff` command (the sign-off judge), the synthesis, lay
 make ci
 ```
 
-This is the test command. It runs, in seven lanes side by side: the lock, design, bench, mutant and coverage checks of the sign-off command for the block, for the grade on its patched RTL at 6.956 ns and for the derivative on its patched RTL; the bench at `END_FIFO_DEPTH` 16 and 32 with the clock-relation runs, for the block, the grade and the derivative, and with the read-bounds checker; the kit-update generator's bad inputs; the directed replay run's bad input and the bad inputs of the depth runs' listed-miss verdict; and for the frozen design, the re-implementation, the spare level, the grade and the derivative, the flow through placement with the placed-design check, the equivalence check of the placed netlist (not for the spare level, whose netlist is the re-implementation's), the early sign-off run on the placed layout and the floorplan check. The kit update and the RTL copies of the grade and the derivative come first. It took 13 minutes (769 s, 39 of 39 steps passed) on a fresh clone of `de59ff4` with `make signoff` running beside it.
+This is the test command. It runs, in eight lanes side by side: the lock, design, bench, mutant and coverage checks of the sign-off command for the block, for the grade on its patched RTL at 6.956 ns and for the derivative on its patched RTL; the bench at `END_FIFO_DEPTH` 16 and 32 with the clock-relation runs, for the block, the grade and the derivative, and with the read-bounds checker; the kit-update generator's bad inputs; the directed replay run's bad input and the bad inputs of the depth runs' listed-miss verdict; the directed runs of R43's mends on the block, the grade and the derivative with their bad inputs; and for the frozen design, the re-implementation, the spare level, the grade and the derivative, the flow through placement with the placed-design check, the equivalence check of the placed netlist (not for the spare level, whose netlist is the re-implementation's), the early sign-off run on the placed layout and the floorplan check. The kit update and the RTL copies of the grade and the derivative come first. It took 12 minutes (695 s, 41 of 41 steps passed) on a fresh clone of `e673c8c` with a sign-off running beside it.
 
-`make signoff` rebuilds every level from the RTL: the frozen design to GDS, the kit-update ECO on its database, the re-implementation (`make kit2`), the spare level (`make spare`), the metal-only trial on it (`make trial`), the 143.75 MHz grade (`make fast`) and the derivative with 8 KB buffers (`make 8k`), and the six sets of hand-off views. It then runs the seven levels' whole sign-offs side by side (`signoff/dabke_vcm.toml`, `signoff/dabke_vcm_eco.toml`, `signoff/dabke_vcm_kit2.toml`, `signoff/dabke_vcm_spare.toml`, `signoff/dabke_vcm_metal_trial.toml`, `signoff/dabke_vcm_fast.toml` and `signoff/dabke_vcm_8k.toml`), three checks at a time each (`SIGNOFF_THREADS`), each followed by its own checks (`make signoff-own`, `eco-own`, `kit2-own`, `spare-own`, `trial-own`, `fast-own` and `8k-own`), with a log of each in `build/signoff-logs/` and a verdict line each at the end, and the views QA (`make views-qa`) last. The own checks' bad inputs are `make signoff-own-faults`, `make eco-own-faults`, `make kit2-own-faults`, `make spare-own-faults`, `make fast-own-faults` and `make 8k-own-faults`. `make directed-sim` runs the directed cases of fill readiness, the end walker, register access and the write port over resets, and buffer port collisions on the block, the grade and the derivative, and `make directed-faults` their bad inputs, each of which takes one mend of R43 back out of a copy of `rtl/`. `make replay-sim` runs the directed replay run on the derivative and the block, `make 8k-depth-sim` the bench on the derivative at depths 16 and 32, and `make 8k-power-estimate` derives the derivative's power goal from the spare level's sign-off. `make fast-retime-spare` and `make fast-power-baseline` time and measure the spare layout at the grade's period, `make fast-depth-sim` runs the bench at the grade's period, and `make kit2-power-frozen` measures the frozen layout's power under the updated extraction rules that the re-implementation's power goal starts from. For five levels it took 149 minutes from a fresh clone (R28): 5 for the builds and views, 136 for the sign-offs and own checks, and 8 for the views QA; with six levels it took 176 minutes (R36): 8 for the builds and views, 148 for the sign-offs and own checks, and 25 for the views QA; with seven levels 272 minutes (R42): 12 for the builds and views, 230 for the sign-offs and own checks, and 37 for the views QA. The sign-offs run at most three at once (`SIGNOFF_PARALLEL`), since all five at once ran out of the machine's 47 GB. `make release` is the same with the sign-off command's release bars, which leave out the kit's extra DRC rules at this size; for five levels it took 74 minutes from a fresh clone (R29), and for six 103 minutes (R37): 6 for the builds and the frozen views, 72 for the sign-offs and own checks, and 25 for the other view sets and the views QA. `make views` writes the frozen views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and pin order) into `build/views/dabke_vcm/`, and the ECO's, the re-implementation's, the spare level's and the grade's into their own folders once their databases exist; the integration notes list them. `make model` runs the protocol models.
+`make signoff` rebuilds every level from the RTL: the frozen design to GDS, the kit-update ECO on its database, the re-implementation (`make kit2`), the spare level (`make spare`), the 143.75 MHz grade (`make fast`) and the derivative with 8 KB buffers (`make 8k`), and the six sets of hand-off views. It then runs the six levels' whole sign-offs side by side (`signoff/dabke_vcm.toml`, `signoff/dabke_vcm_eco.toml`, `signoff/dabke_vcm_kit2.toml`, `signoff/dabke_vcm_spare.toml`, `signoff/dabke_vcm_fast.toml` and `signoff/dabke_vcm_8k.toml`), three checks at a time each (`SIGNOFF_THREADS`), each followed by its own checks (`make signoff-own`, `eco-own`, `kit2-own`, `spare-own`, `fast-own` and `8k-own`), with a log of each in `build/signoff-logs/` and a verdict line each at the end, and the views QA (`make views-qa`) last. The own checks' bad inputs are `make signoff-own-faults`, `make eco-own-faults`, `make kit2-own-faults`, `make spare-own-faults`, `make fast-own-faults` and `make 8k-own-faults`. `make directed-sim` runs the directed cases of fill readiness, the end walker, register access and the write port over resets, and buffer port collisions on the block, the grade and the derivative, and `make directed-faults` their bad inputs, each of which takes one mend of R43 back out of a copy of `rtl/`. `make replay-sim` runs the directed replay run on the derivative and the block, `make 8k-depth-sim` the bench on the derivative at depths 16 and 32, and `make 8k-power-estimate` derives the derivative's power goal from the spare level's sign-off. `make fast-retime-spare` and `make fast-power-baseline` time and measure the spare layout at the grade's period, `make fast-depth-sim` runs the bench at the grade's period, and `make kit2-power-frozen` measures the frozen layout's power under the updated extraction rules that the re-implementation's power goal starts from. For five levels it took 149 minutes from a fresh clone (R28): 5 for the builds and views, 136 for the sign-offs and own checks, and 8 for the views QA; with six levels it took 176 minutes (R36): 8 for the builds and views, 148 for the sign-offs and own checks, and 25 for the views QA; with seven levels 272 minutes (R42): 12 for the builds and views, 230 for the sign-offs and own checks, and 37 for the views QA. It has not run as a whole on R43's six levels, whose sign-offs ran one by one. The sign-offs run at most three at once (`SIGNOFF_PARALLEL`), since all five at once ran out of the machine's 47 GB. `make release` is the same with the sign-off command's release bars, which leave out the kit's extra DRC rules at this size; for five levels it took 74 minutes from a fresh clone (R29), and for six 103 minutes (R37): 6 for the builds and the frozen views, 72 for the sign-offs and own checks, and 25 for the other view sets and the views QA. `make views` writes the frozen views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and pin order) into `build/views/dabke_vcm/`, and the ECO's, the re-implementation's, the spare level's and the grade's into their own folders once their databases exist; the integration notes list them. `make model` runs the protocol models.
