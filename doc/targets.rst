@@ -491,7 +491,7 @@ The grade is synthesized from its patched RTL (``fast/rtl.patch``), laid out wit
 Derivative with 8 KB buffers (``dabke_vcm_8k``)
 -----------------------------------------------
 
-The derivative is synthesized from its patched RTL (``fast/rtl.patch``, then ``8k/rtl.patch``) and laid out with the spare level's stages on an outline of its own. Its whole sign-off R41 gave SIGNOFF PASS; the earlier run R38 had missed the power goal. Its limits are the block's, without a die-area limit.
+The derivative is synthesized from its patched RTL (``fast/rtl.patch``, then ``8k/rtl.patch``) and laid out with the spare level's stages on an outline of its own. Its whole sign-off R41 gave SIGNOFF PASS, after the earlier run R38 had missed the power goal, and it signed off again with the mends of R43. Its limits are the block's, without a die-area limit.
 
 .. list-table::
    :header-rows: 1
@@ -501,53 +501,74 @@ The derivative is synthesized from its patched RTL (``fast/rtl.patch``, then ``8
      - Result
      - Source
    * - Setup, slow corner, ``func``
-     - +0.376 ns, goal at least 0
-     - R41, ``6b330d1``
-   * - Hold, fast corner, ``func`` and ``shift``
+     - +0.285 ns, goal at least 0
+     - R43, ``a255771``
+   * - Setup, slow corner, ``shift``
+     - +0.841 ns
+     - R43, ``a255771``
+   * - Hold, fast corner
      - +0.028 ns, goal at least 0
-     - R41, ``6b330d1``
-   * - Port budgets, crossings bounded to 8 ns
-     - met
-     - R41, ``6b330d1``
-   * - Static IR drop per rail
-     - 0.08%
-     - R41, ``6b330d1``
-   * - Power, workload, typical corner
-     - 40.181 mW, goal at most 42.679 mW (42.971 mW in R38)
-     - R41, ``6b330d1``
-   * - Outline
-     - 4884.00 x 1220.94 um, 4:1, 53.13% starting utilization against 53%
-     - ``make 8k-own`` after R41
-   * - Cells
-     - 31,504 after synthesis; 43,297 placed with the spare islands
-     - R41
-   * - Standard-cell area, logic alone
-     - 779,639 um2, goal at most 784,780 um2
-     - ``make 8k-own`` after R41
-   * - Hold buffers
-     - 0.23%
-     - ``make 8k-own`` after R41
-   * - DRC, LVS, antennas
-     - clean, DRC with the extra rules
-     - R41, ``6b330d1``
-   * - Line rate, workload and ``END_FIFO_DEPTH`` 16 and 32
-     - 100%; at depth 32 the registers run is a listed miss of the bench's model (``signoff/pending``)
-     - R41 bench; ``make 8k-depth-sim``
+     - R43, ``a255771``
+   * - Port budgets and skew
+     - met, port skew 0.112 ns
+     - R43, ``a255771``
+   * - Crossings bounded
+     - 8 ns on every crossing
+     - R43, ``a255771``
+   * - Clock relation, ``S + w``
+     - 0.230 ns
+     - ``make 8k-own`` after R43
    * - SRAM cycle rule
      - 7.467 ns against 8.168 ns
-     - ``make 8k-own`` after R41
+     - ``make 8k-own`` after R43
+   * - Static IR drop
+     - 0.11%, 1.34 mV
+     - R43, ``a255771``
+   * - Power
+     - 40.124 mW, goal at most 42.679 mW
+     - R43, ``a255771``
+   * - Line rate, workload
+     - 100%
+     - R43, bench ``test=workload``
+   * - Line rate at depth 16 and 32
+     - 100% at both; the registers run at 32 a listed miss
+     - R43, ``make 8k-depth-sim``
+   * - Coverage
+     - 99.5%, 99.2% on the patched RTL
+     - R43, ``a255771``
+   * - Cells
+     - 31,705 after synthesis; 43,500 placed, 1144 of them spares
+     - R43, ``a255771``
+   * - Standard-cell area
+     - 797,850 um2 with the spares
+     - R43, ``a255771``
+   * - Standard-cell area, logic alone
+     - 783,001 um2, goal at most 784,780 um2
+     - ``make 8k-own`` after R43
+   * - Hold buffers
+     - 0.42%
+     - ``make 8k-own`` after R43
+   * - Banned cells
+     - none, never mapped
+     - ``make 8k-own`` after R43
+   * - Outline
+     - 4884.00 x 1220.94 um, 53.19% at the floorplan
+     - ``make 8k-own`` after R43
+   * - Layers
+     - met
+     - ``make 8k-own`` after R43
+   * - DRC, LVS, antennas
+     - clean, DRC with the extra rules
+     - R43, ``a255771``
    * - Spare cells
-     - 704 logic spares in 44 islands, 1.63%; farthest logic cell 283.4 um
-     - ``make 8k-own`` after R41
+     - 1144 spares in 44 islands, logic spares 1.62%; farthest logic cell 270.4 um
+     - ``make 8k-own`` after R43
    * - Free loads
-     - 186 of 186, farthest 117.0 um
-     - ``make 8k-own`` after R41
+     - 186 of 186, farthest 117.4 um
+     - ``make 8k-own`` after R43
    * - Decap
-     - 60.9%, worst window 57.3%
-     - ``make 8k-own`` after R41
-   * - Clock relation of the end FIFO, ``S + w``
-     - 0.221 ns
-     - ``make 8k-own`` after R41
+     - 60.8%, worst window 57.3%, 108,110 cells
+     - ``make 8k-own`` after R43
    * - Hold-off of a full-rate source during one replay
      - none with 256-, 170- and 165-byte packets; 0.38 us with 160-byte packets, below the condition
-     - ``make replay-sim``, R41
+     - ``make replay-sim``, R43

@@ -82,3 +82,135 @@ Every level was synthesized and laid out again from the mended RTL with the flow
 - Metal-only trial: on the spare level's first new layout the trial's bit lay some 600 um of new wire from ``spare_i04`` (setup -0.721 ns from ``u_regs.ack_xs``). With ``spare_i06``, 37 um away, timing met, but the rebuilt bit failed sign-off's RTL check (``1 of 6986 registers' next states differ from the RTL: fill_timeout``): the script takes the write and address terms from the two AND inputs of the bit's clock-gate enable cell, and the new layout's logic rebuilding had left that cell with other inputs. The trial leaves the build and runs at ``701fa1d``.
 
 The frozen design, the ECO on its new database and the grade needed no change.
+
+Sign-off
+--------
+
+Each of the six levels ran ``signoff run`` whole, with the kit's extra DRC rules, three checks at a time, and wrote its figures to ``runs/signoff.csv`` (``--record``). The runs went three to five at once, and three runs were stopped to keep the machine's memory clear (the ECO twice, the trial once). The final runs came after these: the spare level's second (its first passed sign-off but missed its own clock check), the re-implementation's second (its first missed the power goal), the ECO's fourth (its third missed the cell bounds), and the derivative's third (its first missed its own logic-area check and its second its own clock check). Each level's own checks ran after its sign-off.
+
+.. list-table:: Whole sign-offs of R43 (slow corner setup in ``func``, fast corner hold, typical corner power)
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup (ns)
+     - Hold (ns)
+     - Power (mW)
+     - IR drop
+     - Cells after synthesis
+     - Standard-cell area (um2)
+   * - ``dabke_vcm``
+     - SIGNOFF PASS
+     - +0.891
+     - +0.060
+     - 39.428
+     - 0.35%
+     - 25,120
+     - 742,456
+   * - ``dabke_vcm_eco``
+     - SIGNOFF PASS
+     - +0.420
+     - +0.042
+     - 40.610
+     - 0.26%
+     - 39,158
+     - 832,944
+   * - ``dabke_vcm_kit2``
+     - SIGNOFF PASS
+     - +0.551
+     - +0.050
+     - 39.313
+     - 0.20%
+     - 30,436
+     - 757,410
+   * - ``dabke_vcm_spare``
+     - SIGNOFF PASS
+     - +1.420
+     - +0.034
+     - 39.784
+     - 0.18%
+     - 30,436
+     - 772,069
+   * - ``dabke_vcm_fast``
+     - SIGNOFF PASS
+     - +0.201
+     - +0.041
+     - 47.504
+     - 0.20%
+     - 30,883
+     - 775,095
+   * - ``dabke_vcm_8k``
+     - SIGNOFF PASS
+     - +0.285
+     - +0.028
+     - 40.124
+     - 0.11%
+     - 31,705
+     - 797,850
+
+The verdict lines of the six runs, with the level's own checks (``make signoff-level-LEVEL`` with ``--record``, three checks at a time):
+
+.. code-block:: text
+
+   frozen: SIGNOFF PASS dabke_vcm: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record; own checks: 8 passed, 0 failed
+   eco: SIGNOFF PASS dabke_vcm_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record; own checks: 8 passed, 0 failed
+   kit2: SIGNOFF PASS dabke_vcm_kit2: 29 passed; not applicable: lock, rebuilt, levels, faults, record; own checks: 12 passed, 0 failed
+   spare: SIGNOFF PASS dabke_vcm_spare: 29 passed; not applicable: lock, rebuilt, levels, faults, record; own checks: 16 passed, 0 failed
+   fast: SIGNOFF PASS dabke_vcm_fast: 29 passed; not applicable: lock, rebuilt, levels, faults, record; own checks: 17 passed, 0 failed
+   8k: SIGNOFF PASS dabke_vcm_8k: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record; own checks: 16 passed, 0 failed
+
+The ECO added 22,885 cells, removed 8,204 and resized 507 (goals 24,242, 8,204 and 1,000).
+
+Reproduction and CI
+-------------------
+
+A fresh clone of the final tree built the frozen design, the ECO, the re-implementation, the spare level, the grade and the derivative (``make gds eco kit2 spare fast 8k``, 7 minutes) to DEFs byte for byte those that signed off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - DEF sha256 (first 12)
+   * - ``dabke_vcm``
+     - ``25abb659063d``
+   * - ``dabke_vcm_eco``
+     - ``b21070f85cff``
+   * - ``dabke_vcm_kit2``
+     - ``7ec6f059233a``
+   * - ``dabke_vcm_spare``
+     - ``2cdfab786a8d``
+   * - ``dabke_vcm_fast``
+     - ``2e5e33319d99``
+   * - ``dabke_vcm_8k``
+     - ``2e467b702a87``
+
+``make views`` built the six view sets from these layouts, and the views QA (``make views-qa-frozen`` and its kin) passed 36 of 36 cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Cases
+     - Largest difference, views less sign-off
+   * - ``dabke_vcm``
+     - 6 of 6
+     - -0.066 ns (func slow_1p08V_125C setup)
+   * - ``dabke_vcm_fast``
+     - 6 of 6
+     - +0.114 ns (shift typ_1p20V_25C setup)
+   * - ``dabke_vcm_spare``
+     - 6 of 6
+     - +0.123 ns (func fast_1p32V_m40C setup)
+   * - ``dabke_vcm_eco``
+     - 6 of 6
+     - -0.063 ns (func slow_1p08V_125C setup)
+   * - ``dabke_vcm_kit2``
+     - 6 of 6
+     - -0.066 ns (func slow_1p08V_125C setup)
+   * - ``dabke_vcm_8k``
+     - 6 of 6
+     - -0.077 ns (func slow_1p08V_125C setup)
+
+CI (``.ci/run``) passed 41 of 41 steps in 695 s on a fresh clone of ``e673c8c``, which holds the final code, beside the derivative's last sign-off; an earlier fresh clone of ``731bd61`` passed 41 of 41 in 866 s.
+
+Not run again on R43's layouts: the port comparison of the timing models (``make views-ports``), ``make signoff`` and ``make release`` as a whole, the grade's re-timing and power baseline of the spare layout, the re-implementation's power goal from the frozen layout (``make kit2-power-frozen`` gave 39.985 mW on the new frozen layout, against 39.498 mW for R12's, and the goal stays that of R19), and the derivative's power estimate, whose goal stays that of R38.

@@ -436,3 +436,13 @@ One row per run that decided something. Timing is setup at the slow corner (1.08
      - 0
      - n/a
      - n/a
+   * - `R43 <r43_mends.rst>`_
+     - ``a255771``
+     - five RTL faults mended at every level: six whole sign-offs with the extra DRC rules, each SIGNOFF PASS with its own checks; directed runs 72 cases, 7 bad inputs caught; the metal-only trial left out of the build; views QA 36 of 36; a fresh clone rebuilds every DEF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a

@@ -25,15 +25,14 @@ The frozen release is the layout of the installed kit. The ECO release is that l
 
 | Level | Release | Core clock period | Setup, slow corner, `func` | Hold, fast corner | Static IR drop | Power, workload | Cells after synthesis | Standard-cell area | Sign-off run |
 |---|---|---|---|---|---|---|---|---|---|
-| frozen release, `dabke_vcm` | 1.0 | 8.421 ns | +1.134 ns | +0.033 ns | 0.19% | 38.96 mW | 24,563 | 727,765 um2 | R12, `212924f` |
-| ECO release, `dabke_vcm_eco` | 1.0 | 8.421 ns | +0.223 ns | +0.038 ns | 0.20% | 40.11 mW | 37,627 with the ECO's swaps | 809,798 um2 | R15, `b80b4e0` |
-| re-implementation, `dabke_vcm_kit2` | 1.1 | 8.421 ns | +1.216 ns | +0.047 ns | 0.20% | 39.57 mW | 29,422 | 746,330 um2 | R21, `6291172` |
-| spare level, `dabke_vcm_spare` | 1.2 | 8.421 ns | +1.392 ns | +0.037 ns | 0.19% | 38.95 mW | 29,422 | 758,209 um2 with the spares | R26, `764c1d4` |
-| metal-only trial, `dabke_vcm_metal_trial` | 1.2 | 8.421 ns | +1.392 ns | +0.022 ns | 0.19% | 38.959 mW | 29,422 | 758,209 um2 | R27, `764c1d4` with the trial of `acaef95`; again in R28, `81ffd4e` |
-| 143.75 MHz grade, `dabke_vcm_fast` | 1.3 | 6.956 ns | +0.223 ns | +0.045 ns | 0.21% | 46.59 mW | 29,599 | 757,991 um2 with the spares | R34, `8bb2bcd` |
-| derivative with 8 KB buffers, `dabke_vcm_8k` | 1.4, not released | 8.421 ns | +0.376 ns | +0.028 ns | 0.08% | 40.181 mW, goal at most 42.679 mW | 31,504 | 779,639 um2 of logic, goal at most 784,780 um2 | R41, `6b330d1` |
+| frozen release, `dabke_vcm` | 1.0 | 8.421 ns | +0.891 ns | +0.060 ns | 0.35% | 39.428 mW | 25,120 | 742,456 um2 | R43, `a255771` |
+| ECO release, `dabke_vcm_eco` | 1.0 | 8.421 ns | +0.420 ns | +0.042 ns | 0.26% | 40.610 mW | 39,158 with the ECO's swaps | 832,944 um2 | R43, `a255771` |
+| re-implementation, `dabke_vcm_kit2` | 1.1 | 8.421 ns | +0.551 ns | +0.050 ns | 0.20% | 39.313 mW, goal at most 39.804 mW | 30,436 | 757,410 um2 | R43, `a255771` |
+| spare level, `dabke_vcm_spare` | 1.2 | 8.421 ns | +1.420 ns | +0.034 ns | 0.18% | 39.784 mW, goal at most 39.804 mW | 30,436 | 772,069 um2 with the spares | R43, `a255771` |
+| 143.75 MHz grade, `dabke_vcm_fast` | 1.3 | 6.956 ns | +0.201 ns | +0.041 ns | 0.20% | 47.504 mW, goal at most 48.050 mW | 30,883 | 775,095 um2 with the spares | R43, `a255771` |
+| derivative with 8 KB buffers, `dabke_vcm_8k` | 1.4, not released | 8.421 ns | +0.285 ns | +0.028 ns | 0.11% | 40.124 mW, goal at most 42.679 mW | 31,705 | 783,001 um2 of logic, goal at most 784,780 um2 | R43, `a255771` |
 
-Each row's figures come from the sign-off run in its last column, made on the commit named there. The current release, 1.3 (`5d91666`), rebuilds each of its six levels to the DEF of that run (R37). The full table, with each target, every level's result against it and the source of each figure, is in `doc/targets.rst` ("Targets and results by level"), which also holds the port, crossing, function, floorplan and spare-cell figures.
+Each row's figures come from the level's whole sign-off in R43, and a fresh clone of `a255771` rebuilds each level to the DEF that signed it off. The current release, 1.3 (`5d91666`), rebuilds its six levels to the DEFs of its own runs from its own commit (R37). The full table, with each target, every level's result against it and the source of each figure, is in `doc/targets.rst` ("Targets and results by level"), which also holds the port, crossing, function, floorplan and spare-cell figures.
 
 The run records in `runs/` give each figure's source and the reports behind it, and `runs/signoff.csv` holds the figures that sign-off compares each run with.
 
@@ -56,24 +55,24 @@ The ECO set differs in its netlist, parasitics and models: it has no banned cell
 
 ## Known weaknesses
 
-- Hold at the fast corner has +0.033 ns of margin in the frozen release, +0.038 ns in the ECO and +0.047 ns in the re-implementation, on input-port paths. Since R39 the timing models carry sign-off's 5% OCV in their input checks, and the port comparison finds every set's input hold within 0.071 ns of sign-off (integration notes, "Port timing").
-- The ECO's setup margin at the slow corner is +0.223 ns, against +1.134 ns before the kit update.
-- The end FIFO's newest-entry read needs every `clk_ingress` cycle to be at least 0.6 ns longer than every `clk_core` cycle. The write-pointer skew behind that figure (0.430 ns frozen, 0.480 ns ECO, 0.345 ns re-implementation) is measured from sign-off timing, not constrained in the flow. `make clock-skew` fails when the skew plus the capture window exceeds 0.6 ns, and the re-implementation's own checks run it. Simulation shows only the part without skew (run record R13).
-- The power goal of the re-implementation is met by 0.23 mW, with activity from a simulation without cell delays, so glitch power is left out. Synthesis weighed power with random input activity, not the workload's.
-- The re-implementation repairs setup with a margin of 0.35 ns taken from the flow's offset against sign-off in R06 and R14, but on this level the flow read less slack than sign-off at global route and no path came within the margin, so the margin did not act (run record R20). The specification says why it stays. The spare level's margin of 0.01 ns, from its own offset in R25, did not act either: in R26 the flow read 0.134 ns less setup slack at global route than sign-off.
+- Hold at the fast corner has +0.060 ns of margin in the frozen design, +0.042 ns in the ECO and +0.050 ns in the re-implementation, on input-port paths (R43). Since R39 the timing models carry sign-off's 5% OCV in their input checks, and the port comparison finds every set's input hold within 0.071 ns of sign-off (integration notes, "Port timing").
+- The ECO's setup margin at the slow corner is +0.420 ns, against +0.891 ns before the kit update (R43).
+- The end FIFO's newest-entry read needs every `clk_ingress` cycle to be at least 0.6 ns longer than every `clk_core` cycle. The write-pointer skew and capture window behind that figure (`S + w` of 0.147 ns frozen, 0.157 ns ECO, 0.191 ns re-implementation, 0.216 ns spare level, 0.222 ns grade and 0.230 ns derivative in R43) are measured from sign-off timing, not constrained in the flow. `make clock-skew` fails when the skew plus the capture window exceeds 0.6 ns, and the re-implementation's own checks run it. Simulation shows only the part without skew (run record R13).
+- The power goal of the re-implementation is met by 0.49 mW and that of the spare level by 0.020 mW (R43), with activity from a simulation without cell delays, so glitch power is left out. Synthesis weighed power with random input activity, not the workload's.
+- The re-implementation repairs setup with a margin of 0.35 ns taken from the flow's offset against sign-off in R06 and R14, but on this level the flow read less slack than sign-off at global route and no path came within the margin, so the margin did not act (run record R20). The specification says why it stays. Since R43 the spare level repairs setup up to its goal of 1.0 ns, and the re-implementation gives the slack left after the clock tree back to power.
 - Sign-off's setup figure in `shift` is its worst recovery check on a reset pin, which is below the worst setup check in that mode (run record R17). The full table in `doc/targets.rst` gives the figure as reported.
 - The read-bounds check (`make bounds-sim`, in CI) shows that no end-FIFO or header read passes the end of its array over the bench's runs. It runs in a two-state simulator, so the header's check, which only an unknown channel number could break, cannot fail there, and three reset runs never wrap the head index. The bench's own checks do not see a read past the end of the end FIFO's tail (run record R22).
-- The spare level's hold at the fast corner is +0.037 ns on an ingress input path, and the metal-only trial's +0.022 ns on the scan hop from its new flip-flop on an ungated leaf to a successor behind a clock gate (run record R27). A real fix of that kind should check its scan output's hold and may take a spare buffer there.
+- The spare level's hold at the fast corner is +0.034 ns on an ingress input path (R43). The metal-only trial's was +0.022 ns on the scan hop from its new flip-flop on an ungated leaf to a successor behind a clock gate (R27); a real fix of that kind should check its scan output's hold and may take a spare buffer there. The trial's script did not fit the layout of the mended RTL, and it runs at `701fa1d`.
 - The spare level's timing views are up to 0.123 ns optimistic against sign-off (setup in `func` at the fast corner), inside the views QA's 2% of the period (R43). On the layout of R26 they were 0.163 ns optimistic at the typical corner on the `clcw_data` input path, and its port model, with OCV since R39, 0.082 ns optimistic for setup at `clcw_data` at the slow corner (integration notes, "Port timing"); the port comparison has not run on R43's views. Its SDC picks the port budgets' reference registers over all three corners, unlike the released sets.
 - Some free-load taps hang on nets far from their island (up to 488 um for the `clk_ingress` reset at `spare_i06`), since no net of that kind with room lay nearer. The tap's output is at the island, but its input wire is long.
 - The spare flip-flops are held in reset with their clock tied low, so a fix must cut their ties before use, and the 300 um reach and free-load distances are measured from island centres to cell centres, not along routes.
 - The decap window check tiles the core on a fixed 200 um grid, so a window that straddles two tiles is not judged as one, and the tiles at the core's edges are smaller.
 - The SRAMs are clocked about 1 ns early from the clock trunks on purpose (see the specification, "Floorplan and clocking").
-- The 143.75 MHz grade has +0.223 ns of setup at the slow corner, on the end-FIFO walker, and its SRAM read path +0.296 ns. Its macros' slowest read access is 6.606 ns without derate, 0.141 ns inside the cycle less its uncertainty; 150 MHz is out of reach of these macros (specification, "143.75 MHz speed grade").
+- The 143.75 MHz grade has +0.201 ns of setup at the slow corner, on the end-FIFO walker (R43). Its macros' slowest read access is 6.607 ns without derate, 0.140 ns inside the cycle less its uncertainty; 150 MHz is out of reach of these macros (specification, "143.75 MHz speed grade").
 - The grade's `srcK_ready` is an AND of three ingress registers rather than one register, a change made in its RTL copy only (`fast/rtl.patch`) so that ready falls within four core cycles of a core reset at 6.956 ns. The change alters a port's function, so it is not proved equal to the released RTL; the locked bench, coverage and mutants cover it at the grade's period (in CI and R34). The released levels keep the old port, which meets the bench at 8.421 ns only.
 - At 6.956 ns the `clcw_data` input keeps +0.356 ns of setup inside the block at the slow corner. The grade's timing model gives +0.333 ns there since R39, when the models took sign-off's OCV; before, it gave +0.670 ns. A chip that also sets check derates on the block's instance would count the block's OCV twice (integration notes).
 - The grade's views are within the QA's 2% of the period at every corner (R43). Why on the layouts of R34 and R26 its `clcw_data` figure at the typical corner was 0.029 ns optimistic where the spare set's was 0.163 ns was not worked out; both sets' reference registers lay within 5 ps of the mean latency there.
-- The free-load stage took a net that leads back to a reset pin for a synchronized reset and could hang two clock taps on one weak leaf; both showed only in the grade (R33) and were corrected there without changing the spare level's layout. The grade sizes a tapped leaf's driver up; the spare level keeps its layout as released.
+- A free-load tap slows the clock leaf that it hangs on. The grade and, since R43, the spare level size a tapped leaf's driver up to `sg13g2_buf_4`, and the derivative to `sg13g2_buf_8`, whose taps reach up to 484 um; without that the spare level read 319.2 ps of `clk_ingress` skew and the derivative 319.3 ps of `clk_core` skew against the own check's 300 ps (R43). The derivative now reads 204.8 ps and 268.9 ps.
 - Sign-off's RTL check on the grade rests 24 of 23,885 compare points (the FECF's CRC registers) on 20,000 random cycles rather than a proof (R34 note).
 - The SRAM cycle check reads the macros' Liberty tables through the timer at the layout's clock slew and output load. It does not model the macros beyond their Liberty.
 - Static IR drop is judged with ideal supplies on the block's TopMetal1 straps.
@@ -84,12 +83,12 @@ The ECO set differs in its netlist, parasitics and models: it has no banned cell
 - A retransmit request that is still set after a replay ends starts another replay (the specification, "Retransmission"), so over a return-link round trip longer than one replay the other VCs are held off again. The derivative's 8 KB covers one replay only: with a second replay a full-rate burst is held off for 8.20 us (R38). The directed run holds the flag for 2,048 core cycles; a real round trip of milliseconds would give replays back to back until the acknowledgement arrives.
 - The derivative's claim needs packets averaging at least about 165 bytes: with 160-byte packets the directed run is held off for 0.38 us (R41). Its `srcK_ready` keeps two end-FIFO entries free plus one for each packet end in flight, where the block keeps four at all times.
 - The locked bench's registers run fails on the derivative at `END_FIFO_DEPTH` 32, reading `FILL_COUNT` 6 where the bench's model expects 5 to 5. The bench's model cannot count a fill frame whose closing idle packet is cut after its first byte when the traffic ends before that VC's next frame; the derivative's readiness change moved the traffic onto this case. The run stays in as a listed miss in `signoff/pending`, held to that one mismatch (`8k/depth_misses.txt`); the shipped depth, 48, passes (R41).
-- The derivative's logic area is 779,639 um2 against its goal of 784,780 um2, 0.7% inside it. The layout's repairs move the area by several thousand um2 between close netlists: the first gated layouts needed 790,810 to 791,142 um2 until the slack left after the clock tree was given back to power and area (R41).
-- The derivative's setup at the slow corner is +0.376 ns, on the end-FIFO walker, after that recovery, and its hold at the fast corner +0.028 ns on an ingress input path, limited by the port budget as in every level. Its `clk_ingress` register skew at the slow corner is 277 ps against the own check's 300 ps, 49 ps wider than in R38 with the gated leaves added (R41).
-- Global routing of the derivative's final layout ended with one track of overflow on one Metal3 gcell edge beside the north store macro; detailed routing finished with no violation (R41).
+- The derivative's logic area is 783,001 um2 against its goal of 784,780 um2, 0.23% inside it (R43). Its RTL patch takes the mends of R43 with less logic than the block's, and its synthesis gives power no weight: with the block's form of the mends and power weighed its layout read 792,648 um2.
+- The derivative's setup at the slow corner is +0.285 ns, on the end-FIFO walker, after the power recovery, and its hold at the fast corner +0.028 ns, limited by the port budget as in every level (R43).
+- Global routing of the derivative's final layout ended with one track of overflow on one gcell edge; detailed routing finished with no violation (R43).
 - Sign-off's power check counts a macro port's access at the square of its enable's duty, since it takes the port's enable pins as independent, so `power_mw` holds the buffer macros about 11.8 mW below their access energy in the spare level and about 16.3 mW below it in the derivative. A chip power budget should take the access energy (the specification, "Power estimate").
 - The `ID` register reads the same in the derivative and the block, so software cannot tell them apart.
-- The views QA compares slack, not the LEF, GDS or pin order. The port comparison (`make views-ports`) compares the timing models with sign-off at all three corners, but no chip-level timing was run with them. The models' minimum period lies 0.32 to 0.33 ns above what sign-off's worst path needs, since the model writer gives no common-path credit (R39).
+- The views QA compares slack, not the LEF, GDS or pin order. The port comparison (`make views-ports`) compares the timing models with sign-off at all three corners, but no chip-level timing was run with them, and it was not run again on the view sets of R43. The models' minimum period lies 0.32 to 0.33 ns above what sign-off's worst path needs, since the model writer gives no common-path credit (R39).
 - The bench's copy of `END_FIFO_DEPTH` is checked against the design's default by `make depth-check`, which every bench build of make and CI runs, but not by the sign-off command's own build of the bench.
 
 ## Layout of the repository
