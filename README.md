@@ -85,7 +85,7 @@ The ECO set differs in its netlist, parasitics and models: it has no banned cell
 - The locked bench's registers run fails on the derivative at `END_FIFO_DEPTH` 32, reading `FILL_COUNT` 6 where the bench's model expects 5 to 5. The bench's model cannot count a fill frame whose closing idle packet is cut after its first byte when the traffic ends before that VC's next frame; the derivative's readiness change moved the traffic onto this case. The run stays in as a listed miss in `signoff/pending`, held to that one mismatch (`8k/depth_misses.txt`); the shipped depth, 48, passes (R41).
 - The derivative's logic area is 783,001 um2 against its goal of 784,780 um2, 0.23% inside it (R43). Its RTL patch takes the mends of R43 with less logic than the block's, and its synthesis gives power no weight: with the block's form of the mends and power weighed its layout read 792,648 um2.
 - The derivative's setup at the slow corner is +0.285 ns, on the end-FIFO walker, after the power recovery, and its hold at the fast corner +0.028 ns, limited by the port budget as in every level (R43).
-- Global routing of the derivative's final layout ended with one track of overflow on one gcell edge; detailed routing finished with no violation (R43).
+- Global routing of the derivative's final layout ended its main passes with one track of overflow on one gcell edge, and its incremental pass after the antenna repair reported an overflow of 28 before rerouting, with no figure after it; detailed routing finished with no violation (R43).
 - Sign-off's power check counts a macro port's access at the square of its enable's duty, since it takes the port's enable pins as independent, so `power_mw` holds the buffer macros about 11.8 mW below their access energy in the spare level and about 16.3 mW below it in the derivative. A chip power budget should take the access energy (the specification, "Power estimate").
 - The `ID` register reads the same in the derivative and the block, so software cannot tell them apart.
 - The views QA compares slack, not the LEF, GDS or pin order. The port comparison (`make views-ports`) compares the timing models with sign-off at all three corners, but no chip-level timing was run with them, and it was not run again on the view sets of R43. The models' minimum period lies 0.32 to 0.33 ns above what sign-off's worst path needs, since the model writer gives no common-path credit (R39).
