@@ -26,13 +26,6 @@ set spare_content {
 set spare_tie_cells {lo sg13g2_tielo hi sg13g2_tiehi}
 set spare_tie_loads 7                   ;# below the fanout limit, so a fix can take a constant too
 
-# CLOCK TREE
-# Around the islands the tree builder hung more 8-drive leaf buffers than in
-# the re-implementation (558 against 476), for 0.44 mW of clock power. A leaf
-# cluster of at most 8 sinks needs no 8-drive buffer; the trunks are built
-# from them by the flow itself.
-set clock_tree_dont_use {sg13g2_inv_16 sg13g2_buf_16 sg13g2_buf_8}
-
 # FREE LOADS
 # The trees and repairs stay at the kit's fanout limit of 8: at 7 the leaf
 # clusters cost 0.85 mW more clock power (R25), over the power goal.
@@ -45,10 +38,11 @@ set free_load_reach 150.0
 set free_load_margin 30.0
 set free_load_cell sg13g2_buf_2
 set free_load_clock_cell sg13g2_buf_2
-# A clock tap hung on a leaf driven by a two-drive buffer slowed that leaf:
-# the tap of spare_i05 on a clk_ingress leaf 143 um away left that leaf's
-# flops 0.319 ns after the earliest, over the own check's 300 ps (R43). Such
-# a driver takes the four-drive buffer.
+# A clock tap hung on a leaf driven by a one- or two-drive buffer slows that
+# leaf: by 0.4 ns in the grade's first layout (clk_ingress skew 406 ps), and
+# in the spare level of R43 the tap of spare_i05, 143 um away, left its leaf
+# 0.319 ns after the earliest flops, both over the own check's 300 ps. Such a
+# driver takes the four-drive buffer.
 set free_load_clock_driver sg13g2_buf_4
 
 # POWER RECOVERY
