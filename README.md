@@ -123,6 +123,6 @@ The project needs the `signoff` command (the sign-off judge), the synthesis, lay
 make ci
 ```
 
-This is the test command. It runs, in eight lanes side by side: the lock, design, bench, mutant and coverage checks of the sign-off command for the block, for the grade on its patched RTL at 6.956 ns and for the derivative on its patched RTL; the bench at `END_FIFO_DEPTH` 16 and 32 with the clock-relation runs, for the block, the grade and the derivative, and with the read-bounds checker; the kit-update generator's bad inputs; the directed replay run's bad input and the bad inputs of the depth runs' listed-miss verdict; the directed runs of R43's mends on the block, the grade and the derivative with their bad inputs; and for the frozen design, the re-implementation, the spare level, the grade and the derivative, the flow through placement with the placed-design check, the equivalence check of the placed netlist (not for the spare level, whose netlist is the re-implementation's), the early sign-off run on the placed layout and the floorplan check. The kit update and the RTL copies of the grade and the derivative come first. It took 12 minutes (695 s, 41 of 41 steps passed) on a fresh clone of `e673c8c` with a sign-off running beside it.
+This is the test command. It runs, in eight lanes side by side: the lock, design, bench, mutant and coverage checks of the sign-off command for the block, for the grade on its patched RTL at 6.956 ns and for the derivative on its patched RTL; the bench at `END_FIFO_DEPTH` 16 and 32 with the clock-relation runs, for the block, the grade and the derivative, and with the read-bounds checker; the kit-update generator's bad inputs; the directed replay run's bad input and the bad inputs of the depth runs' listed-miss verdict; the directed runs of R43's mends on the block, the grade and the derivative with their bad inputs; and for the frozen design, the re-implementation, the spare level, the grade and the derivative, the flow through placement with the placed-design check, the equivalence check of the placed netlist (not for the spare level, whose netlist is the re-implementation's), the early sign-off run on the placed layout and the floorplan check. The kit update and the RTL copies of the grade and the derivative come first. It took 12 minutes (701 s, 41 of 41 steps passed) on a fresh clone of `36ccc64`.
 
 `make signoff` rebuilds every level from the RTL: the frozen design to GDS, the kit-update ECO on its database, the re-implementation (`make kit2`), the spare level (`make spare`), the 143.75 MHz grade (`make fast`) and the derivative with 8 KB buffers (`make 8k`), and the six sets of hand-off views. It then runs the six levels' whole sign-offs side by side (`signoff/dabke_vcm.toml`, `signoff/dabke_vcm_eco.toml`, `signoff/dabke_vcm_kit2.toml`, `signoff/dabke_vcm_spare.toml`, `signoff/dabke_vcm_fast.toml` and `signoff/dabke_vcm_8k.toml`), three checks at a time each (`SIGNOFF_THREADS`), each followed by its own checks (`make signoff-own`, `eco-own`, `kit2-own`, `spare-own`, `fast-own` and `8k-own`), with a log of each in `build/signoff-logs/` and a verdict line each at the end, and the views QA (`make views-qa`) last. The own checks' bad inputs are `make signoff-own-faults`, `make eco-own-faults`, `make kit2-own-faults`, `make spare-own-faults`, `make fast-own-faults` and `make 8k-own-faults`. `make directed-sim` runs the directed cases of fill readiness, the end walker, register access and the write port over resets, and buffer port collisions on the block, the grade and the derivative, and `make directed-faults` their bad inputs, each of which takes one mend of R43 back out of a copy of `rtl/`. `make replay-sim` runs the directed replay run on the derivative and the block, `make 8k-depth-sim` the bench on the derivative at depths 16 and 32, and `make 8k-power-estimate` derives the derivative's power goal from the spare level's sign-off. `make fast-retime-spare` and `make fast-power-baseline` time and measure the spare layout at the grade's period, `make fast-depth-sim` runs the bench at the grade's period, and `make kit2-power-frozen` measures the frozen layout's power under the updated extraction rules that the re-implementation's power goal starts from. For five levels it took 149 minutes from a fresh clone (R28): 5 for the builds and views, 136 for the sign-offs and own checks, and 8 for the views QA; with six levels it took 176 minutes (R36): 8 for the builds and views, 148 for the sign-offs and own checks, and 25 for the views QA; with seven levels 272 minutes (R42): 12 for the builds and views, 230 for the sign-offs and own checks, and 37 for the views QA. It has not run as a whole on R43's six levels, whose sign-offs ran one by one. The sign-offs run at most three at once (`SIGNOFF_PARALLEL`), since all five at once ran out of the machine's 47 GB. `make release` is the same with the sign-off command's release bars, which leave out the kit's extra DRC rules at this size; for five levels it took 74 minutes from a fresh clone (R29), and for six 103 minutes (R37): 6 for the builds and the frozen views, 72 for the sign-offs and own checks, and 25 for the other view sets and the views QA. `make views` writes the frozen views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and pin order) into `build/views/dabke_vcm/`, and the ECO's, the re-implementation's, the spare level's and the grade's into their own folders once their databases exist; the integration notes list them. `make model` runs the protocol models.
