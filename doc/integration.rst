@@ -375,7 +375,7 @@ Clocks and resets
      - 40.0 ns
      - 40 ns
 
-Every reset is asserted asynchronously and released through a synchronizer in its own domain. It must be held for at least the length below, which covers the synchronizers of the slowest clock that it must clear and one cycle of margin. A shorter pulse may leave the buffer flush handshake half done.
+Every reset is asserted asynchronously and released through a synchronizer in its own domain. It must be held for at least the length below, which covers the synchronizers of the slowest clock that it must clear, the register port's acknowledge synchronizer, and one cycle of margin. A shorter pulse may leave the buffer flush handshake half done.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -383,7 +383,7 @@ Every reset is asserted asynchronously and released through a synchronizer in it
    * - Reset
      - Minimum length
    * - ``rst_core_n``
-     - 8 cycles of ``clk_ingress`` (80 ns)
+     - 8 cycles of ``clk_ingress`` and 2 cycles of ``clk_reg`` (80 ns)
    * - ``rst_ingress_n``
      - 8 cycles of ``clk_ingress`` (80 ns)
    * - ``rst_reg_n``

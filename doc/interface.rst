@@ -140,7 +140,7 @@ Every output is driven by a register, except ``scan_out`` in functional mode (he
 Ingress
 -------
 
-A beat transfers at a rising edge of ``clk_ingress`` where ``srcK_valid`` and ``srcK_ready`` are both high. ``srcK_ready`` may fall with no regard to ``srcK_valid``, and the source keeps its beat until it transfers. A packet is one or more beats, the last with ``srcK_eop``, and is 7 to 65,542 bytes long. Only the last beat may carry fewer than eight bytes. ``srcK_ready`` is low during a reset of either the core or the ingress domain and until the buffer's flush handshake has finished. At the rated clocks it rises at most 0.14 us after a core reset ends. After an ingress reset it rises within 0.16 us, or up to 1.12 us when the reset falls just after a frame of the VC is latched, since the flush waits for that frame's reads before its eight cycles of hold. After ``rst_ingress_n`` the source must start with a packet's first beat. After ``rst_core_n`` alone, beats of a packet that was cut are taken and discarded up to and including its end-of-packet beat.
+A beat transfers at a rising edge of ``clk_ingress`` where ``srcK_valid`` and ``srcK_ready`` are both high. ``srcK_ready`` may fall with no regard to ``srcK_valid``, and the source keeps its beat until it transfers. A packet is one or more beats, the last with ``srcK_eop``, and is 7 to 65,542 bytes long. Only the last beat may carry fewer than eight bytes. ``srcK_ready`` is low during a reset of either the core or the ingress domain and until the buffer's flush handshake has finished. At the rated clocks it rises at most 0.14 us after a core reset ends. After an ingress reset it rises within 0.16 us, or up to 1.13 us when a frame of the VC is latched just before the reset falls or in the four core cycles after it, since the flush waits for that frame's reads before its eight cycles of hold. After ``rst_ingress_n`` the source must start with a packet's first beat. After ``rst_core_n`` alone, beats of a packet that was cut are taken and discarded up to and including its end-of-packet beat.
 
 Frame output
 ------------

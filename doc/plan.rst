@@ -46,7 +46,7 @@ A reset of one domain reaches another domain only through a synchronizer. Its ef
    * - ``rst_core_n``
      - Scheduler, frame controller, segmenter, header, FECF, retransmit state and store contents, register bank (back to reset values), read side of every VC buffer. A frame on ``tx_data`` stops at once and ``tx_valid`` falls.
      - Every VC buffer is emptied through the flush handshake. The ingress units drop their packing state. A source that was inside a packet has the rest of that packet discarded, up to and including its end-of-packet beat. ``src*_ready`` stays low until both sides agree again.
-     - 8 cycles of ``clk_ingress`` (80 ns)
+     - 8 cycles of ``clk_ingress`` and 2 cycles of ``clk_reg`` (80 ns)
    * - ``rst_ingress_n``
      - Ingress units, including their packet-position flag, and the write side of every VC buffer and end FIFO.
      - The core masks every VC's readiness within three core cycles. A frame already latched from a VC completes from the data in the macros. After it ends, that VC's read side is cleared. The router must restart each source at a packet's first beat.
@@ -56,7 +56,7 @@ A reset of one domain reaches another domain only through a synchronizer. Its ef
      - None. An access in flight completes once with its true word, or not at all. After the reset no new request is raised until the synchronized acknowledge reads 0.
      - 4 cycles of ``clk_reg`` (160 ns)
 
-The minimum lengths cover the two-stage reset synchronizer of the slowest clock that each reset must clear, the two-stage reset-state synchronizer in the other domain, and one cycle of margin. A shorter pulse is outside the specification: its effect may be partial.
+The minimum lengths cover the two-stage reset synchronizer of the slowest clock that each reset must clear, the two-stage reset-state synchronizer in the other domain, the register port's acknowledge synchronizer, and one cycle of margin. A shorter pulse is outside the specification: its effect may be partial.
 
 Ports
 -----
@@ -234,7 +234,7 @@ A VC is ready for a new frame when its written words cover a whole data zone fro
 
 A VC is ready for a fill frame when it is not ready for a new frame, it holds at least one complete packet past ``S``, and either its end FIFO holds ``END_FIFO_DEPTH - 4`` entries or more, or its fill timer has expired. The frame carries the owed bytes, the complete packets buffered (``D`` bytes, up to the last complete packet end), and an idle packet to the end of the zone. The core side compares the two newest ends with ``S`` and the published words, and keeps the newest end that it has found complete until ``S`` moves or the VC is flushed. A new end makes the previous one the second-newest before the delayed word pointer covers it, so without the kept end a VC whose packets arrive faster than its ``FILL_TIMER`` would never count as holding a complete packet for long enough. If fewer than 7 bytes remain after the last complete packet, that idle packet is 7 bytes long and continues into the VC's next frame, which starts with the ``7 - I`` bytes still owed. Without fill frames, a run of short packets fills the end FIFO below one zone, and the VC and its source stall for good.
 
-At the rated clocks, the first strobe that gets a frame is sampled 10 to 12 core cycles after the ingress edge that writes the word completing a zone, and at most 12 core cycles after the edge that takes the end of the VC's last complete packet. The time covers two ingress cycles of the delayed word pointer, the four synchronizer stages and their decode, and the readiness and choice registers.
+At the rated clocks, the first strobe that gets a frame is sampled 10 to 12 core cycles after the ingress edge that takes the beat that completes the zone's last word, and at most 12 core cycles after the edge that takes the end of the VC's last complete packet. The time covers the ingress input register and the write enable, two ingress cycles of the delayed word pointer, the four synchronizer stages and their decode, and the readiness and choice registers.
 
 The fill timer of each VC counts in units of 128 core cycles while the VC holds a complete packet past ``S`` but is not ready for a new frame. It restarts when a frame of the VC is latched. It expires when it reaches the ``FILL_TIMER`` register of the VC, and 0 turns it off.
 
@@ -793,7 +793,7 @@ The relation ``T_ingress - T_core > S + w`` (see "Clock relation of the end FIFO
 The walker and the RTL change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The end-FIFO head walker (about 40 cells from the VC's start to the head index) limits setup in every earlier level and failed by 0.029 ns in the re-timed spare layout. Synthesized and repaired at the new period, the grade's layout met setup with the walker as it is: +0.174 ns at global route in the flow's own timing (R32), and +0.223 ns in sign-off (R34), where the walker is again the worst path, from ``u_vc3``'s head register back to itself. The walk over two cycles was not needed, and the segmenter's offset loop stays one cycle, so the line rate is the block's: 100% with 256-byte packets at ``END_FIFO_DEPTH`` 48, 32 and 16 with the core at 6.956 ns (the sign-off bench's workload and ``make fast-depth-sim``).
+The end-FIFO head walker (about 40 cells from the VC's start to the head index) limits setup in every earlier level and failed by 0.029 ns in the re-timed spare layout. Synthesized and repaired at the new period, the grade's layout met setup with the walker as it is: +0.174 ns at global route in the flow's own timing (R32), and +0.223 ns in sign-off (R34), where the walker is again the worst path, from ``u_vc3``'s head register back to itself. The walk over two cycles was not needed, and the segmenter's offset loop stays one cycle, so the line rate is the block's: 100% with 256-byte packets at ``END_FIFO_DEPTH`` 48, 32 and 16 with the core at 6.956 ns (the sign-off bench's workload and ``make fast-depth-sim``). At the grade's clocks, the first strobe that gets a frame is sampled 11.4 to 12.8 of its core cycles after the ingress edge that takes the beat that completes the zone's last word.
 
 One RTL change was needed for the function, not for timing. At 6.956 ns the locked bench's ``reset_core`` run failed: after a core reset asserted, ``srcK_ready`` was still high at the fifth core edge (R32). A core reset sets the buffer's flush at once, the flush reaches the ingress side through a two-stage synchronizer, and ``srcK_ready`` was registered after that, so it fell at the third ingress edge, up to 30 ns after the reset. That is within four core cycles at 8.421 ns (33.7 ns) but not at 6.956 ns (27.8 ns). In the grade, ``srcK_ready`` is the registered readiness gated by the flush handshake's run state (``fast/rtl.patch``), so it falls right after the second ingress edge, at most 20 ns after the reset. The ready register and every other register keep their next-state functions, but the port's function changes, so the change is not proved equal to the released RTL: the locked bench, coverage and mutants run on the patched RTL at the grade's period in CI (``make fast-signoff-ci``) and in the grade's sign-off. ``srcK_ready`` is then no longer straight from a register: it is the ready register ANDed with the run state, which two registers of the buffer's ingress side give (``ingress_side_run`` and the flush synchronizer's last stage). All three are ``clk_ingress`` registers within 0.07 ns of that clock's mean latency at the slow corner (R34). The earlier levels keep ``rtl/`` as released, and make applies the patch to a copy in ``build/fast_rtl``.
 
